@@ -171,6 +171,7 @@ Port               Dir   Width   Description
 ``corr_periods``   out   15      completed periods in the dwell
 ``corr_cell``      out   6       pointing cell of the weights used
 ``corr_error``     out   1       sticky index error, cleared by a register write
+``dwell_run``      in    1       level: tracking runs; 0 abandons the dwell
 ``dwell_start``    in    1       pulse: end the current dwell at the next period end
 ``dwell_num``      in    8       number of the dwell that starts
 ``dwell_swap``     in    1       with ``dwell_start``: load the shadow weights
@@ -360,8 +361,11 @@ Tracking starts when firmware sets ``CTRL.TRACK``. The top then loads the
 filter's start state (angles, rates and biases 0, covariance diagonal from the
 ``P0_*`` registers, off-diagonal 0), fetches ``INIT_CELL`` and, once all four
 partitions have it, issues dwell start number 0 with a swap. Until then the
-partitions do not accumulate. Clearing ``CTRL.TRACK`` stops the dwell timer at
-once. The dwell in progress is abandoned with no report and no history write.
+partitions do not accumulate. The top raises ``dwell_run`` with that first
+dwell start. Clearing ``CTRL.TRACK`` stops the dwell timer at once and drops
+``dwell_run``, so the partitions abandon the dwell in progress with no report
+and no history write. A report already under way when the bit clears is
+still written to the history, and the top does not use it.
 
 Filter update
 ~~~~~~~~~~~~~
