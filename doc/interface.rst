@@ -632,7 +632,7 @@ together: ``s_axi_awready`` and ``s_axi_wready`` are raised in the same cycle
 once both valids are high. If a read and a write are both waiting when the slave
 is idle, the write is taken first, so a read and a write on one address in the
 same cycle return the written value. The response comes after the access is
-done in ``mbt_regs``: a register access takes about 8 ``aclk`` cycles, an SRAM
+done in ``mbt_regs``: a register access takes 2 to 3 ``aclk`` cycles, an SRAM
 access a few more. A response waits for its ready, and no new transfer is taken
 until it has been accepted.
 
