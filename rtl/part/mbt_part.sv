@@ -1,6 +1,6 @@
 // Beam tracker partition
 module mbt_part #(
-  parameter int N_LANES = 4
+  parameter int N_LANES = mbt_pkg::N_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,
