@@ -1,0 +1,22 @@
+include = ["signoff/mbt_part.limits.toml"]
+design = "designs/mbt_part.json"
+
+[files]
+synth = "build/mbt_part/synth.v"
+def = "build/mbt_part/final.def"
+gds = "build/mbt_part/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mbt_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mbt_part_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/mbt_part_bist.sdc"]
