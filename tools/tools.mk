@@ -1,0 +1,13 @@
+# Team tool commands
+
+# Synthesis reads its settings from SYNTH_* variables in the environment
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Layout runs one flow script in one session
+LAYOUT = laypnr -exit
+
+# Equivalence runs one job file from the folder that holds it
+EQUIVALENCE = eqcheck --config
+
+# Reference netlist for equivalence, from the RTL
+REFERENCE = gatesyn ref --threads $(THREADS)
