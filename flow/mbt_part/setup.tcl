@@ -1,0 +1,39 @@
+# Partition settings
+
+set design mbt_part
+set sdc constraints/mbt_part_func.sdc
+
+# SRAMs
+set macro_lefs [list $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef]
+set macro_libs [dict create \
+    slow [list $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib] \
+    fast [list $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib] \
+    typical [list $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib]]
+set table_macro u_table.u_macro
+set history_macro u_history_sram.u_macro
+set macro_orientations [dict create $table_macro R0 $history_macro MX]
+
+# Floorplan
+# Placement, repair, the clock tree and spares are expected to add 8% to the synthesized cell area with scan flops.
+set utilization 0.52
+set growth 1.08
+set aspect 0.5
+set halo 10.0
+set core_space 4.0
+
+# Routing
+set signal_layers Metal2-Metal5
+
+# Scan
+set scan_twins [dict create \
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1 \
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2]
+set scan_clocks {clk}
+set scan_plan {
+    clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}
+}
+
+# Placement
+set place_density 0.60

@@ -1,0 +1,19 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+part-synth-1,mbt_part,synthesis,-1.099,-96.29,,,,525898,20780,N_LANES 4; area holds the two SRAMs
+part-synth-2,mbt_part,synthesis,-0.867,-20.02,,,,408905,12861,N_LANES 2; area holds the two SRAMs
+part-synth-3,mbt_part,elaboration,,,,,,,,N_LANES 3 refused at elaboration
+part-place-1,mbt_part,placement,0.631,0.00,-0.561,,,411936,23420,test pins free; utilization 0.510
+part-place-2,mbt_part,placement,1.160,0.00,-0.280,,,413299,23342,functional case analysis; utilization 0.511
+part-place-3,mbt_part,placement,1.085,0.00,0.085,,,412025,23230,SRAM clock offset before the tree; utilization 0.510
+part-eq-1,mbt_part,global placement,,,,,,,,netlist with scan stitched proved equal to the RTL
+part-early-1,mbt_part,placement,,,,,,,,early sign-off of part-place-3: lock exceptions constrained sdc pass
+check-floorplan-1,mbt_part,placement,,,,,,,,spoiled copy of part-place-3: 6 targets missed as meant
+top-synth-1,mbt_top,synthesis,-2.307,-1495.93,,,,3071343,30370,partitions as boxes; area holds partitions and SRAMs
+top-place-1,mbt_top,placement,-1.947,-66.19,-0.682,,,622624,36292,test pins free; dwell_run open; constrained check bypassed
+top-place-2,mbt_top,placement,-0.687,-11.47,-0.730,,,601426,34115,functional case analysis; SRAM read into BIST compare
+top-place-3,mbt_top,placement,0.055,0.00,0.198,,,601303,34215,SRAM clock offset before the tree
+top-place-4,mbt_top,placement,0.271,0.00,0.198,,,604805,34424,partition 0 flush with the north edge
+top-place-5,mbt_top,placement,0.322,0.00,0.198,,,669414,35803,newer top RTL; strip 465.3 um; utilization 0.534
+top-place-6,mbt_top,placement,0.371,0.00,0.181,,,661429,34992,explicit u_part0 to u_part3; strip 462.9 um; utilization 0.530
+top-early-1,mbt_top,placement,,,,,,,,early sign-off of top-place-6: lock exceptions constrained pass; sdc lacks port entries for drivers loads scan and shift
+top-early-2,mbt_top,placement,,,,,,,,early sign-off of top-place-6 with a catch-all port entry (driver buf_4; 10 fF; 3 ns): lock exceptions constrained sdc pass

@@ -1,0 +1,56 @@
+# Top floorplan targets
+
+# Pin sides
+set pin_sides {
+    smp* west
+    beam_* east
+    steer_* east
+    clk east
+    rst_n east
+    nav_* north
+    scan_* north
+    test_mode north
+    * south
+}
+
+# Check the partition column, the SRAMs at the east edge and the sample pins beside their partitions
+proc check_level_targets {} {
+    global core die block inertial_macro beam_state_macro
+    set column {}
+    dict for {name inst} $::macros {
+        if {[[$inst getMaster] getName] eq "mbt_part"} {
+            lappend column [list $name [$inst getBBox]]
+        }
+    }
+    set column [lsort -dictionary -index 0 $column]
+    set previous ""
+    set index 0
+    foreach item $column {
+        lassign $item name box
+        judge [expr {[$box xMin] == [$core xMin]}] "$name against the west edge"
+        if {$previous ne ""} {
+            set gap [microns [expr {[$previous yMin] - [$box yMax]}]]
+            judge [expr {$gap > 0 && $gap <= 40.0}] "$name [format %.2f $gap] um below the one before, at most 40"
+        }
+        set low 0
+        set high 0
+        foreach bterm [$block getBTerms] {
+            if {![string match smp${index}_* [$bterm getName]]} continue
+            set pin [[lindex [$bterm getBPins] 0] getBBox]
+            if {[$pin yMin] >= [$box yMin] && [$pin yMax] <= [$box yMax]} {
+                incr low
+            } else {
+                incr high
+            }
+        }
+        judge [expr {$low > 0 && $high == 0}] "smp${index}_* pins beside $name ($high elsewhere)"
+        set previous $box
+        incr index
+    }
+    judge [expr {[llength $column] == 4 && [[lindex $column 0 1] yMax] == [$core yMax]}] "u_part0 at the north of a column of four"
+    set inertial [[macro $inertial_macro] getBBox]
+    set beam_state [[macro $beam_state_macro] getBBox]
+    judge [expr {[$inertial xMax] == [$core xMax] && [$inertial yMax] == [$core yMax]}] "inertial SRAM in the north-east corner"
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    judge [expr {[$beam_state xMax] == [$core xMax] && [$beam_state yMax] < $middle}] "beam state SRAM against the east edge below the middle"
+}
