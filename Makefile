@@ -2,6 +2,8 @@
 
 include tools/tools.mk
 -include tests/tests.mk
+-include checks/checks.mk
+include ci.mk
 .DEFAULT_GOAL := all
 
 THREADS ?= 4

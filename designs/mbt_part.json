@@ -79,8 +79,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/mbt_part_func.sdc",
-      "constraints/mbt_part_ports.sdc"
+      "constraints/mbt_part_func.sdc"
     ]
   },
   "goal": null,

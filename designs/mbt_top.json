@@ -102,8 +102,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/mbt_top_func.sdc",
-      "constraints/mbt_top_ports.sdc"
+      "constraints/mbt_top_func.sdc"
     ]
   },
   "goal": null,

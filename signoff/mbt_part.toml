@@ -1,4 +1,4 @@
-include = ["signoff/mbt_part.limits.toml"]
+include = ["signoff/mbt_part.limits.toml", "signoff/mbt_part_ports.toml"]
 design = "designs/mbt_part.json"
 
 [files]
