@@ -11,3 +11,6 @@ EQUIVALENCE = eqcheck --config
 
 # Reference netlist for equivalence, from the RTL
 REFERENCE = gatesyn ref --threads $(THREADS)
+
+# Four-state simulation compiles and runs at once, on one thread so runs repeat
+SIM = poppy sim --threads 1 --build-threads 1
