@@ -1,0 +1,351 @@
+Brooklime-MBT verification
+==========================
+
+The block is verified at its ports by one self-checking testbench, ``mbt_tb``
+in ``tb/mbt_tb.sv``, against a bit-accurate reference model, the package
+``mbt_model_pkg`` in ``model/mbt_model_pkg.sv``. Both were written from the
+interface specification (Brooklime-MBT interface) and the architecture page,
+not from the RTL. The bench connects to ``mbt_top`` by its port list alone: it
+overrides no parameter, reads no internal signal, uses no DPI and writes no
+file. It assumes the default ``N_LANES`` of 4, although the model also covers
+2 lanes.
+
+Reference model
+---------------
+
+The package holds the arithmetic of the specification as plain functions:
+
+================================ ==============================================
+Function                         Specification section
+================================ ==============================================
+``despread``, ``cmul``,          Sample and weights, complex product
+``product``
+``combine``                      Combined beam, with round and saturate
+``history_byte``,                Offset lanes and History word
+``history_word``
+``monopulse``                    Monopulse ratio, normalizing shift, floor,
+                                 divider truncation
+``fma``, ``fms``, ``recip``      Filter update
+``predict``, ``angle_update``,   Prediction, Angle update, Rate update
+``rate_update``
+``filter_update``                One complete dwell: ratios, prediction, angle
+                                 and rate updates, pointing cell and codes
+``pointing_cell``,               Pointing cell and steering
+``steer_command``
+``beam_record``, ``nav_record``  Records
+================================ ==============================================
+
+Every intermediate value is computed exactly in 128-bit arithmetic and then
+saturated, so the model does not depend on the widths that the RTL chooses.
+
+How the bench works
+-------------------
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+The bench applies ``+period_ns`` to ``clk`` (7.518 ns by default). ``aclk``
+toggles on every rising edge of ``clk``, so it rises with every second one,
+and ``+aclk_phase=0|1`` selects which of the two edges that is relative to the
+reset release. ``tck`` runs at 40.0 ns, started 3.1 ns off the ``clk`` grid,
+so the two never keep a fixed phase. All three resets are driven low at the
+start and released together, asynchronously to every clock. A watchdog ends a
+run that exceeds its cycle budget.
+
+Sample source and dwell grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four sample ports run in lockstep, one sample per cycle, so a period
+occupies a fixed slot of four ``clk`` cycles. The source drives the ports on
+the falling edge of ``clk``, after every monitor of the rising edge has
+settled, so both simulators see the same stimulus. Every slot is logged. Within a
+dwell each subarray carries a fixed complex value with a small random
+perturbation in every period, and the PN chip is random per sample, with the
+raw sample negated accordingly. One dwell of the long run carries -32768 with
+the chip set, which tests the 17-bit despread and the beam saturation.
+
+Dwell boundaries are not visible at the ports, so the bench finds them. When
+``CTRL.TRACK`` is set, the first beam sample that changes to the combine
+weights of ``INIT_CELL`` marks the first period of dwell 0. The weights before
+dwell 0 must therefore differ from those of ``INIT_CELL``: a restart after a
+core reset starts from another cell, and the tables reloaded after BIST hold
+other combine weights. Because a dwell lasts
+exactly ``4 * L`` cycles and the ports never stop, every later boundary falls
+on the slot ``L`` periods after the previous one, with ``L`` taken from
+``DWELL_LEN`` as written before that boundary. The scoreboard then depends on
+no cycle that the specification leaves free:
+
+* the last two periods of a dwell and the first four of the next carry zero
+  samples, so it does not matter which side of the boundary the RTL puts them;
+* after a steering batch is released, periods that are certainly blanked carry
+  samples that must not be accumulated, and the three periods at each edge of
+  the blanking window (release, and ``SETTLE`` periods after the last
+  acceptance) carry zeros;
+* inertial samples are sent only more than eight periods away from a boundary;
+* a missing sample, and the first periods after a silent port resumes, are
+  surrounded by zero periods on all ports.
+
+At each boundary the model rebuilds the lane accumulators of every partition
+and subarray from the logged samples, with the weights that were active in
+that dwell, and runs the filter update. The phase table is loaded with the
+nine cells around the centre, and the offset weights are real and close to
+16/32, so the monopulse ratio stays within 7/16 and the loop stays inside the
+loaded cells. The model stops the run if it ever points outside them.
+
+Beam and weight checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every period that is complete and in lockstep on all four ports must give
+exactly one ``beam_valid``, in order, within 12 cycles of its index-3 sample,
+and its value must equal the model's combined sample with the active cell's
+combine weights. Active weights change only at a dwell boundary: at dwell 0
+(``INIT_CELL``), or at the boundary at which a steering batch is released (the
+batch's cell, with the table contents at the release). A beam sample after
+that boundary with the old weights, or before it with the new ones, or with a
+mix of the partitions' cells, fails the run. Incomplete periods must produce
+no beam sample.
+
+Steering checks
+~~~~~~~~~~~~~~~
+
+A batch must be released within about one period of a boundary. Its 16
+commands must carry the subarrays 0 to 15 in order, and the cell and the
+codes of the newest pointing from a dwell at least two before the release
+dwell (dwell ``n`` normally feeds dwell ``n + 2``). A command may not change
+while it waits for ``steer_ready``. If a pointing is due, the hold is off and
+the previous batch was accepted, a missing batch fails the run.
+
+Filter and record checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+280 periods (1,120 cycles) after each boundary, the bench reads over AXI:
+``DWELL_NUM``, the six state registers, ``SKIP_COUNT``, ``CELL`` and
+``UPDATE_CYCLES``, then the beam state and inertial records of the dwell and
+the 16 history words, and compares each with the model. ``UPDATE_CYCLES``
+must lie between 1 and 1,000, which checks the update limit.
+The bench fails if it cannot finish the register reads before the next
+update.
+
+Interface checks on every run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each AXI response is counted against an outstanding request, so a stale or
+repeated answer fails. ``s_axi_awready`` and ``s_axi_wready`` must rise
+together. While ``rst_n`` or ``aresetn`` is low, no AXI ready output may be
+high, and while ``rst_n`` is low, ``nav_ready``, ``beam_valid`` and
+``steer_valid`` must be 0. ``scan_out`` must be 0 in functional use. In the TAP,
+every Capture-IR must shift out ``0001`` and ``tdo_en`` must be 1 in the shift
+states and 0 in Run-Test/Idle.
+
+Runs
+----
+
+Runs are selected with ``+test=NAME``. ``make -f tests/tests.mk
+sim-verilator`` builds the bench with the SRAM behavioural models of the kit
+(with ``-DFUNCTIONAL``, read from the PDK and never copied) and with
+assertions on, so the SRAM wrappers' own check of ``A_BIST_EN`` runs too, and
+then runs all twelve. ``sim-rtl`` runs them in the four-state simulator, whose
+command comes from the tool settings as ``SIM``. Each
+run prints its progress, and its last line is ``BENCH PASS`` or
+``BENCH FAIL``. The first mismatch ends a run with ``$error``.
+
+=============================== =============================================================
+Run                             What it does and checks
+=============================== =============================================================
+``test=workload``               Six dwells of 1,024 periods with all four partitions
+                                correlating, every dwell checked as above. Inertial
+                                samples arrive twice in dwell 0, once during the
+                                update of dwell 2 and once in dwell 5. While dwell 3
+                                correlates and the update of dwell 2 runs, the cell
+                                pointed to by dwell 2 is rewritten under the table
+                                hold with new combine weights, and the swap must use
+                                the new words. Prints the figures below.
+``test=reset_core``             An AXI read (odd count of completed writes before it)
+                                and later a write (even count) accepted in the last
+                                ``aclk`` cycle before ``rst_n`` falls, during tracking.
+                                Each must end in SLVERR (read data 0) within 8 ``aclk``
+                                cycles. A read waits on the bus as ``rst_n`` rises and
+                                must be taken and answered with the reset value. The
+                                registers must hold their reset values, so neither the
+                                cut write nor an older one is replayed. Tracking then
+                                restarts from the kept tables and three dwells are
+                                checked.
+``test=reset_axi,aclk_phase=1`` During tracking: ``aresetn`` pulses in the middle of a
+                                history read (odd count) and of a register read (even
+                                count), and once while idle. The late answer of the cut
+                                read must never appear, the first transfer after each
+                                reset is offered in its first cycle and must be answered
+                                correctly, register values are kept, and the filter
+                                checks of dwells 0 to 3 go on undisturbed.
+``test=reset_tap``              ``trst_n`` pulses during a data shift while tracking,
+                                and IDCODE must be selected after it. ``trst_n`` then
+                                pulses during a BIST run, which must finish and pass.
+``test=axi,aclk_phase=0``       Register reset values, read-back of every RW register,
+                                reserved bits, ``DWELL_LEN`` and ``CELL_SHIFT`` limits,
+                                writes to read-only registers (OKAY, ignored), unmapped
+                                addresses and read-only windows (SLVERR, read data 0,
+                                nothing changed), phase-table staging (a lone low half
+                                changes nothing, one staging register for all tables,
+                                low address bits ignored), a read and a write on one
+                                register and on one table word in the same cycle (the
+                                read returns the new value), responses held by
+                                ``rready`` and ``bready``, and history reads issued
+                                from one cycle before to a few cycles after a dwell end.
+``test=axi,aclk_phase=1``       The same with the other ``aclk`` phase.
+``test=bist_tracking``          IDCODE, then BIST started through the TAP so that the
+                                start reaches the core about one cycle before dwell 1
+                                ends. A dwell start and batch release within 10 periods
+                                of the Update-DR are accepted, because the start
+                                crosses from ``tck``. SRAM windows must answer SLVERR while
+                                ``STATUS.BIST_ACTIVE`` is 1, registers must work,
+                                ``BIST_STATUS`` must end as done with no failure,
+                                ``CTRL.TRACK`` must be 0 and sampled words of all ten
+                                SRAMs must be 0. The tables are reloaded and the first
+                                two dwells after BIST are checked.
+``test=bist_stopped``           The sample source stops during tracking and BIST
+                                starts. It must complete and pass, and ``BIST_STATUS``
+                                must read the same twice.
+``test=steer``                  ``steer_ready`` is held low from before dwell 3 to the
+                                middle of dwell 5, and randomly low during the batch of
+                                dwell 7. The pending pointing must be replaced
+                                (``ERRORS[3]``, ``STATUS.PENDING``), lanes must ignore
+                                every sample from the release to ``SETTLE`` periods
+                                after the last acceptance (whole dwells read as zero and
+                                skip their angle update), and the next batch must carry
+                                the newest pointing. Three inertial samples arrive in
+                                dwell 1 and none in dwells 2 to 4.
+``test=errors``                 Dwell 1 carries no signal (angle updates skipped,
+                                ``SKIP_COUNT`` up by 2, prediction and rate update
+                                still run). Port 2 misses one sample in dwell 2
+                                (combiner drop, index error, dwell incomplete, no
+                                update). ``DWELL_LEN`` is set to 1,200 in the middle of
+                                dwell 4 and used from dwell 5. Port 1 is silent for
+                                1,400 periods from the middle of dwell 6, and dwells 8
+                                to 10 must be complete and correct.
+``test=long_dwell``             Dwells of 16,384 periods, the second with full-scale
+                                samples.
+``test=hold``                   In four dwells the hold bit is written 26, 20, 14 and 8
+                                cycles ahead of the previous dwell's ``UPDATE_CYCLES``,
+                                so that it reaches the core around the prefetch of the
+                                new pointing. The pointed cell is then rewritten with new
+                                words, and the swap must use only the new words.
+=============================== =============================================================
+
+Figures
+~~~~~~~
+
+The workload run prints these figures. ``update_cycles`` is the largest
+``UPDATE_CYCLES`` read over the run's dwells, not a count made by polling.
+
+======================== ========================================================
+Figure                   Meaning
+======================== ========================================================
+``latency_cycles``       worst count of ``clk`` cycles from the index-3 sample of a
+                         period on the west ports to its sample on ``beam_*``
+                         (limit 10)
+``beam_interval_cycles`` longest interval between ``beam_valid`` pulses of
+                         consecutive periods (must be 4)
+``update_cycles``        worst ``UPDATE_CYCLES`` (limit 1,000)
+``peak_start_ns``,       window in which all partitions correlate, the update of
+``peak_end_ns``          dwell 2 runs and the phase-table rewrite is in progress
+======================== ========================================================
+
+Coverage of the design review
+-----------------------------
+
+===== ================================================= ===================================================
+Item  Case                                              Run
+===== ================================================= ===================================================
+R1    batch and weights change at one boundary, no      ``workload``, ``steer``, ``hold`` (beam and lane
+      lane accumulates from release to ``SETTLE``        checks at every boundary)
+      after the last acceptance
+R2    prefetched cell rewritten with the hold bit       ``workload``, ``hold``
+R2    the same without the hold bit                     not covered, because the outcome is free per word
+                                                        and the beam cannot tell which words were mixed
+R3    both ``aclk`` phases, reads at a dwell end        ``axi,aclk_phase=0``, ``axi,aclk_phase=1``,
+                                                        ``reset_axi,aclk_phase=1``
+R4    history read at each dwell end, history and      ``axi`` runs, every run's history check
+      lane sums against the model
+R5    each inertial sample in one rate update, flag    ``workload``, ``steer``
+      and age in the record
+R6    transfer accepted before ``rst_n``, ``aresetn``  ``reset_core``, ``reset_axi``
+      mid-read, access in the first cycle after
+R7    BIST start about one cycle before a dwell ends   ``bist_tracking``; the SRAM wrapper's own assertion
+                                                        on ``A_BIST_EN`` runs in every run
+R8    zero-signal dwell, first dwell after reset and   ``errors``, ``reset_core``, ``bist_tracking``
+      after BIST
+R9    one dropped valid, dwell length change           ``errors``
+R10   supply path over the partitions                  not covered by simulation (layout and IR runs)
+R11   spare reach                                      not covered by simulation (placement script)
+R12   partition outline                                not covered by simulation (synthesis)
+R13   SRAM input hold                                  not covered by simulation (timing)
+R14   two clock roots                                  not covered by simulation (timing)
+R15   ``N_LANES`` = 3                                  not covered by simulation (elaboration assertion);
+                                                        the bench never overrides parameters
+===== ================================================= ===================================================
+
+Coverage of the meeting cases
+-----------------------------
+
+============================================== ===============================================
+Case                                           Run
+============================================== ===============================================
+AXI read and write on one address at once      ``axi`` runs
+Phase-table write during a prefetch, no hold   not covered (outcome free per word)
+Phase-table write during a prefetch, hold      ``workload``, ``hold``
+Firmware history read at a dwell end           ``axi`` runs
+Steering batch under backpressure, next update ``steer``
+New inertial sample during an update           ``workload`` (dwell 3)
+BIST start during a dwell                      ``bist_tracking``, ``bist_stopped``
+Core reset in mid-traffic                      ``reset_core``
+AXI reset in mid-read                          ``reset_axi``
+TAP reset during BIST                          ``reset_tap``
+Access in the first cycle after a reset        ``reset_core``, ``reset_axi``, ``reset_tap``
+============================================== ===============================================
+
+Results
+-------
+
+All twelve runs passed on the RTL of the current tree, in Verilator 5.046 and
+in the four-state simulator. The workload run printed these figures in
+Verilator, and the same in the four-state simulator:
+
+======================== =========== ========
+Figure                   Result      Limit
+======================== =========== ========
+``latency_cycles``       9           10
+``beam_interval_cycles`` 4           4
+``update_cycles``        419         1,000
+``peak_start_ns``        130,036
+``peak_end_ns``          131,577
+======================== =========== ========
+
+The twelve Verilator runs took about 28 s together on a loaded machine, the
+long dwell run the longest at about 4 s. The bench was seen to fail on four
+deliberately broken copies of the RTL, built outside the tree: no rounding
+constant in the combiner (``workload``, beam mismatch), a rounding constant of
+127 (``workload``), blanking that ends 20 cycles early (``workload``,
+``THETA_AZ`` after dwell 2) and an OKAY answer to a read cut by the core reset
+(``reset_core``).
+
+What is not checked
+-------------------
+
+* Two-lane builds, because the bench does not override ``N_LANES``.
+* The exact boundary cycle, the release cycle of a batch and the exact
+  blanking edges, which the specification leaves free; they are covered only
+  to within the zero periods described above.
+* A history read issued from one period before to three periods after a dwell
+  end may return the old or the new word, and the bench accepts either. A
+  second read issued six periods after the first must return the new word.
+* After BIST only six words of each SRAM are read back, not all 256, to keep
+  the run short.
+* Records and state of the dwells that the port gap of ``test=errors`` cuts
+  (dwells 6 and 7) are not checked, because the specification does not say
+  when a partition whose port is silent reports.
+* The inertial age is accepted counted either from 0 or from 1 for a sample
+  that arrived in the ending dwell, as long as one run keeps to one of the two.
+* Whether the partitions' active weights survive a core reset or BIST, which
+  the specification does not state. The RTL keeps them across BIST.
+* The cycle at which BIST stops tracking, to within 10 periods.
+* Scan shift is not simulated here.

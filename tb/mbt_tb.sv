@@ -1,0 +1,2259 @@
+// Tracker top-level testbench
+`timescale 1ns/1ps
+
+module mbt_tb;
+  import mbt_model_pkg::*;
+
+  localparam int LANES = 4;
+  localparam int SLOTS = 32768;
+  localparam int MAX_DWELLS = 256;
+  localparam int CHECK_DELAY = 280;
+
+  localparam logic [15:0] A_ID = 16'h0000;
+  localparam logic [15:0] A_CTRL = 16'h0004;
+  localparam logic [15:0] A_STATUS = 16'h0008;
+  localparam logic [15:0] A_ERRORS = 16'h000C;
+  localparam logic [15:0] A_DWELL_LEN = 16'h0010;
+  localparam logic [15:0] A_SETTLE = 16'h0014;
+  localparam logic [15:0] A_HIST_SHIFT = 16'h0018;
+  localparam logic [15:0] A_SIGMA_FLOOR = 16'h001C;
+  localparam logic [15:0] A_DT = 16'h0020;
+  localparam logic [15:0] A_Q_THETA = 16'h0024;
+  localparam logic [15:0] A_Q_OMEGA = 16'h0028;
+  localparam logic [15:0] A_Q_BIAS = 16'h002C;
+  localparam logic [15:0] A_R_ANGLE = 16'h0030;
+  localparam logic [15:0] A_R_RATE = 16'h0034;
+  localparam logic [15:0] A_SLOPE_AZ = 16'h0038;
+  localparam logic [15:0] A_SLOPE_EL = 16'h003C;
+  localparam logic [15:0] A_CELL_SHIFT = 16'h0040;
+  localparam logic [15:0] A_INIT_CELL = 16'h0044;
+  localparam logic [15:0] A_P0_THETA = 16'h0048;
+  localparam logic [15:0] A_P0_OMEGA = 16'h004C;
+  localparam logic [15:0] A_P0_BIAS = 16'h0050;
+  localparam logic [15:0] A_THETA_AZ = 16'h0060;
+  localparam logic [15:0] A_DWELL_NUM = 16'h0078;
+  localparam logic [15:0] A_SKIP_COUNT = 16'h007C;
+  localparam logic [15:0] A_CELL = 16'h0080;
+  localparam logic [15:0] A_UPDATE_CYCLES = 16'h0084;
+  localparam logic [15:0] A_TABLE = 16'h1000;
+  localparam logic [15:0] A_HISTORY = 16'h4000;
+  localparam logic [15:0] A_BEAM_STATE = 16'h6000;
+  localparam logic [15:0] A_INERTIAL = 16'h6800;
+
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // Ports
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        aclk = 1'b0;
+  logic        aresetn = 1'b1;
+  logic        tck = 1'b0;
+  logic        trst_n = 1'b1;
+
+  logic [15:0] smp_i [4];
+  logic [15:0] smp_q [4];
+  logic [1:0]  smp_idx [4];
+  logic        smp_valid [4];
+  logic        smp_chip [4];
+
+  logic [15:0] beam_i;
+  logic [15:0] beam_q;
+  logic        beam_valid;
+  logic [31:0] steer_cmd;
+  logic        steer_valid;
+  logic        steer_ready = 1'b1;
+  bit          steer_ready_want = 1'b1;
+  bit          steer_ready_random = 1'b0;
+
+  logic [23:0] nav_rate_az = '0;
+  logic [23:0] nav_rate_el = '0;
+  logic        nav_valid = 1'b0;
+  logic        nav_ready;
+
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  logic [15:0] s_axi_awaddr = '0;
+  logic        s_axi_awvalid = 1'b0;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0]  s_axi_wstrb = 4'hF;
+  logic        s_axi_wvalid = 1'b0;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready = 1'b1;
+  logic [15:0] s_axi_araddr = '0;
+  logic        s_axi_arvalid = 1'b0;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready = 1'b1;
+
+  logic        tms = 1'b1;
+  logic        tdi = 1'b0;
+  logic        tdo;
+  logic        tdo_en;
+
+  mbt_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .aclk          (aclk),
+    .aresetn       (aresetn),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .smp0_i        (smp_i[0]),
+    .smp0_q        (smp_q[0]),
+    .smp0_idx      (smp_idx[0]),
+    .smp0_valid    (smp_valid[0]),
+    .smp0_chip     (smp_chip[0]),
+    .smp1_i        (smp_i[1]),
+    .smp1_q        (smp_q[1]),
+    .smp1_idx      (smp_idx[1]),
+    .smp1_valid    (smp_valid[1]),
+    .smp1_chip     (smp_chip[1]),
+    .smp2_i        (smp_i[2]),
+    .smp2_q        (smp_q[2]),
+    .smp2_idx      (smp_idx[2]),
+    .smp2_valid    (smp_valid[2]),
+    .smp2_chip     (smp_chip[2]),
+    .smp3_i        (smp_i[3]),
+    .smp3_q        (smp_q[3]),
+    .smp3_idx      (smp_idx[3]),
+    .smp3_valid    (smp_valid[3]),
+    .smp3_chip     (smp_chip[3]),
+    .beam_i        (beam_i),
+    .beam_q        (beam_q),
+    .beam_valid    (beam_valid),
+    .steer_cmd     (steer_cmd),
+    .steer_valid   (steer_valid),
+    .steer_ready   (steer_ready),
+    .nav_rate_az   (nav_rate_az),
+    .nav_rate_el   (nav_rate_el),
+    .nav_valid     (nav_valid),
+    .nav_ready     (nav_ready),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .tdo_en        (tdo_en)
+  );
+
+  // Run selection
+
+  string  test_name = "workload";
+  real    period_ns = 7.518;
+  int     aclk_phase = 0;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("aclk_phase=%d", aclk_phase));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    axi_trace = $test$plusargs("axi_trace");
+  end
+
+  // Clocks
+  // aclk toggles on every clk rising edge, so it rises on every second one. Its start level picks the phase.
+  initial begin
+    #0.001;
+    aclk = (aclk_phase != 0);
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      aclk = !aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // TAP clock, asynchronous to clk
+  initial begin
+    #3.1;
+    forever #20.0 tck = !tck;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Failure reporting
+
+  task automatic fail(string message);
+    $display("[%0t] cycle %0d: %s", $time, cycle, message);
+    $display("BENCH FAIL");
+    $error("%s", message);
+    $finish;
+  endtask
+
+  task automatic expect_equal(string what, longint seen, longint expected);
+    if (seen !== expected) fail($sformatf("%s: expected 0x%0h, seen 0x%0h", what, expected, seen));
+  endtask
+
+  // Watchdog
+  longint watchdog_cycles = 400000;
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) fail($sformatf("watchdog: run %s did not finish", test_name));
+  end
+
+  // Bench copy of the registers
+
+  filter_cfg_t cfg;
+  int          dwell_len_reg = 1024;
+  int          settle_reg = 16;
+  int          hist_shift_reg = 16;
+  int          init_cell_reg = 36;
+
+  task automatic reset_register_copy();
+    cfg.dt = 32'h0000_0100;
+    cfg.q_theta = 32'h0000_0010;
+    cfg.q_omega = 32'h0000_0010;
+    cfg.q_bias = 32'h0000_0001;
+    cfg.r_angle = 32'h0001_0000;
+    cfg.r_rate = 32'h0001_0000;
+    cfg.slope_az = 32'h0001_0000;
+    cfg.slope_el = 32'h0001_0000;
+    cfg.sigma_floor = 1;
+    cfg.cell_shift = 16;
+    cfg.p0_theta = 32'h0001_0000;
+    cfg.p0_omega = 32'h0001_0000;
+    cfg.p0_bias = 32'h0001_0000;
+    dwell_len_reg = 1024;
+    settle_reg = 16;
+    hist_shift_reg = 16;
+    init_cell_reg = 36;
+  endtask
+
+  function automatic void note_register_write(logic [15:0] address, logic [31:0] data);
+    case ({address[15:2], 2'b00})
+      A_DWELL_LEN: begin
+        dwell_len_reg = data[14:0];
+        if (dwell_len_reg < 1024) dwell_len_reg = 1024;
+        if (dwell_len_reg > 16384) dwell_len_reg = 16384;
+      end
+      A_SETTLE: settle_reg = data[15:0];
+      A_HIST_SHIFT: hist_shift_reg = data[4:0];
+      A_SIGMA_FLOOR: cfg.sigma_floor = data;
+      A_DT: cfg.dt = data;
+      A_Q_THETA: cfg.q_theta = data;
+      A_Q_OMEGA: cfg.q_omega = data;
+      A_Q_BIAS: cfg.q_bias = data;
+      A_R_ANGLE: cfg.r_angle = data;
+      A_R_RATE: cfg.r_rate = data;
+      A_SLOPE_AZ: cfg.slope_az = data;
+      A_SLOPE_EL: cfg.slope_el = data;
+      A_CELL_SHIFT: cfg.cell_shift = (data[4:0] == 0) ? 1 : data[4:0];
+      A_INIT_CELL: init_cell_reg = data[5:0];
+      A_P0_THETA: cfg.p0_theta = data;
+      A_P0_OMEGA: cfg.p0_omega = data;
+      A_P0_BIAS: cfg.p0_bias = data;
+      default: ;
+    endcase
+  endfunction
+
+  // AXI master
+
+  bit axi_busy = 1'b0;
+  int axi_reads_open = 0;
+  int axi_writes_open = 0;
+  int axi_timeout = 400;
+
+  task automatic axi_lock();
+    while (axi_busy) @(posedge aclk);
+    axi_busy = 1'b1;
+  endtask
+
+  task automatic axi_unlock();
+    axi_busy = 1'b0;
+  endtask
+
+  // Bench processes act 1 ns after an aclk edge, where every output already shows the state after the edge, and
+  // a handshake is judged on the values seen before the edge that follows.
+  task automatic aclk_tick();
+    @(posedge aclk);
+    #1.0;
+  endtask
+
+  task automatic axi_wait_write_response(output logic [1:0] resp);
+    int   waited;
+    logic valid;
+    logic ready;
+    waited = 0;
+    forever begin
+      valid = s_axi_bvalid;
+      ready = s_axi_bready;
+      resp = s_axi_bresp;
+      aclk_tick();
+      if (valid && ready) break;
+      if (++waited > axi_timeout) fail("AXI write response never came");
+    end
+  endtask
+
+  task automatic axi_wait_read_response(output logic [31:0] data, output logic [1:0] resp);
+    int   waited;
+    logic valid;
+    logic ready;
+    waited = 0;
+    forever begin
+      valid = s_axi_rvalid;
+      ready = s_axi_rready;
+      data = s_axi_rdata;
+      resp = s_axi_rresp;
+      aclk_tick();
+      if (valid && ready) break;
+      if (++waited > axi_timeout) fail("AXI read response never came");
+    end
+  endtask
+
+  task automatic axi_wait_write_accept(input logic [15:0] address);
+    int   waited;
+    logic address_ready;
+    logic data_ready;
+    waited = 0;
+    forever begin
+      address_ready = s_axi_awready;
+      data_ready = s_axi_wready;
+      aclk_tick();
+      if (address_ready !== data_ready) fail("awready and wready differ");
+      if (address_ready) break;
+      if (++waited > axi_timeout) fail($sformatf("AXI write to 0x%04h never accepted", address));
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+  endtask
+
+  task automatic axi_wait_read_accept(input logic [15:0] address);
+    int   waited;
+    logic ready;
+    waited = 0;
+    forever begin
+      ready = s_axi_arready;
+      aclk_tick();
+      if (ready) break;
+      if (++waited > axi_timeout) fail($sformatf("AXI read of 0x%04h never accepted", address));
+    end
+    s_axi_arvalid = 1'b0;
+  endtask
+
+  task automatic axi_issue_write(input logic [15:0] address, input logic [31:0] data);
+    aclk_tick();
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    axi_wait_write_accept(address);
+  endtask
+
+  task automatic axi_issue_read(input logic [15:0] address);
+    aclk_tick();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    axi_wait_read_accept(address);
+  endtask
+
+  // Transfers from any process go through one server, so that every caller stays small
+  typedef struct {
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] data;
+  } axi_request_t;
+
+  axi_request_t axi_requests [$];
+  int           axi_tickets = 0;
+  int           axi_served = 0;
+  logic [31:0]  axi_result_data;
+  logic [1:0]   axi_result_resp;
+  bit           axi_trace = 1'b0;
+
+  initial begin
+    axi_request_t request;
+    forever begin
+      wait (axi_requests.size() > 0);
+      axi_lock();
+      request = axi_requests.pop_front();
+      if (request.write) begin
+        axi_issue_write(request.address, request.data);
+        axi_wait_write_response(axi_result_resp);
+        axi_result_data = '0;
+        if (axi_result_resp == OKAY) note_register_write(request.address, request.data);
+      end else begin
+        axi_issue_read(request.address);
+        axi_wait_read_response(axi_result_data, axi_result_resp);
+      end
+      if (axi_trace) $display("[%0t] AXI %s 0x%04h: %08h resp %0d", $time, request.write ? "write" : "read",
+                              request.address, request.write ? request.data : axi_result_data, axi_result_resp);
+      axi_served++;
+      axi_unlock();
+      #0.001;
+    end
+  end
+
+  task automatic axi_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              output logic [31:0] result, output logic [1:0] resp);
+    int ticket;
+    ticket = axi_tickets++;
+    axi_requests.push_back('{write: write, address: address, data: data});
+    wait (axi_served > ticket);
+    result = axi_result_data;
+    resp = axi_result_resp;
+  endtask
+
+  task automatic axi_write_resp(input logic [15:0] address, input logic [31:0] data, output logic [1:0] resp);
+    logic [31:0] unused;
+    axi_transfer(1'b1, address, data, unused, resp);
+  endtask
+
+  task automatic axi_read_resp(input logic [15:0] address, output logic [31:0] data, output logic [1:0] resp);
+    axi_transfer(1'b0, address, 32'h0, data, resp);
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data);
+    logic [1:0] resp;
+    axi_write_resp(address, data, resp);
+    if (resp !== OKAY) fail($sformatf("AXI write to 0x%04h answered %0d", address, resp));
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read_resp(address, data, resp);
+    if (resp !== OKAY) fail($sformatf("AXI read of 0x%04h answered %0d", address, resp));
+  endtask
+
+  task automatic axi_check(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    axi_read(address, data);
+    expect_equal($sformatf("%s (0x%04h)", what, address), data, expected);
+  endtask
+
+  task automatic axi_expect_slverr_write(input logic [15:0] address, input logic [31:0] data);
+    logic [1:0] resp;
+    axi_write_resp(address, data, resp);
+    expect_equal($sformatf("write response at 0x%04h", address), resp, SLVERR);
+  endtask
+
+  task automatic axi_expect_slverr_read(input logic [15:0] address);
+    logic [31:0] data;
+    logic [1:0] resp;
+    axi_read_resp(address, data, resp);
+    expect_equal($sformatf("read response at 0x%04h", address), resp, SLVERR);
+    expect_equal($sformatf("read data of an SLVERR at 0x%04h", address), data, 0);
+  endtask
+
+  task automatic axi_read64(input logic [15:0] address, output logic [63:0] word);
+    logic [31:0] low;
+    logic [31:0] high;
+    axi_read(address, low);
+    axi_read(address + 16'd4, high);
+    word = {high, low};
+  endtask
+
+  // Count every response against its request, so a stale or repeated answer is caught
+  always @(posedge aclk) begin
+    if (axi_trace && (s_axi_arvalid || s_axi_rvalid || s_axi_awvalid || s_axi_bvalid))
+      $display("[%0t] aclk: ar %b/%b r %b/%b aw %b/%b w %b/%b b %b/%b", $time, s_axi_arvalid, s_axi_arready,
+               s_axi_rvalid, s_axi_rready, s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready,
+               s_axi_bvalid, s_axi_bready);
+    if (s_axi_rvalid && s_axi_rready && axi_reads_open == 0) fail("read response with no read outstanding");
+    if (s_axi_bvalid && s_axi_bready && axi_writes_open == 0) fail("write response with no write outstanding");
+    if (s_axi_arvalid && s_axi_arready) axi_reads_open++;
+    if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) axi_writes_open++;
+    if (s_axi_rvalid && s_axi_rready) axi_reads_open--;
+    if (s_axi_bvalid && s_axi_bready) axi_writes_open--;
+  end
+
+  // Keep every ready low in reset, judged once the first resets have acted
+  always @(posedge aclk) begin
+    if (cycle >= 2) begin
+      if (!aresetn && (s_axi_awready || s_axi_wready || s_axi_arready)) fail("AXI ready high during aresetn");
+      if (!rst_n && (s_axi_awready || s_axi_wready || s_axi_arready)) fail("AXI ready high during rst_n");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cycle >= 2) begin
+      if (!rst_n && nav_ready) fail("nav_ready high during rst_n");
+      if (!rst_n && beam_valid) fail("beam_valid high during rst_n");
+      if (!rst_n && steer_valid) fail("steer_valid high during rst_n");
+      if (rst_n && !test_mode && scan_out !== '0) fail("scan_out not low in functional use");
+    end
+  end
+
+  // TAP master
+
+  bit tap_check_enable = 1'b1;
+
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_idle(int count);
+    bit unused;
+    for (int i = 0; i < count; i++) tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_logic_reset();
+    bit unused;
+    for (int i = 0; i < 5; i++) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_shift_ir(input logic [3:0] code, output logic [3:0] captured);
+    bit out;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], out);
+      captured[i] = out;
+      if (tap_check_enable && tdo_en !== 1'b1) fail("tdo_en low in Shift-IR");
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (tdo_en !== 1'b0) fail("tdo_en high in Run-Test/Idle");
+  endtask
+
+  task automatic tap_shift_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
+    bit out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], out);
+      data_out[i] = out;
+      if (tap_check_enable && tdo_en !== 1'b1) fail("tdo_en low in Shift-DR");
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_shift_ir(code, captured);
+    expect_equal("Capture-IR value", captured, 4'b0001);
+  endtask
+
+  task automatic tap_check_idcode();
+    logic [31:0] value;
+    tap_instruction(IR_IDCODE);
+    tap_shift_dr(32, 32'h0, value);
+    expect_equal("IDCODE", value, 32'h1000_A001);
+  endtask
+
+  task automatic tap_bist_status(output logic [31:0] status);
+    tap_instruction(IR_BIST_STATUS);
+    tap_shift_dr(32, 32'h0, status);
+  endtask
+
+  task automatic tap_bist_start();
+    logic [31:0] unused;
+    tap_instruction(IR_BIST_CTRL);
+    tap_shift_dr(1, 32'h1, unused);
+  endtask
+
+  // Phase table contents
+  // Offset weights change little between cells and have no Q part, so the monopulse ratio stays within
+  // 7/16 and the loop keeps to the nine cells around the centre.
+
+  logic [63:0] table_copy [4][256];
+  bit          table_known [4][256];
+
+  function automatic logic [5:0] field6(int value);
+    return 6'(value);
+  endfunction
+
+  function automatic logic [63:0] table_word(int part, int cell_id, int subarray, int version);
+    int combine_i;
+    int combine_q;
+    int az_offset;
+    int el_offset;
+    int cell_term;
+    combine_i = ((cell_id * 7 + part * 5 + subarray * 3 + version * 11) % 41) - 20;
+    combine_q = ((cell_id * 3 + part * 13 + subarray * 9 + version * 5) % 37) - 18;
+    az_offset = (subarray == 0) ? 6 : (subarray == 1) ? -6 : (subarray == 2) ? 3 : -3;
+    el_offset = (subarray < 2) ? 4 : -4;
+    cell_term = (cell_id % 3) - 1;
+    return {4'(part + subarray + version),
+            6'd0, field6(16 - el_offset), 6'd0, field6(16 + el_offset + cell_term),
+            6'd0, field6(16 - az_offset), 6'd0, field6(16 + az_offset + cell_term),
+            field6(combine_q), field6(combine_i)};
+  endfunction
+
+  function automatic logic [15:0] table_address(int part, int word);
+    return A_TABLE + 16'(part * 16'h0800) + 16'(word * 8);
+  endfunction
+
+  task automatic write_table_word(int part, int word, logic [63:0] value);
+    axi_write(table_address(part, word), value[31:0]);
+    axi_write(table_address(part, word) + 16'd4, value[63:32]);
+    table_copy[part][word] = value;
+    table_known[part][word] = 1'b1;
+  endtask
+
+  task automatic write_cell(int cell_id, int version);
+    for (int part = 0; part < 4; part++) begin
+      for (int j = 0; j < 4; j++) write_table_word(part, 4 * cell_id + j, table_word(part, cell_id, j, version));
+    end
+  endtask
+
+  function automatic int cell_of(int ia, int ie);
+    return 8 * (ie + 4) + (ia + 4);
+  endfunction
+
+  int table_version = 0;
+
+  task automatic load_tables();
+    $display("[%0t] loading the phase tables, version %0d", $time, table_version);
+    for (int ie = -1; ie <= 1; ie++) begin
+      for (int ia = -1; ia <= 1; ia++) write_cell(cell_of(ia, ie), table_version);
+    end
+  endtask
+
+  // Sample source
+  // Slots are four clk cycles from the bench's start, and a port sends index n of a slot in its cycle n. Every
+  // slot's samples are logged so that the model can rebuild the lane sums once the dwell grid is known.
+
+  typedef enum int {SLOT_NORMAL, SLOT_BLANKED} slot_kind_t;
+
+  logic [15:0] log_i [SLOTS][16];
+  logic [15:0] log_q [SLOTS][16];
+  logic        log_chip [SLOTS][16];
+  logic [3:0]  log_valid [SLOTS][4];
+  slot_kind_t  log_kind [SLOTS];
+  bit          log_in_reset [SLOTS];
+
+  bit     source_on = 1'b0;
+  longint slot = 0;
+  int     phase_in_slot = 0;
+  bit     port_silent [4] = '{default: 1'b0};
+  longint drop_slot = -1;
+  longint resume_slot = -1;
+  int     drop_port = 0;
+  int     drop_index = 1;
+  bit     zero_dwell [MAX_DWELLS];
+  bit     full_scale_dwell [MAX_DWELLS];
+  bit     force_zero = 1'b0;
+  int     seed = 1;
+
+  function automatic int hash(int a, int b, int c);
+    int unsigned h;
+    h = 32'h9E37_79B9 ^ (a * 32'h85EB_CA6B) ^ (b * 32'hC2B2_AE35) ^ (c * 32'h27D4_EB2F) ^ (seed * 32'h1656_67B1);
+    h = h ^ (h >> 15);
+    h = h * 32'h2C1B_3C6D;
+    h = h ^ (h >> 12);
+    h = h * 32'h297A_2D39;
+    h = h ^ (h >> 15);
+    return int'(h & 32'h7FFF_FFFF);
+  endfunction
+
+  // Tracking state of the bench
+  typedef enum int {TRACK_IDLE, TRACK_WAIT, TRACK_RUN} track_state_t;
+
+  track_state_t track_state = TRACK_IDLE;
+  int           track_epoch = 0;
+  longint       dwell_start [MAX_DWELLS + 1];
+  int           dwell_length [MAX_DWELLS];
+  int           dwells_known = 0;
+
+  // Length of a dwell, the next one taking the register as it stands
+  function automatic int length_of(int d);
+    return (d < dwells_known) ? dwell_length[d] : dwell_len_reg;
+  endfunction
+
+  // Dwell of a slot once the grid is known, else -1
+  function automatic int dwell_of(longint s);
+    if (track_state != TRACK_RUN) return -1;
+    if (s < dwell_start[0]) return -1;
+    for (int d = 0; d <= dwells_known && d < MAX_DWELLS; d++) begin
+      if (s >= dwell_start[d] && s < dwell_start[d] + length_of(d)) return d;
+    end
+    return -1;
+  endfunction
+
+  // Steering batch state seen at the port
+  bit     batch_open = 1'b0;
+  longint release_slot = -1000;
+  longint accept_slot = -1000;
+  int     batch_count = 0;
+
+  // Pattern of a dwell: one amplitude per subarray, one phase for the dwell
+  // The amplitudes lean towards one side in each axis for two dwells at a time, so the loop walks across cells.
+  function automatic void base_sample(int d, int part, int subarray, output int s_i, output int s_q);
+    int amplitude;
+    int c;
+    int s;
+    int phase;
+    int lean_az;
+    int lean_el;
+    lean_az = hash(d / 2, 1, 2) % 3 - 1;
+    lean_el = hash(d / 2, 3, 4) % 3 - 1;
+    amplitude = 3000 + 100 * part + hash(d, part, subarray) % 300;
+    amplitude += 2400 * lean_az * ((subarray % 2 == 0) ? 1 : -1);
+    amplitude += 2400 * lean_el * ((subarray < 2) ? 1 : -1);
+    phase = hash(d, 7, 7) % 8;
+    case (phase)
+      0: begin c = 5; s = 0; end
+      1: begin c = 4; s = 3; end
+      2: begin c = 3; s = 4; end
+      3: begin c = 0; s = 5; end
+      4: begin c = -3; s = 4; end
+      5: begin c = -4; s = -3; end
+      6: begin c = -5; s = 0; end
+      default: begin c = 3; s = -4; end
+    endcase
+    s_i = amplitude * c / 5;
+    s_q = amplitude * s / 5;
+  endfunction
+
+  function automatic logic slot_is_zero(longint s, int d);
+    longint r;
+    if (force_zero) return 1'b1;
+    if (d < 0) return 1'b0;
+    if (zero_dwell[d]) return 1'b1;
+    r = s - dwell_start[d];
+    if (r >= length_of(d) - 2) return 1'b1;
+    if (d > 0 && r < 4) return 1'b1;
+    if (drop_slot >= 0 && s >= drop_slot - 3 && s <= drop_slot + 3) return 1'b1;
+    if (resume_slot >= 0 && s >= resume_slot && s <= resume_slot + 3) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Blanking class of a slot: 0 counted, 1 blanked, 2 zero
+  // The edges of the blanking window carry zeros because their exact cycle is free.
+  function automatic int blank_class(longint s);
+    if (batch_open) return (s < release_slot + 3) ? 2 : 1;
+    if (accept_slot >= release_slot && s < accept_slot + settle_reg + 3) begin
+      if (s >= release_slot + 3 && s < accept_slot + settle_reg - 3) return 1;
+      return 2;
+    end
+    return 0;
+  endfunction
+
+  task automatic plan_slot(longint s);
+    int index;
+    int d;
+    int pattern_dwell;
+    int blank;
+    int s_i;
+    int s_q;
+    int noise_i;
+    int noise_q;
+    logic chip;
+    logic zero;
+
+    index = int'(s % SLOTS);
+    d = dwell_of(s);
+    pattern_dwell = (d < 0) ? ((track_state == TRACK_RUN) ? dwells_known : 0) : d;
+    blank = blank_class(s);
+    zero = slot_is_zero(s, d) || blank == 2;
+    log_kind[index] = (blank == 1) ? SLOT_BLANKED : SLOT_NORMAL;
+    log_in_reset[index] = !rst_n;
+
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        base_sample(pattern_dwell, k, j, s_i, s_q);
+        noise_i = hash(int'(s), k, j) % 128 - 64;
+        noise_q = hash(int'(s), j, k + 9) % 128 - 64;
+        chip = hash(int'(s), k * 4 + j, 99) % 2;
+        s_i += noise_i;
+        s_q += noise_q;
+        if (pattern_dwell < MAX_DWELLS && full_scale_dwell[pattern_dwell]) begin
+          s_i = 32768;
+          s_q = (j % 2 == 0) ? 32768 : -32767;
+          chip = 1'b1;
+        end
+        if (zero) begin
+          s_i = 0;
+          s_q = 0;
+        end
+        log_chip[index][4 * k + j] = chip;
+        log_i[index][4 * k + j] = 16'(chip ? -s_i : s_i);
+        log_q[index][4 * k + j] = 16'(chip ? -s_q : s_q);
+      end
+      log_valid[index][k] = port_silent[k] ? 4'b0000 : 4'b1111;
+      if (s == drop_slot && k == drop_port) log_valid[index][k][drop_index] = 1'b0;
+    end
+  endtask
+
+  // Periods that the combiner must add, oldest first
+  typedef struct {
+    longint slot;
+    longint index3_cycle;
+    bit     optional;
+  } period_t;
+
+  period_t beam_queue [$];
+  longint  reset_release_cycle = 0;
+  int      latency_worst = 0;
+  int      interval_worst = 0;
+  longint  last_beam_cycle = -1;
+  longint  last_beam_slot = -1;
+  int      beams_checked = 0;
+
+  // The source works on the falling edge, so every monitor of the rising edge has settled before it plans a slot
+  longint index3_cycle = 0;
+
+  always @(negedge clk) begin
+    int index;
+    logic complete;
+
+    // Log the finished slot
+    if (phase_in_slot == 0) begin
+      if (slot > 0) begin
+        index = int'((slot - 1) % SLOTS);
+        complete = 1'b1;
+        for (int k = 0; k < 4; k++) complete &= (log_valid[index][k] == 4'hF);
+        // Periods that start within a few cycles of the core reset release may be ignored
+        if (complete && rst_n && !log_in_reset[index]) begin
+          beam_queue.push_back('{slot: slot - 1, index3_cycle: index3_cycle,
+                                 optional: index3_cycle < reset_release_cycle + 40});
+        end
+      end
+      if (source_on) plan_slot(slot);
+      else begin
+        index = int'(slot % SLOTS);
+        for (int k = 0; k < 4; k++) log_valid[index][k] = 4'b0000;
+        log_kind[index] = SLOT_NORMAL;
+        log_in_reset[index] = !rst_n;
+      end
+    end
+
+    // Drive the ports
+    index = int'(slot % SLOTS);
+    for (int k = 0; k < 4; k++) begin
+      smp_i[k] <= log_i[index][4 * k + phase_in_slot];
+      smp_q[k] <= log_q[index][4 * k + phase_in_slot];
+      smp_chip[k] <= log_chip[index][4 * k + phase_in_slot];
+      smp_idx[k] <= 2'(phase_in_slot);
+      smp_valid[k] <= log_valid[index][k][phase_in_slot];
+    end
+
+    if (phase_in_slot == 3) begin
+      index3_cycle = cycle;
+      slot <= slot + 1;
+    end
+    phase_in_slot <= (phase_in_slot + 1) % 4;
+  end
+
+  initial begin
+    for (int k = 0; k < 4; k++) begin
+      smp_i[k] = '0;
+      smp_q[k] = '0;
+      smp_idx[k] = '0;
+      smp_valid[k] = 1'b0;
+      smp_chip[k] = 1'b0;
+    end
+  end
+
+  // Active weights
+  // A switch is entered for the dwell whose start released a batch (or dwell 0); every beam sample after it must
+  // use its words, and every one before it the previous words.
+
+  typedef struct {
+    longint      slot;
+    int          cell_id;
+    logic [63:0] words [16];
+  } switch_t;
+
+  switch_t switches [$];
+  bit      weights_known = 1'b0;
+  bit      anchor_armed = 1'b0;
+  switch_t anchor_candidate;
+
+  function automatic switch_t switch_for_cell(longint s, int cell_id);
+    switch_t entry;
+    entry.slot = s;
+    entry.cell_id = cell_id;
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) entry.words[4 * k + j] = table_copy[k][4 * cell_id + j];
+    end
+    return entry;
+  endfunction
+
+  function automatic int switch_index(longint s);
+    int found;
+    found = -1;
+    foreach (switches[n]) if (switches[n].slot <= s) found = n;
+    return found;
+  endfunction
+
+  function automatic void expected_beam(longint s, logic [63:0] words [16], output logic [15:0] out_i,
+                                        output logic [15:0] out_q);
+    int index;
+    int psum_i [4];
+    int psum_q [4];
+    int p_i;
+    int p_q;
+    index = int'(s % SLOTS);
+    for (int k = 0; k < 4; k++) begin
+      psum_i[k] = 0;
+      psum_q[k] = 0;
+      for (int j = 0; j < 4; j++) begin
+        product(despread(log_i[index][4 * k + j], log_chip[index][4 * k + j]),
+                despread(log_q[index][4 * k + j], log_chip[index][4 * k + j]),
+                words[4 * k + j], 0, p_i, p_q);
+        psum_i[k] += p_i;
+        psum_q[k] += p_q;
+      end
+    end
+    combine(psum_i, psum_q, out_i, out_q);
+  endfunction
+
+  // Beam checks
+  always @(posedge clk) begin
+    period_t     period;
+    logic [15:0] want_i;
+    logic [15:0] want_q;
+    logic [15:0] new_i;
+    logic [15:0] new_q;
+    int          n;
+    int          latency;
+
+    if (!rst_n) beam_queue.delete();
+    while (beam_queue.size() > 0 && beam_queue[0].optional && cycle - beam_queue[0].index3_cycle > 10)
+      void'(beam_queue.pop_front());
+    if (rst_n && beam_valid) begin
+      if (beam_queue.size() == 0) fail("beam_valid with no complete period behind it");
+      period = beam_queue.pop_front();
+      latency = int'(cycle - period.index3_cycle);
+      if (latency > latency_worst) latency_worst = latency;
+      if (last_beam_slot == period.slot - 1) begin
+        if (cycle - last_beam_cycle > interval_worst) interval_worst = int'(cycle - last_beam_cycle);
+      end
+      last_beam_cycle = cycle;
+      last_beam_slot = period.slot;
+
+      if (track_state == TRACK_WAIT) begin
+        expected_beam(period.slot, anchor_candidate.words, new_i, new_q);
+        n = switch_index(period.slot);
+        // Dwell 0 is the first period that changes to the new weights
+        if ({beam_i, beam_q} === {new_i, new_q} && (new_i != 0 || new_q != 0)) begin
+          if (weights_known && n >= 0) expected_beam(period.slot, switches[n].words, want_i, want_q);
+          if (anchor_armed && (!weights_known || n < 0 || {want_i, want_q} !== {new_i, new_q})) anchor_dwell(period.slot);
+        end else if ({beam_i, beam_q} !== {new_i, new_q}) begin
+          anchor_armed = 1'b1;
+        end
+        if (track_state != TRACK_RUN && weights_known && n >= 0) begin
+          expected_beam(period.slot, switches[n].words, want_i, want_q);
+          if ({beam_i, beam_q} !== {want_i, want_q}) begin
+            fail($sformatf("beam of slot %0d before dwell 0: expected %04h %04h, seen %04h %04h",
+                           period.slot, want_i, want_q, beam_i, beam_q));
+          end
+        end
+      end else if (weights_known) begin
+        n = switch_index(period.slot);
+        if (n >= 0) begin
+          expected_beam(period.slot, switches[n].words, want_i, want_q);
+          if ({beam_i, beam_q} !== {want_i, want_q}) begin
+            fail($sformatf("beam of slot %0d (cell %0d): expected %04h %04h, seen %04h %04h",
+                           period.slot, switches[n].cell_id, want_i, want_q, beam_i, beam_q));
+          end
+          beams_checked++;
+        end
+      end
+    end
+
+    // A complete period must come out within the latency limit
+    if (beam_queue.size() > 0 && cycle - beam_queue[0].index3_cycle > 12) begin
+      fail($sformatf("no combined sample for slot %0d", beam_queue[0].slot));
+    end
+  end
+
+  // Dwell grid, model and scoreboard
+
+  axis_t       model_az;
+  axis_t       model_el;
+  int          model_skips = 0;
+  logic [3:0]  errors_dont_care = '0;
+
+  axis_t       exp_az [MAX_DWELLS];
+  axis_t       exp_el [MAX_DWELLS];
+  int          exp_skips [MAX_DWELLS];
+  logic [47:0] exp_beam_record [MAX_DWELLS];
+  logic [47:0] exp_nav_record [MAX_DWELLS];
+  logic [63:0] exp_history [MAX_DWELLS][16];
+  bit          history_care [MAX_DWELLS][4];
+  bit          exp_complete [MAX_DWELLS];
+  bit          exp_pointing [MAX_DWELLS];
+  logic [31:0] exp_command [MAX_DWELLS];
+  int          exp_cell [MAX_DWELLS];
+  int          exp_age_base [MAX_DWELLS];
+  bit          exp_age_known [MAX_DWELLS];
+  bit          dwell_done [MAX_DWELLS];
+  int          released_dwell = -1;
+  int          age_offset = -1;
+  int          update_cycles_worst = 0;
+  int          update_cycles_of [MAX_DWELLS];
+  longint      dwell_end_time [MAX_DWELLS];
+
+  // Inertial samples in slots
+  typedef struct {
+    longint      slot;
+    logic [23:0] rate_az;
+    logic [23:0] rate_el;
+  } nav_t;
+
+  nav_t nav_log [$];
+
+  task automatic anchor_dwell(longint s);
+    $display("[%0t] dwell 0 starts at slot %0d (cell %0d)", $time, s, anchor_candidate.cell_id);
+    anchor_candidate.slot = s;
+    switches.push_back(anchor_candidate);
+    weights_known = 1'b1;
+    dwell_start[0] = s;
+    dwell_length[0] = dwell_len_reg;
+    dwell_start[1] = s + dwell_len_reg;
+    dwells_known = 1;
+    track_state = TRACK_RUN;
+  endtask
+
+  // Extend the grid as dwells start; the length is sampled at the start
+  always @(posedge clk) begin
+    if (track_state == TRACK_RUN && phase_in_slot == 0 && dwells_known < MAX_DWELLS) begin
+      if (slot == dwell_start[dwells_known]) begin
+        dwell_length[dwells_known] = dwell_len_reg;
+        dwell_start[dwells_known + 1] = dwell_start[dwells_known] + dwell_len_reg;
+        model_dwell(dwells_known - 1);
+        dwells_known++;
+      end
+    end
+  end
+
+  function automatic int nav_age_base(int d, output bit arrived, output nav_t latest);
+    int age;
+    arrived = 1'b0;
+    latest = '{slot: -1, rate_az: '0, rate_el: '0};
+    age = 0;
+    foreach (nav_log[n]) begin
+      if (nav_log[n].slot < dwell_start[d + 1]) latest = nav_log[n];
+    end
+    if (latest.slot < 0) return -1;
+    if (latest.slot >= dwell_start[d]) arrived = 1'b1;
+    for (int e = 0; e <= d; e++) begin
+      if (dwell_start[e + 1] > latest.slot && dwell_start[e] > latest.slot) age++;
+    end
+    return age;
+  endfunction
+
+  task automatic model_dwell(int d);
+    longint      acc_i [4][4][5];
+    longint      acc_q [4][4][5];
+    longint      lane_i [5];
+    longint      lane_q [5];
+    longint      hist_i [4];
+    longint      hist_q [4];
+    int          periods [4];
+    bit          silent [4];
+    int          index;
+    int          n;
+    int          s_i;
+    int          s_q;
+    int          p_i;
+    int          p_q;
+    logic [63:0] words [16];
+    update_t     result;
+    bit          complete;
+    bit          nav_new;
+    nav_t        latest;
+    int          age;
+    logic [2:0]  age_bits;
+
+    n = switch_index(dwell_start[d]);
+    words = switches[n].words;
+    for (int k = 0; k < 4; k++) begin
+      periods[k] = 0;
+      silent[k] = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        for (int set = 0; set < 5; set++) begin
+          acc_i[k][j][set] = 0;
+          acc_q[k][j][set] = 0;
+        end
+      end
+    end
+
+    // Accumulate the logged samples
+    for (longint s = dwell_start[d]; s < dwell_start[d + 1]; s++) begin
+      index = int'(s % SLOTS);
+      for (int k = 0; k < 4; k++) begin
+        if (log_valid[index][k] == 4'hF) periods[k]++;
+        if (log_valid[index][k] == 4'h0) silent[k] = 1'b1;
+        if (log_kind[index] == SLOT_BLANKED) continue;
+        for (int j = 0; j < 4; j++) begin
+          if (!log_valid[index][k][j]) continue;
+          s_i = despread(log_i[index][4 * k + j], log_chip[index][4 * k + j]);
+          s_q = despread(log_q[index][4 * k + j], log_chip[index][4 * k + j]);
+          for (int set = 1; set < 5; set++) begin
+            product(s_i, s_q, words[4 * k + j], set, p_i, p_q);
+            acc_i[k][j][set] += p_i;
+            acc_q[k][j][set] += p_q;
+          end
+        end
+      end
+    end
+
+    // History words and lane sums
+    complete = 1'b1;
+    for (int set = 0; set < 5; set++) begin
+      lane_i[set] = 0;
+      lane_q[set] = 0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (periods[k] != dwell_length[d]) complete = 1'b0;
+      history_care[d][k] = !silent[k];
+      for (int j = 0; j < 4; j++) begin
+        for (int l = 0; l < 4; l++) begin
+          hist_i[l] = acc_i[k][j][lane_set(l, LANES, d)];
+          hist_q[l] = acc_q[k][j][lane_set(l, LANES, d)];
+        end
+        exp_history[d][4 * k + j] = history_word(hist_i, hist_q, LANES, hist_shift_reg);
+        for (int set = 1; set < 5; set++) begin
+          lane_i[set] += acc_i[k][j][set];
+          lane_q[set] += acc_q[k][j][set];
+        end
+      end
+    end
+
+    // Inertial capture
+    age = nav_age_base(d, nav_new, latest);
+    exp_age_known[d] = (age >= 0);
+    exp_age_base[d] = age;
+    exp_nav_record[d] = nav_record(latest.rate_az, latest.rate_el);
+
+    // Filter
+    exp_complete[d] = complete;
+    exp_pointing[d] = 1'b0;
+    if (complete) begin
+      result = filter_update(model_az, model_el, lane_i, lane_q, LANES, d, nav_new, latest.rate_az,
+                             latest.rate_el, cfg);
+      model_az = result.az;
+      model_el = result.el;
+      model_skips += result.skips;
+      if (model_skips > 65535) model_skips = 65535;
+      exp_pointing[d] = 1'b1;
+      exp_cell[d] = result.cell_id;
+      exp_command[d] = steer_command(0, result.cell_id, result.az_code, result.el_code);
+      if (!table_known[0][4 * result.cell_id]) fail($sformatf("model pointing left the loaded cells: cell %0d", result.cell_id));
+      age_bits = 3'(age < 0 ? 0 : age);
+      exp_beam_record[d] = beam_record(model_az.theta, model_el.theta, result.az_updated, result.el_updated,
+                                       result.skipped, 1'b0, result.rate_applied, age_bits);
+    end else begin
+      age_bits = 3'(age < 0 ? 0 : age);
+      exp_beam_record[d] = beam_record(model_az.theta, model_el.theta, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, age_bits);
+    end
+    exp_az[d] = model_az;
+    exp_el[d] = model_el;
+    exp_skips[d] = model_skips;
+    dwell_done[d] = 1'b1;
+    $display("[%0t] dwell %0d modelled: %s, periods %0d %0d %0d %0d, theta %0d %0d, cell %0d", $time, d,
+             complete ? "complete" : "incomplete", periods[0], periods[1], periods[2], periods[3],
+             model_az.theta, model_el.theta, complete ? exp_cell[d] : -1);
+  endtask
+
+  // Steering batches
+  logic [31:0] held_cmd;
+  bit          held_valid = 1'b0;
+  int          batch_source = -1;
+  int          batches_seen = 0;
+
+  always @(posedge clk) begin
+    int d;
+    int n;
+    if (!rst_n) begin
+      held_valid = 1'b0;
+      batch_open = 1'b0;
+      batch_count = 0;
+    end else begin
+      if (held_valid && (steer_valid !== 1'b1 || steer_cmd !== held_cmd)) fail("steering command changed before acceptance");
+      held_valid = steer_valid && !steer_ready;
+      held_cmd = steer_cmd;
+
+      if (steer_valid && !batch_open) begin
+        // Release: the batch must belong to a dwell start and carry the newest pointing
+        batch_open = 1'b1;
+        batch_count = 0;
+        release_slot = slot;
+        d = -1;
+        for (int e = 1; e < dwells_known + 1; e++) begin
+          if (slot >= dwell_start[e] - 3 && slot <= dwell_start[e] + 2) d = e;
+        end
+        if (track_state != TRACK_RUN || d < 0) fail($sformatf("steering batch released away from a dwell start (slot %0d)", slot));
+        batch_source = -1;
+        for (int e = 0; e <= d - 2; e++) if (exp_pointing[e] && e > released_dwell) batch_source = e;
+        if (batch_source < 0) fail($sformatf("steering batch at dwell %0d with no new pointing", d));
+        released_dwell = batch_source;
+        switches.push_back(switch_for_cell(dwell_start[d], exp_cell[batch_source]));
+        batches_seen++;
+        $display("[%0t] batch released at dwell %0d with the pointing of dwell %0d (cell %0d)", $time, d,
+                 batch_source, exp_cell[batch_source]);
+      end
+
+      if (steer_valid && steer_ready) begin
+        if (axi_trace) $display("[%0t] steering command %08h accepted at slot %0d", $time, steer_cmd, slot);
+        if (!batch_open) fail("steering command outside a batch");
+        expect_equal($sformatf("steering command %0d of the batch from dwell %0d", batch_count, batch_source),
+                     steer_cmd, exp_command[batch_source] | (32'(batch_count) << 28));
+        batch_count++;
+        if (batch_count == 16) begin
+          batch_open = 1'b0;
+          accept_slot = slot;
+        end
+      end
+    end
+  end
+
+  // A batch must go out at every dwell start where one is due
+  bit hold_on = 1'b0;
+  longint hold_changed_slot = -100000;
+
+  always @(posedge clk) begin
+    int d;
+    if (track_state == TRACK_RUN && !hold_on && phase_in_slot == 0) begin
+      for (int e = 2; e < dwells_known; e++) begin
+        if (slot == dwell_start[e] + 4 && dwell_start[e] > hold_changed_slot + 600) begin
+          d = -1;
+          for (int f = 0; f <= e - 2; f++) if (exp_pointing[f] && f > released_dwell) d = f;
+          if (d >= 0 && !batch_open && accept_slot < dwell_start[e] - 8 && release_slot < dwell_start[e] - 8)
+            fail($sformatf("no steering batch at the start of dwell %0d for the pointing of dwell %0d", e, d));
+        end
+      end
+    end
+  end
+
+  // Serializer acceptance, driven on the clock edge like the sample ports
+  always @(posedge clk) begin
+    steer_ready <= steer_ready_random ? (hash(int'(cycle), 3, 5) % 3 != 0) : steer_ready_want;
+  end
+
+  // Inertial source
+  task automatic nav_send(logic [23:0] rate_az, logic [23:0] rate_el);
+    int waited;
+    logic ready;
+    int d;
+    longint r;
+    // Keep samples away from dwell starts, where the capture cycle is free
+    forever begin
+      d = dwell_of(slot);
+      if (d < 0) break;
+      r = slot - dwell_start[d];
+      if (r > 8 && r < dwell_length[d] - 8) break;
+      @(posedge clk);
+    end
+    @(posedge clk);
+    #1.0;
+    nav_rate_az = rate_az;
+    nav_rate_el = rate_el;
+    nav_valid = 1'b1;
+    waited = 0;
+    forever begin
+      ready = nav_ready;
+      @(posedge clk);
+      #1.0;
+      if (ready) break;
+      if (++waited > 1000) fail("nav_ready never rose");
+    end
+    nav_valid = 1'b0;
+    nav_log.push_back('{slot: slot, rate_az: rate_az, rate_el: rate_el});
+  endtask
+
+  // Tracking control
+
+  task automatic configure_filter();
+    axi_write(A_CELL_SHIFT, 14);
+    axi_write(A_SLOPE_AZ, 32'h0001_0000);
+    axi_write(A_SLOPE_EL, 32'h0000_C000);
+    axi_write(A_DT, 32'h0000_0400);
+    axi_write(A_R_ANGLE, 32'h0000_8000);
+    axi_write(A_HIST_SHIFT, 20);
+    axi_write(A_SIGMA_FLOOR, 32'd64);
+  endtask
+
+  task automatic start_tracking();
+    model_az = start_axis(cfg);
+    model_el = start_axis(cfg);
+    for (int d = 0; d < MAX_DWELLS; d++) begin
+      dwell_done[d] = 1'b0;
+      exp_pointing[d] = 1'b0;
+    end
+    released_dwell = -1;
+    batch_open = 1'b0;
+    dwells_known = 0;
+    anchor_candidate = switch_for_cell(0, init_cell_reg);
+    anchor_armed = 1'b0;
+    track_state = TRACK_WAIT;
+    track_epoch++;
+    axi_write(A_CTRL, 32'h1);
+    $display("[%0t] tracking enabled", $time);
+  endtask
+
+  task automatic stop_tracking_view();
+    track_state = TRACK_IDLE;
+    track_epoch++;
+  endtask
+
+  task automatic wait_slots(longint count);
+    longint target;
+    target = slot + count;
+    while (slot < target) @(posedge clk);
+  endtask
+
+  task automatic wait_slot(longint target);
+    while (slot < target) @(posedge clk);
+  endtask
+
+  task automatic wait_dwell_slot(int d, longint offset);
+    int waited;
+    waited = 0;
+    while (track_state != TRACK_RUN || dwells_known < (d > 0 ? d : 1) || slot < dwell_start[d] + offset) begin
+      @(posedge clk);
+      if (++waited > 300000) fail($sformatf("slot %0d of dwell %0d never came", offset, d));
+    end
+  endtask
+
+  task automatic wait_dwell_start(int d);
+    int waited;
+    waited = 0;
+    while (track_state != TRACK_RUN || dwells_known <= d || slot < dwell_start[d]) begin
+      @(posedge clk);
+      if (++waited > 300000) fail($sformatf("dwell %0d never started", d));
+    end
+  endtask
+
+  // Per-dwell checks over AXI
+
+  task automatic check_dwell(int d);
+    logic [31:0] value;
+    logic [63:0] word;
+    int          epoch;
+    logic [2:0]  age_seen;
+    int          age_want;
+
+    epoch = track_epoch;
+    while (epoch == track_epoch &&
+           !(track_state == TRACK_RUN && dwells_known > d && slot >= dwell_start[d + 1] + CHECK_DELAY))
+      @(posedge clk);
+    if (epoch != track_epoch || !dwell_done[d]) return;
+
+    // Registers first, before the next update can change them
+    axi_read(A_DWELL_NUM, value);
+    if (exp_complete[d] || value[7:0] == 8'(d)) expect_equal($sformatf("DWELL_NUM after dwell %0d", d), value[7:0], 8'(d));
+    axi_check(A_THETA_AZ, exp_az[d].theta, $sformatf("THETA_AZ after dwell %0d", d));
+    axi_check(A_THETA_AZ + 4, exp_az[d].omega, $sformatf("OMEGA_AZ after dwell %0d", d));
+    axi_check(A_THETA_AZ + 8, exp_az[d].bias, $sformatf("BIAS_AZ after dwell %0d", d));
+    axi_check(A_THETA_AZ + 12, exp_el[d].theta, $sformatf("THETA_EL after dwell %0d", d));
+    axi_check(A_THETA_AZ + 16, exp_el[d].omega, $sformatf("OMEGA_EL after dwell %0d", d));
+    axi_check(A_THETA_AZ + 20, exp_el[d].bias, $sformatf("BIAS_EL after dwell %0d", d));
+    axi_check(A_SKIP_COUNT, exp_skips[d], $sformatf("SKIP_COUNT after dwell %0d", d));
+    axi_read(A_CELL, value);
+    expect_equal($sformatf("CELL during dwell %0d", d + 1), value[5:0], switches[switch_index(slot)].cell_id);
+    if (exp_complete[d]) begin
+      axi_read(A_UPDATE_CYCLES, value);
+      if (value[15:0] == 0 || value[15:0] > 1000) fail($sformatf("UPDATE_CYCLES of dwell %0d is %0d", d, value[15:0]));
+      if (value[15:0] > update_cycles_worst) update_cycles_worst = value[15:0];
+      update_cycles_of[d] = value[15:0];
+    end
+    if (slot >= dwell_start[d + 2] && epoch == track_epoch) fail($sformatf("bench read dwell %0d too late", d));
+    if (epoch != track_epoch) return;
+
+    // Records
+    axi_read64(A_BEAM_STATE + 16'(8 * (d % 256)), word);
+    if (exp_age_known[d]) begin
+      age_seen = word[47:45];
+      age_want = exp_age_base[d];
+      if (age_offset < 0 && (age_seen == 3'(age_want) || age_seen == 3'(age_want + 1))) age_offset = age_seen - age_want;
+      age_want = age_want + (age_offset < 0 ? 0 : age_offset);
+      if (age_want > 7) age_want = 7;
+      expect_equal($sformatf("inertial age of dwell %0d", d), age_seen, age_want);
+    end
+    word[47:45] = exp_beam_record[d][47:45];
+    expect_equal($sformatf("beam state record of dwell %0d", d), word[47:0], exp_beam_record[d]);
+    if (word[63:48] !== 16'h0) fail($sformatf("beam state record of dwell %0d has high bits set", d));
+    axi_read64(A_INERTIAL + 16'(8 * (d % 256)), word);
+    expect_equal($sformatf("inertial record of dwell %0d", d), word, {16'h0, exp_nav_record[d]});
+
+    // History
+    for (int k = 0; k < 4; k++) begin
+      if (!history_care[d][k]) continue;
+      for (int j = 0; j < 4; j++) begin
+        axi_read64(A_HISTORY + 16'(k * 16'h0800) + 16'(8 * (4 * (d % 64) + j)), word);
+        expect_equal($sformatf("history of dwell %0d, partition %0d, subarray %0d", d, k, j), word,
+                     exp_history[d][4 * k + j]);
+      end
+    end
+    $display("[%0t] dwell %0d checked", $time, d);
+  endtask
+
+  // Dwell checks run in one background process
+  int check_next = 0;
+  int check_last = -1;
+
+  initial begin
+    forever begin
+      wait (check_last >= check_next);
+      check_dwell(check_next);
+      check_next++;
+    end
+  end
+
+  task automatic check_dwells(int first, int last);
+    check_next = first;
+    check_last = last;
+  endtask
+
+  task automatic wait_checks();
+    wait (check_next > check_last);
+  endtask
+
+  // Core bring-up
+
+  task automatic release_resets();
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    trst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #1.0;
+    trst_n = 1'b1;
+    aresetn = 1'b1;
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic check_reset_values();
+    axi_check(A_ID, 32'h4D42_5401, "ID");
+    axi_check(A_CTRL, 0, "CTRL");
+    axi_check(A_DWELL_LEN, 1024, "DWELL_LEN");
+    axi_check(A_SETTLE, 16, "SETTLE");
+    axi_check(A_HIST_SHIFT, 16, "HIST_SHIFT");
+    axi_check(A_SIGMA_FLOOR, 1, "SIGMA_FLOOR");
+    axi_check(A_DT, 32'h100, "DT");
+    axi_check(A_R_ANGLE, 32'h1_0000, "R_ANGLE");
+    axi_check(A_CELL_SHIFT, 16, "CELL_SHIFT");
+    axi_check(A_INIT_CELL, 36, "INIT_CELL");
+    axi_check(A_P0_BIAS, 32'h1_0000, "P0_BIAS");
+    axi_check(A_THETA_AZ, 0, "THETA_AZ");
+    axi_check(A_SKIP_COUNT, 0, "SKIP_COUNT");
+  endtask
+
+  task automatic bring_up();
+    reset_register_copy();
+    release_resets();
+    repeat (40) @(posedge clk);
+    source_on = 1'b1;
+    $display("[%0t] resets released, run %s, clk period %0.3f ns, aclk phase %0d", $time, test_name, period_ns,
+             aclk_phase);
+  endtask
+
+  task automatic expect_errors(logic [3:0] expected);
+    logic [31:0] value;
+    axi_read(A_ERRORS, value);
+    for (int b = 0; b < 4; b++) begin
+      if (!errors_dont_care[b] && value[b] !== expected[b]) fail($sformatf("ERRORS bit %0d: expected %0d, seen %0d", b, expected[b], value[b]));
+    end
+    if (value[31:4] !== 0) fail("ERRORS reserved bits set");
+  endtask
+
+  task automatic finish_run();
+    if (age_offset >= 0) $display("[%0t] inertial age of a sample from the ending dwell reads %0d", $time, age_offset);
+    $display("[%0t] run %s: %0d beam samples checked, %0d batches", $time, test_name, beams_checked, batches_seen);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Runs
+
+  always @(posedge clk) begin
+    if (track_state == TRACK_RUN && phase_in_slot == 0) begin
+      for (int d = 0; d < dwells_known; d++) begin
+        if (slot == dwell_start[d + 1]) dwell_end_time[d] = longint'($realtime);
+      end
+    end
+  end
+
+  task automatic set_hold(bit value);
+    logic [31:0] status;
+    int polls;
+    axi_write(A_CTRL, {30'd0, value, 1'b1});
+    hold_on = value;
+    hold_changed_slot = slot;
+    if (value) begin
+      polls = 0;
+      do begin
+        axi_read(A_STATUS, status);
+        if (++polls > 100) fail("STATUS.HOLD_ACTIVE never rose");
+      end while (!status[1]);
+    end
+  endtask
+
+  // Rewrite the cell that the next swap will use, under the table hold
+  task automatic reload_pending_cell(int d, int version, output longint first_write, output longint last_write);
+    int cell_id;
+    cell_id = exp_cell[d];
+    set_hold(1'b1);
+    first_write = longint'($realtime);
+    $display("[%0t] rewriting cell %0d under the hold", $time, cell_id);
+    write_cell(cell_id, version);
+    last_write = longint'($realtime);
+    set_hold(1'b0);
+  endtask
+
+  task automatic run_workload();
+    longint reload_start;
+    longint reload_end;
+    longint update_end;
+    longint peak_start;
+    longint peak_end;
+
+    bring_up();
+    check_reset_values();
+    configure_filter();
+    load_tables();
+    start_tracking();
+    wait_dwell_start(0);
+    check_dwells(0, 5);
+
+    // Inertial samples, two in dwell 0 and one during the update of dwell 2
+    wait_dwell_slot(0, 300);
+    nav_send(24'h00_0800, 24'hFF_F000);
+    wait_slots(200);
+    nav_send(24'h00_1000, 24'hFF_F800);
+    wait_dwell_start(3);
+    wait_slots(10);
+    nav_send(24'hFF_E000, 24'h00_0400);
+
+    // Reload a cell while dwell 3 correlates and the update of dwell 2 runs
+    wait_slots(4);
+    reload_pending_cell(2, 1, reload_start, reload_end);
+
+    wait_dwell_start(5);
+    wait_slots(200);
+    nav_send(24'h00_0100, 24'h00_0200);
+    wait_checks();
+    wait_dwell_slot(6, CHECK_DELAY + 200);
+    wait (!axi_busy);
+    repeat (200) @(posedge clk);
+
+    expect_errors(4'b0000);
+    update_end = dwell_end_time[2] + longint'(update_cycles_of[2] * period_ns);
+    peak_start = (reload_start > dwell_end_time[2]) ? reload_start : dwell_end_time[2];
+    peak_end = (reload_end < update_end) ? reload_end : update_end;
+    if (peak_end <= peak_start) fail("the reload did not overlap the update of dwell 2");
+    $display("FIGURE latency_cycles %0d", latency_worst);
+    $display("FIGURE beam_interval_cycles %0d", interval_worst);
+    $display("FIGURE update_cycles %0d", update_cycles_worst);
+    $display("FIGURE peak_start_ns %0d", peak_start);
+    $display("FIGURE peak_end_ns %0d", peak_end);
+    if (latency_worst > 10) fail($sformatf("latency %0d cycles over the limit of 10", latency_worst));
+    if (interval_worst != 4) fail($sformatf("steady beam interval %0d cycles, not 4", interval_worst));
+    if (batches_seen < 4) fail($sformatf("only %0d steering batches", batches_seen));
+  endtask
+
+  // Core reset with a transfer accepted in the last aclk cycle before it
+  task automatic core_reset_with_transfer(bit write, logic [15:0] address);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    int          waited;
+
+    axi_lock();
+    aclk_tick();
+    if (write) begin
+      s_axi_awaddr = address;
+      s_axi_wdata = 32'd77;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      axi_wait_write_accept(address);
+    end else begin
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
+      axi_wait_read_accept(address);
+    end
+
+    // Assert the core reset inside the aclk cycle that follows the acceptance
+    rst_n = 1'b0;
+    stop_tracking_view();
+    weights_known = 1'b0;
+    $display("[%0t] rst_n asserted after an accepted %s of 0x%04h", $time, write ? "write" : "read", address);
+    waited = 0;
+    while (!(write ? s_axi_bvalid : s_axi_rvalid)) begin
+      aclk_tick();
+      if (++waited > 8) fail("accepted transfer not answered within 8 aclk cycles of the core reset");
+    end
+    resp = write ? s_axi_bresp : s_axi_rresp;
+    data = s_axi_rdata;
+    aclk_tick();
+    expect_equal("response of the transfer cut by the core reset", resp, SLVERR);
+    if (!write) expect_equal("read data of the transfer cut by the core reset", data, 0);
+    repeat (20) @(posedge clk);
+
+    // Release and access in the first cycle after
+    aclk_tick();
+    s_axi_araddr = A_DWELL_LEN;
+    s_axi_arvalid = 1'b1;
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    reset_register_copy();
+    nav_log.delete();
+    errors_dont_care[2] = 1'b1;
+    axi_wait_read_accept(A_DWELL_LEN);
+    axi_wait_read_response(data, resp);
+    expect_equal("response of the first read after the core reset", resp, OKAY);
+    expect_equal("DWELL_LEN read first after the core reset", data, 1024);
+    axi_unlock();
+  endtask
+
+  task automatic run_reset_core();
+    bring_up();
+    configure_filter();
+    load_tables();
+    axi_write(A_SETTLE, 12);
+    start_tracking();
+    wait_dwell_start(1);
+    check_dwells(0, 0);
+    wait_checks();
+
+    // Odd count of requests, then a history read cut by the reset
+    axi_write(A_DWELL_LEN, 2000);
+    axi_write(A_DWELL_LEN, 1024);
+    axi_write(A_DWELL_LEN, 2000);
+    wait_slots(50);
+    core_reset_with_transfer(1'b0, A_HISTORY + 16'h0008);
+    axi_check(A_SETTLE, 16, "SETTLE after the core reset");
+    axi_check(A_CTRL, 0, "CTRL after the core reset");
+    axi_check(A_HIST_SHIFT, 16, "HIST_SHIFT after the core reset");
+
+    // Even count, then a register write cut by the reset
+    axi_write(A_HIST_SHIFT, 18);
+    axi_write(A_SETTLE, 9);
+    wait_slots(50);
+    core_reset_with_transfer(1'b1, A_SETTLE);
+    axi_check(A_SETTLE, 16, "SETTLE after a write cut by the core reset");
+    axi_check(A_HIST_SHIFT, 16, "HIST_SHIFT after the second core reset");
+
+    // Tables are kept, so tracking restarts from the registers alone, from another cell
+    configure_filter();
+    axi_write(A_INIT_CELL, cell_of(1, 1));
+    start_tracking();
+    wait_dwell_start(0);
+    check_dwells(0, 2);
+    wait_checks();
+    expect_errors(4'b0000);
+  endtask
+
+  // AXI reset in the middle of a read, whose late answer must not surface
+  task automatic axi_reset_mid_read(logic [15:0] address);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    axi_lock();
+    axi_issue_read(address);
+    aclk_tick();
+    aresetn = 1'b0;
+    repeat (3) aclk_tick();
+    s_axi_araddr = A_HIST_SHIFT;
+    s_axi_arvalid = 1'b1;
+    aresetn = 1'b1;
+    axi_reads_open = 0;
+    axi_writes_open = 0;
+    $display("[%0t] aresetn pulsed during a read of 0x%04h", $time, address);
+    axi_wait_read_accept(A_HIST_SHIFT);
+    axi_wait_read_response(data, resp);
+    expect_equal("response of the first read after aresetn", resp, OKAY);
+    expect_equal("HIST_SHIFT read first after aresetn", data, hist_shift_reg);
+    axi_unlock();
+  endtask
+
+  task automatic axi_reset_idle();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    axi_lock();
+    aclk_tick();
+    aresetn = 1'b0;
+    repeat (2) aclk_tick();
+    s_axi_awaddr = A_SETTLE;
+    s_axi_wdata = 32'd21;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    aresetn = 1'b1;
+    axi_wait_write_accept(A_SETTLE);
+    axi_wait_write_response(resp);
+    expect_equal("response of the first write after aresetn", resp, OKAY);
+    note_register_write(A_SETTLE, 21);
+    axi_unlock();
+  endtask
+
+  task automatic run_reset_axi();
+    bring_up();
+    configure_filter();
+    load_tables();
+    start_tracking();
+    wait_dwell_start(0);
+    check_dwells(0, 3);
+    wait_dwell_slot(0, 600);
+
+    // Odd count, read of a history word cut by aresetn
+    axi_write(A_SETTLE, 11);
+    axi_reset_mid_read(A_HISTORY + 16'h0010);
+    axi_check(A_SETTLE, 11, "SETTLE after an aresetn pulse with an odd count");
+
+    // Even count, idle reset, write in the first cycle after
+    axi_write(A_SETTLE, 13);
+    axi_write(A_SETTLE, 15);
+    axi_reset_idle();
+    axi_check(A_SETTLE, 21, "SETTLE written first after aresetn");
+
+    // Register read cut by aresetn with an even count
+    axi_write(A_SETTLE, 16);
+    axi_reset_mid_read(A_DWELL_LEN);
+    axi_check(A_SETTLE, 16, "SETTLE after the last aresetn pulse");
+    wait_checks();
+    wait_dwell_slot(4, CHECK_DELAY + 200);
+    wait (!axi_busy);
+    expect_errors(4'b0000);
+  endtask
+
+  task automatic run_reset_tap();
+    logic [31:0] value;
+    logic [31:0] status;
+    int          polls;
+
+    bring_up();
+    tap_logic_reset();
+    tap_check_idcode();
+    configure_filter();
+    load_tables();
+    start_tracking();
+    wait_dwell_start(0);
+    check_dwells(0, 2);
+
+    // Reset the TAP in the middle of a data shift
+    wait_dwell_slot(0, 300);
+    tap_instruction(IR_BYPASS);
+    tap_check_enable = 1'b0;
+    fork
+      tap_shift_dr(32, 32'hFFFF_FFFF, value);
+      begin
+        repeat (10) @(posedge tck);
+        #7.0;
+        trst_n = 1'b0;
+        #95.0;
+        trst_n = 1'b1;
+        $display("[%0t] trst_n pulsed during a shift", $time);
+      end
+    join
+    tap_check_enable = 1'b1;
+    tap_step(1'b1, 1'b0, value[0]);
+    tap_logic_reset();
+    tap_shift_dr(32, 32'h0, value);
+    expect_equal("IDCODE selected after trst_n", value, 32'h1000_A001);
+    wait_checks();
+    wait_dwell_slot(3, CHECK_DELAY + 200);
+    wait (!axi_busy);
+
+    // Reset the TAP during BIST, which must finish
+    axi_write(A_CTRL, 0);
+    stop_tracking_view();
+    weights_known = 1'b0;
+    tap_bist_start();
+    tap_idle(4);
+    #3.0;
+    trst_n = 1'b0;
+    #50.0;
+    trst_n = 1'b1;
+    tap_logic_reset();
+    polls = 0;
+    do begin
+      tap_bist_status(status);
+      if (++polls > 200) fail("BIST never finished after trst_n");
+    end while (!status[0]);
+    expect_equal("BIST_STATUS after trst_n during BIST", status, 32'h1);
+    expect_errors(4'b0000);
+  endtask
+
+  // Register map, collisions and windows
+  task automatic run_axi();
+    logic [31:0] value;
+    logic [31:0] read_value;
+    logic [1:0]  resp;
+    logic [1:0]  read_resp;
+    logic [63:0] word;
+    logic [63:0] previous_word;
+    logic [15:0] history_address;
+    int          d;
+    logic [15:0] unmapped [8] = '{16'h0058, 16'h0088, 16'h0100, 16'h0FFC, 16'h3000, 16'h3FFC, 16'h7000, 16'hF000};
+
+    bring_up();
+    check_reset_values();
+    $display("[%0t] register map", $time);
+    axi_write(A_DWELL_LEN, 5);
+    axi_check(A_DWELL_LEN, 1024, "DWELL_LEN below the range");
+    axi_write(A_DWELL_LEN, 32'hFFFF_FFFF);
+    axi_check(A_DWELL_LEN, 16384, "DWELL_LEN above the range");
+    axi_write(A_DWELL_LEN, 1500);
+    axi_check(A_DWELL_LEN, 1500, "DWELL_LEN in range");
+    axi_write(A_DWELL_LEN, 1024);
+    axi_write(A_CELL_SHIFT, 0);
+    axi_check(A_CELL_SHIFT, 1, "CELL_SHIFT of 0");
+    axi_write(A_SETTLE, 32'hABCD_1234);
+    axi_check(A_SETTLE, 32'h1234, "SETTLE reserved bits");
+    axi_write(A_INIT_CELL, 32'hFFFF_FFC5);
+    axi_check(A_INIT_CELL, 5, "INIT_CELL reserved bits");
+    axi_write(A_INIT_CELL, 36);
+    for (int a = 'h20; a <= 'h50; a += 4) begin
+      value = 32'h1357_0000 + a;
+      axi_write(16'(a), value);
+      if (a == 'h40) value = value[4:0] == 0 ? 1 : value[4:0];
+      if (a == 'h44) value = value[5:0];
+      axi_check(16'(a), value, "read back");
+    end
+    axi_write(A_ID, 0);
+    axi_check(A_ID, 32'h4D42_5401, "ID after a write");
+    axi_write(A_THETA_AZ, 32'h1234);
+    axi_check(A_THETA_AZ, 0, "THETA_AZ after a write");
+    axi_write(A_CTRL, 32'hFFFF_FFFC);
+    axi_check(A_CTRL, 0, "CTRL reserved bits");
+    reset_register_copy();
+    for (int a = 'h20; a <= 'h50; a += 4) axi_write(16'(a), 0);
+    axi_write(A_DT, 32'h100);
+    axi_write(A_Q_THETA, 32'h10);
+    axi_write(A_Q_OMEGA, 32'h10);
+    axi_write(A_Q_BIAS, 32'h1);
+    axi_write(A_R_ANGLE, 32'h1_0000);
+    axi_write(A_R_RATE, 32'h1_0000);
+    axi_write(A_SLOPE_AZ, 32'h1_0000);
+    axi_write(A_SLOPE_EL, 32'h1_0000);
+    axi_write(A_CELL_SHIFT, 16);
+    axi_write(A_INIT_CELL, 36);
+    axi_write(A_P0_THETA, 32'h1_0000);
+    axi_write(A_P0_OMEGA, 32'h1_0000);
+    axi_write(A_P0_BIAS, 32'h1_0000);
+    axi_write(A_SETTLE, 16);
+
+    // Unmapped addresses and read-only windows
+    $display("[%0t] unmapped addresses and read-only windows", $time);
+    foreach (unmapped[n]) begin
+      axi_expect_slverr_read(unmapped[n]);
+      axi_expect_slverr_write(unmapped[n], 32'h5A5A_5A5A);
+    end
+    axi_read64(A_HISTORY + 16'h1808, previous_word);
+    axi_expect_slverr_write(A_HISTORY + 16'h1808, 32'hDEAD_BEEF);
+    axi_read64(A_HISTORY + 16'h1808, word);
+    expect_equal("history word after a refused write", word, previous_word);
+    axi_expect_slverr_write(A_BEAM_STATE + 16'h0010, 32'hDEAD_BEEF);
+    axi_expect_slverr_write(A_INERTIAL + 16'h0014, 32'hDEAD_BEEF);
+
+    // Stage phase-table words
+    $display("[%0t] phase-table staging", $time);
+    write_table_word(2, 200, 64'h0123_4567_89AB_CDEF);
+    axi_read64(table_address(2, 200), word);
+    expect_equal("phase-table word", word, 64'h0123_4567_89AB_CDEF);
+    axi_write(table_address(3, 201), 32'h1111_2222);
+    axi_read64(table_address(2, 200), word);
+    expect_equal("phase-table word after a lone low half", word, 64'h0123_4567_89AB_CDEF);
+    axi_write(table_address(3, 201) + 4, 32'h3333_4444);
+    axi_read64(table_address(3, 201), word);
+    expect_equal("phase-table word written from the staging register", word, 64'h3333_4444_1111_2222);
+    axi_write(table_address(1, 7), 32'hAAAA_0001);
+    axi_write(table_address(0, 9) + 4, 32'hBBBB_0002);
+    axi_read64(table_address(0, 9), word);
+    expect_equal("staging shared by the tables", word, 64'hBBBB_0002_AAAA_0001);
+    axi_write(16'h1000 + 16'h0003 + 16'h0010, 32'hCCCC_0003);
+    axi_write(16'h1000 + 16'h0016, 32'hDDDD_0004);
+    axi_read64(16'h1010, word);
+    expect_equal("low address bits ignored", word, 64'hDDDD_0004_CCCC_0003);
+
+    // Read and write one address in the same cycle
+    $display("[%0t] read and write at once", $time);
+    for (int n = 0; n < 4; n++) begin
+      if (n >= 2) axi_write(table_address(1, 50), 32'h7700 + n);
+      axi_lock();
+      aclk_tick();
+      s_axi_awaddr = (n < 2) ? A_SETTLE : table_address(1, 50) + 4;
+      s_axi_wdata = 32'h40 + n;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_araddr = (n < 2) ? A_SETTLE : table_address(1, 50) + 4;
+      s_axi_arvalid = 1'b1;
+      fork
+        begin
+          axi_wait_write_accept(16'h0);
+          axi_wait_write_response(resp);
+        end
+        begin
+          axi_wait_read_accept(16'h0);
+          axi_wait_read_response(read_value, read_resp);
+        end
+      join
+      axi_unlock();
+      expect_equal("write response of the collision", resp, OKAY);
+      expect_equal("read response of the collision", read_resp, OKAY);
+      expect_equal("read of the collision returns the new value", read_value, 32'h40 + n);
+    end
+    axi_write(A_SETTLE, 16);
+
+    // Slow response acceptance
+    for (int n = 0; n < 3; n++) begin
+      aclk_tick();
+      s_axi_rready = 1'b0;
+      s_axi_bready = 1'b0;
+      fork
+        axi_check(A_INIT_CELL, 36, "read with rready held low");
+        begin
+          repeat (30 + 7 * n) aclk_tick();
+          s_axi_rready = 1'b1;
+        end
+      join
+      fork
+        axi_write(A_HIST_SHIFT, 20 + n);
+        begin
+          repeat (25 + 5 * n) aclk_tick();
+          s_axi_bready = 1'b1;
+        end
+      join
+    end
+    axi_check(A_HIST_SHIFT, 22, "HIST_SHIFT after slow write responses");
+
+    // History reads at dwell ends
+    $display("[%0t] history reads at dwell ends", $time);
+    configure_filter();
+    load_tables();
+    start_tracking();
+    wait_dwell_start(0);
+    check_dwells(0, 0);
+    wait_checks();
+    for (int n = 0; n < 3; n++) begin
+      d = n + 1;
+      history_address = A_HISTORY + 16'(n * 16'h0800) + 16'(8 * (4 * d + n));
+      wait_dwell_slot(d + 1, -40);
+      axi_read64(history_address, previous_word);
+      wait_dwell_slot(d + 1, -1 + 2 * n);
+      axi_read64(history_address, word);
+      if (word !== previous_word && word !== exp_history[d][4 * n + n])
+        fail($sformatf("history read at the end of dwell %0d returned %h", d, word));
+      wait_slots(6);
+      axi_read64(history_address, word);
+      expect_equal($sformatf("history read after the end of dwell %0d", d), word, exp_history[d][4 * n + n]);
+      check_dwells(d, d);
+      wait_checks();
+    end
+    expect_errors(4'b0000);
+  endtask
+
+  // BIST through the TAP
+  task automatic wait_bist(output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      tap_bist_status(status);
+      if (++polls > 300) fail("BIST never finished");
+    end while (!status[0]);
+    $display("[%0t] BIST status %08h", $time, status);
+  endtask
+
+  task automatic check_srams_cleared();
+    logic [63:0] word;
+    int addresses [6] = '{0, 1, 4 * 36, 4 * 36 + 3, 200, 255};
+    for (int k = 0; k < 4; k++) begin
+      foreach (addresses[n]) begin
+        axi_read64(table_address(k, addresses[n]), word);
+        expect_equal($sformatf("phase table %0d word %0d after BIST", k, addresses[n]), word, 0);
+        axi_read64(A_HISTORY + 16'(k * 16'h0800) + 16'(8 * addresses[n]), word);
+        expect_equal($sformatf("history %0d word %0d after BIST", k, addresses[n]), word, 0);
+        table_copy[k][addresses[n]] = '0;
+      end
+      for (int w = 0; w < 256; w++) table_known[k][w] = 1'b0;
+    end
+    foreach (addresses[n]) begin
+      axi_read64(A_BEAM_STATE + 16'(8 * addresses[n]), word);
+      expect_equal($sformatf("beam state word %0d after BIST", addresses[n]), word, 0);
+      axi_read64(A_INERTIAL + 16'(8 * addresses[n]), word);
+      expect_equal($sformatf("inertial word %0d after BIST", addresses[n]), word, 0);
+    end
+  endtask
+
+  task automatic check_windows_refused();
+    logic [31:0] value;
+    axi_expect_slverr_read(table_address(0, 4));
+    axi_expect_slverr_read(A_HISTORY + 16'h0800);
+    axi_expect_slverr_read(A_BEAM_STATE);
+    axi_expect_slverr_read(A_INERTIAL + 16'h0004);
+    axi_expect_slverr_write(table_address(3, 9), 32'h1234_5678);
+    axi_expect_slverr_write(table_address(3, 9) + 4, 32'h1234_5678);
+    axi_check(A_ID, 32'h4D42_5401, "ID during BIST");
+    axi_read(A_STATUS, value);
+    if (!value[2]) fail("STATUS.BIST_ACTIVE low while BIST runs");
+  endtask
+
+  task automatic run_bist_tracking();
+    logic [31:0] status;
+    logic [31:0] value;
+    longint      target;
+    real         lead_ns;
+
+    bring_up();
+    tap_logic_reset();
+    tap_check_idcode();
+    tap_bist_status(status);
+    expect_equal("BIST_STATUS before any run", status, 0);
+    configure_filter();
+    load_tables();
+    start_tracking();
+    wait_dwell_start(0);
+    check_dwells(0, 0);
+
+      // Start BIST about one cycle before dwell 1 ends
+    // Update-DR comes about six tck cycles after the scan starts, so the scan starts that much earlier.
+    tap_instruction(IR_BIST_CTRL);
+    wait_dwell_slot(2, -200);
+    lead_ns = 6.5 * 40.0 + 3.0 * period_ns;
+    target = dwell_start[2];
+    while ((target - slot) * 4.0 * period_ns > lead_ns + 40.0) @(posedge clk);
+    begin
+      logic [31:0] unused;
+      tap_shift_dr(1, 32'h1, unused);
+    end
+    $display("[%0t] BIST started near the end of dwell 1 (slot %0d, dwell ends at %0d)", $time, slot, dwell_start[2]);
+
+    // The start crosses from tck, so a dwell start that falls within a few cycles of it may still be issued
+    wait_slots(10);
+    stop_tracking_view();
+    weights_known = 1'b0;
+    source_on = 1'b1;
+    repeat (40) @(posedge clk);
+    check_windows_refused();
+    wait_bist(status);
+    expect_equal("BIST_STATUS after the run", status, 32'h1);
+    axi_read(A_STATUS, value);
+    expect_equal("STATUS after BIST", value[2:0], 3'b000);
+    axi_read(A_CTRL, value);
+    expect_equal("CTRL.TRACK after BIST", value[0], 1'b0);
+    check_srams_cleared();
+
+    // First dwells after BIST, with new combine weights so that dwell 0 shows at the beam port
+    configure_filter();
+    table_version = 3;
+    load_tables();
+    start_tracking();
+    wait_dwell_start(0);
+    check_dwells(0, 1);
+    wait_checks();
+    errors_dont_care[1] = 1'b1;
+    expect_errors(4'b0000);
+  endtask
+
+  task automatic run_bist_stopped();
+    logic [31:0] status;
+    logic [31:0] value;
+
+    bring_up();
+    tap_logic_reset();
+    configure_filter();
+    load_tables();
+    start_tracking();
+    wait_dwell_start(0);
+    wait_slots(300);
+
+    // Samples stop while tracking, then BIST starts
+    source_on = 1'b0;
+    stop_tracking_view();
+    weights_known = 1'b0;
+    repeat (400) @(posedge clk);
+    tap_bist_start();
+    repeat (40) @(posedge clk);
+    check_windows_refused();
+    tap_bist_status(status);
+    if (!status[0]) begin
+      if (!status[1]) fail("BIST_STATUS shows no run after the start");
+      tap_bist_start();
+    end
+    wait_bist(status);
+    expect_equal("BIST_STATUS with the sample source stopped", status, 32'h1);
+    tap_bist_status(status);
+    expect_equal("BIST_STATUS read again", status, 32'h1);
+    axi_read(A_CTRL, value);
+    expect_equal("CTRL.TRACK after BIST", value[0], 1'b0);
+    check_srams_cleared();
+    errors_dont_care = 4'b1111;
+    expect_errors(4'b0000);
+  endtask
+
+  // Steering backpressure and inertial bursts
+  task automatic run_steer();
+    logic [31:0] value;
+
+    bring_up();
+    configure_filter();
+    axi_write(A_SETTLE, 24);
+    load_tables();
+    start_tracking();
+    wait_dwell_start(0);
+    check_dwells(0, 8);
+
+    // Send three inertial samples in dwell 1 and none in dwells 2 to 4
+    wait_dwell_start(1);
+    wait_slots(100);
+    nav_send(24'h00_0400, 24'h00_0200);
+    wait_slots(100);
+    nav_send(24'h00_0800, 24'hFF_FE00);
+    wait_slots(100);
+    nav_send(24'hFF_F000, 24'h00_0100);
+
+    // Serializer stalls from before dwell 3 to the middle of dwell 5
+    wait_dwell_slot(3, -100);
+    steer_ready_want = 1'b0;
+    wait_dwell_slot(4, 400);
+    axi_read(A_STATUS, value);
+    if (!value[3]) fail("STATUS.PENDING low while a pointing waits");
+    wait_dwell_slot(5, 500);
+    steer_ready_want = 1'b1;
+    wait_slots(50);
+    nav_send(24'h00_0300, 24'h00_0300);
+
+    // Random acceptance for the batch of dwell 7
+    wait_dwell_slot(7, -20);
+    steer_ready_random = 1'b1;
+    repeat (400) @(posedge clk);
+    steer_ready_random = 1'b0;
+    wait_checks();
+    wait_dwell_slot(9, CHECK_DELAY + 200);
+    wait (!axi_busy);
+    expect_errors(4'b1000);
+  endtask
+
+  // Zero signal, dropped valid, dwell length change and a long gap
+  task automatic run_errors();
+    bring_up();
+    configure_filter();
+    load_tables();
+    zero_dwell[1] = 1'b1;
+    start_tracking();
+    wait_dwell_start(0);
+    check_dwells(0, 5);
+
+    // One missing sample on port 2 in dwell 2
+    wait_dwell_start(2);
+    drop_port = 2;
+    drop_index = 1;
+    drop_slot = dwell_start[2] + 500;
+
+    // New dwell length written in the middle of dwell 4, used from dwell 5
+    wait_dwell_slot(4, 300);
+    axi_write(A_DWELL_LEN, 1200);
+
+    // Port 1 silent for more than a dwell, from the middle of dwell 6
+    wait_dwell_slot(6, 500);
+    port_silent[1] = 1'b1;
+    wait_slots(1400);
+    resume_slot = slot + 1;
+    port_silent[1] = 1'b0;
+    wait_checks();
+    check_dwells(8, 10);
+    wait_checks();
+    wait_checks();
+    wait_dwell_slot(11, CHECK_DELAY + 200);
+    wait (!axi_busy);
+    expect_errors(4'b0111);
+  endtask
+
+  task automatic run_long_dwell();
+    bring_up();
+    configure_filter();
+    axi_write(A_DWELL_LEN, 16384);
+    load_tables();
+    full_scale_dwell[0] = 1'b1;
+    start_tracking();
+    wait_dwell_start(0);
+    check_dwells(0, 0);
+    wait_checks();
+    wait_dwell_slot(1, CHECK_DELAY + 200);
+    wait (!axi_busy);
+    expect_errors(4'b0000);
+  endtask
+
+  // Table hold set around the prefetch that follows each update
+  task automatic run_hold();
+    longint first_write;
+    longint last_write;
+    longint target_cycle;
+    int     offset;
+
+    bring_up();
+    configure_filter();
+    load_tables();
+    start_tracking();
+    wait_dwell_start(0);
+    check_dwells(0, 0);
+    wait_checks();
+    for (int d = 1; d <= 4; d++) begin
+      wait_dwell_start(d + 1);
+      offset = (d - 2) * 6;
+      target_cycle = cycle + (update_cycles_of[d - 1] > 0 ? update_cycles_of[d - 1] : 600) + offset - 20;
+      while (cycle < target_cycle) @(posedge clk);
+      reload_pending_cell(d, 1 + d, first_write, last_write);
+      check_dwells(d, d);
+      wait_checks();
+    end
+    check_dwells(5, 5);
+    wait_checks();
+    expect_errors(4'b0000);
+  endtask
+
+  initial begin
+    for (int d = 0; d < MAX_DWELLS; d++) begin
+      zero_dwell[d] = 1'b0;
+      full_scale_dwell[d] = 1'b0;
+      update_cycles_of[d] = 0;
+    end
+    #0.01;
+    case (test_name)
+      "workload": run_workload();
+      "reset_core": run_reset_core();
+      "reset_axi": run_reset_axi();
+      "reset_tap": run_reset_tap();
+      "axi": run_axi();
+      "bist_tracking": run_bist_tracking();
+      "bist_stopped": run_bist_stopped();
+      "steer": run_steer();
+      "errors": run_errors();
+      "long_dwell": begin
+        watchdog_cycles = 600000;
+        run_long_dwell();
+      end
+      "hold": run_hold();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
