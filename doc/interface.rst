@@ -322,7 +322,10 @@ same pointing cell, and ``L`` completed periods. Only a complete dwell gives a
 filter update. Otherwise the update is skipped, the sticky dwell error is set,
 and the beam state record is written with the mismatch flag. Because the
 partitions never count dwells on their own, a gap on one port costs the dwell
-in which it occurs and tracking resumes with the next one.
+in which it occurs and tracking resumes with the next one. An incomplete dwell
+changes no filter state and leaves ``DWELL_NUM`` as it was. A partition whose
+port is silent at a dwell start ends its dwell at its next period end, however
+late, so its report then belongs to a later dwell and fails the check.
 
 Dwell reports
 ~~~~~~~~~~~~~
@@ -336,7 +339,8 @@ writes the four history words, with priority over configuration accesses.
 Weights, prefetch and table hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each partition holds the weights of the dwell in active flops and those of the
+A core reset clears the active weights, and BIST keeps them. Each partition
+holds the weights of the dwell in active flops and those of the
 next pointing cell in shadow flops. A ``dwell_fetch`` pulse makes the partition
 read the four words of ``dwell_cell`` from its phase table into the shadow
 flops. When all four have been read, ``dwell_fetched`` rises and stays high until
@@ -449,7 +453,8 @@ With ``z`` the axis's ``z_angle``::
     p02 = fms(k0, p02, p02)
 
 ``recip(s)`` is ``min(2^31 - 1, trunc(2^32 / s))`` for ``s`` > 0. If ``s`` is 0
-or negative the update is skipped and ``SKIP_COUNT`` is incremented.
+or negative the update is skipped and ``SKIP_COUNT`` is incremented. The same
+rule holds for the rate update.
 
 Rate update
 ~~~~~~~~~~~
@@ -516,7 +521,9 @@ Inertial rate
 ``mbt_nav`` takes a sample whenever ``nav_valid`` and ``nav_ready`` are both 1.
 At each dwell start it captures the latest sample for the dwell that ends,
 together with a new flag (a sample arrived since the previous capture) and its
-age (dwell starts since that sample arrived, saturating at 7). The rate update
+age (dwell starts since that sample arrived, saturating at 7). A sample that
+arrived during the ending dwell has age 0. Before the first sample after a core
+reset the age reads 7. The rate update
 of that dwell runs only when the flag is set, so each inertial sample enters at
 most one rate update. Before the first sample after a core reset the captured
 rates are 0 and the flag is clear.
@@ -701,7 +708,9 @@ accepted as soon as the slave's ready outputs rise, and is handled normally.
 Memory BIST
 -----------
 
-BIST is started and read through the TAP. A start stops tracking at once: the
+BIST is started and read through the TAP. A start stops tracking within a
+few ``clk`` cycles of the TAP's Update-DR, the time its synchronizer takes, so
+a dwell start can still fall in between: the
 dwell in progress is abandoned with no report, the partitions stop accumulating,
 each SRAM's owner stops issuing requests and waits for those in flight, and
 each SRAM's ``A_BIST_EN`` rises only after a cycle with no access. BIST then runs
