@@ -24,12 +24,12 @@ First review
      - The steering batch moves the analog pointing a whole dwell before the weights change, and the lanes integrate across the step.
      - high
      - The batch is released at the dwell start that loads the same cell's weights, and the lanes are blanked from the release until a settling count after the last command is accepted.
-     - ``test=backpressure`` (batch and swap at one boundary, no accumulation while blanked)
+     - ``test=steer``, ``test=workload``, ``test=hold`` (batch and swap at one boundary, no accumulation while blanked)
    * - R2
      - A prefetch between the two AXI halves of a table word, or inside a cell rewrite, gives weights found in no table entry.
      - high
      - Whole-word writes through a staging register, and a table hold bit that freezes prefetch and swap.
-     - ``test=workload`` (reload under hold), ``test=axi,aclk_phase=0``
+     - ``test=workload`` and ``test=hold`` (reload under hold), ``test=axi,aclk_phase=0`` (staging)
    * - R3
      - ``aclk`` phase against ``clk`` is unknown, so a one-cycle pulse between them is seen twice or not at all.
      - high
@@ -39,27 +39,27 @@ First review
      - A subarray's final dwell sums live only four cycles.
      - medium
      - Scaling into a four-word history buffer and adding into per-lane sums inside the window, history writes ahead of firmware.
-     - ``test=workload`` (history and lane results against the model), ``test=axi`` (history read at a dwell end)
+     - every run's history check, ``test=axi,aclk_phase=0`` and ``test=axi,aclk_phase=1`` (history read at a dwell end)
    * - R5
      - One inertial sample is applied as many rate updates.
      - medium
      - Capture at each dwell end with a new flag and its age, rate update only when the flag is set.
-     - ``test=backpressure`` (record flags and age against the model)
+     - ``test=workload``, ``test=steer`` (record flags and age against the model)
    * - R6
      - An AXI transfer accepted before a core reset is never answered, and a late answer after an AXI reset answers the next read.
      - high
      - The slave answers accepted transfers with SLVERR on a core reset, keeps ready low after an AXI reset until ``mbt_regs`` is idle, and drops stale answers.
-     - ``test=reset_core``, ``test=reset_axi``
+     - ``test=reset_core``, ``test=reset_axi,aclk_phase=1``, ``test=reset_tap``
    * - R7
      - BIST can start while the tracker uses the SRAMs, breaking the macro's rule on accesses next to ``A_BIST_EN`` changes.
      - high
      - Entry by handshake with every SRAM idle, ``A_BIST_EN`` changed only between idle cycles, SLVERR on SRAM windows during BIST, tracking disabled afterwards.
-     - ``test=bist``; assertion ``bist_switch_idle`` in the SRAM wrappers
+     - ``test=bist_tracking`` (start about one cycle before a dwell ends); assertion ``bist_switch_idle`` in the SRAM wrappers, active in every run
    * - R8
      - A zero or weak sum beam divides by zero and steps the angle to full scale.
      - high
      - Tracking starts only after a prefetch from a valid cell, the divisor is normalized, and below a floor the angle update is skipped and counted.
-     - ``test=errors`` (zero-signal dwell)
+     - ``test=errors`` (zero-signal dwell), ``test=reset_core`` and ``test=bist_tracking`` (first dwell after reset and after BIST)
    * - R9
      - Partitions can disagree on period and dwell boundaries.
      - medium
@@ -69,32 +69,32 @@ First review
      - North-south supply current over the partitions is in neither IR share.
      - high
      - Vertical top-level metal of at least 10 um per rail every 75.6 um over the partition column, and a flat IR run from the ten taps.
-     - top power grid script and the hand calculation in the physical design document; flat IR run not yet made
+     - top power grid at placement (top-place-6) and the hand calculation in the physical design document; the IR runs are not yet made
    * - R11
      - A 200 um spare grid cannot give 150 um reach.
      - high
      - Every kind in each cluster, a grid of at most 100 um, points on macros moved to the nearest rows.
-     - spare placement and reach script, not yet built
+     - spare reach check of the project's own scripts; spares are not yet placed
    * - R12
      - The first partition outline holds about 70% of its logic.
      - medium
      - The outline is derived from the first scan synthesis for 52% utilization.
-     - partition floorplan run (runs folder)
+     - synthesis part-synth-1 and placement part-place-3 (51.0%)
    * - R13
      - Registers at the SRAM pins miss the macro's input hold.
      - medium
      - The SRAM clock pins are clocked about 0.9 ns ahead of their interface registers.
-     - clock tree stage, not yet run
+     - SRAM clock offset before the tree (part-place-3, top-place-3); the clock tree stage is not yet run
    * - R14
      - Two unshared clock roots leave OCV and pin skew unbudgeted on ``aclk``/``clk`` paths.
      - medium
      - 100 ps pin skew held by the integration, skew and OCV in the inter-clock uncertainty, the AXI slave and its ``clk`` partner on short branches.
-     - the constraints of each mode; timing after the clock tree not yet run
+     - inter-clock uncertainty in the constraints of each mode, early sign-off of the top; timing after the clock tree not yet run
    * - R15
      - ``N_LANES`` = 3 gives an undefined build.
      - medium
      - Only 2 and 4 are legal, enforced at elaboration.
-     - elaboration with ``N_LANES`` = 3, seen to fail (runs folder)
+     - elaboration with ``N_LANES`` = 3, seen to fail (part-synth-3)
 
 Second review
 -------------
@@ -117,7 +117,7 @@ Second review
      - Resetting one side of the toggle handshake makes the other side see a false request or repeat an old one.
      - high
      - After either reset each side copies the other's toggle without acting until both sides are out of reset.
-     - ``test=reset_core``, ``test=reset_axi`` (odd and even request counts)
+     - ``test=reset_core``, ``test=reset_axi,aclk_phase=1`` (odd and even request counts)
    * - S3
      - Asynchronous reset assertion changes crossing registers between clock edges of the other domain.
      - high
@@ -127,14 +127,14 @@ Second review
      - Table hold set in the middle of a prefetch freezes a mix of two cells.
      - high
      - Hold takes effect after a started prefetch, ``HOLD_ACTIVE`` tells firmware, and a swap needs a complete set of the same cell in all four partitions.
-     - ``test=workload`` (hold set during a prefetch)
+     - ``test=hold`` (hold set during a prefetch)
    * - S5
      - With a slow steering port, lanes measure while the shifters still change, and a later batch can overtake an unsent one.
      - high
      - The lanes are blanked from the release, and the swap waits until the previous batch is accepted; a replaced pending pointing sets an error bit.
-     - ``test=backpressure``
+     - ``test=steer``
    * - S6
      - BIST waits for a dwell end that never comes when the samples stop.
      - medium
      - A BIST start abandons the dwell at once.
-     - ``test=bist`` (start with the sample source stopped)
+     - ``test=bist_stopped``
