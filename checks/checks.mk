@@ -1,0 +1,269 @@
+# Project checks
+
+# Every check writes one result per level, PASS or FAIL and its figure, and the target's verdict reads them.
+# A level that leaves no result, because its tool crashed or its input was missing, counts as failed.
+CHECKS_OUT = $(BUILD)/checks
+CHECK_STAGE ?= 2_place
+CHECK_THREADS ?= $(THREADS)
+CHECK_TIMEOUT ?= 3600
+OPENROAD_PYTHON = openroad -python -no_init -threads 1
+OPENROAD_TCL = openroad -no_init -threads $(CHECK_THREADS) -exit
+OWN_CHECKS := check-utilization check-spares check-decap check-layers check-scan-shift check-reset-state \
+  check-flat-timing check-flat-ir check-gate-bench
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) check-flat-timing-dry check-flat-ir-dry check-cells
+
+# Layouts and netlists under check
+# The placed stage stands in until the levels are routed, and CHECK_STAGE=final takes the final layouts.
+PART_LAYOUT ?= $(BUILD)/mbt_part/$(CHECK_STAGE).def
+TOP_LAYOUT ?= $(BUILD)/mbt_top/$(CHECK_STAGE).def
+PART_LEFS = $(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/lef/$(PART_SRAM).lef
+TOP_LEFS = $(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(BUILD)/mbt_part/mbt_part.lef
+PART_GATES ?= $(BUILD)/mbt_part/synth.v
+TOP_GATES ?= $(BUILD)/mbt_top/synth.v
+
+# Run one level of a check, showing its progress lines
+define check_level
+	@mkdir -p $(CHECKS_OUT)/$(1)
+	@rm -f $(CHECKS_OUT)/$(1)/$(2).result
+	@echo "$(1): $(2) started"
+	@{ $(3) ; } 2>&1 | tee $(CHECKS_OUT)/$(1)/$(2).log | grep --line-buffered '^$(1):' || true
+endef
+
+# Print the verdict of a check from its levels' results
+define check_verdict
+	@status=PASS; figure=; \
+	for level in $(2); do \
+	  file=$(CHECKS_OUT)/$(1)/$$level.result; \
+	  verdict=FAIL; rest="$$level left no result, see $(CHECKS_OUT)/$(1)/$$level.log"; \
+	  if [ -s $$file ]; then read verdict rest < $$file; fi; \
+	  [ "$$verdict" = PASS ] || status=FAIL; \
+	  figure="$$figure$${figure:+; }$$rest"; \
+	done; \
+	echo "CHECK $(1) $$status $$figure"; \
+	test $$status = PASS
+endef
+
+# Run every check, then tally
+own-checks:
+	@failed=; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "own checks failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+# Partition utilization
+check-utilization:
+	$(call check_level,utilization,mbt_part,$(OPENROAD_PYTHON) checks/utilization/utilization.py \
+	  $(CHECKS_OUT)/utilization/mbt_part.result mbt_part $(PART_LAYOUT) $(PART_LEFS))
+	$(call check_verdict,utilization,mbt_part)
+
+# Spare cells at each level
+check-spares:
+	$(call check_level,spares,mbt_part,$(OPENROAD_PYTHON) checks/spares/spares.py \
+	  $(CHECKS_OUT)/spares/mbt_part.result mbt_part $(PART_LAYOUT) $(PART_LEFS))
+	$(call check_level,spares,mbt_top,$(OPENROAD_PYTHON) checks/spares/spares.py \
+	  $(CHECKS_OUT)/spares/mbt_top.result mbt_top $(TOP_LAYOUT) $(TOP_LEFS))
+	$(call check_verdict,spares,mbt_part mbt_top)
+
+# Decap share at each level
+check-decap:
+	$(call check_level,decap,mbt_part,$(OPENROAD_PYTHON) checks/decap/decap.py \
+	  $(CHECKS_OUT)/decap/mbt_part.result mbt_part $(PART_LAYOUT) $(PART_LEFS))
+	$(call check_level,decap,mbt_top,$(OPENROAD_PYTHON) checks/decap/decap.py \
+	  $(CHECKS_OUT)/decap/mbt_top.result mbt_top $(TOP_LAYOUT) $(TOP_LEFS))
+	$(call check_verdict,decap,mbt_part mbt_top)
+
+# Routing layers at each level
+check-layers:
+	$(call check_level,layers,mbt_part,$(OPENROAD_PYTHON) checks/layers/layers.py \
+	  $(CHECKS_OUT)/layers/mbt_part.result mbt_part $(PART_LAYOUT) $(PART_LEFS))
+	$(call check_level,layers,mbt_top,$(OPENROAD_PYTHON) checks/layers/layers.py \
+	  $(CHECKS_OUT)/layers/mbt_top.result mbt_top $(TOP_LAYOUT) $(TOP_LEFS))
+	$(call check_verdict,layers,mbt_part mbt_top)
+
+# Cell models for simulation
+# The kit's models route every input through a delayed copy that only their timing checks drive, so the copy
+# under the build folder drops the timing blocks and reads the inputs directly.
+CELL_MODELS = $(CHECKS_OUT)/cells/sg13g2_stdcell.v
+check-cells:
+	@mkdir -p $(CHECKS_OUT)/cells
+	sed -e '/^[[:space:]]*specify/,/^[[:space:]]*endspecify/d' -e 's/\bdelayed_\([A-Za-z0-9_]*\)/\1/g' \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v > $(CELL_MODELS)
+	@! grep -q 'specify\|delayed_' $(CELL_MODELS)
+
+# Run a simulation and turn its last line into a result
+define simulate
+	if [ -z "$(SIM)" ]; then echo "FAIL $(2) no simulator set (SIM)" > $(CHECKS_OUT)/$(1)/$(2).result; else \
+	  timeout $(CHECK_TIMEOUT) $(SIM) -f $(3) --top $(4) > $(CHECKS_OUT)/$(1)/$(2)_sim.log 2>&1; status=$$?; \
+	  grep -v 'timing check' $(CHECKS_OUT)/$(1)/$(2)_sim.log | grep '^$(1):\|^FIGURE\|^BENCH'; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(CHECKS_OUT)/$(1)/$(2)_sim.log)" = "$(5)" ]; then \
+	    echo "PASS $(2) $(6)" > $(CHECKS_OUT)/$(1)/$(2).result; \
+	  else first=$$({ grep '^ERROR' $(CHECKS_OUT)/$(1)/$(2)_sim.log; grep -v 'timing check' $(CHECKS_OUT)/$(1)/$(2)_sim.log | \
+	      grep -i 'error\|fail\|expected'; } | head -n 1 | cut -c 1-100); \
+	    echo "FAIL $(2) $(6), simulator exit $$status, $$first" > $(CHECKS_OUT)/$(1)/$(2).result; fi; \
+	fi
+endef
+
+# Scan shift through every chain
+SCAN_OUT = $(CHECKS_OUT)/scan_shift
+SRAM_MODELS_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_LIBRARY = $(CELL_MODELS) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(SRAM_MODELS_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS_DIR)/$(PART_SRAM).v $(SRAM_MODELS_DIR)/$(TOP_SRAM).v
+scan_figure = $$(grep -c 'flops$$' $(SCAN_OUT)/$(1).log) chains, $$(grep -o '[0-9]* flops$$' $(SCAN_OUT)/$(1).log | awk '{sum += $$1} END {print sum + 0}') flops, \
+  $$(grep -c ' [1-9][0-9]* wrong$$' $(SCAN_OUT)/$(1)_sim.log) chains wrong
+check-scan-shift: check-cells
+	$(call check_level,scan_shift,mbt_part,test -f $(PART_LAYOUT) || { echo "FAIL mbt_part layout $(PART_LAYOUT) missing" > $(SCAN_OUT)/mbt_part.result; exit 0; }; \
+	  $(OPENROAD_PYTHON) checks/scan_shift/trace_chains.py $(SCAN_OUT)/mbt_part.json mbt_part $(PART_LAYOUT) $(PART_LEFS) && \
+	  python3 checks/scan_shift/write_bench.py $(SCAN_OUT)/mbt_part.json $(SCAN_OUT)/mbt_part_tb.sv && \
+	  printf '%s\n' $(SIM_LIBRARY) $(SCAN_OUT)/mbt_part.v $(SCAN_OUT)/mbt_part_tb.sv > $(SCAN_OUT)/mbt_part.f && \
+	  { $(call simulate,scan_shift,mbt_part,$(SCAN_OUT)/mbt_part.f,scan_shift_tb,SCAN PASS,$(call scan_figure,mbt_part)); })
+	$(call check_level,scan_shift,mbt_top,test -f $(TOP_LAYOUT) || { echo "FAIL mbt_top layout $(TOP_LAYOUT) missing" > $(SCAN_OUT)/mbt_top.result; exit 0; }; \
+	  $(OPENROAD_PYTHON) checks/scan_shift/trace_chains.py $(SCAN_OUT)/mbt_top.json mbt_top $(TOP_LAYOUT) $(TOP_LEFS) $(SCAN_OUT)/mbt_part.json && \
+	  python3 checks/scan_shift/write_bench.py $(SCAN_OUT)/mbt_top.json $(SCAN_OUT)/mbt_top_tb.sv && \
+	  printf '%s\n' $(SIM_LIBRARY) $(SCAN_OUT)/mbt_part.v $(SCAN_OUT)/mbt_top.v $(SCAN_OUT)/mbt_top_tb.sv > $(SCAN_OUT)/mbt_top.f && \
+	  { $(call simulate,scan_shift,mbt_top,$(SCAN_OUT)/mbt_top.f,scan_shift_tb,SCAN PASS,$(call scan_figure,mbt_top)); })
+	$(call check_verdict,scan_shift,mbt_part mbt_top)
+
+# Control outputs known after reset, four states from X
+STATE_OUT = $(CHECKS_OUT)/reset_state
+state_figure = $$(grep -c ' unknown in [1-9]' $(STATE_OUT)/$(1)_sim.log) of $$(grep -c ' unknown in ' $(STATE_OUT)/$(1)_sim.log) outputs unknown
+check-reset-state: check-cells
+	$(call check_level,reset_state,mbt_part,test -f $(PART_GATES) || { echo "FAIL mbt_part netlist $(PART_GATES) missing" > $(STATE_OUT)/mbt_part.result; exit 0; }; \
+	  python3 checks/reset_state/write_bench.py mbt_part $(PART_GATES) $(STATE_OUT)/mbt_part_tb.sv && \
+	  printf '%s\n' $(SIM_LIBRARY) $(PART_GATES) $(STATE_OUT)/mbt_part_tb.sv > $(STATE_OUT)/mbt_part.f && \
+	  { $(call simulate,reset_state,mbt_part,$(STATE_OUT)/mbt_part.f,reset_state_tb,STATE PASS,$(call state_figure,mbt_part)); })
+	$(call check_level,reset_state,mbt_top,test -f $(TOP_GATES) || { echo "FAIL mbt_top netlist $(TOP_GATES) missing" > $(STATE_OUT)/mbt_top.result; exit 0; }; \
+	  python3 checks/reset_state/write_bench.py mbt_top $(TOP_GATES) $(STATE_OUT)/mbt_top_tb.sv && \
+	  printf '%s\n' $(SIM_LIBRARY) $(PART_GATES) $(TOP_GATES) $(STATE_OUT)/mbt_top_tb.sv > $(STATE_OUT)/mbt_top.f && \
+	  { $(call simulate,reset_state,mbt_top,$(STATE_OUT)/mbt_top.f,reset_state_tb,STATE PASS,$(call state_figure,mbt_top)); })
+	$(call check_verdict,reset_state,mbt_part mbt_top)
+
+# Flat timing of the whole block, each mode at both corners
+# check-flat-timing-dry only proves the script. It times the netlists that check-scan-shift writes from the
+# layouts under check, with ideal clocks and no parasitics.
+TIMING_OUT = $(CHECKS_OUT)/flat_timing
+TIMING_MODES := func shift bist
+TIMING_CORNERS := slow fast
+PART_FINAL_NETLIST ?= $(BUILD)/mbt_part/final.v
+TOP_FINAL_NETLIST ?= $(BUILD)/mbt_top/final.v
+PART_SPEF ?= $(BUILD)/mbt_part/final.spef
+TOP_SPEF ?= $(BUILD)/mbt_top/final.spef
+DRY_PART_NETLIST ?= $(SCAN_OUT)/mbt_part.v
+DRY_TOP_NETLIST ?= $(SCAN_OUT)/mbt_top.v
+timing_libs_slow = $(CELL_LIB_SLOW) $(PLATFORM_DIR)/lib/$(PART_SRAM)_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
+timing_libs_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(PART_SRAM)_fast_1p32V_m55C.lib \
+  $(PLATFORM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib
+timing_runs = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode)_$(corner)))
+define flat_timing
+	@mkdir -p $(TIMING_OUT)
+	@for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  rm -f $(TIMING_OUT)/$${mode}_$${corner}.result; \
+	  if [ $$corner = slow ]; then libs="$(timing_libs_slow)"; else libs="$(timing_libs_fast)"; fi; \
+	  THREADS=$(CHECK_THREADS) TIMING_MODE=$$mode TIMING_CORNER=$$corner RESULT=$(TIMING_OUT)/$${mode}_$${corner}.result \
+	    TIMING_LIBS="$$libs" DRY_RUN=$(1) PART_NETLIST=$(2) TOP_NETLIST=$(3) PART_SPEF=$(PART_SPEF) TOP_SPEF=$(TOP_SPEF) \
+	    timeout $(CHECK_TIMEOUT) $(LAYOUT) checks/flat_timing/flat_timing.tcl 2>&1 | tee $(TIMING_OUT)/$${mode}_$${corner}.log | grep --line-buffered '^flat_timing:'; \
+	done; done; true
+	$(call check_verdict,flat_timing,$(timing_runs))
+endef
+check-flat-timing:
+	$(call flat_timing,0,$(PART_FINAL_NETLIST),$(TOP_FINAL_NETLIST))
+check-flat-timing-dry:
+	$(call flat_timing,1,$(DRY_PART_NETLIST),$(DRY_TOP_NETLIST))
+
+# Flat static IR drop from the ten taps
+# The partition's run hands its power and own drop to the top's run, which gives each copy that power and adds
+# the drop at its worst placement. check-flat-ir-dry runs the same steps on the placed levels, with the activity
+# of the synthesized netlists and without parasitics.
+IR_OUT = $(CHECKS_OUT)/flat_ir
+IR_ACTIVITY ?= $(IR_OUT)/workload_peak.vcd
+TOP_TAPS ?= $(BUILD)/mbt_top/taps.txt
+ir_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(PART_SRAM)_typ_1p20V_25C.lib \
+  $(PLATFORM_DIR)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib
+
+define flat_ir
+	$(call check_level,flat_ir,activity,SIM="$(SIM)" CHECK_TIMEOUT=$(CHECK_TIMEOUT) \
+	  checks/flat_ir/peak_activity.sh $(IR_OUT) $(CELL_MODELS) $(4) $(5) $(IR_ACTIVITY))
+	$(call check_level,flat_ir,mbt_part,THREADS=$(CHECK_THREADS) IR_LEVEL=mbt_part RESULT=$(IR_OUT)/mbt_part.result \
+	  PART_IR_OUT=$(IR_OUT)/mbt_part.ir DRY_RUN=$(1) IR_LAYOUT=$(2) IR_LEFS="$(PART_LEFS)" IR_LIBS="$(ir_libs)" \
+	  IR_SPEF=$(PART_SPEF) IR_ACTIVITY=$(IR_ACTIVITY) IR_SCOPE=mbt_tb/dut/u_part0 timeout $(CHECK_TIMEOUT) $(OPENROAD_TCL) checks/flat_ir/flat_ir.tcl)
+	$(call check_level,flat_ir,mbt_top,THREADS=$(CHECK_THREADS) IR_LEVEL=mbt_top RESULT=$(IR_OUT)/mbt_top.result \
+	  PART_IR=$(IR_OUT)/mbt_part.ir DRY_RUN=$(1) IR_LAYOUT=$(3) IR_LEFS="$(TOP_LEFS)" \
+	  IR_LIBS="$(ir_libs) $(BUILD)/mbt_part/mbt_part_typical.lib" IR_SPEF=$(TOP_SPEF) IR_ACTIVITY=$(IR_ACTIVITY) \
+	  IR_TAPS=$(TOP_TAPS) IR_SCOPE=mbt_tb/dut timeout $(CHECK_TIMEOUT) $(OPENROAD_TCL) checks/flat_ir/flat_ir.tcl)
+	$(call check_verdict,flat_ir,activity mbt_part mbt_top)
+endef
+check-flat-ir: check-cells
+	$(call flat_ir,0,$(BUILD)/mbt_part/final.def,$(BUILD)/mbt_top/final.def,$(PART_FINAL_NETLIST),$(TOP_FINAL_NETLIST))
+check-flat-ir-dry: check-cells
+	$(call flat_ir,1,$(PART_LAYOUT),$(TOP_LAYOUT),$(PART_GATES),$(TOP_GATES))
+
+# The project's bench on the whole block's netlists
+# The bench holds the latency to its limit but not the update time, so the workload's figures are judged here too.
+GATE_OUT = $(CHECKS_OUT)/gate_bench
+GATE_RUNS := bist_tracking workload
+check-gate-bench: check-cells
+	@mkdir -p $(GATE_OUT)
+	@for run in $(GATE_RUNS); do \
+	  rm -f $(GATE_OUT)/$$run.result; \
+	  echo "gate_bench: $$run started"; \
+	  if [ ! -f $(PART_GATES) ] || [ ! -f $(TOP_GATES) ]; then echo "FAIL $$run netlists missing" > $(GATE_OUT)/$$run.result; continue; fi; \
+	  printf '%s\n' $(CELL_MODELS) $(PART_GATES) $(TOP_GATES) '-f checks/gate_bench/files.f' +test=$$run +period_ns=7.518 > $(GATE_OUT)/$$run.f; \
+	  $(call simulate,gate_bench,$${run},$(GATE_OUT)/$${run}.f,mbt_tb,BENCH PASS,$$(grep -h '^FIGURE\|BIST status' $(GATE_OUT)/$${run}_sim.log | sed 's/^FIGURE //; s/^\[[0-9]*\] //' | tr '\n' ' ')); \
+	done; \
+	latency=$$(awk '$$1 == "FIGURE" && $$2 == "latency_cycles" {print $$3}' $(GATE_OUT)/workload_sim.log 2>/dev/null); \
+	update=$$(awk '$$1 == "FIGURE" && $$2 == "update_cycles" {print $$3}' $(GATE_OUT)/workload_sim.log 2>/dev/null); \
+	if grep -q '^PASS' $(GATE_OUT)/workload.result && { [ -z "$$latency" ] || [ -z "$$update" ] || [ $$latency -gt 10 ] || [ $$update -gt 1000 ]; }; then \
+	  echo "FAIL workload latency $${latency:-missing} cycles (limit 10), update $${update:-missing} cycles (limit 1000)" > $(GATE_OUT)/workload.result; \
+	fi
+	$(call check_verdict,gate_bench,$(GATE_RUNS))
+
+# Every check on damaged inputs
+# Each damaged copy must make its check fail, and the sound copies with spares, decap and routes must pass, so
+# that neither a check that always fails nor one that always passes goes unseen.
+BAD_OUT = $(CHECKS_OUT)/bad
+STD_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+own-checks-bad: check-cells
+	@mkdir -p $(BAD_OUT)
+	awk '/^ROW / && !done {print "ROW ROW_STRAY CoreSite 4000 1600000 N DO 2967 BY 1 STEP 480 0 ;"; done = 1} {print}' \
+	  $(PART_LAYOUT) > $(BAD_OUT)/part_stray_row.def
+	python3 checks/spares/place_spares.py $(PART_LAYOUT) $(BAD_OUT)/part_spares.def good
+	python3 checks/spares/place_spares.py $(TOP_LAYOUT) $(BAD_OUT)/top_spares.def good
+	python3 checks/spares/place_spares.py $(PART_LAYOUT) $(BAD_OUT)/part_spares_east.def east_without_flops
+	python3 checks/spares/place_spares.py $(PART_LAYOUT) $(BAD_OUT)/part_spares_loose.def one_input_loose
+	python3 checks/decap/add_decap.py $(PART_LAYOUT) $(STD_LEF) $(BAD_OUT)/part_decap.def 0.85
+	python3 checks/decap/add_decap.py $(TOP_LAYOUT) $(STD_LEF) $(BAD_OUT)/top_decap.def 0.85
+	python3 checks/decap/add_decap.py $(PART_LAYOUT) $(STD_LEF) $(BAD_OUT)/part_decap_short.def 0.75
+	python3 checks/layers/add_routes.py $(PART_LAYOUT) $(BAD_OUT)/part_routes.def Metal2 20
+	python3 checks/layers/add_routes.py $(TOP_LAYOUT) $(BAD_OUT)/top_routes.def TopMetal1 20
+	python3 checks/layers/add_routes.py $(PART_LAYOUT) $(BAD_OUT)/part_routes_high.def TopMetal1 20
+	python3 checks/scan_shift/cut_scan_pin.py $(PART_LAYOUT) $(BAD_OUT)/part_enable_cut.def SCE
+	python3 checks/scan_shift/cut_scan_pin.py $(PART_LAYOUT) $(BAD_OUT)/part_chain_cut.def SCD
+	sed 's/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' $(PART_GATES) > $(BAD_OUT)/part_reset_cut.v
+	sed 's/^\(\s*\)mbt_part u_part2 /\1mbt_part_missing u_part2 /' $(TOP_GATES) > $(BAD_OUT)/top_unlinked.v
+	@failed=; number=0; \
+	for case in \
+	  "FAIL check-utilization PART_LAYOUT=$(BAD_OUT)/part_stray_row.def" \
+	  "PASS check-spares PART_LAYOUT=$(BAD_OUT)/part_spares.def TOP_LAYOUT=$(BAD_OUT)/top_spares.def" \
+	  "FAIL check-spares PART_LAYOUT=$(BAD_OUT)/part_spares_east.def TOP_LAYOUT=$(BAD_OUT)/top_spares.def" \
+	  "FAIL check-spares PART_LAYOUT=$(BAD_OUT)/part_spares_loose.def TOP_LAYOUT=$(BAD_OUT)/top_spares.def" \
+	  "PASS check-decap PART_LAYOUT=$(BAD_OUT)/part_decap.def TOP_LAYOUT=$(BAD_OUT)/top_decap.def" \
+	  "FAIL check-decap PART_LAYOUT=$(BAD_OUT)/part_decap_short.def TOP_LAYOUT=$(BAD_OUT)/top_decap.def" \
+	  "PASS check-layers PART_LAYOUT=$(BAD_OUT)/part_routes.def TOP_LAYOUT=$(BAD_OUT)/top_routes.def" \
+	  "FAIL check-layers PART_LAYOUT=$(BAD_OUT)/part_routes_high.def TOP_LAYOUT=$(BAD_OUT)/top_routes.def" \
+	  "FAIL check-scan-shift PART_LAYOUT=$(BAD_OUT)/part_enable_cut.def" \
+	  "FAIL check-scan-shift PART_LAYOUT=$(BAD_OUT)/part_chain_cut.def" \
+	  "FAIL check-reset-state PART_GATES=$(BAD_OUT)/part_reset_cut.v" \
+	  "FAIL check-gate-bench PART_GATES=$(BAD_OUT)/part_reset_cut.v" \
+	  "FAIL check-flat-timing-dry DRY_PART_NETLIST=$(PART_GATES) DRY_TOP_NETLIST=$(BAD_OUT)/top_unlinked.v" \
+	  "FAIL check-flat-timing PART_FINAL_NETLIST=$(BAD_OUT)/missing.v" \
+	  "FAIL check-flat-ir" ; do \
+	  set -- $$case; wanted=$$1; shift; \
+	  number=$$((number + 1)); out=$(BAD_OUT)/case_$$number; \
+	  if $(MAKE) --no-print-directory "$$@" CHECKS_OUT=$$out > $$out.log 2>&1; then got=PASS; else got=FAIL; fi; \
+	  echo "bad inputs: case $$number, $$wanted expected, $$got from $$*"; grep '^CHECK' $$out.log | sed 's/^/bad inputs:   /' | cut -c1-240; \
+	  [ $$got = $$wanted ] || failed="$$failed $$1"; \
+	done; \
+	echo "CHECK own_checks_bad $${failed:+FAIL}$${failed:-PASS} $${failed:-every check failed on its damaged input}$${failed:+ unexpected verdict from$$failed}"; \
+	test -z "$$failed"

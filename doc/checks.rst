@@ -1,0 +1,349 @@
+Brooklime-MBT project checks
+============================
+
+Brooklime-MBT is built in two levels, the partition ``mbt_part``, placed four
+times, and the top ``mbt_top``. The sign-off command judges most of the
+targets of both levels. This page describes the short checks that the project
+runs itself for the targets that the command does not measure: utilization,
+spare cells, decap, routing layers, scan shift, the state of the control
+outputs after reset, flat timing and flat IR drop across the hierarchy, and the
+project's bench on the gate-level netlists of the whole block.
+
+Running the checks
+------------------
+
+Each check has its own folder under ``checks/`` and a make target in
+``checks/checks.mk``. ``make own-checks`` runs them all and fails if any fails.
+Every target prints its progress and ends with one line of the form
+``CHECK <name> PASS|FAIL <figure>``, and exits non-zero on a failure. A check
+writes one result for each level or run under ``build/checks/<name>/``. A
+level that leaves no result, because its input is missing or its tool stopped,
+counts as failed, so a check that cannot run never passes.
+
+=========================== ================================================= ===============
+Target                      Measures                                          Levels
+=========================== ================================================= ===============
+``check-utilization``       standard cell area over the free core             partition
+``check-spares``            spare count, kinds, tied inputs and reach         both
+``check-decap``             decap share of the free row sites                 both
+``check-layers``            layers of signal and supply wires                 both
+``check-scan-shift``        shift through every chain in simulation           both
+``check-reset-state``       control outputs known after reset, four states    both
+``check-flat-timing``       setup and hold of the flat block, every mode      whole block
+``check-flat-ir``           static drop from the ten TopMetal2 taps           whole block
+``check-gate-bench``        BIST through the TAP and the workload             whole block
+=========================== ================================================= ===============
+
+The layout checks read a level's DEF with OpenROAD's database. By default they
+read the placed stage, ``build/<level>/2_place.def``, and ``CHECK_STAGE=final``
+points them at the final layouts once the levels are routed. The simulations
+run in the simulator that ``SIM`` names in the tool settings, four-state and
+from X, with the kit's cell models and the SRAMs' behavioural models. The kit's
+cell models feed every input through a delayed copy that only their timing
+checks drive, so ``check-cells`` writes a copy without the timing blocks under
+``build/checks/cells/``, and all gate-level runs read that copy.
+
+Utilization
+-----------
+
+``checks/utilization/utilization.py`` sums the area of every standard cell but
+fill and decap, spares included, and divides it by the core area less the
+SRAMs and their 10 um halos. A halo is clipped to the core, so an SRAM in a
+corner loses it on its two outer sides. The target is 52% within 2 points, as
+the Brooklime-MBT requirements and the architecture's floorplan section define
+it, measured on the routed partition. IHP's rows need no tap cells, so none are
+counted.
+
+The floorplan check of the placed design (``make check-floorplan``) gives a
+slightly higher figure, 51.0%, because it divides by the rows left beside the
+SRAMs rather than by the core geometry.
+
+The check does not look at the top, whose utilization has no target, nor at
+local density.
+
+Spare cells
+-----------
+
+``checks/spares/spares.py`` finds the spares by their instance name, which
+begins with ``spare_``, so the flow must use that prefix when it adds them. Tie
+cells with the prefix are the spares' tie-offs and are not counted. At each
+level the check requires
+
+* at least 1% of the level's instances, counting every standard cell but fill
+  and decap, spares included,
+* at least one scan flop kind and at least two kinds of logic gate, where a
+  kind is the cell's function without its drive strength,
+* every input of every spare on a supply net or on a net driven by a tie cell,
+  except a flop's clock pin, which may hang on the clock so that an ECO can
+  use the flop without a new clock branch,
+* and from the centre of every other standard cell, a Manhattan distance of
+  at most 150 um to the centre of the nearest spare of each kind.
+
+The limits are the requirements' 1% per level and 150 um. The architecture's
+budget table reaches the same reach by clusters on a grid of at most 100 um
+with every kind in each cluster. The check measures the reach itself and does
+not check the grid.
+
+Decap
+-----
+
+``checks/decap/decap.py`` counts the row sites, the sites taken by every cell
+that is not fill or decap (spares included), and the sites taken by decap
+cells (``sg13g2_decap_*``). Fill cells (``sg13g2_fill_*``) count as free. The
+requirements ask for decap in at least 80% of the free row sites left after
+spares. The check counts sites and does not check that the decap cells are
+legally placed, which the sign-off command's placement check covers.
+
+Routing layers
+--------------
+
+``checks/layers/layers.py`` walks every routed signal net and the supply
+wires. It holds each level to the architecture's layer table:
+
+=========== ============================== ======================================
+Level       Signals                        Supply wires
+=========== ============================== ======================================
+Partition   Metal1 to Metal5               Metal1 rails, Metal5 straps, TopMetal1
+Top         Metal1 to TopMetal1            Metal1 rails, TopMetal1, TopMetal2
+=========== ============================== ======================================
+
+Signal pins are held to the signal layers. Supply vias, and the small patches
+that the grid adds to a via stack for the spacing rules, may lie on the layers
+between two supply layers, so they are held only to the highest supply layer.
+A layout without a single routed signal net fails, since its signal layers
+cannot be seen.
+
+Scan shift
+----------
+
+``checks/scan_shift/trace_chains.py`` reads a level's layout, writes its
+netlist and traces each chain back from its scan output to a scan input,
+through repeaters, the ``test_mode`` gate at the output and each scan flop's
+``SCD`` pin. At the top, a chain that leaves a partition continues with that
+partition's traced chain, so chains 0 to 15 count the partitions' flops as
+well. ``write_bench.py`` then writes a bench that holds ``test_mode``,
+``scan_en`` and the resets at 1, runs ``clk`` and ``aclk`` in phase at 40 ns,
+and shifts a pseudo-random pattern into every chain for twice the longest
+chain plus 40 cycles. Every chain must give X at its output until its own
+length has passed, which shows that no shorter path exists, and then every bit
+that went in, inverted where the chain passes an odd number of inverters.
+
+The requirements ask for a scan shift simulation through every chain. The
+check does not simulate capture, and it does not check the chain plan (length
+balance, one clock per chain, no synchronizer at a chain's end), which the
+floorplan check covers.
+
+Reset state
+-----------
+
+``checks/reset_state/write_bench.py`` reads the ports of a level's synthesized
+netlist and writes a bench that holds every input at 0 with ``test_mode`` and
+``scan_en`` low, runs ``clk`` at 7.518 ns, ``aclk`` at half that rate and
+``tck`` at 40 ns, and holds every reset low for 30 ``clk`` cycles before it
+releases them and runs 200 more. From the tenth cycle of reset on, it samples
+the control outputs on every falling ``clk`` edge and fails if any is X or Z:
+
+=========== ========================================================================
+Level       Outputs
+=========== ========================================================================
+Partition   ``psum_valid``, ``corr_valid``, ``cfg_ack``, ``dwell_fetched``,
+            ``bist_idle``, ``bist_done``
+Top         ``beam_valid``, ``steer_valid``, ``nav_ready``, ``s_axi_awready``,
+            ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``,
+            ``s_axi_rvalid``, ``tdo_en``
+=========== ========================================================================
+
+The top runs with the partition's synthesized netlist in its four places. The
+check covers idle inputs only. A data output may stay unknown, and an output
+that becomes unknown only under traffic is left to the bench on the netlists.
+
+Flat timing
+-----------
+
+``checks/flat_timing/flat_timing.tcl`` runs in the layout tool, which takes
+OpenROAD's commands and times a large flat netlist quickly, once for each mode
+(``func``, ``shift``, ``bist``) and corner (slow and fast). It reads the
+corner's cell and SRAM libraries, the partition's and the top's final
+netlists, links ``mbt_top`` with the four partitions as netlists, reads the
+top's parasitics and the partition's under each instance path, reads the
+top's constraints of the mode with propagated clocks, and reports the worst
+setup and hold slack. Both must be zero or more in every run. The 5% variation
+comes from the constraints. The final netlists and parasitics are expected at
+``build/<level>/final.v`` and ``build/<level>/final.spef``, and each file
+may be named with a make variable. A missing file fails the run with its name.
+
+``make check-flat-timing-dry`` proves the script on what exists. It times the
+netlists that ``check-scan-shift`` writes from the layouts under check, with
+ideal clocks and no parasitics. It also gives the SRAM clock pins inside the
+partitions their 0.9 ns early latency, which each level's own constraints give
+them before the clock tree. Its figures only show that the script works.
+
+Flat IR drop
+------------
+
+The requirements limit the static drop to 2% per rail (24 mV) at 1.25 times
+the peak power, fed from five TopMetal2 taps per rail, three on the north edge
+and two on the south. ``check-flat-ir`` sums the two levels' drops rather than
+solving the merged layout, in three steps:
+
+#. ``checks/flat_ir/peak_activity.sh`` runs the bench's workload on the final
+   netlists to find its peak window, runs it again with
+   ``checks/flat_ir/peak_dump.sv`` bound into the bench to dump that window,
+   and shifts the dump to start at time 0. The timer takes a dump to run from
+   time 0 to its last time, and the simulator closes a dump only at the end of
+   the run, so without the shift the activity came out some 70 times too low.
+#. ``checks/flat_ir/flat_ir.tcl`` reads the routed partition, its parasitics
+   and the activity of ``u_part0``, solves both rails from the partition's
+   TopMetal1 pins, and hands its power and worst drop to the top's run.
+#. The same script then reads the routed top and the tap list that the flow
+   writes beside it (``build/mbt_top/taps.txt``), checks that each rail has
+   three taps on the north edge and two on the south, all on TopMetal2, gives
+   each partition instance the partition's power, solves both rails from the
+   taps, and takes the worst of its own drop and of the
+   drop at each partition instance plus the partition's own drop. The
+   partition's drop therefore counts at its worst placement in the column.
+
+Static drop is linear in current, so the check takes the workload's activity as
+it is and scales the drop by 1.25. The power comes from the typical libraries.
+The solver attaches each partition instance at one node, so the top's drop at
+a partition is read at that node and not along its TopMetal1 stripes. The
+check does not cover dynamic drop or electromigration.
+
+``make check-flat-ir-dry`` runs the same steps on the placed levels without
+parasitics, with the activity of the synthesized netlists. Where the tap list
+is missing it goes on from the top's own supply pins and fails.
+
+Bench on the netlists
+---------------------
+
+``check-gate-bench`` runs the project's bench, ``tb/mbt_tb.sv``, unchanged
+with ``+test=bist_tracking`` and ``+test=workload`` on the gate-level netlists
+of the whole block, the top's with the partition's in its four places. The
+bench's own sources stand in ``checks/gate_bench/files.f``. BIST runs March C-
+on all ten SRAMs from the TAP, and the workload reports the latency and the
+update time. A run passes when the simulator exits cleanly and the bench's
+last line is ``BENCH PASS``, and the workload only when its latency is at most
+10 cycles and its update time at most 1,000 cycles, the requirements' limits.
+The bench itself holds the latency but not the update time. By default the check runs on the synthesized netlists
+(``build/<level>/synth.v``), and ``PART_GATES`` and ``TOP_GATES`` name the final
+ones once they exist. The netlists run without delays. The SRAM models keep
+their own timing checks, which warn about hold on the zero-delay netlist some
+two thousand times in a BIST run. The warnings are left out of the progress
+lines, and the runs pass with them.
+
+Current results
+---------------
+
+These come from one run of ``make own-checks`` on the placed levels (stage
+``2_place``) and the synthesized netlists of both levels.
+
+=========================== ======= ================================================================
+Check                       Result  Figure
+=========================== ======= ================================================================
+utilization                 PASS    partition 50.7% when placed, the target applies when routed
+spares                      FAIL    no spares in either level yet (233 needed in the partition,
+                                    360 in the top)
+decap                       FAIL    0.0% at both levels, no decap placed yet
+layers                      FAIL    no routed signal net, supply wires already on the planned
+                                    layers
+scan_shift                  PASS    partition 4 chains of 900 flops, top 20 chains with 20,463
+                                    flops along them, no chain wrong
+reset_state                 PASS    0 of 6 partition and 0 of 9 top outputs ever unknown
+flat_timing                 FAIL    final netlists and parasitics missing
+flat_ir                     FAIL    final netlists and routed layouts missing
+gate_bench                  PASS    synthesized netlists, BIST status 00000001 (done, no SRAM
+                                    failed), workload latency 9 cycles and update 419 cycles
+=========================== ======= ================================================================
+
+The dry runs on the same inputs gave these figures, which only show that the
+scripts work:
+
+* ``check-flat-timing-dry``, placed netlists with ideal clocks and no
+  parasitics: worst setup +1.240 ns (``func`` and ``bist``, slow corner) and
+  worst hold -0.002 ns (fast corner, every mode, at ``u_axi_slave.ack_seen``
+  on a ``clk`` to ``aclk`` path). Hold before the clock tree is not
+  meaningful.
+* ``check-flat-ir-dry``, placed levels without parasitics, with the activity
+  of the workload's peak window (130,036 ns to 131,577 ns) on the synthesized
+  netlists: the partition draws 20.9 mW and its own drop is 0.58 mV on VDD and
+  0.69 mV on VSS, and the block draws 104 mW. The placed top has no tap list
+  yet, so the run named one with ``TOP_TAPS``, written by the flow's tap
+  script on the placed top with the top's tap shares. Fed from those ten taps
+  the sum came to 11.78 mV on VDD and 11.44 mV on VSS at 1.25 times the peak,
+  against 24 mV. These are estimates, without parasitics, at the typical
+  corner and with the activity of the synthesized netlists.
+
+Routed partition
+~~~~~~~~~~~~~~~~
+
+The partition was routed while these checks were written. The same checks, run
+with ``CHECK_STAGE=final`` and with ``PART_GATES`` naming
+``build/mbt_part/final.v``, gave these figures for the partition. The top was
+not yet routed, so each of these checks still failed at the top.
+
+=========================== ======= ================================================================
+Check                       Result  Figure for the routed partition
+=========================== ======= ================================================================
+utilization                 FAIL    54.1%, above the band of 50% to 54%
+spares                      PASS    312 spares of 252 needed, nand2, nor2 and scan flop, worst
+                                    reach 100.1 um
+decap                       PASS    91.8% of the free sites
+layers                      PASS    25,202 signal nets on Metal1 to Metal5, supply on Metal1,
+                                    Metal5 and TopMetal1
+scan_shift                  PASS    4 chains of 900 flops, no chain wrong
+reset_state                 PASS    0 of 6 outputs unknown, and 0 of 9 at the synthesized top
+                                    around the routed partition
+gate_bench                  PASS    routed partition in the synthesized top, BIST status 00000001,
+                                    latency 9 cycles, update 419 cycles
+flat_ir, partition's run    PASS    30.4 mW with its parasitics and the workload's peak window,
+                                    own drop 1.17 mV on VDD and 1.12 mV on VSS at 1 x peak
+=========================== ======= ================================================================
+
+The partition's own drop, 1.46 mV at 1.25 times the peak, lies well inside its
+share of 0.625% (7.5 mV). The activity for that run came from the routed
+partition's netlist inside the synthesized top, so it is an estimate for the
+top's part of the block.
+
+Failing on damaged inputs
+-------------------------
+
+``make own-checks-bad`` writes damaged copies of the inputs under
+``build/checks/bad/`` and runs each check on them. It passes only when each
+damaged copy fails its check and each sound copy with added spares, decap or
+routes passes, so that a check that always fails is seen as well as one that
+always passes. On the placed levels it gave the results below. The row on the
+update time was run by hand, since it replays a log in place of the simulator.
+
+============= ================================================================ ========== ==================================
+Check         Input                                                            Expected   Seen
+============= ================================================================ ========== ==================================
+utilization   partition with one stray row, which widens the core              FAIL       FAIL, 20.0%
+spares        both levels with a nand, a nor and a scan flop every 100 um,     PASS       PASS, reach 114.1 um and 106.5 um
+              inputs tied low
+spares        as above, no scan flop in the partition's east half              FAIL       FAIL, reach 806.0 um
+spares        as above, one nand input in every cluster left open              FAIL       FAIL, 98 untied inputs
+decap         decap in 85% of the free sites at both levels                    PASS       PASS, 85.0%
+decap         decap in 75% of the partition's free sites                       FAIL       FAIL, 75.0%
+layers        20 partition nets on Metal2, 20 top nets on TopMetal1            PASS       PASS
+layers        20 partition nets on TopMetal1                                   FAIL       FAIL
+scan_shift    partition with one scan flop's ``SCE`` pin unconnected           FAIL       FAIL, chain 3 gives X from
+                                                                                          cycle 901
+scan_shift    partition with one scan flop's ``SCD`` pin unconnected           FAIL       FAIL, chain open, no result
+reset_state   partition netlist with every ``RESET_B`` tied high               FAIL       FAIL, 4 of 6 outputs unknown
+gate_bench    the same partition netlist                                       FAIL       FAIL, AXI write response
+                                                                                          never came
+gate_bench    the workload's own log with the update time raised to 1,419      FAIL       FAIL, update over 1,000
+              cycles, replayed in place of the simulator
+flat_timing   dry run with one partition instance of an unknown module         FAIL       FAIL, 3 partitions linked
+flat_timing   final partition netlist missing                                  FAIL       FAIL, file named
+flat_ir       routed layouts missing                                           FAIL       FAIL, files named
+============= ================================================================ ========== ==================================
+
+What is not covered
+-------------------
+
+The flat timing and flat IR checks have not yet run on routed data, since
+neither level is routed. The scan shift and layer checks run on the placed
+layouts until ``CHECK_STAGE`` points them at the final ones, and the reset
+state and bench checks run on the synthesized netlists until ``PART_GATES``
+and ``TOP_GATES`` do. No gate-level run here uses delays or SDF.
