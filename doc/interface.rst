@@ -695,6 +695,11 @@ trst_n   Clears the TAP (IDCODE selected, Test-Logic-Reset). A BIST run
          is back.
 ======== ====================================================================
 
+While a reset is asserted, these outputs of its domain are 0: ``beam_*``,
+``steer_valid``, ``nav_ready`` and ``scan_out`` for ``rst_n``, every ``s_axi_*``
+output for ``aresetn``, and ``tdo`` and ``tdo_en`` for ``trst_n``. The outputs
+stay 0 after the reset until the logic behind them drives a new value.
+
 Request and acknowledge between the AXI slave and ``mbt_regs`` are toggles. After
 either side leaves reset, and until both sides are out of reset, each side
 copies the other's toggle into its last-seen value without acting on it, so a
