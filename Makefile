@@ -11,7 +11,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 BUILD := build
 export THREADS PLATFORM_DIR
 
-.PHONY: all part top ci-place eq-part signoff-early check-floorplan pictures FORCE
+.PHONY: all part top views ci-place eq-part signoff-early check-floorplan pictures FORCE
 .DELETE_ON_ERROR:
 
 all: part top
@@ -36,18 +36,52 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
 FLOW_COMMON := flow/common.tcl flow/tracks.tcl
+PYTHON_EXE ?= python3
+
+# One layout stage after placement: level folder, stage, script, the stage it reads, further inputs, environment
+define closing_stage
+$(1)/$(2).inputs: FORCE | $(1)/$(4).odb
+	$$(call record_inputs,$(1)/$(4).odb $(5) flow/closing.tcl flow/$(3).tcl,)
+
+$(1)/$(2).odb: $(1)/$(2).inputs
+	$$(call run_layout,flow/$(3).tcl,$(1)/$(2).log,$(6))
+endef
+
+# The stages after placement, each reading the one before
+# Spares come after global placement, the trees and repair on both corners, then global route with antenna repair and
+# decap, detailed route, a timing ECO on the extracted routes, and metal fill with the final files.
+define closing_stages
+$(call closing_stage,$(1),2_2_spares,spares,2_place,$(2),$(3))
+$(call closing_stage,$(1),3_1_cts,cts,2_2_spares,$(2),$(3))
+$(call closing_stage,$(1),3_2_repair,repair,3_1_cts,$(2),$(3))
+$(call closing_stage,$(1),4_1_grt,global_route,3_2_repair,$(2),$(3))
+$(call closing_stage,$(1),5_1_route,route,4_1_grt,$(2),$(3))
+$(call closing_stage,$(1),5_2_eco,eco,5_1_route,$(2),$(3))
+$(call closing_stage,$(1),final,final,5_2_eco,$(2) $(1)/fill.json flow/taps.tcl,$(3))
+endef
+
+# Merge the GDS of one level: level folder, design, LEF files, GDS files
+define merge_gds
+$(1)/final.gds.inputs: FORCE | $(1)/final.odb
+	$$(call record_inputs,$(1)/final.def flow/gds.py $(3) $(4),)
+
+$(1)/final.gds: $(1)/final.gds.inputs
+	GDS_DESIGN=$(2) GDS_DEF=$(1)/final.def GDS_OUT=$$@ GDS_LEFS="$(3)" GDS_FILES="$(4)" \
+	$(PYTHON_EXE) flow/gds.py > $(1)/final.gds.log 2>&1 || { tail -n 30 $(1)/final.gds.log; exit 1; }
+	@cat $(1)/final.gds.log
+endef
 
 # Partition sources
 PART := $(BUILD)/mbt_part
 PART_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/part/*.sv)
 PART_SDC := constraints/mbt_part_func.sdc constraints/mbt_part_ports.sdc
 PART_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
-PART_FLOW := $(FLOW_COMMON) $(wildcard flow/mbt_part/*.tcl)
+PART_FLOW := $(FLOW_COMMON) $(filter-out flow/mbt_part/closing.tcl flow/mbt_part/views.tcl,$(wildcard flow/mbt_part/*.tcl))
 
 # Override a partition parameter for a trial build, such as N_LANES=2
 PART_PARAMETERS ?=
 
-part: $(PART)/2_place.odb
+part: $(PART)/final.gds
 
 # Synthesize the partition
 $(PART)/synth.inputs: FORCE
@@ -82,11 +116,20 @@ $(PART)/2_place.inputs: FORCE | $(PART)/2_1_global.odb
 $(PART)/2_place.odb: $(PART)/2_place.inputs
 	$(call run_layout,flow/mbt_part/place.tcl,$(PART)/2_place.log,BUILD_DIR=$(PART))
 
+# Partition stages from spares to the filled layout
+$(eval $(call closing_stages,$(PART),$(PART_SDC) $(PART_FLOW) flow/mbt_part/closing.tcl,LEVEL=mbt_part BUILD_DIR=$(PART)))
 
-# Partition views for the top, one session for each corner
-# These come from the placed partition for now, so the top's figures that rest on them are estimates.
-$(PART)/views.inputs: FORCE | $(PART)/2_place.odb
-	$(call record_inputs,$(PART)/2_place.odb $(PART_SDC) $(PART_FLOW),)
+# Metal fill rules of the partition
+# The partition fills Metal1 to Metal5 only, so that no fill of its own meets the top's wide TopMetal1 stripes.
+$(PART)/fill.json: flow/fill_rules.py
+	$(PYTHON_EXE) flow/fill_rules.py $(PLATFORM_DIR)/fill.json "Metal1 Metal2 Metal3 Metal4 Metal5" $@
+
+# Merged partition GDS
+$(eval $(call merge_gds,$(PART),mbt_part,$(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/lef/$(PART_SRAM).lef,$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(PART_SRAM).gds))
+
+# Partition views for the top, one session for each corner, from the filled layout and its extracted wires
+$(PART)/views.inputs: FORCE | $(PART)/final.odb
+	$(call record_inputs,$(PART)/final.odb $(PART)/final.spef $(PART_SDC) $(PART_FLOW) flow/closing.tcl flow/mbt_part/views.tcl,)
 
 $(PART)/mbt_part.lef: $(PART)/views.inputs
 	$(call run_layout,flow/mbt_part/views.tcl,$(PART)/views_slow.log,CORNER=slow BUILD_DIR=$(PART))
@@ -98,10 +141,10 @@ TOP := $(BUILD)/mbt_top
 TOP_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/part/*.sv)
 TOP_SDC := constraints/mbt_top_func.sdc constraints/mbt_top_ports.sdc
 TOP_SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
-TOP_FLOW := $(FLOW_COMMON) $(wildcard flow/mbt_top/*.tcl)
+TOP_FLOW := $(FLOW_COMMON) $(filter-out flow/mbt_top/closing.tcl flow/mbt_top/views.tcl,$(wildcard flow/mbt_top/*.tcl))
 TOP_VIEWS := $(PART)/mbt_part.lef $(PART)/mbt_part_slow.lib $(PART)/mbt_part_fast.lib $(PART)/mbt_part_typical.lib
 
-top: $(TOP)/2_place.odb
+top: $(TOP)/final.gds
 
 # Synthesize the top around the partition's views
 $(TOP)/synth.inputs: FORCE | $(PART)/mbt_part.lef
@@ -135,6 +178,28 @@ $(TOP)/2_place.inputs: FORCE | $(TOP)/2_1_global.odb
 
 $(TOP)/2_place.odb: $(TOP)/2_place.inputs
 	$(call run_layout,flow/mbt_top/place.tcl,$(TOP)/2_place.log,BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
+
+# Top stages from spares to the filled layout
+$(eval $(call closing_stages,$(TOP),$(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/mbt_top/closing.tcl,LEVEL=mbt_top BUILD_DIR=$(TOP) PARTITION_DIR=$(PART)))
+
+# Metal fill rules of the top, every metal
+$(TOP)/fill.json: flow/fill_rules.py
+	$(PYTHON_EXE) flow/fill_rules.py $(PLATFORM_DIR)/fill.json "Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2" $@
+
+# Merged top GDS with the partitions' own
+$(eval $(call merge_gds,$(TOP),mbt_top,$(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(PART)/mbt_part.lef,$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(TOP_SRAM).gds $(PART)/final.gds))
+
+# Top views for the chip, one session for each corner
+$(TOP)/views.inputs: FORCE | $(TOP)/final.odb
+	$(call record_inputs,$(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) $(TOP_FLOW) flow/closing.tcl flow/mbt_top/views.tcl,)
+
+$(TOP)/mbt_top.lef: $(TOP)/views.inputs
+	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_slow.log,CORNER=slow BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
+	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_fast.log,CORNER=fast BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
+	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_typical.log,CORNER=typical BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
+
+# Hand-off views of both levels: GDS, LEF, Liberty of three corners, netlist, SPEF and SDC
+views: $(PART)/final.gds $(PART)/mbt_part.lef $(TOP)/final.gds $(TOP)/mbt_top.lef
 
 # Run the partition through global placement
 # The stage fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or a cut supply.
@@ -172,8 +237,10 @@ check-floorplan: $(PART)/2_place.odb $(TOP)/2_place.odb
 
 # Draw the placed levels
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl
-pictures: $(PART)/2_place.odb $(TOP)/2_place.odb
+pictures: $(PART)/2_place.odb $(TOP)/2_place.odb $(PART)/5_2_eco.odb $(TOP)/5_2_eco.odb
 	IMAGE_LEFS="$(PLATFORM_DIR)/lef/$(PART_SRAM).lef" IMAGE_DEF=$(PART)/2_place.def IMAGE_WIDTH=900 IMAGE_PNG=doc/mbt_part_placed.png $(IMAGE)
 	IMAGE_LEFS="$(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(PART)/mbt_part.lef" IMAGE_DEF=$(TOP)/2_place.def IMAGE_WIDTH=600 IMAGE_PNG=doc/mbt_top_placed.png $(IMAGE)
+	IMAGE_LEFS="$(PLATFORM_DIR)/lef/$(PART_SRAM).lef" IMAGE_DEF=$(PART)/5_2_eco.def IMAGE_WIDTH=900 IMAGE_PNG=doc/mbt_part_routed.png $(IMAGE)
+	IMAGE_LEFS="$(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(PART)/mbt_part.lef" IMAGE_DEF=$(TOP)/5_2_eco.def IMAGE_WIDTH=600 IMAGE_PNG=doc/mbt_top_routed.png $(IMAGE)
 
 FORCE:

@@ -7,12 +7,14 @@ routed once, and the top ``mbt_top`` places four copies of it (``u_part0`` to
 of both levels, the power grid, the clock plan, the scan chains and the port
 budgets of the partition, with the sizes derived from the runs that made them.
 The run names refer to the table in ``runs/runs.csv``. Figures of the top rest
-on the partition's views from its placed database, with ideal clocks inside,
-so they are estimates until the partition is routed.
+on the partition's views from its routed and filled layout (part-route-3).
 
 You build every stage with ``make``: ``make part`` and ``make top`` take each
-level through placement, ``make check-floorplan`` holds both placed levels to
-the targets below, and ``make pictures`` draws them.
+level to its merged GDS, ``make views`` writes the hand-off views of both
+levels, ``make check-floorplan`` holds both placed levels to the targets
+below, and ``make pictures`` draws them. Each stage is a target of its own
+(``build/<level>/<stage>.odb``) and is redone when the content of its inputs
+changes.
 
 Partition floorplan
 -------------------
@@ -62,7 +64,8 @@ Top floorplan
 .. figure:: mbt_top_placed.png
    :width: 400
 
-   The placed top, run top-place-6, with the partitions' abstracts.
+   The placed top, run top-place-6, with the partitions' abstracts, on the
+   462.9 um strip that run top-route-1 found too narrow.
 
 The four partitions stack in one column against the west edge, ``u_part0`` at
 the north. The channels between them are 22.46 um, which is 20 um rounded up to
@@ -86,17 +89,23 @@ South, below strip  ``s_axi_*``, ``aclk``, ``aresetn``, ``tck``,           Metal
 
 The height follows the column: four partitions of 726.0 um and three channels
 give 2,971.3 um, or 787 rows. The strip width is set so that the top's own
-cells with scan flops, grown by 8%, fill 55% of the strip's rows beside the
-SRAMs and their halos.
+cells with scan flops, grown by 8%, fill 35% of the strip's rows beside the
+SRAMs and their halos. At 55% (run top-route-1) global routing failed with
+28.6% of the die over capacity, nearly all on the vertical layers, because
+the partitions' results run north and south to the combiner at mid-height and
+the partitions leave only TopMetal1 above them. Runs top-route-2 to
+top-route-4 widened the strip step by step (``runs/top-route-1.rst``).
 
 ===================================== ===================== =====================
 Quantity                              Value                 Source
 ===================================== ===================== =====================
-Top's cells with scan flops           621,748 um²           run top-place-6
-Strip width                           462.9 um              derived
-Core                                  3,991 sites x 787     1,915.7 x 2,974.9 um
+Top's cells with scan flops           625,311 um²           run top-route-5
+Strip width                           701.1 um              derived
+Core                                  4,487 sites x 787     2,153.8 x 2,974.9 um
                                       rows
-Utilization of the strip, placed      53.0%                 run top-place-6
+Utilization of the strip, placed      34.3%                 run top-route-5
+Placement density target              0.50, routability     run top-route-3
+                                      driven
 ===================================== ===================== =====================
 
 The top routes signals on Metal2 to TopMetal1. TopMetal2 carries power only.
@@ -189,8 +198,8 @@ offset, the input hold of about 1.0 ns at the slow corner is met, and the read
 path, whose clock-to-output is 5.2 ns, gains the same 0.9 ns. Until the tree
 is built, the constraints of both levels give the SRAM clock pins a latency of
 -0.9 ns, so placement and repair see the offset. After the tree, the tree
-itself must carry it, and hold into the SRAMs is checked at the fast corner.
-The clock tree stage has not been run yet.
+itself carries it (see Clock trees), and hold into the SRAMs is repaired and
+checked at the fast corner.
 
 Run top-place-2 shows why the offset is needed before the tree: without it the
 inertial SRAM's read data reached the BIST comparator's failing-address
@@ -280,23 +289,238 @@ Placed timing
 
 Placed timing is judged at the slow corner with scan flops, clock gates, 5%
 derates and the clock uncertainty. The target is a worst setup slack of
--0.38 ns at most (5% of the period).
+-0.38 ns at most (5% of the period). Hold before the tree is only indicative.
 
 =========== =============== ========== ========= ==========
 Level       Run             WNS        TNS       Hold
 =========== =============== ========== ========= ==========
 Partition   part-place-3    +1.085 ns  0         +0.085 ns
-Top         top-place-6     +0.371 ns  0         +0.181 ns
+Top         top-route-5     +0.367 ns  0         +0.217 ns
 =========== =============== ========== ========= ==========
 
-Hold before the tree is only indicative. The top's figures are estimates,
-since they rest on the placed partition's views.
+Stages after placement
+----------------------
 
-Not yet run
------------
+Both levels run the same stage scripts in ``flow/``, with the level's
+settings in ``flow/<level>/closing.tcl``. Every stage after the tree reads
+both corners, slow and fast, and its constraints again with the tree built,
+so that the port budgets count from the real mean clock arrival.
 
-Both levels have been taken through placement only. The clock tree, routing,
-the partition's routed views, spares, decap, fill, both IR runs and the flat
-IR run, and hold at the fast corner are still to come, so the SRAM clock
-offset, the 8% growth of the partition and the vertical supply drop are not
-yet measured.
+============== ====================== ===========================================
+Stage          Script                 Work
+============== ====================== ===========================================
+2_2_spares     ``flow/spares.tcl``    spare clusters, legalization
+3_1_cts        ``flow/cts.tcl``       clock trees, clock balance, SRAM clock lead
+3_2_repair     ``flow/repair.tcl``    port buffers, slew, setup, hold
+4_1_grt        ``flow/global_route    antenna diodes at the partitions, global
+               .tcl``                 route, repair, antenna repair, decap
+5_1_route      ``flow/route.tcl``     detailed route
+5_2_eco        ``flow/eco.tcl``       timing ECO on extracted routes
+final          ``flow/final.tcl``     metal fill, extraction, final files, taps
+final.gds      ``flow/gds.py``        merged GDS
+views          ``flow/<level>/views   Liberty of three corners, LEF
+               .tcl``
+============== ====================== ===========================================
+
+Spare cells
+~~~~~~~~~~~
+
+After placement, each level lays a grid of at most 100 um over its core and
+puts one cluster in every grid square that holds cells of the level. A
+cluster holds one ``sg13g2_nand2_1``, one ``sg13g2_nor2_1``, one scan flop
+``sg13g2_sdfrbpq_1`` and one ``sg13g2_tielo`` that ties all their inputs low.
+A square's centre that falls on a macro or its halo moves to the nearest row.
+The flop's clock is ``clk``, so that it joins the tree and stays timed. The
+gates and the tie cell are dont_touch, the flop is not. Every spare's name
+starts with ``spare_``. The stage fails if a cell lies more than 150 um
+(Manhattan) from the nearest spare of any kind.
+
+=========== ========= ========== ============= =============== ================
+Level       Grid      Clusters   Spare cells   Share of cells  Farthest cell
+=========== ========= ========== ============= =============== ================
+Partition   94.9 x    104        312           1.3%            94.8 um
+            89.3 um
+Top         97.9 x    196        588           1.6%            101.9 um
+            99.2 um
+=========== ========= ========== ============= =============== ================
+
+The share counts the spare gates and flops over the level's instances after
+placement (23,230 and 35,978). It is above 1% because each grid square needs
+every kind.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built with at most 8 sinks in a cluster, which the fanout limit
+of 8 requires, and with a skew limit of 0.15 ns, so that the builder does not
+spend skew on timing and the registers on port paths stay near the mean
+arrival. The SRAM clock pins are taken off the net before the tree is built,
+because the builder ignores latency on pins. Afterwards each SRAM gets a
+buffer beside its clock pins, and the stage tries every node of the tree
+within 400 um, keeping the one whose arrival comes nearest the aim. Where
+even the root is too late, a buffer goes between the root and the register
+tree, and the SRAM branches stay ahead of it. The routed partition read the
+lead 0.2 ns shorter than the estimated wires of the tree stage
+(part-route-1), so the stage aims at 1.1 ns.
+
+At the top, ``aclk`` is delayed at its root by delay cells until its
+registers are clocked within 0.1 ns of the ``clk`` registers, so the AXI
+slave and the ``mbt_regs`` registers that face it are clocked together.
+``tck`` gets a root buffer if the builder leaves it bare.
+
+=========== =================== =========== ========== ============ ==============
+Level       SRAM                Lead, slow  Lead, fast Run          Wires
+=========== =================== =========== ========== ============ ==============
+Partition   ``u_table``         0.812 ns    0.353 ns   part-route-3 extracted, fill
+Partition   ``u_history_sram``  0.833 ns    0.361 ns   part-route-3 extracted, fill
+Top         ``u_inertial``      1.310 ns    0.543 ns   top-route-5  global routes
+Top         ``u_beam_state``    0.571 ns    0.242 ns   top-route-5  global routes
+=========== =================== =========== ========== ============ ==============
+
+The lead is the mean clock arrival at the registers facing each SRAM less the
+arrival at its clock pins. At the top, no node within 400 um of the beam
+state SRAM comes early enough, so its lead falls short, and the inertial
+SRAM hangs on the root and leads by more than the aim.
+
+============ ============================ ============ ===================
+Level        Clock                        Latency      Skew (builder)
+============ ============================ ============ ===================
+Partition    ``clk``                      1.25-1.33 ns 0.08 ns
+Top          ``clk`` (partition pins      0.67-2.12 ns the partitions'
+             early by their own tree)                  insertion, as meant
+Top          ``aclk``                     0.33 ns      0.003 ns
+Top          ``tck``                      0.68 ns      0.006 ns
+============ ============================ ============ ===================
+
+These are the builder's figures at the slow corner before the balance
+buffers of ``aclk``. After them the ``clk`` registers at the top are clocked
+0.11 ns before the ``aclk`` registers (top-route-5).
+
+Timing repair and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the tree, every port gets a buffer, except the top's inputs that only
+feed partition pins: those stand beside the partition with no rows between,
+and the partition buffers each input behind its pin. Repair then fixes slew
+and load, setup, and hold with a margin of 0.1 ns at both corners.
+
+Global routing keeps 65% of Metal2 and 50% of Metal3 for the partition's pin
+access (15% above). At the top the adjustments are lighter (20%, 20%, 5%),
+because its vertical layers bind. The router stops on any real overflow. At
+the top, an ``sg13g2_antennanp`` diode stands beside each partition input and
+beside each gate that a partition output drives, because the partition's
+abstract carries no antenna values. Antenna repair then runs on the global
+routes with a 10% margin.
+
+The ECO stage reads the detailed routes with extracted wires. If setup misses
+or hold is short of 0.1 ns, it takes out the decap and fill cells, repairs,
+routes the touched nets again and puts the cells back.
+
+Decap, fill and GDS
+~~~~~~~~~~~~~~~~~~~
+
+Before detailed routing the free row sites are filled with
+``sg13g2_decap_8`` and ``sg13g2_decap_4``, and the gaps of one to three sites
+with ``sg13g2_fill_2`` and ``sg13g2_fill_1``. Decap placed before routing
+leaves rule M1.b clean. Decap took 92.0% of the free sites at the partition
+(part-route-3) and 95.8% at the top (top-route-5).
+
+Metal fill is drawn in the database, so that sign-off extracts it. The
+partition fills Metal1 to Metal5 by the kit's rules, so that no fill of its
+own meets the top's wide TopMetal1 stripes, and the top fills every metal.
+``flow/fill_rules.py`` writes each level's rules file from the kit's.
+
+``flow/gds.py`` merges the GDS in KLayout: the DEF with the kit's layer map,
+the standard cells and the SRAMs, and at the top the partition's
+``final.gds``. It fails on a cell that is left without a layout.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the views of both levels from the filled layouts.
+
+================================ ==========================================
+File (``build/<level>/``)        Contents
+================================ ==========================================
+``final.gds``                    merged GDS with fill
+``final.def``, ``final.odb``     routed, filled layout
+``final.v``                      netlist
+``final.spef``                   extracted wires with fill
+``final.sdc``                    constraints as the final stage read them
+``<level>.lef``                  abstract
+``<level>_{slow,fast,typical}    timing models, one session each
+.lib``
+================================ ==========================================
+
+The partition's views are written without the ports' driving cell and with
+the test pins free, as before. Its abstract would merge the TopMetal1 supply
+stripes into one obstruction over the whole partition, which shorted the
+top's stripes and barred its signals from TopMetal1 in top-route-5. The
+partition routes no signal on TopMetal1, so the views stage drops that
+obstruction and keeps the stripes as pins.
+
+Supply taps
+~~~~~~~~~~~
+
+Each rail of the top is fed from five taps on TopMetal2, three on its
+northernmost strap and two on its southernmost, at a sixth, a half and five
+sixths of the core's width in the north and a quarter and three quarters in
+the south. The final stage writes them to ``build/mbt_top/taps.txt``. For the
+floorplan of top-route-5 (core from x = 4.32 um, 2,153.76 um wide) they are:
+
+===== ====== ========== ========== ==========
+Rail  Edge   Layer      x (um)     y (um)
+===== ====== ========== ========== ==========
+VDD   north  TopMetal2  363.35     2,931.76
+VDD   north  TopMetal2  1,081.20   2,931.76
+VDD   north  TopMetal2  1,799.05   2,931.76
+VDD   south  TopMetal2  542.76     58.96
+VDD   south  TopMetal2  1,619.64   58.96
+VSS   north  TopMetal2  363.35     2,969.56
+VSS   north  TopMetal2  1,081.20   2,969.56
+VSS   north  TopMetal2  1,799.05   2,969.56
+VSS   south  TopMetal2  542.76     21.16
+VSS   south  TopMetal2  1,619.64   21.16
+===== ====== ========== ========== ==========
+
+The vertical supply path of the plan is drawn: the top's TopMetal1 stripes,
+10 um wide, lie on the partitions' stripe centre lines over the whole column,
+and the TopMetal2 straps cross them every 75.6 um per rail.
+
+Results
+-------
+
+============ ============ ============= ========== ========== ========== ========== =========
+Level        Run          Stage reached WNS        Hold       Overflow   Router     Cell area
+                                                                         markers
+============ ============ ============= ========== ========== ========== ========== =========
+Partition    part-route-3 merged GDS    +1.580 ns  +0.021 ns  none       0          440,128
+                                                                                    um²
+============ ============ ============= ========== ========== ========== ========== =========
+
+The partition's figures are the flow's own, on extracted wires with fill. Its
+sign-off timing run (part-timing-2, slack, electrical and clocks only) passed
+with 0.927 ns of setup slack and 0.091 ns of hold slack. Utilization is 54.5%
+with spares, against the band of 50% to 54%.
+
+The top's run top-route-6, the first on the corrected abstract, reached
+global route with a worst setup slack of -0.059 ns and hold of +0.098 ns
+after repair, and 3.3% of the die over the adjusted capacity with free tracks
+left on every edge. Its detailed route, ECO, fill, GDS and views were still
+running when this page was written. Run top-route-5 routed on the old
+abstract with 148 shorts and was stopped in the ECO.
+
+Open problems
+-------------
+
+- The top's register read path in ``mbt_regs`` (``op_addr`` to
+  ``ack_rdata``) missed by 1.38 ns at global route before repair, with wires
+  over 1 mm between the scattered registers and the read multiplexer.
+- The strip is 701.1 um wide at 35%, which the vertical wiring needed before
+  the partitions' TopMetal1 was freed; a narrower strip has not been tried
+  since.
+- The beam state SRAM at the top leads its registers by 0.57 ns, not 0.9.
+- The partition's utilization of 54.5% is half a point above its band.
+- The partition's abstract has no antenna values; the top protects its pins
+  with diodes instead.
+- No IR run, DRC, LVS or antenna deck has been run on either GDS.

@@ -17,3 +17,14 @@ top-place-5,mbt_top,placement,0.322,0.00,0.198,,,669414,35803,newer top RTL; str
 top-place-6,mbt_top,placement,0.371,0.00,0.181,,,661429,34992,explicit u_part0 to u_part3; strip 462.9 um; utilization 0.530
 top-early-1,mbt_top,placement,,,,,,,,early sign-off of top-place-6: lock exceptions constrained pass; sdc lacks port entries for drivers loads scan and shift
 top-early-2,mbt_top,placement,,,,,,,,early sign-off of top-place-6 with a catch-all port entry (driver buf_4; 10 fF; 3 ns): lock exceptions constrained sdc pass
+part-route-1,mbt_part,final,1.736,0.00,-0.023,0,0,437621,64617,SRAM lead aimed at 0.9 ns from the root; 0.72 ns routed; hold into u_table A_DIN missed after fill
+part-route-2,mbt_part,final,1.323,0.00,0.037,0,0,439127,64735,tree aims 1.1 ns for 0.81 to 0.83 ns routed; ECO repairs hold to 0.1 ns
+part-timing-1,mbt_part,final,,,,,,,,sign-off slack electrical clocks of part-route-2: slack and clocks pass; electrical fails on 60 ports without a buffer
+part-route-3,mbt_part,final,1.580,0.00,0.021,0,0,440128,64998,every port buffered; decap in 92.0% of free sites; utilization 0.545
+part-timing-2,mbt_part,final,0.927,,0.091,,,,,sign-off slack electrical clocks of part-route-3 pass
+top-route-1,mbt_top,global route,0.080,0.00,0.100,28.6%,,,,strip 462.9 um; global route fails; 28.6% of the die over capacity
+top-route-2,mbt_top,global route,0.247,0.00,0.100,9.1%,,,,strip 593.0 um (strip utilization 0.42); global route fails
+top-route-3,mbt_top,global route,0.091,0.00,0.100,8.6%,,,,as top-route-2 with placement density 0.50 and routability-driven placement; global route fails
+top-route-4,mbt_top,global route,0.200,0.00,0.100,4.8%,,,,strip 701.1 um (0.35); lighter layer adjustments; sample port buffers far from their pins; global route fails
+top-route-5,mbt_top,detailed route,-1.433,-5.28,0.085,3.3%,148,733146,156534,inputs that feed only partitions unbuffered; routed with 148 shorts of the top's TopMetal1 stripes against the partition abstract's TopMetal1 obstruction; stopped in the ECO
+top-route-6,mbt_top,global route,-0.059,,0.098,3.3%,,,,partition abstract without its TopMetal1 obstruction; detailed route started

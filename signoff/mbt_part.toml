@@ -9,6 +9,10 @@ gds = "build/mbt_part/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Used by the top around the partition in the bench
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mbt_part_func.sdc"]

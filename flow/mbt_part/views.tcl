@@ -1,26 +1,57 @@
 # Partition views for the top
 
 source flow/common.tcl
+source flow/closing.tcl
 source flow/mbt_part/setup.tcl
 
-# Read the placement at one corner
+# Read the filled layout and its extracted wires at one corner
 # The ports' driving cell stays out, because the timing model would count it into every arc. The test pins stay free,
 # so that the model keeps the scan arcs.
 set corner $::env(CORNER)
 read_timing $corner
-read_db $build/2_place.odb
+read_db $build/final.odb
+set_wire_model
+read_spef $build/final.spef
 set ::env(FLOW_NO_PORT_DRIVERS) 1
 set ::env(FLOW_TEST_PINS_FREE) 1
+set ::clock_tree_built 1
 read_constraints $sdc
-set_wire_model
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # Write the timing model of this corner
 write_timing_model -library_name mbt_part_$corner $build/mbt_part_$corner.lib
 puts "flow: wrote $build/mbt_part_$corner.lib"
 
 # Write the abstract once, from the slow session
+# The abstract merges the TopMetal1 supply stripes into one obstruction over the whole partition, which would bar
+# the top's stripes on the same centre lines and its signals between them. The partition routes no signal on
+# TopMetal1, so that obstruction is dropped and the stripes stay as pins.
 if {$corner eq "slow"} {
     write_abstract_lef $build/mbt_part.lef
-    puts "flow: wrote $build/mbt_part.lef"
+    set channel [open $build/mbt_part.lef]
+    set lines [split [read $channel] \n]
+    close $channel
+    set kept {}
+    set obstruction 0
+    set dropping 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set obstruction 1
+        } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
+            set obstruction 0
+            set dropping 0
+        } elseif {$obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set dropping [expr {$layer eq "TopMetal1"}]
+        }
+        if {!$dropping} {
+            lappend kept $line
+        }
+    }
+    if {[llength $kept] == [llength $lines]} {
+        error "the abstract has no TopMetal1 obstruction to drop"
+    }
+    set channel [open $build/mbt_part.lef w]
+    puts -nonewline $channel [join $kept \n]
+    close $channel
+    puts "flow: wrote $build/mbt_part.lef without its TopMetal1 obstruction"
 }

@@ -10,7 +10,7 @@ read_constraints $sdc
 set_wire_model
 
 # Place globally
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Stitch the scan chains
 stitch_scan_chains $scan_plan

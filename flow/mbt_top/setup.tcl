@@ -19,7 +19,7 @@ set macro_orientations [dict create $inertial_macro R270 $beam_state_macro R270 
 set channel 20.0
 set halo 10.0
 set core_space 4.0
-set strip_utilization 0.55
+set strip_utilization 0.35
 set growth 1.08
 
 # Routing
@@ -38,4 +38,4 @@ set scan_plan {
 }
 
 # Placement
-set place_density 0.62
+set place_density 0.50

@@ -1,0 +1,44 @@
+# Timing ECO on the routed layout
+
+source flow/common.tcl
+source flow/closing.tcl
+source flow/$::env(LEVEL)/setup.tcl
+source flow/$::env(LEVEL)/closing.tcl
+
+# Read the routes with extracted wires
+read_corners
+read_db $build/5_1_route.odb
+set_wire_model
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+report_stage 5_2_eco_routed
+report_hold
+
+# Repair the misses on the routed layout, then route the touched nets again
+# Hold short of the margin counts as a miss, because metal fill comes later and slows the SRAM inputs' hold. The
+# fill cells come out first to give repair room, and go back once the cells are legal.
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $eco_hold_margin} {
+    remove_row_fill
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup
+    repair_timing -hold -hold_margin $eco_hold_margin
+    detailed_placement
+    global_route -end_incremental
+    fill_rows
+    global_connect
+    check_placement
+    detailed_route -output_drc $build/5_2_eco_drc.rpt -verbose 1
+    puts "flow: 5_2_eco router_violations [count_route_violations $build/5_2_eco_drc.rpt]"
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    report_hold
+} else {
+    puts "flow: 5_2_eco has nothing to repair"
+}
+
+# Check and save
+check_supplies
+report_stage 5_2_eco
+save_stage 5_2_eco
