@@ -24,3 +24,10 @@ sdc = ["constraints/mbt_part_shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/mbt_part_bist.sdc"]
+
+# Scan is inserted by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; functional mode holds the test pins at 0"

@@ -1,6 +1,9 @@
 include = ["signoff/mbt_top.limits.toml"]
 design = "designs/mbt_top.json"
 
+# aclk is clk divided by 2 outside the block, rising with every second clk edge
+related_clocks = [["clk", "aclk"]]
+
 [files]
 synth = "build/mbt_top/synth.v"
 def = "build/mbt_top/final.def"
@@ -38,3 +41,43 @@ sdc = ["constraints/mbt_top_shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/mbt_top_bist.sdc"]
+
+# Scan is inserted by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; functional mode holds the test pins at 0"
+
+# Supply taps on TopMetal2, three on the north edge and two on the south edge per rail
+[power]
+sources.VDD = [["TopMetal2", 363.35, 2931.76], ["TopMetal2", 1081.20, 2931.76], ["TopMetal2", 1799.05, 2931.76], ["TopMetal2", 542.76, 58.96], ["TopMetal2", 1619.64, 58.96]]
+sources.VSS = [["TopMetal2", 363.35, 2969.56], ["TopMetal2", 1081.20, 2969.56], ["TopMetal2", 1799.05, 2969.56], ["TopMetal2", 542.76, 21.16], ["TopMetal2", 1619.64, 21.16]]
+
+# Crossings between the TAP and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start_toggle"]
+reason = "BIST start from the tck domain, synchronized in u_mbist_ctrl.u_start_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_ctrl.status_toggle"]
+reason = "BIST status toggle from the clk domain, synchronized in u_tap.u_status_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.bist_status"]
+reason = "BIST status word held stable by the clk domain and captured in tck when the synchronized status toggle changes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn", "trst_n"]
+modes = ["func", "bist"]
+reason = "each reset is asserted asynchronously and released through its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn", "trst_n"]
+modes = ["shift"]
+reason = "in scan test the reset synchronizers pass the reset pins straight through, so the tester drives every reset directly"
