@@ -9,9 +9,9 @@ CHECK_TIMEOUT ?= 3600
 OPENROAD_PYTHON = openroad -python -no_init -threads 1
 OPENROAD_TCL = openroad -no_init -threads $(CHECK_THREADS) -exit
 OWN_CHECKS := check-utilization check-spares check-decap check-layers check-scan-shift check-reset-state \
-  check-flat-timing check-flat-ir check-gate-bench
+  check-flat-timing check-flat-ir check-gate-bench check-sync-reset
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) check-flat-timing-dry check-flat-ir-dry check-cells
+.PHONY: own-checks own-checks-bad check-sync-reset-bad $(OWN_CHECKS) check-flat-timing-dry check-flat-ir-dry check-cells
 
 # Layouts and netlists under check
 # The placed stage stands in until the levels are routed, and CHECK_STAGE=final takes the final layouts.
@@ -267,3 +267,19 @@ own-checks-bad: check-cells
 	done; \
 	echo "CHECK own_checks_bad $${failed:+FAIL}$${failed:-PASS} $${failed:-every check failed on its damaged input}$${failed:+ unexpected verdict from$$failed}"; \
 	test -z "$$failed"
+
+# Crossing registers reset synchronously
+SYNC_OUT = $(CHECKS_OUT)/sync_reset
+TOP_FINAL_GATES ?= $(TOP_GATES)
+
+check-sync-reset:
+	$(call check_level,sync_reset,mbt_top,test -f $(TOP_FINAL_GATES) || { echo "FAIL mbt_top netlist $(TOP_FINAL_GATES) missing" > $(SYNC_OUT)/mbt_top.result; exit 0; }; \
+	  python3 checks/sync_reset/check.py $(TOP_FINAL_GATES) $(SYNC_OUT)/mbt_top.result)
+	$(call check_verdict,sync_reset,mbt_top)
+
+# Tie one crossing register's reset to the raw core reset, which the check must refuse
+check-sync-reset-bad:
+	@mkdir -p $(BAD_OUT)
+	sed '/u_regs.core_ready\$$_DFF/,/);/ s/RESET_B([^)]*)/RESET_B(rst_n)/' $(TOP_GATES) > $(BAD_OUT)/top_async_crossing.v
+	! python3 checks/sync_reset/check.py $(BAD_OUT)/top_async_crossing.v $(BAD_OUT)/top_async_crossing.result
+	@echo "sync_reset: the damaged netlist fails as it must"

@@ -337,7 +337,23 @@ gate_bench    the workload's own log with the update time raised to 1,419      F
 flat_timing   dry run with one partition instance of an unknown module         FAIL       FAIL, 3 partitions linked
 flat_timing   final partition netlist missing                                  FAIL       FAIL, file named
 flat_ir       routed layouts missing                                           FAIL       FAIL, files named
+sync_reset    top netlist with ``u_regs.core_ready`` reset from ``rst_n``      FAIL       FAIL, 1 with an asynchronous
+                                                                                          reset
 ============= ================================================================ ========== ==================================
+
+Synchronous reset of the crossing registers
+-------------------------------------------
+
+``make check-sync-reset`` reads the top's netlist and finds every flip-flop
+whose output is one of the registers that drive the ``clk``/``aclk``
+crossing: ``req_toggle``, ``req_write``, ``req_addr``, ``req_wdata`` and
+``slave_ready`` of the AXI slave, and ``ack_toggle``, ``ack_error``,
+``ack_rdata`` and ``core_ready`` of ``mbt_regs``. Each must have its
+``RESET_B`` pin on a tie-high net, so that no reset can change it between
+clock edges. The timing check of the data paths into these registers then
+covers their reset, which the zero-delay simulation cannot show. On the
+synthesized top, 84 registers pass. ``make check-sync-reset-bad`` ties one
+of them to ``rst_n`` and sees the check fail.
 
 What is not covered
 -------------------
