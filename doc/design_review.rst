@@ -122,7 +122,7 @@ Second review
      - Asynchronous reset assertion changes crossing registers between clock edges of the other domain.
      - high
      - Registers that drive the ``clk``/``aclk`` crossing are reset synchronously from a synchronized copy of their domain's reset.
-     - RTL structure; the simulation cannot show the case, a timing check of the reset paths is not yet run
+     - ``make check-sync-reset`` (every crossing register has its asynchronous reset pin tied off, seen to fail on a damaged netlist); the zero-delay simulation cannot show the case
    * - S4
      - Table hold set in the middle of a prefetch freezes a mix of two cells.
      - high
