@@ -183,6 +183,10 @@ $(TOP)/2_place.odb: $(TOP)/2_place.inputs
 $(eval $(call closing_stages,$(TOP),$(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/mbt_top/closing.tcl,LEVEL=mbt_top BUILD_DIR=$(TOP) PARTITION_DIR=$(PART)))
 
 # Metal fill rules of the top, every metal
+# Make the fill rules before the fill stage reads them
+$(PART)/final.inputs: | $(PART)/fill.json
+$(TOP)/final.inputs: | $(TOP)/fill.json
+
 $(TOP)/fill.json: flow/fill_rules.py
 	$(PYTHON_EXE) flow/fill_rules.py $(PLATFORM_DIR)/fill.json "Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2" $@
 
