@@ -1,6 +1,7 @@
 // 256x48 single-port SRAM wrapper
 module mbt_sram_256x48 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -37,7 +38,8 @@ module mbt_sram_256x48 (
   );
 
   // No access in the cycle before or after A_BIST_EN changes
-  bist_switch_idle: assert property (@(posedge clk)
+  // The check waits for the reset, because the owners' registers hold no defined value before it.
+  bist_switch_idle: assert property (@(posedge clk) disable iff (!rst_n)
     (bist_en != $past(bist_en)) |-> !(men || bist_men) && !$past(men || bist_men))
     else $error("access next to an A_BIST_EN change");
 

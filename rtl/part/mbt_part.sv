@@ -323,6 +323,7 @@ module mbt_part #(
   // Phase table
   mbt_sram_256x64 u_table (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (table_men),
     .wen       (table_wen),
     .ren       (table_ren),
@@ -340,6 +341,7 @@ module mbt_part #(
   // Correlation history
   mbt_sram_256x64 u_history_sram (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (history_men),
     .wen       (history_wen),
     .ren       (history_ren),

@@ -109,6 +109,7 @@ module mbt_records (
   // Beam state SRAM
   mbt_sram_256x48 u_beam_state (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (beam_men),
     .wen       (beam_wen),
     .ren       (beam_ren),
@@ -126,6 +127,7 @@ module mbt_records (
   // Inertial SRAM
   mbt_sram_256x48 u_inertial (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (inertial_men),
     .wen       (inertial_wen),
     .ren       (inertial_ren),
