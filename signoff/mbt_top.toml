@@ -42,6 +42,12 @@ sdc = ["constraints/mbt_top_shift.sdc"]
 name = "bist"
 sdc = ["constraints/mbt_top_bist.sdc"]
 
+# Unused AXI inputs
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb"]
+reason = "only whole 32-bit words are transferred, so the byte strobes and the two low address bits are ignored, as the interface specifies"
+
 # Scan is inserted by the layout flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -67,7 +73,7 @@ reason = "BIST status toggle from the clk domain, synchronized in u_tap.u_status
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist_ctrl.bist_status"]
+from = ["u_mbist_ctrl.status_address", "u_mbist_ctrl.status_done", "u_mbist_ctrl.status_fail", "u_mbist_ctrl.status_first", "u_mbist_ctrl.status_running"]
 reason = "BIST status word held stable by the clk domain and captured in tck when the synchronized status toggle changes"
 
 [[crossing]]
