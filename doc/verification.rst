@@ -62,7 +62,10 @@ settled, so both simulators see the same stimulus. Every slot is logged. Within 
 dwell each subarray carries a fixed complex value with a small random
 perturbation in every period, and the PN chip is random per sample, with the
 raw sample negated accordingly. One dwell of the long run carries -32768 with
-the chip set, which tests the 17-bit despread and the beam saturation.
+the chip set, which tests the 17-bit despread and the beam saturation. A quiet
+dwell divides every sample by 128, which brings the lane sums down to between
+about 2^15 and 2^20, the range that small ``HIST_SHIFT`` values scale into the
+history byte.
 
 Dwell boundaries are not visible at the ports, so the bench finds them. When
 ``CTRL.TRACK`` is set, the first beam sample that changes to the combine
@@ -84,6 +87,12 @@ no cycle that the specification leaves free:
 * inertial samples are sent only more than eight periods away from a boundary;
 * a missing sample, and the first periods after a silent port resumes, are
   surrounded by zero periods on all ports.
+
+A burst makes one port send every sample of a slot with index 3 and at full
+scale (-32768 with the chip set, in both I and Q). No period of that port
+completes, so the dwell is incomplete and the periods are not combined, while
+subarray 3 of that partition takes all four samples of each slot. The model
+accumulates them the same way.
 
 At each boundary the model rebuilds the lane accumulators of every partition
 and subarray from the logged samples, with the weights that were active in
@@ -122,7 +131,11 @@ Filter and record checks
 ``DWELL_NUM``, the six state registers, ``SKIP_COUNT``, ``CELL`` and
 ``UPDATE_CYCLES``, then the beam state and inertial records of the dwell and
 the 16 history words, and compares each with the model. ``UPDATE_CYCLES``
-must lie between 1 and 1,000, which checks the update limit.
+must lie between 1 and 1,000, which checks the update limit. The state
+registers are compared with the state of the last finished update, so after a
+restart they keep the old values until the first complete dwell. The inertial age
+in the beam state record must read 7 in every dwell that ends before the first
+inertial sample after a core reset.
 The bench fails if it cannot finish the register reads before the next
 update.
 
@@ -133,7 +146,13 @@ Each AXI response is counted against an outstanding request, so a stale or
 repeated answer fails. ``s_axi_awready`` and ``s_axi_wready`` must rise
 together. While ``rst_n`` or ``aresetn`` is low, no AXI ready output may be
 high, and while ``rst_n`` is low, ``nav_ready``, ``beam_valid`` and
-``steer_valid`` must be 0. ``scan_out`` must be 0 in functional use. In the TAP,
+``steer_valid`` must be 0. On every ``clk`` edge while a reset is low, the
+outputs of its domain must all be 0: every ``s_axi_*`` output for ``aresetn``
+(ready, valid, response and read data), ``beam_i``, ``beam_q``,
+``beam_valid``, ``steer_valid``, ``nav_ready`` and ``scan_out`` for ``rst_n``,
+and ``tdo`` and ``tdo_en`` for ``trst_n``. ``scan_out`` must be 0 in
+functional use. Once a transfer is accepted, the bench inverts the address and
+write data it drives, so the slave must work from its own copy. In the TAP,
 every Capture-IR must shift out ``0001`` and ``tdo_en`` must be 1 in the shift
 states and 0 in Run-Test/Idle.
 
@@ -169,14 +188,20 @@ Run                             What it does and checks
                                 registers must hold their reset values, so neither the
                                 cut write nor an older one is replayed. Tracking then
                                 restarts from the kept tables and three dwells are
-                                checked.
+                                checked. Tracking is then cleared and set again about
+                                20 periods into the update of dwell 3, from another
+                                cell, and two dwells are checked against a filter that
+                                starts from the start state.
 ``test=reset_axi,aclk_phase=1`` During tracking: ``aresetn`` pulses in the middle of a
                                 history read (odd count) and of a register read (even
                                 count), and once while idle. The late answer of the cut
                                 read must never appear, the first transfer after each
                                 reset is offered in its first cycle and must be answered
                                 correctly, register values are kept, and the filter
-                                checks of dwells 0 to 3 go on undisturbed.
+                                checks of dwells 0 to 3 go on undisturbed. Before the
+                                idle pulse the bus holds read data and a write SLVERR,
+                                and before the last pulse a read and a write SLVERR,
+                                which the reset must clear.
 ``test=reset_tap``              ``trst_n`` pulses during a data shift while tracking,
                                 and IDCODE must be selected after it. ``trst_n`` then
                                 pulses during a BIST run, which must finish and pass.
@@ -221,14 +246,33 @@ Run                             What it does and checks
                                 update). ``DWELL_LEN`` is set to 1,200 in the middle of
                                 dwell 4 and used from dwell 5. Port 1 is silent for
                                 1,400 periods from the middle of dwell 6, and dwells 8
-                                to 10 must be complete and correct.
-``test=long_dwell``             Dwells of 16,384 periods, the second with full-scale
-                                samples.
+                                to 10 must be complete and correct. ``HIST_SHIFT`` is
+                                written in the middle of dwells 1, 2, 3, 4, 5, 8, 9 and
+                                10 with 3, 25, 14, 10, 31, 20, 12 and 27, and dwells 3,
+                                4 and 9 are quiet, so the history bytes meet the
+                                saturation boundary at small, middle and large shifts,
+                                and the empty dwell 1 must give zero bytes at a small
+                                shift.
+                                No inertial sample arrives, so every age reads 7.
+``test=long_dwell``             Dwells of 16,384 periods, the first with full-scale
+                                samples. Tracking then restarts from a cell whose word
+                                for subarray 3 of partition 2 carries minus-elevation
+                                weights of 31 and -32, with ``DWELL_LEN`` 4,400 and
+                                ``HIST_SHIFT`` 29, and port 2 sends a burst through
+                                that dwell. The lane sum passes 2^35, so its history
+                                byte lies between 64 and 127 and must not saturate.
+                                The history words of the dwell abandoned by the
+                                restart must read the same before and after it, and
+                                ``ERRORS`` must then read 0111.
 ``test=hold``                   In four dwells the hold bit is written 26, 20, 14 and 8
                                 cycles ahead of the previous dwell's ``UPDATE_CYCLES``,
                                 so that it reaches the core around the prefetch of the
                                 new pointing. The pointed cell is then rewritten with new
-                                words, and the swap must use only the new words.
+                                words, and the swap must use only the new words. The
+                                tables carry no elevation weights, so only the azimuth
+                                angle update runs, and inertial samples in dwells 1 and
+                                3 give two rate updates on axes whose covariances
+                                differ.
 =============================== =============================================================
 
 Figures
@@ -264,23 +308,23 @@ R2    the same without the hold bit                     not covered, because the
                                                         and the beam cannot tell which words were mixed
 R3    both ``aclk`` phases, reads at a dwell end        ``axi,aclk_phase=0``, ``axi,aclk_phase=1``,
                                                         ``reset_axi,aclk_phase=1``
-R4    history read at each dwell end, history and      ``axi`` runs, every run's history check
+R4    history read at each dwell end, history and       ``axi`` runs, every run's history check
       lane sums against the model
-R5    each inertial sample in one rate update, flag    ``workload``, ``steer``
+R5    each inertial sample in one rate update, flag     ``workload``, ``steer``
       and age in the record
-R6    transfer accepted before ``rst_n``, ``aresetn``  ``reset_core``, ``reset_axi``
+R6    transfer accepted before ``rst_n``, ``aresetn``   ``reset_core``, ``reset_axi``
       mid-read, access in the first cycle after
-R7    BIST start about one cycle before a dwell ends   ``bist_tracking``; the SRAM wrapper's own assertion
+R7    BIST start about one cycle before a dwell ends    ``bist_tracking``; the SRAM wrapper's own assertion
                                                         on ``A_BIST_EN`` runs in every run
-R8    zero-signal dwell, first dwell after reset and   ``errors``, ``reset_core``, ``bist_tracking``
+R8    zero-signal dwell, first dwell after reset and    ``errors``, ``reset_core``, ``bist_tracking``
       after BIST
-R9    one dropped valid, dwell length change           ``errors``
-R10   supply path over the partitions                  not covered by simulation (layout and IR runs)
-R11   spare reach                                      not covered by simulation (placement script)
-R12   partition outline                                not covered by simulation (synthesis)
-R13   SRAM input hold                                  not covered by simulation (timing)
-R14   two clock roots                                  not covered by simulation (timing)
-R15   ``N_LANES`` = 3                                  not covered by simulation (elaboration assertion);
+R9    one dropped valid, dwell length change            ``errors``
+R10   supply path over the partitions                   not covered by simulation (layout and IR runs)
+R11   spare reach                                       not covered by simulation (placement script)
+R12   partition outline                                 not covered by simulation (synthesis)
+R13   SRAM input hold                                   not covered by simulation (timing)
+R14   two clock roots                                   not covered by simulation (timing)
+R15   ``N_LANES`` = 3                                   not covered by simulation (elaboration assertion);
                                                         the bench never overrides parameters
 ===== ================================================= ===================================================
 
@@ -307,8 +351,9 @@ Results
 -------
 
 All twelve runs passed on the RTL of the current tree, in Verilator 5.046 and
-in the four-state simulator. The workload run printed these figures in
-Verilator, and the same in the four-state simulator:
+in the four-state simulator (``make -f tests/tests.mk sim-verilator`` and
+``sim-rtl``). The workload run printed these figures in Verilator, and the same
+in the four-state simulator:
 
 ======================== =========== ========
 Figure                   Result      Limit
@@ -320,13 +365,80 @@ Figure                   Result      Limit
 ``peak_end_ns``          131,577
 ======================== =========== ========
 
-The twelve Verilator runs took about 28 s together on a loaded machine, the
-long dwell run the longest at about 4 s. The bench was seen to fail on four
+The twelve Verilator runs took 30.8 s together on a loaded machine, one after
+another, the long dwell run the longest at 6.0 s and the errors run next at
+4.6 s. The bench was seen to fail on four
 deliberately broken copies of the RTL, built outside the tree: no rounding
 constant in the combiner (``workload``, beam mismatch), a rounding constant of
 127 (``workload``), blanking that ends 20 cycles early (``workload``,
 ``THETA_AZ`` after dwell 2) and an OKAY answer to a read cut by the core reset
 (``reset_core``).
+
+Mutants
+~~~~~~~
+
+The sign-off command's mutant check was run on the block with ``--only
+bench,mutants`` into ``build/so/mut_2``, before the shift of 3 in dwell 1 of the
+errors run and the check of the abandoned dwell's history were added, which
+only add checks. It caught 26 of the 30 mutants drawn
+over all modules (24 failed a run, 2 hung it) and 17 of the 20 drawn in control
+logic, against bars of 26 and 14. The four survivors of the first draw stay for
+these reasons:
+
+========================================= ==================================================
+Survivor                                  Reason
+========================================= ==================================================
+``corr_q`` of a partition never reset      The top adds a partition's lane sums only while
+                                           its ``corr_valid`` is high, and each sum is
+                                           loaded before that, so the value after a reset
+                                           never reaches a port of the block.
+``mem_ack`` raised for every cycle of a    It only answers a record read that meets BIST
+BIST run                                   entry one or two cycles sooner. The answer is
+                                           SLVERR with read data 0 either way, and the
+                                           specification gives no exact response time.
+The beam state march keeps ``done`` from   The inertial march is the same length and
+the previous run                           starts with it, so the combined done is not
+                                           early, and ``fail`` differs only when an SRAM
+                                           fails, which the bench cannot cause.
+The history saturation mask of bit 36      It differs only at ``HIST_SHIFT`` 30 or 31 with a
+with ``HIST_SHIFT`` + 7 cut to 5 bits      lane sum of at least 2^36. That takes a burst of
+                                           about 8,300 periods at the heaviest weights,
+                                           which does not fit in the 40 s budget of the
+                                           runs.
+========================================= ==================================================
+
+The control draw keeps three survivors. The ``publish_wait`` condition of the
+BIST release only matters for a run shorter than the 32-cycle status gap. A
+``req_wdata`` that follows ``s_axi_wdata`` after acceptance was not caught even
+though the bench inverts the write data once it is taken, because the register
+file has taken the data before the next ``aclk`` edge. The rounding constant of
+a multiply-subtract differs only when the product's low 16 bits are exactly
+0x8000, which no filter step reached.
+
+The partition, in place as ``dut.u_part0``, was run the same way with the
+bench of this page into ``build/so/part_mut_2``. It caught 22 of 30 over all
+modules and 13 of 20 in control logic, against bars of 26 and 14, so the
+partition's mutant check fails. The survivors are listed here with what is
+known of them.
+
+=================================================== ==============================================
+Survivor                                            Status
+=================================================== ==============================================
+BIST write enable of the history or table march     The march rewrites the background value that
+held high or inverted (four mutants)                the element expects, so the contents and the
+                                                    result stay the same with good SRAMs.
+BIST failure address, ``fail`` path and             They differ only when an SRAM fails, which the
+``bist_done`` with ``!start`` stuck (four mutants)  bench cannot cause from the ports.
+``test_mode`` stuck at 0 at a lane's clock gate     Shows only in scan mode, which is not
+                                                    simulated here.
+``cfg_ack`` never reset                             A stale answer needs the reset to fall in the
+                                                    cycle of an answer, which no run reaches.
+``in_dwell`` set before the first dwell start       Not caught by the check of the abandoned
+                                                    dwell's history; not yet explained.
+``despread_last`` never reset, the fetch's          Not yet analysed.
+``landing_word`` and ``fetching`` conditions,
+bit 13 of the cleared period count
+=================================================== ==============================================
 
 What is not checked
 -------------------
@@ -345,6 +457,7 @@ What is not checked
   when a partition whose port is silent reports.
 * The inertial age is accepted counted either from 0 or from 1 for a sample
   that arrived in the ending dwell, as long as one run keeps to one of the two.
+  Before the first sample it must read 7.
 * Whether the partitions' active weights survive a core reset or BIST, which
   the specification does not state. The RTL keeps them across BIST.
 * The cycle at which BIST stops tracking, to within 10 periods.

@@ -228,6 +228,8 @@ module mbt_tb;
   // Bench copy of the registers
 
   filter_cfg_t cfg;
+  axis_t       shown_az;
+  axis_t       shown_el;
   int          dwell_len_reg = 1024;
   int          settle_reg = 16;
   int          hist_shift_reg = 16;
@@ -251,6 +253,8 @@ module mbt_tb;
     settle_reg = 16;
     hist_shift_reg = 16;
     init_cell_reg = 36;
+    shown_az = '{default: 0};
+    shown_el = '{default: 0};
   endtask
 
   function automatic void note_register_write(logic [15:0] address, logic [31:0] data);
@@ -349,6 +353,10 @@ module mbt_tb;
     end
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
+
+    // Scramble the bus once taken, so the slave must work from its own copy
+    s_axi_awaddr = ~s_axi_awaddr;
+    s_axi_wdata = ~s_axi_wdata;
   endtask
 
   task automatic axi_wait_read_accept(input logic [15:0] address);
@@ -362,6 +370,7 @@ module mbt_tb;
       if (++waited > axi_timeout) fail($sformatf("AXI read of 0x%04h never accepted", address));
     end
     s_axi_arvalid = 1'b0;
+    s_axi_araddr = ~s_axi_araddr;
   endtask
 
   task automatic axi_issue_write(input logic [15:0] address, input logic [31:0] data);
@@ -498,6 +507,22 @@ module mbt_tb;
     end
   end
 
+  // Check outputs held at 0 in reset
+  always @(posedge clk) begin
+    if (cycle >= 2) begin
+      if (!aresetn && {s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid} !== '0)
+        fail($sformatf("AXI write outputs %b %b %0d %b during aresetn", s_axi_awready, s_axi_wready, s_axi_bresp,
+                       s_axi_bvalid));
+      if (!aresetn && {s_axi_arready, s_axi_rdata, s_axi_rresp, s_axi_rvalid} !== '0)
+        fail($sformatf("AXI read outputs %b %h %0d %b during aresetn", s_axi_arready, s_axi_rdata, s_axi_rresp,
+                       s_axi_rvalid));
+      if (!rst_n && {beam_i, beam_q, beam_valid, steer_valid, nav_ready, scan_out} !== '0)
+        fail($sformatf("beam %h %h %b, steer_valid %b, nav_ready %b, scan_out %h during rst_n", beam_i, beam_q,
+                       beam_valid, steer_valid, nav_ready, scan_out));
+      if (!trst_n && {tdo, tdo_en} !== '0) fail($sformatf("tdo %b, tdo_en %b during trst_n", tdo, tdo_en));
+    end
+  end
+
   always @(posedge clk) begin
     if (cycle >= 2) begin
       if (!rst_n && nav_ready) fail("nav_ready high during rst_n");
@@ -596,7 +621,10 @@ module mbt_tb;
     return 6'(value);
   endfunction
 
+  bit flat_elevation = 1'b0;
+
   function automatic logic [63:0] table_word(int part, int cell_id, int subarray, int version);
+    logic [63:0] word;
     int combine_i;
     int combine_q;
     int az_offset;
@@ -607,10 +635,14 @@ module mbt_tb;
     az_offset = (subarray == 0) ? 6 : (subarray == 1) ? -6 : (subarray == 2) ? 3 : -3;
     el_offset = (subarray < 2) ? 4 : -4;
     cell_term = (cell_id % 3) - 1;
-    return {4'(part + subarray + version),
+    word = {4'(part + subarray + version),
             6'd0, field6(16 - el_offset), 6'd0, field6(16 + el_offset + cell_term),
             6'd0, field6(16 - az_offset), 6'd0, field6(16 + az_offset + cell_term),
             field6(combine_q), field6(combine_i)};
+
+    // Zero elevation weights give no elevation sum, so only the azimuth angle update runs
+    if (flat_elevation) word[59:36] = '0;
+    return word;
   endfunction
 
   function automatic logic [15:0] table_address(int part, int word);
@@ -655,6 +687,7 @@ module mbt_tb;
   logic [3:0]  log_valid [SLOTS][4];
   slot_kind_t  log_kind [SLOTS];
   bit          log_in_reset [SLOTS];
+  bit          log_burst [SLOTS][4];
 
   bit     source_on = 1'b0;
   longint slot = 0;
@@ -662,10 +695,14 @@ module mbt_tb;
   bit     port_silent [4] = '{default: 1'b0};
   longint drop_slot = -1;
   longint resume_slot = -1;
+  int     burst_port = -1;
+  longint burst_first = -1;
+  longint burst_last = -1;
   int     drop_port = 0;
   int     drop_index = 1;
   bit     zero_dwell [MAX_DWELLS];
   bit     full_scale_dwell [MAX_DWELLS];
+  bit     quiet_dwell [MAX_DWELLS];
   bit     force_zero = 1'b0;
   int     seed = 1;
 
@@ -791,9 +828,19 @@ module mbt_tb;
         chip = hash(int'(s), k * 4 + j, 99) % 2;
         s_i += noise_i;
         s_q += noise_q;
+        // Scale quiet dwells down
+        if (pattern_dwell < MAX_DWELLS && quiet_dwell[pattern_dwell]) begin
+          s_i = s_i / 128;
+          s_q = s_q / 128;
+        end
         if (pattern_dwell < MAX_DWELLS && full_scale_dwell[pattern_dwell]) begin
           s_i = 32768;
           s_q = (j % 2 == 0) ? 32768 : -32767;
+          chip = 1'b1;
+        end
+        if (k == burst_port && s >= burst_first && s <= burst_last) begin
+          s_i = 32768;
+          s_q = 32768;
           chip = 1'b1;
         end
         if (zero) begin
@@ -806,6 +853,7 @@ module mbt_tb;
       end
       log_valid[index][k] = port_silent[k] ? 4'b0000 : 4'b1111;
       if (s == drop_slot && k == drop_port) log_valid[index][k][drop_index] = 1'b0;
+      log_burst[index][k] = (k == burst_port && s >= burst_first && s <= burst_last);
     end
   endtask
 
@@ -836,7 +884,7 @@ module mbt_tb;
       if (slot > 0) begin
         index = int'((slot - 1) % SLOTS);
         complete = 1'b1;
-        for (int k = 0; k < 4; k++) complete &= (log_valid[index][k] == 4'hF);
+        for (int k = 0; k < 4; k++) complete &= (log_valid[index][k] == 4'hF) && !log_burst[index][k];
         // Periods that start within a few cycles of the core reset release may be ignored
         if (complete && rst_n && !log_in_reset[index]) begin
           beam_queue.push_back('{slot: slot - 1, index3_cycle: index3_cycle,
@@ -846,7 +894,10 @@ module mbt_tb;
       if (source_on) plan_slot(slot);
       else begin
         index = int'(slot % SLOTS);
-        for (int k = 0; k < 4; k++) log_valid[index][k] = 4'b0000;
+        for (int k = 0; k < 4; k++) begin
+          log_valid[index][k] = 4'b0000;
+          log_burst[index][k] = 1'b0;
+        end
         log_kind[index] = SLOT_NORMAL;
         log_in_reset[index] = !rst_n;
       end
@@ -858,7 +909,7 @@ module mbt_tb;
       smp_i[k] <= log_i[index][4 * k + phase_in_slot];
       smp_q[k] <= log_q[index][4 * k + phase_in_slot];
       smp_chip[k] <= log_chip[index][4 * k + phase_in_slot];
-      smp_idx[k] <= 2'(phase_in_slot);
+      smp_idx[k] <= log_burst[index][k] ? 2'd3 : 2'(phase_in_slot);
       smp_valid[k] <= log_valid[index][k][phase_in_slot];
     end
 
@@ -1079,6 +1130,7 @@ module mbt_tb;
     int          periods [4];
     bit          silent [4];
     int          index;
+    int          target;
     int          n;
     int          s_i;
     int          s_q;
@@ -1106,20 +1158,22 @@ module mbt_tb;
     end
 
     // Accumulate the logged samples
+    // A burst sends every sample with index 3, so subarray 3 takes all four and no period completes
     for (longint s = dwell_start[d]; s < dwell_start[d + 1]; s++) begin
       index = int'(s % SLOTS);
       for (int k = 0; k < 4; k++) begin
-        if (log_valid[index][k] == 4'hF) periods[k]++;
+        if (log_valid[index][k] == 4'hF && !log_burst[index][k]) periods[k]++;
         if (log_valid[index][k] == 4'h0) silent[k] = 1'b1;
         if (log_kind[index] == SLOT_BLANKED) continue;
         for (int j = 0; j < 4; j++) begin
           if (!log_valid[index][k][j]) continue;
+          target = log_burst[index][k] ? 3 : j;
           s_i = despread(log_i[index][4 * k + j], log_chip[index][4 * k + j]);
           s_q = despread(log_q[index][4 * k + j], log_chip[index][4 * k + j]);
           for (int set = 1; set < 5; set++) begin
-            product(s_i, s_q, words[4 * k + j], set, p_i, p_q);
-            acc_i[k][j][set] += p_i;
-            acc_q[k][j][set] += p_q;
+            product(s_i, s_q, words[4 * k + target], set, p_i, p_q);
+            acc_i[k][target][set] += p_i;
+            acc_q[k][target][set] += p_q;
           end
         end
       end
@@ -1174,8 +1228,14 @@ module mbt_tb;
       age_bits = 3'(age < 0 ? 0 : age);
       exp_beam_record[d] = beam_record(model_az.theta, model_el.theta, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, age_bits);
     end
-    exp_az[d] = model_az;
-    exp_el[d] = model_el;
+
+    // The state registers show the last finished update, which a restart does not clear
+    if (complete) begin
+      shown_az = model_az;
+      shown_el = model_el;
+    end
+    exp_az[d] = shown_az;
+    exp_el[d] = shown_el;
     exp_skips[d] = model_skips;
     dwell_done[d] = 1'b1;
     $display("[%0t] dwell %0d modelled: %s, periods %0d %0d %0d %0d, theta %0d %0d, cell %0d", $time, d,
@@ -1397,6 +1457,8 @@ module mbt_tb;
       age_want = age_want + (age_offset < 0 ? 0 : age_offset);
       if (age_want > 7) age_want = 7;
       expect_equal($sformatf("inertial age of dwell %0d", d), age_seen, age_want);
+    end else begin
+      expect_equal($sformatf("inertial age of dwell %0d before any sample", d), word[47:45], 7);
     end
     word[47:45] = exp_beam_record[d][47:45];
     expect_equal($sformatf("beam state record of dwell %0d", d), word[47:0], exp_beam_record[d]);
@@ -1669,6 +1731,19 @@ module mbt_tb;
     wait_dwell_start(0);
     check_dwells(0, 2);
     wait_checks();
+
+    // Restart during the update of dwell 3
+    wait_dwell_start(4);
+    wait_slots(20);
+    axi_write(A_INIT_CELL, (switches[switch_index(slot)].cell_id == cell_of(-1, -1)) ? cell_of(1, -1) : cell_of(-1, -1));
+    axi_write(A_CTRL, 0);
+    stop_tracking_view();
+    weights_known = 1'b0;
+    start_tracking();
+    $display("[%0t] tracking restarted during an update", $time);
+    wait_dwell_start(0);
+    check_dwells(0, 1);
+    wait_checks();
     expect_errors(4'b0000);
   endtask
 
@@ -1730,11 +1805,17 @@ module mbt_tb;
     // Even count, idle reset, write in the first cycle after
     axi_write(A_SETTLE, 13);
     axi_write(A_SETTLE, 15);
+
+    // Leave responses for the reset to clear
+    axi_check(A_ID, 32'h4D42_5401, "ID before an idle aresetn pulse");
+    axi_expect_slverr_write(16'h0100, 32'h5A5A_5A5A);
     axi_reset_idle();
     axi_check(A_SETTLE, 21, "SETTLE written first after aresetn");
 
     // Register read cut by aresetn with an even count
     axi_write(A_SETTLE, 16);
+    axi_expect_slverr_write(16'h0088, 32'h5A5A_5A5A);
+    axi_expect_slverr_read(16'h0088);
     axi_reset_mid_read(A_DWELL_LEN);
     axi_check(A_SETTLE, 16, "SETTLE after the last aresetn pulse");
     wait_checks();
@@ -2151,15 +2232,32 @@ module mbt_tb;
     expect_errors(4'b1000);
   endtask
 
+  // Sweep the history shift
+  task automatic sweep_history_shift();
+    int dwells [8] = '{1, 2, 3, 4, 5, 8, 9, 10};
+    int shifts [8] = '{3, 25, 14, 10, 31, 20, 12, 27};
+    foreach (dwells[n]) begin
+      wait_dwell_slot(dwells[n], 400);
+      axi_write(A_HIST_SHIFT, shifts[n]);
+      $display("[%0t] HIST_SHIFT %0d for dwell %0d", $time, shifts[n], dwells[n]);
+    end
+  endtask
+
   // Zero signal, dropped valid, dwell length change and a long gap
   task automatic run_errors();
     bring_up();
     configure_filter();
     load_tables();
     zero_dwell[1] = 1'b1;
+    quiet_dwell[3] = 1'b1;
+    quiet_dwell[4] = 1'b1;
+    quiet_dwell[9] = 1'b1;
     start_tracking();
     wait_dwell_start(0);
     check_dwells(0, 5);
+    fork
+      sweep_history_shift();
+    join_none
 
     // One missing sample on port 2 in dwell 2
     wait_dwell_start(2);
@@ -2187,6 +2285,10 @@ module mbt_tb;
   endtask
 
   task automatic run_long_dwell();
+    logic [63:0] heavy_word;
+    logic [63:0] abandoned [4][4];
+    logic [63:0] word;
+
     bring_up();
     configure_filter();
     axi_write(A_DWELL_LEN, 16384);
@@ -2199,6 +2301,45 @@ module mbt_tb;
     wait_dwell_slot(1, CHECK_DELAY + 200);
     wait (!axi_busy);
     expect_errors(4'b0000);
+
+    // Keep the abandoned dwell's history
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) axi_read64(A_HISTORY + 16'(k * 16'h0800) + 16'(8 * (4 + j)), abandoned[k][j]);
+    end
+
+    // Load heavy weights in the restart cell
+    heavy_word = table_copy[2][4 * cell_of(-1, -1) + 3];
+    heavy_word[53:48] = 6'sd31;
+    heavy_word[59:54] = -6'sd32;
+    write_table_word(2, 4 * cell_of(-1, -1) + 3, heavy_word);
+
+    // Restart with an index burst on port 2, which drives the heavy word's lane sum past 2^35
+    axi_write(A_DWELL_LEN, 4400);
+    axi_write(A_INIT_CELL, cell_of(-1, -1));
+    axi_write(A_CTRL, 0);
+    stop_tracking_view();
+    weights_known = 1'b0;
+    full_scale_dwell[0] = 1'b0;
+    start_tracking();
+    wait_dwell_start(0);
+    burst_port = 2;
+    burst_first = dwell_start[0] + 8;
+    burst_last = dwell_start[1] - 9;
+    axi_write(A_HIST_SHIFT, 29);
+    axi_write(A_DWELL_LEN, 1024);
+    $display("[%0t] index burst on port 2 from slot %0d to %0d, HIST_SHIFT 29", $time, burst_first, burst_last);
+    check_dwells(0, 0);
+    wait_checks();
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        axi_read64(A_HISTORY + 16'(k * 16'h0800) + 16'(8 * (4 + j)), word);
+        expect_equal($sformatf("history of the abandoned dwell, partition %0d, subarray %0d", k, j), word,
+                     abandoned[k][j]);
+      end
+    end
+    wait_dwell_slot(1, CHECK_DELAY + 200);
+    wait (!axi_busy);
+    expect_errors(4'b0111);
   endtask
 
   // Table hold set around the prefetch that follows each update
@@ -2210,10 +2351,21 @@ module mbt_tb;
 
     bring_up();
     configure_filter();
+    flat_elevation = 1'b1;
     load_tables();
     start_tracking();
     wait_dwell_start(0);
     check_dwells(0, 0);
+
+    // Send samples for two rate updates
+    fork
+      begin
+        wait_dwell_slot(1, 500);
+        nav_send(24'h00_0600, 24'hFF_FC00);
+        wait_dwell_slot(3, 500);
+        nav_send(24'hFF_F400, 24'h00_0A00);
+      end
+    join_none
     wait_checks();
     for (int d = 1; d <= 4; d++) begin
       wait_dwell_start(d + 1);
@@ -2233,6 +2385,7 @@ module mbt_tb;
     for (int d = 0; d < MAX_DWELLS; d++) begin
       zero_dwell[d] = 1'b0;
       full_scale_dwell[d] = 1'b0;
+      quiet_dwell[d] = 1'b0;
       update_cycles_of[d] = 0;
     end
     #0.01;
