@@ -19,10 +19,10 @@ ci:
 
 # Check the bench and its mutants at both levels
 ci-bench-part:
-	signoff run signoff/mbt_part.toml --only lock,design,bench,mutants --out $(CI_OUT)/part
+	signoff run signoff/mbt_part.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/part
 
 ci-bench-top:
-	signoff run signoff/mbt_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top
+	signoff run signoff/mbt_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/top
 
 # Place the partition and hold it to its targets
 ci-layout: ci-place
