@@ -4,11 +4,12 @@ include tools/tools.mk
 -include tests/tests.mk
 -include checks/checks.mk
 include ci.mk
+include signoff.mk
 .DEFAULT_GOAL := all
 
 THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-BUILD := build
+BUILD ?= build
 export THREADS PLATFORM_DIR
 
 .PHONY: all part top views ci-place eq-part signoff-early check-floorplan pictures FORCE
@@ -239,12 +240,13 @@ check-floorplan: $(PART)/2_place.odb $(TOP)/2_place.odb
 	LEVEL=mbt_part LAYOUT_DB=$(PART)/2_place.odb BUILD_DIR=$(PART) $(LAYOUT) scripts/check_floorplan.tcl
 	LEVEL=mbt_top LAYOUT_DB=$(TOP)/2_place.odb BUILD_DIR=$(TOP) PARTITION_DIR=$(PART) $(LAYOUT) scripts/check_floorplan.tcl
 
-# Draw the placed levels
-IMAGE = QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl
+# Draw the placed and routed levels
+# The routed pictures show the layout before metal fill, which would hide the routes, and stay under 500 kB.
+IMAGE = QT_QPA_PLATFORM=offscreen openroad -threads 1 -exit flow/image.tcl
 pictures: $(PART)/2_place.odb $(TOP)/2_place.odb $(PART)/5_2_eco.odb $(TOP)/5_2_eco.odb
 	IMAGE_LEFS="$(PLATFORM_DIR)/lef/$(PART_SRAM).lef" IMAGE_DEF=$(PART)/2_place.def IMAGE_WIDTH=900 IMAGE_PNG=doc/mbt_part_placed.png $(IMAGE)
 	IMAGE_LEFS="$(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(PART)/mbt_part.lef" IMAGE_DEF=$(TOP)/2_place.def IMAGE_WIDTH=600 IMAGE_PNG=doc/mbt_top_placed.png $(IMAGE)
-	IMAGE_LEFS="$(PLATFORM_DIR)/lef/$(PART_SRAM).lef" IMAGE_DEF=$(PART)/5_2_eco.def IMAGE_WIDTH=900 IMAGE_PNG=doc/mbt_part_routed.png $(IMAGE)
-	IMAGE_LEFS="$(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(PART)/mbt_part.lef" IMAGE_DEF=$(TOP)/5_2_eco.def IMAGE_WIDTH=600 IMAGE_PNG=doc/mbt_top_routed.png $(IMAGE)
+	IMAGE_LEFS="$(PLATFORM_DIR)/lef/$(PART_SRAM).lef" IMAGE_DEF=$(PART)/5_2_eco.def IMAGE_WIDTH=700 IMAGE_PNG=doc/mbt_part_routed.png $(IMAGE)
+	IMAGE_LEFS="$(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(PART)/mbt_part.lef" IMAGE_DEF=$(TOP)/5_2_eco.def IMAGE_WIDTH=500 IMAGE_PNG=doc/mbt_top_routed.png $(IMAGE)
 
 FORCE:

@@ -7,7 +7,7 @@ routed once, and the top ``mbt_top`` places four copies of it (``u_part0`` to
 of both levels, the power grid, the clock plan, the scan chains and the port
 budgets of the partition, with the sizes derived from the runs that made them.
 The run names refer to the table in ``runs/runs.csv``. Figures of the top rest
-on the partition's views from its routed and filled layout (part-route-3).
+on the partition's views from its routed and filled layout (part-route-4).
 
 You build every stage with ``make``: ``make part`` and ``make top`` take each
 level to its merged GDS, ``make views`` writes the hand-off views of both
@@ -19,10 +19,10 @@ changes.
 Partition floorplan
 -------------------
 
-.. figure:: mbt_part_placed.png
+.. figure:: mbt_part_routed.png
    :width: 600
 
-   The placed partition, run part-place-3.
+   The routed partition, run part-route-4, before metal fill.
 
 The phase table ``u_table`` lies against the north edge in R0 and the
 correlation history ``u_history_sram`` against the south edge in MX, both flush
@@ -33,27 +33,33 @@ Metal3. The datapath flows east through the middle band.
 The outline is derived from the synthesized cell area with scan flops, so that
 the routed partition reaches the utilization target of 52%. Utilization counts
 every standard cell but fill and decap, over the rows left beside the SRAMs
-and their halos.
+and their halos. The growth from the synthesized cells to the routed ones is
+the one that part-route-3 measured: 391,323 um² grew to 440,128 um² through
+placement repair, the clock tree, spares and the port buffers, a factor of
+1.125. The rows beside an SRAM are cut whole, so each SRAM with its halo
+takes 35 rows.
 
 ===================================== ===================== =====================
 Quantity                              Value                 Source
 ===================================== ===================== =====================
-Standard cells with scan flops        391,323 um²           run part-place-3
-Growth to the routed partition        8% (assumed)          placement, repair,
-                                                            clock tree, spares
-SRAMs with halos on two sides         2 x 794.5 x 128.8 um  10 um halo
-Core area                             1,017,370 um²         derived
+Standard cells with scan flops        391,323 um²           run part-route-4
+Growth to the routed partition        1.125                 run part-route-3
+Rows for standard cells at 52%        846,612 um²           derived
+SRAMs with halos, whole rows          2 x 794.48 x 132.3 um 10 um halo, 35 rows
+Core area                             1,056,832 um²         derived
 Aspect (height over width)            0.5
-Core                                  2,967 sites x 189     1,424.2 x 714.4 um
+Core                                  3,018 sites x 193     1,448.6 x 729.5 um
                                       rows
-Die                                   1,432.2 x 722.4 um    4 um margin
-Utilization after placement           51.0%                 run part-place-3
+Die                                   1,456.6 x 737.5 um    4 um margin
+Utilization, routed                   51.8%                 run part-route-4
+Utilization, project check            51.4%                 run part-route-4
 ===================================== ===================== =====================
 
-The 8% growth is an assumption until the partition is routed. Placement and
-its repairs added 5.3% (391,323 to 412,025 um²). The clock tree and the spares
-(1% of instances) take most of the rest. If the routed utilization leaves the
-band of 50% to 54%, change ``growth`` in ``flow/mbt_part/setup.tcl``.
+The routed cells came to 438,136 um². The project's check
+(``make check-utilization CHECK_STAGE=final``) divides by the core less the
+SRAMs and their halos as drawn, which is 1,900 um² more than the rows hold,
+so it reads 0.4 points below the flow's own figure. Both are within the band
+of 50% to 54%.
 
 Signals route on Metal2 to Metal5; Metal1 carries only the cells' pins and the
 rails.
@@ -61,11 +67,11 @@ rails.
 Top floorplan
 -------------
 
-.. figure:: mbt_top_placed.png
+.. figure:: mbt_top_routed.png
    :width: 400
 
-   The placed top, run top-place-6, with the partitions' abstracts, on the
-   462.9 um strip that run top-route-1 found too narrow.
+   The routed top, run top-route-10, before metal fill, with the partitions'
+   abstracts.
 
 The four partitions stack in one column against the west edge, ``u_part0`` at
 the north. The channels between them are 22.46 um, which is 20 um rounded up to
@@ -87,23 +93,28 @@ South, below strip  ``s_axi_*``, ``aclk``, ``aresetn``, ``tck``,           Metal
                     ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``
 =================== ===================================================== =========
 
-The height follows the column: four partitions of 726.0 um and three channels
-give 2,971.3 um, or 787 rows. The strip width is set so that the top's own
+The height follows the column: four partitions of 741.1 um and three channels
+give 3,031.8 um, or 803 rows. The strip width is set so that the top's own
 cells with scan flops, grown by 8%, fill 35% of the strip's rows beside the
 SRAMs and their halos. At 55% (run top-route-1) global routing failed with
 28.6% of the die over capacity, nearly all on the vertical layers, because
 the partitions' results run north and south to the combiner at mid-height and
-the partitions leave only TopMetal1 above them. Runs top-route-2 to
-top-route-4 widened the strip step by step (``runs/top-route-1.rst``).
+the partitions left only TopMetal1 above them. Runs top-route-2 to
+top-route-4 widened the strip step by step (``runs/top-route-1.rst``). Once
+TopMetal1 over the column was free, strips at 45% and 55% were tried again
+(top-route-7 and top-route-8) and failed at global route with 10.3% and 23.6%
+of the die over capacity, so the strip stays at 35%
+(``runs/top-route-7.rst``).
 
 ===================================== ===================== =====================
 Quantity                              Value                 Source
 ===================================== ===================== =====================
-Top's cells with scan flops           625,311 um²           run top-route-5
-Strip width                           701.1 um              derived
-Core                                  4,487 sites x 787     2,153.8 x 2,974.9 um
+Top's cells with scan flops           619,950 um²           run top-route-9
+Strip width                           681.7 um              derived
+Core                                  4,498 sites x 803     2,159.0 x 3,035.3 um
                                       rows
-Utilization of the strip, placed      34.3%                 run top-route-5
+Die                                   2,167.0 x 3,043.3 um  4 um margin
+Utilization of the top's rows, placed 34.5%                 run top-route-9
 Placement density target              0.50, routability     run top-route-3
                                       driven
 ===================================== ===================== =====================
@@ -134,9 +145,9 @@ Vertical supply path
 All taps are on the north and south edges, and TopMetal2 runs east and west,
 so the partitions' current travels north and south over the column on
 TopMetal1. That metal is drawn in the top's database, so the top's IR run
-carries its drop. The column is 2,971 um tall and 1,432 um wide, which gives 19
+carries its drop. The column is 3,032 um tall and 1,457 um wide, which gives 19
 stripes per rail. With a sheet resistance of 0.021 ohm per square, the column's
-resistance from end to end is 0.021 x 2,971 / (19 x w), where w is the stripe
+resistance from end to end is 0.021 x 3,032 / (19 x w), where w is the stripe
 width. Fed from both ends and loaded evenly, a line drops I x R / 8 at its
 middle.
 
@@ -144,8 +155,8 @@ middle.
 Stripe width        Column resistance      Drop at      Share of 1.2 V
                                            88 mA
 =================== ====================== ============ ==================
-2.2 um (pins only)  1.49 ohm               16.4 mV      1.37%
-10 um (top's)       0.33 ohm               3.6 mV       0.30%
+2.2 um (pins only)  1.52 ohm               16.8 mV      1.40%
+10 um (top's)       0.34 ohm               3.7 mV       0.31%
 =================== ====================== ============ ==================
 
 The 88 mA is the plan's first estimate of the four partitions at 1.25 times
@@ -161,7 +172,7 @@ the levels, because their drops add.
 Level       At 1.25 x peak        At 1 x peak (limits)  What it covers
 =========== ===================== ===================== ===============================
 Top         1.375%                1.1%                  taps, TopMetal2 straps, the
-                                                        vertical path (0.30%), strip
+                                                        vertical path (0.31%), strip
 Partition   0.625%                0.5%                  from its TopMetal1 pins to its
                                                         cells
 =========== ===================== ===================== ===============================
@@ -275,8 +286,9 @@ level. It fails on any of these:
   layer than the specification's supply layer;
 - a macro in another orientation, or a standard cell within 10 um of a macro;
 - a port on another edge than the tables above give;
-- at the partition, a utilization outside 50% to 54%, or an SRAM away from its
-  corner;
+- at the partition, an SRAM away from its corner, or on a routed layout a
+  utilization outside 50% to 54% (on a placed one the figure is printed, and
+  ``make check-utilization CHECK_STAGE=final`` holds the routed one);
 - at the top, a partition off the west edge, a channel over 40 um, ``u_part0``
   not at the north, sample pins away from their partition, or an SRAM away
   from its place on the east edge;
@@ -294,8 +306,8 @@ derates and the clock uncertainty. The target is a worst setup slack of
 =========== =============== ========== ========= ==========
 Level       Run             WNS        TNS       Hold
 =========== =============== ========== ========= ==========
-Partition   part-place-3    +1.085 ns  0         +0.085 ns
-Top         top-route-5     +0.367 ns  0         +0.217 ns
+Partition   part-route-4    +1.142 ns  0         +0.083 ns
+Top         top-route-9     +0.363 ns  0         +0.210 ns
 =========== =============== ========== ========= ==========
 
 Stages after placement
@@ -338,15 +350,15 @@ starts with ``spare_``. The stage fails if a cell lies more than 150 um
 =========== ========= ========== ============= =============== ================
 Level       Grid      Clusters   Spare cells   Share of cells  Farthest cell
 =========== ========= ========== ============= =============== ================
-Partition   94.9 x    104        312           1.3%            94.8 um
-            89.3 um
-Top         97.9 x    196        588           1.6%            101.9 um
-            99.2 um
+Partition   96.6 x    99         297           1.3%            96.3 um
+            91.2 um
+Top         98.1 x    202        606           1.7%            99.8 um
+            97.9 um
 =========== ========= ========== ============= =============== ================
 
 The share counts the spare gates and flops over the level's instances after
-placement (23,230 and 35,978). It is above 1% because each grid square needs
-every kind.
+placement (23,233 and 35,707, runs part-route-4 and top-route-9). It is above
+1% because each grid square needs every kind.
 
 Clock trees
 ~~~~~~~~~~~
@@ -371,16 +383,20 @@ slave and the ``mbt_regs`` registers that face it are clocked together.
 =========== =================== =========== ========== ============ ==============
 Level       SRAM                Lead, slow  Lead, fast Run          Wires
 =========== =================== =========== ========== ============ ==============
-Partition   ``u_table``         0.812 ns    0.353 ns   part-route-3 extracted, fill
-Partition   ``u_history_sram``  0.833 ns    0.361 ns   part-route-3 extracted, fill
-Top         ``u_inertial``      1.310 ns    0.543 ns   top-route-5  global routes
-Top         ``u_beam_state``    0.571 ns    0.242 ns   top-route-5  global routes
+Partition   ``u_table``         1.145 ns    0.450 ns   part-route-4 extracted, fill
+Partition   ``u_history_sram``  1.137 ns    0.446 ns   part-route-4 extracted, fill
+Top         ``u_inertial``      1.380 ns    0.559 ns   top-route-10 extracted, fill
+Top         ``u_beam_state``    1.042 ns    0.445 ns   top-route-10 extracted, fill
 =========== =================== =========== ========== ============ ==============
 
 The lead is the mean clock arrival at the registers facing each SRAM less the
-arrival at its clock pins. At the top, no node within 400 um of the beam
-state SRAM comes early enough, so its lead falls short, and the inertial
-SRAM hangs on the root and leads by more than the aim.
+arrival at its clock pins. The tree stage aims 0.2 ns beyond the plan's
+0.9 ns because the final stages up to part-route-3 read the lead that much
+short, but those stages timed without wires. On extracted wires
+(part-route-4 and top-route-10) the leads come out near the stage's aim
+instead, about 0.25 ns above the plan's figure. Hold into the SRAMs and
+their read paths are met all the same. At the top, the inertial SRAM hangs
+on the root and leads by more than the aim.
 
 ============ ============================ ============ ===================
 Level        Clock                        Latency      Skew (builder)
@@ -412,9 +428,14 @@ beside each gate that a partition output drives, because the partition's
 abstract carries no antenna values. Antenna repair then runs on the global
 routes with a 10% margin.
 
-The ECO stage reads the detailed routes with extracted wires. If setup misses
-or hold is short of 0.1 ns, it takes out the decap and fill cells, repairs,
-routes the touched nets again and puts the cells back.
+The ECO stage extracts the detailed routes and reads them back. If setup
+misses or hold is short of 0.1 ns, it takes out the decap and fill cells,
+repairs setup 50 ps beyond zero, then hold, routes the touched nets again,
+puts the cells back and extracts once more. A second pass follows if the new
+routes still miss. The margin covers the hold buffers that follow the setup
+repair and the metal fill. Up to part-route-3 and top-route-6 the ECO and
+final stages wrote the extracted wires without reading them back, so their
+figures there hold no wire delay.
 
 Decap, fill and GDS
 ~~~~~~~~~~~~~~~~~~~
@@ -422,13 +443,39 @@ Decap, fill and GDS
 Before detailed routing the free row sites are filled with
 ``sg13g2_decap_8`` and ``sg13g2_decap_4``, and the gaps of one to three sites
 with ``sg13g2_fill_2`` and ``sg13g2_fill_1``. Decap placed before routing
-leaves rule M1.b clean. Decap took 92.0% of the free sites at the partition
-(part-route-3) and 95.8% at the top (top-route-5).
+leaves rule M1.b clean. Decap took 92.9% of the free sites at the partition
+(part-route-4) and 95.7% at the top (top-route-10).
 
 Metal fill is drawn in the database, so that sign-off extracts it. The
-partition fills Metal1 to Metal5 by the kit's rules, so that no fill of its
-own meets the top's wide TopMetal1 stripes, and the top fills every metal.
-``flow/fill_rules.py`` writes each level's rules file from the kit's.
+partition fills Metal1 to Metal5, so that no fill of its own meets the top's
+wide TopMetal1 stripes, and the top fills every metal around and over the
+partitions where the layer is free. ``flow/fill_rules.py`` writes each
+level's rules file from the kit's. On Metal1 to Metal5 it replaces the kit's
+single 5 x 2 um shape, 1.2 um apart, with shapes from 5 x 2 um down to
+1 x 1 um, 0.45 um from each other and from wires, within the kit's limits of
+1 to 5 um and 0.42 um. With the kit's shapes the partition's Metal2 reached
+only 19.9% against the kit's global minimum of 35% (``runs/part-route-4.rst``).
+TopMetal1 and TopMetal2 keep the kit's 10 x 5 um shapes.
+
+These are the global densities on the merged GDS, drawn metal and fill
+over the die:
+
+=========== ========== ========== ========== ========== ========== ========== ==========
+Level       Metal1     Metal2     Metal3     Metal4     Metal5     TopMetal1  TopMetal2
+=========== ========== ========== ========== ========== ========== ========== ==========
+Partition   41.7%      37.2%      36.8%      43.2%      44.5%      5.7%       0%
+Top (est.)  43.1%      38.4%      37.2%      44.2%      43.3%      45.4%      46.5%
+Limits      35-60%     35-60%     35-60%     35-60%     35-60%     25-70%     25-70%
+=========== ========== ========== ========== ========== ========== ========== ==========
+
+The partition's figures are the kit's density deck on part-route-4. The
+top's are from top-route-10 over the whole die, partitions included, but they
+are estimates: a KLayout script summed the merged drawn and fill shapes of
+each metal over the die, as the deck's global rules do, because the kit's
+deck had not finished its window rules on the top when this page was written.
+The deck's own figures, its 800 um window rules and the top's Activ density
+are still to be read. TopMetal1 and TopMetal2 of the partition are the top's
+to fill. The partition's Activ is at 39.3% (35% to 55%).
 
 ``flow/gds.py`` merges the GDS in KLayout: the DEF with the kit's layer map,
 the standard cells and the SRAMs, and at the top the partition's
@@ -439,18 +486,17 @@ Hand-off views
 
 ``make views`` writes the views of both levels from the filled layouts.
 
-================================ ==========================================
-File (``build/<level>/``)        Contents
-================================ ==========================================
-``final.gds``                    merged GDS with fill
-``final.def``, ``final.odb``     routed, filled layout
-``final.v``                      netlist
-``final.spef``                   extracted wires with fill
-``final.sdc``                    constraints as the final stage read them
-``<level>.lef``                  abstract
-``<level>_{slow,fast,typical}    timing models, one session each
-.lib``
-================================ ==========================================
+==================================== ==========================================
+File (``build/<level>/``)            Contents
+==================================== ==========================================
+``final.gds``                        merged GDS with fill
+``final.def``, ``final.odb``         routed, filled layout
+``final.v``                          netlist
+``final.spef``                       extracted wires with fill
+``final.sdc``                        constraints as the final stage read them
+``<level>.lef``                      abstract
+``<level>_{slow,fast,typical}.lib``  timing models, one session each
+==================================== ==========================================
 
 The partition's views are written without the ports' driving cell and with
 the test pins free, as before. Its abstract would merge the TopMetal1 supply
@@ -466,61 +512,69 @@ Each rail of the top is fed from five taps on TopMetal2, three on its
 northernmost strap and two on its southernmost, at a sixth, a half and five
 sixths of the core's width in the north and a quarter and three quarters in
 the south. The final stage writes them to ``build/mbt_top/taps.txt``. For the
-floorplan of top-route-5 (core from x = 4.32 um, 2,153.76 um wide) they are:
+floorplan of top-route-10 (core from x = 4.32 um, 2,159.04 um wide) they are:
 
 ===== ====== ========== ========== ==========
 Rail  Edge   Layer      x (um)     y (um)
 ===== ====== ========== ========== ==========
-VDD   north  TopMetal2  363.35     2,931.76
-VDD   north  TopMetal2  1,081.20   2,931.76
-VDD   north  TopMetal2  1,799.05   2,931.76
-VDD   south  TopMetal2  542.76     58.96
-VDD   south  TopMetal2  1,619.64   58.96
-VSS   north  TopMetal2  363.35     2,969.56
-VSS   north  TopMetal2  1,081.20   2,969.56
-VSS   north  TopMetal2  1,799.05   2,969.56
-VSS   south  TopMetal2  542.76     21.16
-VSS   south  TopMetal2  1,619.64   21.16
+VDD   north  TopMetal2  364.23     3,007.36
+VDD   north  TopMetal2  1,083.84   3,007.36
+VDD   north  TopMetal2  1,803.45   3,007.36
+VDD   south  TopMetal2  544.08     58.96
+VDD   south  TopMetal2  1,623.60   58.96
+VSS   north  TopMetal2  364.23     2,969.56
+VSS   north  TopMetal2  1,083.84   2,969.56
+VSS   north  TopMetal2  1,803.45   2,969.56
+VSS   south  TopMetal2  544.08     21.16
+VSS   south  TopMetal2  1,623.60   21.16
 ===== ====== ========== ========== ==========
 
 The vertical supply path of the plan is drawn: the top's TopMetal1 stripes,
 10 um wide, lie on the partitions' stripe centre lines over the whole column,
-and the TopMetal2 straps cross them every 75.6 um per rail.
+and the TopMetal2 straps cross them every 75.6 um per rail. The taps of
+top-route-10 differ from those of top-route-5, which the top's sign-off
+configuration still lists, because the taller column moved the north straps
+and widened the core.
 
 Results
 -------
 
-============ ============ ============= ========== ========== ========== ========== =========
-Level        Run          Stage reached WNS        Hold       Overflow   Router     Cell area
-                                                                         markers
-============ ============ ============= ========== ========== ========== ========== =========
-Partition    part-route-3 merged GDS    +1.580 ns  +0.021 ns  none       0          440,128
-                                                                                    um²
-============ ============ ============= ========== ========== ========== ========== =========
+============ ============= ============= ========== ========== ========== ========== =========
+Level        Run           Stage reached WNS        Hold       Over       Router     Cell area
+                                                               capacity   markers
+============ ============= ============= ========== ========== ========== ========== =========
+Partition    part-route-4  views         +0.938 ns  +0.101 ns  0%         0          438,136
+                                                                                     um²
+Top          top-route-10  views         +0.004 ns  +0.117 ns  3.5%       0          735,202
+                                                                                     um²
+============ ============= ============= ========== ========== ========== ========== =========
 
-The partition's figures are the flow's own, on extracted wires with fill. Its
-sign-off timing run (part-timing-2, slack, electrical and clocks only) passed
-with 0.927 ns of setup slack and 0.091 ns of hold slack. Utilization is 54.5%
-with spares, against the band of 50% to 54%.
+The figures are the flow's own after metal fill, on extracted wires read
+back, setup at the slow corner and hold over both corners. Over capacity is
+the share of the die above the adjusted capacity at global route, with free
+tracks left on every edge. Utilization is 51.8% at the partition (51.4% by
+the project's check) and 37.9% of the top's rows.
 
-The top's run top-route-6, the first on the corrected abstract, reached
-global route with a worst setup slack of -0.059 ns and hold of +0.098 ns
-after repair, and 3.3% of the die over the adjusted capacity with free tracks
-left on every edge. Its detailed route, ECO, fill, GDS and views were still
-running when this page was written. Run top-route-5 routed on the old
-abstract with 148 shorts and was stopped in the ECO.
+The partition's sign-off run of slack, electrical, clocks, routing and
+antenna on part-route-4 (part-layout-1) passed all five, with 0.993 ns of
+setup slack and 0.079 ns of hold slack.
 
 Open problems
 -------------
 
 - The top's register read path in ``mbt_regs`` (``op_addr`` to
-  ``ack_rdata``) missed by 1.38 ns at global route before repair, with wires
-  over 1 mm between the scattered registers and the read multiplexer.
-- The strip is 701.1 um wide at 35%, which the vertical wiring needed before
-  the partitions' TopMetal1 was freed; a narrower strip has not been tried
-  since.
-- The beam state SRAM at the top leads its registers by 0.57 ns, not 0.9.
-- The partition's utilization of 54.5% is half a point above its band.
+  ``ack_rdata``) missed by 1.77 ns at global route before repair in
+  top-route-9, with long wires between the scattered registers and the read
+  multiplexer. Repair closes it, and the top's final setup slack is only
+  4 ps.
+- The strip stays at 35% (681.7 um). Strips at 45% and 55% did not route
+  even with TopMetal1 free over the partitions.
+- The SRAM clock leads are 0.15 to 0.5 ns above the plan's 0.9 ns on
+  extracted wires, since the tree stage still adds the allowance that the
+  unwired final figures suggested.
+- The taps of top-route-10 differ from those in the top's sign-off
+  configuration.
 - The partition's abstract has no antenna values; the top protects its pins
   with diodes instead.
-- No IR run, DRC, LVS or antenna deck has been run on either GDS.
+- No IR run has been made on either level, and the top's DRC, LVS and
+  antenna decks have not been run on top-route-10.

@@ -9,7 +9,12 @@ source flow/$::env(LEVEL)/closing.tcl
 read_corners
 read_db $build/5_1_route.odb
 set_wire_model
+
+# Time the extracted wires
+# Extraction alone leaves the timer without wires until the file is read back.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_2_eco.spef
+read_spef $build/5_2_eco.spef
 set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
@@ -18,12 +23,17 @@ report_hold
 
 # Repair the misses on the routed layout, then route the touched nets again
 # Hold short of the margin counts as a miss, because metal fill comes later and slows the SRAM inputs' hold. The
-# fill cells come out first to give repair room, and go back once the cells are legal.
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $eco_hold_margin} {
+# fill cells come out first to give repair room, and go back once the cells are legal. Setup is repaired 50 ps
+# beyond zero, because the hold buffers that follow and the fill both take some of it back, and a pass that still
+# misses on the new routes is followed by a second one.
+set setup_margin 0.05
+set passes 0
+while {$passes < 2 && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $eco_hold_margin)} {
+    incr passes
     remove_row_fill
     global_route -start_incremental
     repair_design
-    repair_timing -setup
+    repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
     global_route -end_incremental
@@ -31,10 +41,14 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $eco_hold_margin} {
     global_connect
     check_placement
     detailed_route -output_drc $build/5_2_eco_drc.rpt -verbose 1
-    puts "flow: 5_2_eco router_violations [count_route_violations $build/5_2_eco_drc.rpt]"
+    puts "flow: 5_2_eco pass $passes router_violations [count_route_violations $build/5_2_eco_drc.rpt]"
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/5_2_eco.spef
+    read_spef $build/5_2_eco.spef
     report_hold
-} else {
+    puts "flow: 5_2_eco pass $passes wns_ns [format %.3f [sta::worst_slack -max]]"
+}
+if {!$passes} {
     puts "flow: 5_2_eco has nothing to repair"
 }
 

@@ -25,6 +25,7 @@ if {[info exists tap_layer]} {
 # Extract the wires with fill and time both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
+read_spef $build/final.spef
 set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]

@@ -28,3 +28,17 @@ top-route-3,mbt_top,global route,0.091,0.00,0.100,8.6%,,,,as top-route-2 with pl
 top-route-4,mbt_top,global route,0.200,0.00,0.100,4.8%,,,,strip 701.1 um (0.35); lighter layer adjustments; sample port buffers far from their pins; global route fails
 top-route-5,mbt_top,detailed route,-1.433,-5.28,0.085,3.3%,148,733146,156534,inputs that feed only partitions unbuffered; routed with 148 shorts of the top's TopMetal1 stripes against the partition abstract's TopMetal1 obstruction; stopped in the ECO
 top-route-6,mbt_top,global route,-0.059,,0.098,3.3%,,,,partition abstract without its TopMetal1 obstruction; detailed route started
+part-route-4,mbt_part,final,0.938,0.00,0.101,0,0,438136,68056,outline from the measured growth 1.125: die 1456.6 x 737.5 um; utilization 0.518 (project check 51.4%); ECO and final time the extracted wires read back
+part-fill-1,mbt_part,final,,,,,,,,fill of part-route-4 by the kit's platform rules: Metal1 to Metal5 at 41.0 19.9 24.0 26.0 27.3%
+part-fill-2,mbt_part,final,,,,,,,,fill down to 1.5 um at 0.6 um: 41.5 31.0 31.7 37.3 38.6%
+part-fill-3,mbt_part,final,,,,,,,,fill 5 x 2 both ways and down to 2 x 2 at 0.6 and 0.5 um: 41.4 29.2 32.1 35.1 38.7%
+part-fill-4,mbt_part,final,,,,,,,,as part-fill-3 at 0.45 um: 41.7 31.1 33.3 37.2 40.0%
+part-fill-5,mbt_part,final,,,,,,,,fill down to 1 x 1 at 0.6 and 0.5 um: 41.5 35.3 35.5 41.1 42.1%
+part-fill-6,mbt_part,final,,,,,,,,fill down to 1 x 1 at 0.45 um (kept): 41.7 37.2 36.8 43.2 44.5%; only TopMetal1 and TopMetal2 below their minimum
+top-route-7,mbt_top,global route,,,,10.3%,,,,partition TopMetal1 free; strip 541.6 um (0.45); global route fails
+top-route-8,mbt_top,global route,,,,23.6%,,,,strip 452.5 um (0.55); global route fails
+top-route-9,mbt_top,final,-0.025,-0.05,0.117,3.5%,0,735124,155800,views of part-route-4; strip 681.7 um (0.35); one ECO pass left setup at -0.018 ns
+top-route-10,mbt_top,final,0.004,0.00,0.117,3.5%,0,735202,155787,ECO repairs setup 50 ps beyond zero; taps moved with the taller column
+check-floorplan-2,both,placement,,,,,,,,placements of part-route-4 and top-route-9: all targets met; placed partition utilization 0.486 printed and not judged; final layout of part-route-4 reads 0.518
+part-layout-1,mbt_part,final,0.993,,0.079,,,,,sign-off slack electrical clocks routing antenna of part-route-4 pass
+top-fill-1,mbt_top,final,,,,,,,,estimated global density of top-route-10 merged GDS: Metal1 to TopMetal2 at 43.1 38.4 37.2 44.2 43.3 45.4 46.5%; kit deck not finished

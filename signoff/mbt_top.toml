@@ -57,8 +57,8 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 
 # Supply taps on TopMetal2, three on the north edge and two on the south edge per rail
 [power]
-sources.VDD = [["TopMetal2", 363.35, 2931.76], ["TopMetal2", 1081.20, 2931.76], ["TopMetal2", 1799.05, 2931.76], ["TopMetal2", 542.76, 58.96], ["TopMetal2", 1619.64, 58.96]]
-sources.VSS = [["TopMetal2", 363.35, 2969.56], ["TopMetal2", 1081.20, 2969.56], ["TopMetal2", 1799.05, 2969.56], ["TopMetal2", 542.76, 21.16], ["TopMetal2", 1619.64, 21.16]]
+sources.VDD = [["TopMetal2", 364.23, 3007.36], ["TopMetal2", 1083.84, 3007.36], ["TopMetal2", 1803.45, 3007.36], ["TopMetal2", 544.08, 58.96], ["TopMetal2", 1623.60, 58.96]]
+sources.VSS = [["TopMetal2", 364.23, 2969.56], ["TopMetal2", 1083.84, 2969.56], ["TopMetal2", 1803.45, 2969.56], ["TopMetal2", 544.08, 21.16], ["TopMetal2", 1623.60, 21.16]]
 
 # Crossings between the TAP and the core
 [[crossing]]

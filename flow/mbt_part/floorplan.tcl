@@ -23,16 +23,18 @@ foreach clock $scan_clocks {
 puts "flow: standard cells with scan flops take [format %.0f $cell_area] um2"
 
 # Size the core for the target utilization
-# Each SRAM stands in a corner of the core, so its halo lies on two sides only.
+# Each SRAM stands in a corner of the core, so its halo lies on two sides only. The rows beside an SRAM are cut
+# whole, so its height with the halo counts in whole rows.
+set row_height 3.78
+set site_width 0.48
 set macro_area 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
-    set macro_area [expr {$macro_area + ([$master getWidth] / 1e3 + $halo) * ([$master getHeight] / 1e3 + $halo)}]
+    set macro_rows [expr {ceil(([$master getHeight] / 1e3 + $halo) / $row_height)}]
+    set macro_area [expr {$macro_area + ([$master getWidth] / 1e3 + $halo) * $macro_rows * $row_height}]
 }
 set core_area [expr {$cell_area * $growth / $utilization + $macro_area}]
-set row_height 3.78
-set site_width 0.48
 set rows [expr {int(ceil(sqrt($core_area * $aspect) / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 puts "flow: core of $sites sites by $rows rows, [format %.1f [expr {$sites * $site_width}]] by [format %.1f [expr {$rows * $row_height}]] um"

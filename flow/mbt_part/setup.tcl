@@ -14,9 +14,10 @@ set history_macro u_history_sram.u_macro
 set macro_orientations [dict create $table_macro R0 $history_macro MX]
 
 # Floorplan
-# Placement, repair, the clock tree and spares are expected to add 8% to the synthesized cell area with scan flops.
+# The growth from the synthesized cell area with scan flops to the routed cells is the one measured in part-route-3
+# (391,323 to 440,128 um2): placement repair, the clock tree, spares and the port buffers.
 set utilization 0.52
-set growth 1.08
+set growth 1.125
 set aspect 0.5
 set halo 10.0
 set core_space 4.0
