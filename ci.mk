@@ -1,6 +1,7 @@
 # Continuous integration targets
 
 CI_OUT := build/ci
+CI_JOBS ?= 8
 CI_STEPS := ci-bench-part ci-bench-top ci-layout ci-eq ci-early ci-floorplan
 
 .PHONY: ci $(CI_STEPS)
@@ -19,10 +20,10 @@ ci:
 
 # Check the bench and its mutants at both levels
 ci-bench-part:
-	signoff run signoff/mbt_part.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/part
+	signoff run signoff/mbt_part.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/part
 
 ci-bench-top:
-	signoff run signoff/mbt_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/top
+	signoff run signoff/mbt_top.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/top
 
 # Place the partition and hold it to its targets
 ci-layout: ci-place
