@@ -52,6 +52,15 @@ so the two never keep a fixed phase. All three resets are driven low at the
 start and released together, asynchronously to every clock. A watchdog ends a
 run that exceeds its cycle budget.
 
+Every run begins with two reset pulses. In a gate-level run from a random
+start, a reset synchronizer's output can already be low, so the first fall of
+the reset pin makes no edge on the synchronized reset, and a simulator leaves
+the registers behind a closed clock gate at their start values. The second
+pulse always makes that edge. The bench judges no output until two ``clk``
+edges of the second pulse have passed, and every variable that the bench reads
+is given a value in its declaration, so a run does not depend on the start
+state of the bench either.
+
 Sample source and dwell grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -143,7 +152,7 @@ Interface checks on every run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each AXI response is counted against an outstanding request, so a stale or
-repeated answer fails. ``s_axi_awready`` and ``s_axi_wready`` must rise
+repeated answer fails. The count restarts at zero while ``aresetn`` is low. ``s_axi_awready`` and ``s_axi_wready`` must rise
 together. While ``rst_n`` or ``aresetn`` is low, no AXI ready output may be
 high, and while ``rst_n`` is low, ``nav_ready``, ``beam_valid`` and
 ``steer_valid`` must be 0. On every ``clk`` edge while a reset is low, the
@@ -178,7 +187,11 @@ Run                             What it does and checks
                                 correlates and the update of dwell 2 runs, the cell
                                 pointed to by dwell 2 is rewritten under the table
                                 hold with new combine weights, and the swap must use
-                                the new words. Prints the figures below.
+                                the new words. In dwell 4, after the prefetch of the
+                                pointing of dwell 3 has finished, that cell is
+                                rewritten without the hold, and the swap at dwell 5
+                                must still use the words fetched before the rewrite.
+                                Prints the figures below.
 ``test=reset_core``             An AXI read (odd count of completed writes before it)
                                 and later a write (even count) accepted in the last
                                 ``aclk`` cycle before ``rst_n`` falls, during tracking.
@@ -258,7 +271,8 @@ Run                             What it does and checks
                                 samples. Tracking then restarts from a cell whose word
                                 for subarray 3 of partition 2 carries minus-elevation
                                 weights of 31 and -32, with ``DWELL_LEN`` 4,400 and
-                                ``HIST_SHIFT`` 29, and port 2 sends a burst through
+                                ``HIST_SHIFT`` 3, which is set to 29 once dwell 0 has
+                                started, and port 2 sends a burst through
                                 that dwell. The lane sum passes 2^35, so its history
                                 byte lies between 64 and 127 and must not saturate.
                                 The history words of the dwell abandoned by the
@@ -306,6 +320,8 @@ R1    batch and weights change at one boundary, no      ``workload``, ``steer``,
 R2    prefetched cell rewritten with the hold bit       ``workload``, ``hold``
 R2    the same without the hold bit                     not covered, because the outcome is free per word
                                                         and the beam cannot tell which words were mixed
+R2    pending cell rewritten without the hold bit       ``workload`` (the swap keeps the fetched words)
+      after its prefetch has finished
 R3    both ``aclk`` phases, reads at a dwell end        ``axi,aclk_phase=0``, ``axi,aclk_phase=1``,
                                                         ``reset_axi,aclk_phase=1``
 R4    history read at each dwell end, history and       ``axi`` runs, every run's history check
@@ -365,14 +381,36 @@ Figure                   Result      Limit
 ``peak_end_ns``          131,577
 ======================== =========== ========
 
-The twelve Verilator runs took 30.8 s together on a loaded machine, one after
-another, the long dwell run the longest at 6.0 s and the errors run next at
-4.6 s. The bench was seen to fail on four
+The twelve Verilator runs of the current bench took 40.5 s together, one after
+another, on a machine loaded by a gate-level sign-off run, the long dwell run
+the longest at 9.1 s and the errors run next at 5.9 s. The same binary took
+31.9 s in the run before, with a lighter load, when the BIST run still stopped
+early at 0.8 s. The 40 s budget therefore holds only on a lightly loaded
+machine, and the figure should be measured again on a quiet one. The bench was seen to fail on four
 deliberately broken copies of the RTL, built outside the tree: no rounding
 constant in the combiner (``workload``, beam mismatch), a rounding constant of
 127 (``workload``), blanking that ends 20 cycles early (``workload``,
 ``THETA_AZ`` after dwell 2) and an OKAY answer to a read cut by the core reset
 (``reset_core``).
+
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+The sign-off command's gate-level check of the partition runs every run on
+the synthesized and the final netlist from three random starts and from all
+ones. Before the two reset pulses and the explicit start values, the runs
+``test=reset_axi,aclk_phase=1`` and ``test=axi,aclk_phase=1`` failed from every
+start with a write response counted at time 0 (``build/so/part_full``). With
+the bench of this page the check passed 22 of 24 items in ``build/so/gs_3``.
+Both failures were ``test=bist_tracking``, where the longer bring-up moved the
+BIST start two slots before the start of dwell 2, which then lost its batch to
+BIST. That case is one that the specification allows, and the batch check now
+accepts a missing batch at a dwell start within 10 periods of the Update-DR.
+The run passes again in Verilator on the RTL. The check was started once more
+into ``build/so/gs_4`` with that fix. It passed ``test=workload`` and
+``test=reset_core`` on both netlists from all four starts and then stopped
+before it finished, so the gate-level result of the current bench is not yet
+known.
 
 Mutants
 ~~~~~~~
@@ -416,10 +454,18 @@ a multiply-subtract differs only when the product's low 16 bits are exactly
 0x8000, which no filter step reached.
 
 The partition, in place as ``dut.u_part0``, was run the same way with the
-bench of this page into ``build/so/part_mut_2``. It caught 22 of 30 over all
-modules and 13 of 20 in control logic, against bars of 26 and 14, so the
-partition's mutant check fails. The survivors are listed here with what is
-known of them.
+bench before the changes of the gate-level section into
+``build/so/part_mut_2``. It caught 22 of 30 over all modules and 13 of 20 in
+control logic, against bars of 26 and 14, so the partition's mutant check
+fails. The mutant check was not run again with the current bench. Two
+survivors were run by hand against the mutated netlist of that folder with the
+current bench. ``fetching`` with the inverted fetch condition (a survivor of
+the control draw) now fails ``test=workload``, because the shadow weights keep
+reading the table and the swap at dwell 5 takes the rewritten words. The
+``in_dwell`` mutant still passed ``test=long_dwell`` with the small shift across
+the restart. If the first of them is caught in the sign-off run too, the
+control draw reaches 14 of 20, while the draw over all modules stays below its
+bar. The survivors are listed here with what is known of them.
 
 =================================================== ==============================================
 Survivor                                            Status
@@ -429,15 +475,31 @@ held high or inverted (four mutants)                the element expects, so the 
                                                     result stay the same with good SRAMs.
 BIST failure address, ``fail`` path and             They differ only when an SRAM fails, which the
 ``bist_done`` with ``!start`` stuck (four mutants)  bench cannot cause from the ports.
-``test_mode`` stuck at 0 at a lane's clock gate     Shows only in scan mode, which is not
-                                                    simulated here.
-``cfg_ack`` never reset                             A stale answer needs the reset to fall in the
-                                                    cycle of an answer, which no run reaches.
-``in_dwell`` set before the first dwell start       Not caught by the check of the abandoned
-                                                    dwell's history; not yet explained.
-``despread_last`` never reset, the fetch's          Not yet analysed.
-``landing_word`` and ``fetching`` conditions,
-bit 13 of the cleared period count
+``test_mode`` stuck at 0 at a lane's clock gate     Shows only with ``test_mode`` at 1. The
+                                                    specification defines that level only for scan
+                                                    test and holds it at 0 in functional use, so it
+                                                    gives no port behaviour to check.
+``cfg_ack`` never reset                             Without its reset the register still loads the
+                                                    answer, which is 0 in reset, at every edge, and
+                                                    the slice that takes it is held by the same
+                                                    synchronized reset. The top's synchronizer keeps
+                                                    that reset low over a ``clk`` edge, so the stale
+                                                    answer never leaves the block.
+``despread_last`` never reset                       The same holds: it loads the dwell end flag,
+                                                    which is 0 in reset, and the next stage is reset.
+``landing_word`` compared with 2 instead of 3       ``dwell_fetched`` rises one cycle early, but a
+                                                    swap needs the flag to go round the slices and
+                                                    the top's fetch state first, by which time the
+                                                    fourth word has landed.
+``in_dwell`` set before the first dwell start       It accumulates and reports at most the samples of
+                                                    one period before the first dwell end. Not yet
+                                                    caught; a port silent across a restart would
+                                                    make that period a full one.
+Bit 13 of the period count inverted at every load   The bit toggles every cycle, and dwell ends fall
+                                                    on the four-cycle slot grid, so the count comes
+                                                    out right. Only an odd number of cycles without
+                                                    a valid sample in a dwell shows it, which the
+                                                    specification allows but the bench never sends.
 =================================================== ==============================================
 
 What is not checked

@@ -57,11 +57,11 @@ module mbt_tb;
   logic        tck = 1'b0;
   logic        trst_n = 1'b1;
 
-  logic [15:0] smp_i [4];
-  logic [15:0] smp_q [4];
-  logic [1:0]  smp_idx [4];
-  logic        smp_valid [4];
-  logic        smp_chip [4];
+  logic [15:0] smp_i [4] = '{default: '0};
+  logic [15:0] smp_q [4] = '{default: '0};
+  logic [1:0]  smp_idx [4] = '{default: '0};
+  logic        smp_valid [4] = '{default: 1'b0};
+  logic        smp_chip [4] = '{default: 1'b0};
 
   logic [15:0] beam_i;
   logic [15:0] beam_q;
@@ -175,6 +175,7 @@ module mbt_tb;
   real    period_ns = 7.518;
   int     aclk_phase = 0;
   longint cycle = 0;
+  bit     resets_acted = 1'b0;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -227,9 +228,9 @@ module mbt_tb;
 
   // Bench copy of the registers
 
-  filter_cfg_t cfg;
-  axis_t       shown_az;
-  axis_t       shown_el;
+  filter_cfg_t cfg = '{default: '0};
+  axis_t       shown_az = '{default: 0};
+  axis_t       shown_el = '{default: 0};
   int          dwell_len_reg = 1024;
   int          settle_reg = 16;
   int          hist_shift_reg = 16;
@@ -399,8 +400,8 @@ module mbt_tb;
   axi_request_t axi_requests [$];
   int           axi_tickets = 0;
   int           axi_served = 0;
-  logic [31:0]  axi_result_data;
-  logic [1:0]   axi_result_resp;
+  logic [31:0]  axi_result_data = '0;
+  logic [1:0]   axi_result_resp = '0;
   bit           axi_trace = 1'b0;
 
   initial begin
@@ -486,22 +487,29 @@ module mbt_tb;
   endtask
 
   // Count every response against its request, so a stale or repeated answer is caught
+  // The count starts once the resets have acted, because the bus outputs hold no defined value before that, and
+  // it restarts from zero while aresetn is low, since a reset ends every open transfer.
   always @(posedge aclk) begin
     if (axi_trace && (s_axi_arvalid || s_axi_rvalid || s_axi_awvalid || s_axi_bvalid))
       $display("[%0t] aclk: ar %b/%b r %b/%b aw %b/%b w %b/%b b %b/%b", $time, s_axi_arvalid, s_axi_arready,
                s_axi_rvalid, s_axi_rready, s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready,
                s_axi_bvalid, s_axi_bready);
-    if (s_axi_rvalid && s_axi_rready && axi_reads_open == 0) fail("read response with no read outstanding");
-    if (s_axi_bvalid && s_axi_bready && axi_writes_open == 0) fail("write response with no write outstanding");
-    if (s_axi_arvalid && s_axi_arready) axi_reads_open++;
-    if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) axi_writes_open++;
-    if (s_axi_rvalid && s_axi_rready) axi_reads_open--;
-    if (s_axi_bvalid && s_axi_bready) axi_writes_open--;
+    if (!resets_acted || !aresetn) begin
+      axi_reads_open = 0;
+      axi_writes_open = 0;
+    end else begin
+      if (s_axi_rvalid && s_axi_rready && axi_reads_open == 0) fail("read response with no read outstanding");
+      if (s_axi_bvalid && s_axi_bready && axi_writes_open == 0) fail("write response with no write outstanding");
+      if (s_axi_arvalid && s_axi_arready) axi_reads_open++;
+      if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) axi_writes_open++;
+      if (s_axi_rvalid && s_axi_rready) axi_reads_open--;
+      if (s_axi_bvalid && s_axi_bready) axi_writes_open--;
+    end
   end
 
-  // Keep every ready low in reset, judged once the first resets have acted
+  // Keep every ready low in reset
   always @(posedge aclk) begin
-    if (cycle >= 2) begin
+    if (resets_acted) begin
       if (!aresetn && (s_axi_awready || s_axi_wready || s_axi_arready)) fail("AXI ready high during aresetn");
       if (!rst_n && (s_axi_awready || s_axi_wready || s_axi_arready)) fail("AXI ready high during rst_n");
     end
@@ -509,7 +517,7 @@ module mbt_tb;
 
   // Check outputs held at 0 in reset
   always @(posedge clk) begin
-    if (cycle >= 2) begin
+    if (resets_acted) begin
       if (!aresetn && {s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid} !== '0)
         fail($sformatf("AXI write outputs %b %b %0d %b during aresetn", s_axi_awready, s_axi_wready, s_axi_bresp,
                        s_axi_bvalid));
@@ -524,7 +532,7 @@ module mbt_tb;
   end
 
   always @(posedge clk) begin
-    if (cycle >= 2) begin
+    if (resets_acted) begin
       if (!rst_n && nav_ready) fail("nav_ready high during rst_n");
       if (!rst_n && beam_valid) fail("beam_valid high during rst_n");
       if (!rst_n && steer_valid) fail("steer_valid high during rst_n");
@@ -614,8 +622,8 @@ module mbt_tb;
   // Offset weights change little between cells and have no Q part, so the monopulse ratio stays within
   // 7/16 and the loop keeps to the nine cells around the centre.
 
-  logic [63:0] table_copy [4][256];
-  bit          table_known [4][256];
+  logic [63:0] table_copy [4][256] = '{default: '{default: '0}};
+  bit          table_known [4][256] = '{default: '{default: 0}};
 
   function automatic logic [5:0] field6(int value);
     return 6'(value);
@@ -681,13 +689,13 @@ module mbt_tb;
 
   typedef enum int {SLOT_NORMAL, SLOT_BLANKED} slot_kind_t;
 
-  logic [15:0] log_i [SLOTS][16];
-  logic [15:0] log_q [SLOTS][16];
-  logic        log_chip [SLOTS][16];
-  logic [3:0]  log_valid [SLOTS][4];
-  slot_kind_t  log_kind [SLOTS];
-  bit          log_in_reset [SLOTS];
-  bit          log_burst [SLOTS][4];
+  logic [15:0] log_i [SLOTS][16] = '{default: '{default: '0}};
+  logic [15:0] log_q [SLOTS][16] = '{default: '{default: '0}};
+  logic        log_chip [SLOTS][16] = '{default: '{default: '0}};
+  logic [3:0]  log_valid [SLOTS][4] = '{default: '{default: '0}};
+  slot_kind_t  log_kind [SLOTS] = '{default: SLOT_NORMAL};
+  bit          log_in_reset [SLOTS] = '{default: 0};
+  bit          log_burst [SLOTS][4] = '{default: '{default: 0}};
 
   bit     source_on = 1'b0;
   longint slot = 0;
@@ -700,9 +708,9 @@ module mbt_tb;
   longint burst_last = -1;
   int     drop_port = 0;
   int     drop_index = 1;
-  bit     zero_dwell [MAX_DWELLS];
-  bit     full_scale_dwell [MAX_DWELLS];
-  bit     quiet_dwell [MAX_DWELLS];
+  bit     zero_dwell [MAX_DWELLS] = '{default: 0};
+  bit     full_scale_dwell [MAX_DWELLS] = '{default: 0};
+  bit     quiet_dwell [MAX_DWELLS] = '{default: 0};
   bit     force_zero = 1'b0;
   int     seed = 1;
 
@@ -722,8 +730,8 @@ module mbt_tb;
 
   track_state_t track_state = TRACK_IDLE;
   int           track_epoch = 0;
-  longint       dwell_start [MAX_DWELLS + 1];
-  int           dwell_length [MAX_DWELLS];
+  longint       dwell_start [MAX_DWELLS + 1] = '{default: 0};
+  int           dwell_length [MAX_DWELLS] = '{default: 0};
   int           dwells_known = 0;
 
   // Length of a dwell, the next one taking the register as it stands
@@ -943,7 +951,7 @@ module mbt_tb;
   switch_t switches [$];
   bit      weights_known = 1'b0;
   bit      anchor_armed = 1'b0;
-  switch_t anchor_candidate;
+  switch_t anchor_candidate = '{slot: 0, cell_id: 0, words: '{default: '0}};
 
   function automatic switch_t switch_for_cell(longint s, int cell_id);
     switch_t entry;
@@ -994,10 +1002,10 @@ module mbt_tb;
     int          n;
     int          latency;
 
-    if (!rst_n) beam_queue.delete();
+    if (!rst_n || !resets_acted) beam_queue.delete();
     while (beam_queue.size() > 0 && beam_queue[0].optional && cycle - beam_queue[0].index3_cycle > 10)
       void'(beam_queue.pop_front());
-    if (rst_n && beam_valid) begin
+    if (rst_n && resets_acted && beam_valid) begin
       if (beam_queue.size() == 0) fail("beam_valid with no complete period behind it");
       period = beam_queue.pop_front();
       latency = int'(cycle - period.index3_cycle);
@@ -1046,30 +1054,30 @@ module mbt_tb;
 
   // Dwell grid, model and scoreboard
 
-  axis_t       model_az;
-  axis_t       model_el;
+  axis_t       model_az = '{default: 0};
+  axis_t       model_el = '{default: 0};
   int          model_skips = 0;
   logic [3:0]  errors_dont_care = '0;
 
-  axis_t       exp_az [MAX_DWELLS];
-  axis_t       exp_el [MAX_DWELLS];
-  int          exp_skips [MAX_DWELLS];
-  logic [47:0] exp_beam_record [MAX_DWELLS];
-  logic [47:0] exp_nav_record [MAX_DWELLS];
-  logic [63:0] exp_history [MAX_DWELLS][16];
-  bit          history_care [MAX_DWELLS][4];
-  bit          exp_complete [MAX_DWELLS];
-  bit          exp_pointing [MAX_DWELLS];
-  logic [31:0] exp_command [MAX_DWELLS];
-  int          exp_cell [MAX_DWELLS];
-  int          exp_age_base [MAX_DWELLS];
-  bit          exp_age_known [MAX_DWELLS];
-  bit          dwell_done [MAX_DWELLS];
+  axis_t       exp_az [MAX_DWELLS] = '{default: '{default: 0}};
+  axis_t       exp_el [MAX_DWELLS] = '{default: '{default: 0}};
+  int          exp_skips [MAX_DWELLS] = '{default: 0};
+  logic [47:0] exp_beam_record [MAX_DWELLS] = '{default: '0};
+  logic [47:0] exp_nav_record [MAX_DWELLS] = '{default: '0};
+  logic [63:0] exp_history [MAX_DWELLS][16] = '{default: '{default: '0}};
+  bit          history_care [MAX_DWELLS][4] = '{default: '{default: 0}};
+  bit          exp_complete [MAX_DWELLS] = '{default: 0};
+  bit          exp_pointing [MAX_DWELLS] = '{default: 0};
+  logic [31:0] exp_command [MAX_DWELLS] = '{default: '0};
+  int          exp_cell [MAX_DWELLS] = '{default: 0};
+  int          exp_age_base [MAX_DWELLS] = '{default: 0};
+  bit          exp_age_known [MAX_DWELLS] = '{default: 0};
+  bit          dwell_done [MAX_DWELLS] = '{default: 0};
   int          released_dwell = -1;
   int          age_offset = -1;
   int          update_cycles_worst = 0;
-  int          update_cycles_of [MAX_DWELLS];
-  longint      dwell_end_time [MAX_DWELLS];
+  int          update_cycles_of [MAX_DWELLS] = '{default: 0};
+  longint      dwell_end_time [MAX_DWELLS] = '{default: 0};
 
   // Inertial samples in slots
   typedef struct {
@@ -1244,7 +1252,11 @@ module mbt_tb;
   endtask
 
   // Steering batches
-  logic [31:0] held_cmd;
+  // Words of a fetched cell that was rewritten without the hold, which the swap must still use
+  int          fetched_cell = -1;
+  logic [63:0] fetched_words [16] = '{default: '0};
+
+  logic [31:0] held_cmd = '0;
   bit          held_valid = 1'b0;
   int          batch_source = -1;
   int          batches_seen = 0;
@@ -1252,7 +1264,7 @@ module mbt_tb;
   always @(posedge clk) begin
     int d;
     int n;
-    if (!rst_n) begin
+    if (!rst_n || !resets_acted) begin
       held_valid = 1'b0;
       batch_open = 1'b0;
       batch_count = 0;
@@ -1276,6 +1288,10 @@ module mbt_tb;
         if (batch_source < 0) fail($sformatf("steering batch at dwell %0d with no new pointing", d));
         released_dwell = batch_source;
         switches.push_back(switch_for_cell(dwell_start[d], exp_cell[batch_source]));
+        if (exp_cell[batch_source] == fetched_cell) begin
+          switches[switches.size() - 1].words = fetched_words;
+          fetched_cell = -1;
+        end
         batches_seen++;
         $display("[%0t] batch released at dwell %0d with the pointing of dwell %0d (cell %0d)", $time, d,
                  batch_source, exp_cell[batch_source]);
@@ -1298,12 +1314,15 @@ module mbt_tb;
   // A batch must go out at every dwell start where one is due
   bit hold_on = 1'b0;
   longint hold_changed_slot = -100000;
+  longint bist_update_slot = -100000;
 
   always @(posedge clk) begin
     int d;
     if (track_state == TRACK_RUN && !hold_on && phase_in_slot == 0) begin
+      // A dwell start within 10 periods of the BIST Update-DR may already be cut by BIST, which crosses from tck
       for (int e = 2; e < dwells_known; e++) begin
-        if (slot == dwell_start[e] + 4 && dwell_start[e] > hold_changed_slot + 600) begin
+        if (slot == dwell_start[e] + 4 && dwell_start[e] > hold_changed_slot + 600
+            && (dwell_start[e] < bist_update_slot - 10 || dwell_start[e] > bist_update_slot + 10)) begin
           d = -1;
           for (int f = 0; f <= e - 2; f++) if (exp_pointing[f] && f > released_dwell) d = f;
           if (d >= 0 && !batch_open && accept_slot < dwell_start[e] - 8 && release_slot < dwell_start[e] - 8)
@@ -1502,10 +1521,30 @@ module mbt_tb;
   // Core bring-up
 
   task automatic release_resets();
+    // Pulse the resets once before the one that counts
+    // A random start can leave a reset synchronizer's output low already. The first fall of the pin then makes no
+    // edge on the synchronized reset, so registers behind a closed clock gate keep their start values in
+    // simulation, while the second fall always makes one.
     rst_n = 1'b0;
     aresetn = 1'b0;
     trst_n = 1'b0;
     repeat (4) @(posedge clk);
+    #1.0;
+    trst_n = 1'b1;
+    aresetn = 1'b1;
+    rst_n = 1'b1;
+    repeat (3) @(posedge tck);
+    repeat (6) @(posedge clk);
+    #1.0;
+
+    // Apply the resets that the checks start from
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    trst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    #1.0;
+    resets_acted = 1'b1;
+    repeat (2) @(posedge clk);
     #1.0;
     trst_n = 1'b1;
     aresetn = 1'b1;
@@ -1592,6 +1631,17 @@ module mbt_tb;
     set_hold(1'b0);
   endtask
 
+  // Rewrite the pending cell without the hold after its prefetch has finished
+  task automatic rewrite_fetched_cell(int d, int version);
+    switch_t fetched;
+    if (!exp_pointing[d]) fail($sformatf("dwell %0d gave no pointing to rewrite", d));
+    fetched = switch_for_cell(0, exp_cell[d]);
+    fetched_words = fetched.words;
+    fetched_cell = exp_cell[d];
+    $display("[%0t] rewriting the fetched cell %0d without the hold", $time, fetched_cell);
+    write_cell(fetched_cell, version);
+  endtask
+
   task automatic run_workload();
     longint reload_start;
     longint reload_end;
@@ -1620,6 +1670,10 @@ module mbt_tb;
     wait_slots(4);
     reload_pending_cell(2, 1, reload_start, reload_end);
 
+    // Rewrite the pointing of dwell 3 once its prefetch is over
+    wait_dwell_slot(4, 400);
+    rewrite_fetched_cell(3, 2);
+
     wait_dwell_start(5);
     wait_slots(200);
     nav_send(24'h00_0100, 24'h00_0200);
@@ -1628,6 +1682,7 @@ module mbt_tb;
     wait (!axi_busy);
     repeat (200) @(posedge clk);
 
+    if (fetched_cell >= 0) fail($sformatf("cell %0d, rewritten without the hold, was never swapped in", fetched_cell));
     expect_errors(4'b0000);
     update_end = dwell_end_time[2] + longint'(update_cycles_of[2] * period_ns);
     peak_start = (reload_start > dwell_end_time[2]) ? reload_start : dwell_end_time[2];
@@ -2124,6 +2179,7 @@ module mbt_tb;
       logic [31:0] unused;
       tap_shift_dr(1, 32'h1, unused);
     end
+    bist_update_slot = slot;
     $display("[%0t] BIST started near the end of dwell 1 (slot %0d, dwell ends at %0d)", $time, slot, dwell_start[2]);
 
     // The start crosses from tck, so a dwell start that falls within a few cycles of it may still be issued
@@ -2316,6 +2372,9 @@ module mbt_tb;
     // Restart with an index burst on port 2, which drives the heavy word's lane sum past 2^35
     axi_write(A_DWELL_LEN, 4400);
     axi_write(A_INIT_CELL, cell_of(-1, -1));
+
+    // Restart at a small shift, so that any report of the few samples before the first dwell start shows
+    axi_write(A_HIST_SHIFT, 3);
     axi_write(A_CTRL, 0);
     stop_tracking_view();
     weights_known = 1'b0;
