@@ -41,3 +41,30 @@ Diagnosis and fixes:
   them in the merged GDS, so the partition cannot meet their global density on
   its own.
 * The bench's mutant coverage is being raised run by run.
+
+Second run
+----------
+
+The second whole run (part-signoff-2) judged part-route-4, the partition
+with its outline sized for 52% and the denser fill, at commit 29e3957 and
+with the bench as it stood at 10:56. Gate-level simulation now passes from
+every start state, and drc is left with the two rules that only the merged
+top can meet::
+
+    PASS  gatesim      24 of 24 items passed, 1095 s
+    PASS  ir           2 of 2 items passed, 969 s
+    OPEN  mutants      1 of 2 items passed, 1649 s
+    FAIL  drc          3 of 5 items passed, 2123 s
+            fail rule/TM1.c: 1 of '5.22. TM1.c: Min. global TopMetal1 density [%]: 25.00.'
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+
+================== ============= =============
+Figure             part-signoff-1 part-signoff-2
+================== ============= =============
+Setup, slow        +0.927 ns     +0.993 ns
+Hold, fast         +0.091 ns     +0.079 ns
+IR drop            0.09%         0.14%
+Power (workload)   26.45 mW      26.08 mW
+DRC markers        6             2
+Mutants, all draw  20 of 30      21 of 30
+================== ============= =============

@@ -42,3 +42,5 @@ top-route-10,mbt_top,final,0.004,0.00,0.117,3.5%,0,735202,155787,ECO repairs set
 check-floorplan-2,both,placement,,,,,,,,placements of part-route-4 and top-route-9: all targets met; placed partition utilization 0.486 printed and not judged; final layout of part-route-4 reads 0.518
 part-layout-1,mbt_part,final,0.993,,0.079,,,,,sign-off slack electrical clocks routing antenna of part-route-4 pass
 top-fill-1,mbt_top,final,,,,,,,,estimated global density of top-route-10 merged GDS: Metal1 to TopMetal2 at 43.1 38.4 37.2 44.2 43.3 45.4 46.5%; kit deck not finished
+part-signoff-1,mbt_part,sign-off,0.927,0.00,0.091,0,6,440130,25246,whole run on part-route-3 at 7aab017: 25 checks pass; drc global density M2-TM2; gatesim start state; mutants 20/30 and 12/20; no record row
+part-signoff-2,mbt_part,sign-off,0.993,0.00,0.079,0,2,438136,25445,whole run on part-route-4 at 29e3957 with the bench of 10:56: 26 checks pass; drc TM1.c and TM2.c only; mutants 21/30 (control 14/20 passes); IR 0.14% at 26.08 mW
