@@ -9,34 +9,61 @@ partition `mbt_part`, hardened once and placed four times, and the top
 `mbt_top` with the combiner, filter, steering, AXI4-Lite slave and memory
 BIST. The block holds ten SRAMs.
 
-![Placed block: four partitions in the west column, top logic and its two SRAMs to the east](doc/mbt_top_placed.png)
+![Routed block: four partitions in the west column, top logic and its two SRAMs to the east](doc/mbt_top_routed.png)
 
 ## Status
 
-Closed: the full RTL of both levels, the reference model and the top-level
-testbench (all twelve runs pass on the RTL in the sign-off command's bench
-check), placement of both levels at full size with scan flops and clock gates
-inside 5% of the period at the slow corner, equivalence of the placed
-partition netlist with the RTL, and the early sign-off of both levels.
+Nothing is signed off yet: no level has a SIGNOFF PASS.
 
-Open: clock trees, routing, fill and GDS of both levels, the whole sign-off
-run in every mode, the spare cells, decap, the IR runs and the project's own
-sign-off scripts. Nothing is signed off yet.
+Closed:
+
+- the RTL of both levels, the reference model and the top-level testbench,
+  whose twelve runs pass on the RTL and, at the partition, on the
+  synthesized and final netlists from random start states;
+- both levels routed and filled at full size with scan chains, clock gates,
+  spares and decap; the partition's whole sign-off passes 26 checks
+  (part-signoff-2), among them slack in every mode and corner, equivalence,
+  LVS, IR and power;
+- the partition outline, derived from the measured cell area for 52%
+  utilization (1,456.6 x 737.5 um, routed utilization 51.4%);
+- the top's mutant check (26 of 30 and 17 of 20) and coverage at both levels.
+
+Open, each listed in `signoff/pending` or below:
+
+- the partition's mutant check reaches 21 of 30 in the all-modules draw
+  (bar 26), because eight survivors sit in the BIST engines' failure paths,
+  which no port can reach with a working SRAM;
+- the partition's DRC fails only the global TopMetal1 and TopMetal2 density,
+  layers that the plan gives to the top over the partitions;
+- the top's whole sign-off on the final layout is running or not yet
+  reviewed; an earlier run on the previous top layout failed setup on the
+  scan inputs and electrical limits on long nets;
+- flat timing across the hierarchy, the flat IR run and the scan shift on
+  the final top netlist have not yet run on the final top;
+- the top's setup margin after the ECO is 4 ps, and the `mbt_regs` read path
+  is the one to re-pipeline.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given.
+Figures come from the runs named (runs/runs.csv), on the commit given.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Partition setup slack, slow corner, placed | -0.38 ns or better | +1.085 ns | part-place-3 | 4444cea |
-| Top setup slack, slow corner, placed | -0.38 ns or better | +0.371 ns (partition views from placement, an estimate) | top-place-6 | 4444cea |
-| Partition utilization, placed | 52% +- 2 | 51.0% | part-place-3 | 4444cea |
+| Partition setup slack, slow corner, sign-off | 0 ns or better | +0.993 ns | part-signoff-2 | 29e3957 |
+| Partition hold slack, fast corner, sign-off | 0 ns or better | +0.079 ns | part-signoff-2 | 29e3957 |
+| Partition static IR at the workload | 0.5% | 0.14% (1.68 mV at 26.08 mW) | part-signoff-2 | 29e3957 |
+| Partition utilization, routed | 52% +- 2 | 51.4% | part-route-4 | 29e3957 |
+| Partition DRC, LVS | clean | LVS clean, DRC 2 density markers (TopMetal1, TopMetal2) | part-signoff-2 | 29e3957 |
+| Top setup slack, slow corner, flow after ECO | 0 ns or better | +0.004 ns (flow figure, not sign-off) | top-route-10 | 29e3957 |
 | Latency, west to east | 10 cycles | 9 | bench, test=workload | de634af |
 | Combined sample interval | 4 cycles | 4 | bench, test=workload | de634af |
 | Update after a dwell | 1,000 cycles | 419 | bench, test=workload | de634af |
-| Partition cells, synthesized | 17,000 planned | 20,780 (N_LANES 4) | part-synth-1 | 4444cea |
+| Mutants, top | 26 of 30, 14 of 20 | 26, 17 | build/so/mut_2 | 476803b |
+| Mutants, partition | 26 of 30, 14 of 20 | 21, 14 | part-signoff-2 | 29e3957 |
+| Partition cells, synthesized | 17,000 planned | 20,733 (N_LANES 4) | part-signoff-2 | 29e3957 |
 | Top cells, synthesized, partitions as boxes | 15,000 planned | 30,370 | top-synth-1 | 4444cea |
+| Die, partition | | 1,456.6 x 737.5 um | part-route-4 | 29e3957 |
+| Die, block | 1,700 x 2,740 um planned | 2,167.0 x 3,043.3 um | top-route-10 | 29e3957 |
 
 ## Documents
 
