@@ -18,6 +18,23 @@ def main(netlist, result):
     tied_high = set(re.findall(r"sg13g2_tiehi\s+\S+\s*\(\s*\.L_HI\(([^)]+)\)", text))
     tied_high = {net.strip() for net in tied_high}
 
+    # Follow buffers back to their source, since repair buffers a tie net of high fanout
+    buffered = {}
+    for pins in re.findall(r"sg13g2_(?:buf|dlygate)\w*\s+\S+\s*\((.*?)\);", text, re.S):
+        source = re.search(r"\.A\(([^)]*)\)", pins)
+        output = re.search(r"\.X\(([^)]*)\)", pins)
+        if source and output:
+            buffered[output.group(1).strip()] = source.group(1).strip()
+
+    def held_high(net):
+        for _ in range(64):
+            if net in tied_high:
+                return True
+            if net not in buffered:
+                return False
+            net = buffered[net]
+        return False
+
     # Collect the flip-flops with their Q and RESET_B nets
     flops = re.findall(r"(sg13g2_s?dfrbpq?_\d)\s+(\S+)\s*\((.*?)\);", text, re.S)
     checked = 0
@@ -32,7 +49,7 @@ def main(netlist, result):
         if not any(p.match(net) for p in patterns):
             continue
         checked += 1
-        if reset.group(1).strip() not in tied_high:
+        if not held_high(reset.group(1).strip()):
             wrong.append(f"{name} ({net}) RESET_B on {reset.group(1).strip()}")
 
     # Every listed register must be found at least once
