@@ -69,12 +69,12 @@ First review
      - North-south supply current over the partitions is in neither IR share.
      - high
      - Vertical top-level metal of at least 10 um per rail every 75.6 um over the partition column, and a flat IR run from the ten taps.
-     - top power grid at placement (top-place-6) and the hand calculation in the physical design document; the IR runs are not yet made
+     - the top's whole sign-off run passes ir with the ten taps as sources (top-route-10), the partition's passes at 0.14% (part-signoff-2), and the hand calculation is in the physical design document; the flat IR run of both levels together is not yet made
    * - R11
      - A 200 um spare grid cannot give 150 um reach.
      - high
      - Every kind in each cluster, a grid of at most 100 um, points on macros moved to the nearest rows.
-     - spare reach check of the project's own scripts; spares are not yet placed
+     - ``make check-spares``: spares are placed in clusters of every kind, but the reach is 191.8 um in the partition and 297.1 um in the top on the final layouts, so the finding is still open
    * - R12
      - The first partition outline holds about 70% of its logic.
      - medium
@@ -84,12 +84,12 @@ First review
      - Registers at the SRAM pins miss the macro's input hold.
      - medium
      - The SRAM clock pins are clocked about 0.9 ns ahead of their interface registers.
-     - SRAM clock offset before the tree (part-place-3, top-place-3); the clock tree stage is not yet run
+     - the clock trees lead each SRAM clock pin by 1.04 to 1.38 ns at the slow corner (part-route-4), and hold passes at the fast corner in the sign-off runs
    * - R14
      - Two unshared clock roots leave OCV and pin skew unbudgeted on ``aclk``/``clk`` paths.
      - medium
      - 100 ps pin skew held by the integration, skew and OCV in the inter-clock uncertainty, the AXI slave and its ``clk`` partner on short branches.
-     - inter-clock uncertainty in the constraints of each mode, early sign-off of the top; timing after the clock tree not yet run
+     - inter-clock uncertainty in the constraints of each mode; the top's sign-off clocks and hold checks pass after the tree (top-route-10)
    * - R15
      - ``N_LANES`` = 3 gives an undefined build.
      - medium
