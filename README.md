@@ -28,20 +28,25 @@ Closed:
   utilization (1,456.6 x 737.5 um, routed utilization 51.4%);
 - the top's mutant check (26 of 30 and 17 of 20) and coverage at both levels.
 
-Open, each listed in `signoff/pending` or below:
+Open, each listed with its figure in `signoff/pending`:
 
 - the partition's mutant check reaches 21 of 30 in the all-modules draw
   (bar 26), because eight survivors sit in the BIST engines' failure paths,
   which no port can reach with a working SRAM;
 - the partition's DRC fails only the global TopMetal1 and TopMetal2 density,
-  layers that the plan gives to the top over the partitions;
-- the top's whole sign-off on the final layout is running or not yet
-  reviewed; an earlier run on the previous top layout failed setup on the
-  scan inputs and electrical limits on long nets;
-- flat timing across the hierarchy, the flat IR run and the scan shift on
-  the final top netlist have not yet run on the final top;
-- the top's setup margin after the ECO is 4 ps, and the `mbt_regs` read path
-  is the one to re-pipeline.
+  layers that the plan gives to the top over the partitions; the top's LVS
+  and levels checks wait on that;
+- the top's whole sign-off (build/signoff/mbt_top on top-route-10) passes
+  the function, logic, clock, constraint, power, IR, routing and gate-level
+  checks, and fails setup by 0.223 ns on the synchronous reset copy into the
+  register file's read data and electrical on six drivers and 135 unbuffered
+  ports; a scripted ECO for these is being written;
+- spare reach is 191.8 um in the partition and 297.1 um in the top against
+  150 um;
+- flat timing across the hierarchy and the flat IR run of both levels
+  together have not yet run on the final top.
+
+RTL freeze is not declared yet.
 
 ## Targets and results
 
@@ -54,7 +59,8 @@ Figures come from the runs named (runs/runs.csv), on the commit given.
 | Partition static IR at the workload | 0.5% | 0.14% (1.68 mV at 26.08 mW) | part-signoff-2 | 29e3957 |
 | Partition utilization, routed | 52% +- 2 | 51.4% | part-route-4 | 29e3957 |
 | Partition DRC, LVS | clean | LVS clean, DRC 2 density markers (TopMetal1, TopMetal2) | part-signoff-2 | 29e3957 |
-| Top setup slack, slow corner, flow after ECO | 0 ns or better | +0.004 ns (flow figure, not sign-off) | top-route-10 | 29e3957 |
+| Top setup slack, slow corner, sign-off | 0 ns or better | -0.223 ns (flow figure after ECO +0.004 ns) | top-route-10, whole run | 29e3957 |
+| Top static IR, ten taps, at the workload | 1.1% | 0.75% (8.95 mV on VSS, 0.69% on VDD) | top-route-10, whole run | 29e3957 |
 | Latency, west to east | 10 cycles | 9 | bench, test=workload | de634af |
 | Combined sample interval | 4 cycles | 4 | bench, test=workload | de634af |
 | Update after a dwell | 1,000 cycles | 419 | bench, test=workload | de634af |
