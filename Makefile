@@ -12,7 +12,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 BUILD ?= build
 export THREADS PLATFORM_DIR
 
-.PHONY: all part top views ci-place eq-part signoff-early check-floorplan pictures FORCE
+.PHONY: all part top views eco ci-place eq-part signoff-early check-floorplan pictures FORCE
 .DELETE_ON_ERROR:
 
 all: part top
@@ -142,7 +142,7 @@ TOP := $(BUILD)/mbt_top
 TOP_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/part/*.sv)
 TOP_SDC := constraints/mbt_top_func.sdc constraints/mbt_top_ports.sdc
 TOP_SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
-TOP_FLOW := $(FLOW_COMMON) $(filter-out flow/mbt_top/closing.tcl flow/mbt_top/views.tcl,$(wildcard flow/mbt_top/*.tcl))
+TOP_FLOW := $(FLOW_COMMON) $(filter-out flow/mbt_top/closing.tcl flow/mbt_top/views.tcl flow/mbt_top/signoff_eco.tcl,$(wildcard flow/mbt_top/*.tcl))
 TOP_VIEWS := $(PART)/mbt_part.lef $(PART)/mbt_part_slow.lib $(PART)/mbt_part_fast.lib $(PART)/mbt_part_typical.lib
 
 top: $(TOP)/final.gds
@@ -202,6 +202,26 @@ $(TOP)/mbt_top.lef: $(TOP)/views.inputs
 	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_slow.log,CORNER=slow BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
 	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_fast.log,CORNER=fast BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
 	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_typical.log,CORNER=typical BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
+
+# Sign-off ECO of the top, on the parasitics of the last sign-off run
+# It reads the routed layout before metal fill, buffers ports and repairs timing and capacitance, routes the touched
+# nets, fills again and merges its own GDS beside the final one.
+ECO_PARASITICS ?= $(SIGNOFF_OUT)/mbt_top/parasitics
+ECO_FLOW := flow/closing.tcl flow/mbt_top/closing.tcl flow/signoff_eco.tcl flow/mbt_top/signoff_eco.tcl
+eco: $(TOP)/6_eco.gds
+
+$(TOP)/6_eco.inputs: FORCE | $(TOP)/final.odb
+	$(call record_inputs,$(TOP)/5_2_eco.odb $(TOP)/fill.json $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) $(ECO_FLOW),)
+
+$(TOP)/6_eco.odb: $(TOP)/6_eco.inputs
+	$(call run_layout,flow/signoff_eco.tcl,$(TOP)/6_eco.log,LEVEL=mbt_top BUILD_DIR=$(TOP) PARTITION_DIR=$(PART) ECO_PARASITICS=$(ECO_PARASITICS))
+
+$(TOP)/6_eco.gds: $(TOP)/6_eco.odb
+	GDS_DESIGN=mbt_top GDS_DEF=$(TOP)/6_eco.def GDS_OUT=$@ \
+	GDS_LEFS="$(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(PART)/mbt_part.lef" \
+	GDS_FILES="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(TOP_SRAM).gds $(PART)/final.gds" \
+	$(PYTHON_EXE) flow/gds.py > $(TOP)/6_eco.gds.log 2>&1 || { tail -n 30 $(TOP)/6_eco.gds.log; exit 1; }
+	@cat $(TOP)/6_eco.gds.log
 
 # Hand-off views of both levels: GDS, LEF, Liberty of three corners, netlist, SPEF and SDC
 views: $(PART)/final.gds $(PART)/mbt_part.lef $(TOP)/final.gds $(TOP)/mbt_top.lef

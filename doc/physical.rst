@@ -330,6 +330,9 @@ Stage          Script                 Work
 5_2_eco        ``flow/eco.tcl``       timing ECO on extracted routes
 final          ``flow/final.tcl``     metal fill, extraction, final files, taps
 final.gds      ``flow/gds.py``        merged GDS
+6_eco          ``flow/signoff_eco     top only: port buffers, load and timing
+               .tcl``                 repair on the sign-off parasitics, fill
+6_eco.gds      ``flow/gds.py``        merged GDS of the ECO
 views          ``flow/<level>/views   Liberty of three corners, LEF
                .tcl``
 ============== ====================== ===========================================
@@ -436,6 +439,63 @@ routes still miss. The margin covers the hold buffers that follow the setup
 repair and the metal fill. Up to part-route-3 and top-route-6 the ECO and
 final stages wrote the extracted wires without reading them back, so their
 figures there hold no wire delay.
+
+Sign-off ECO of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run of top-route-10 extracts the wires with the kit's own rules,
+and there the top missed setup by 0.223 ns at the slow corner on 39
+endpoints, where the flow's extraction read +0.004 ns. It also found 6 pins
+over the capacitance limit and 135 ports that meet logic without a buffer.
+``make eco`` closes these on the routed top without a new route of the whole
+die. It runs ``flow/signoff_eco.tcl`` with the settings of
+``flow/mbt_top/signoff_eco.tcl`` and writes ``6_eco.odb``, ``.def``, ``.v``,
+``.spef`` and a merged ``6_eco.gds`` beside the final files.
+
+The stage reads the routed layout of 5_2_eco, which has the netlist of the
+final layout but no metal fill, and times it on the sign-off parasitics of
+the slow and fast corners (``ECO_PARASITICS``, by default the top's folder of
+the last sign-off run). It then:
+
+1. takes out the decap and fill cells and opens an incremental global route,
+2. buffers each switching port that meets logic, with the buffer in the row
+   nearest the port,
+3. buffers the synchronous core reset ``u_core_reset.stage3`` beside its flop,
+4. repairs capacitance 25% inside the limit, setup 0.1 ns beyond zero and
+   hold to 0.1 ns where it misses,
+5. legalizes the new and changed cells with the others locked,
+6. removes the wires of every net whose cells were added, resized, moved or
+   reconnected, routes them again and puts the decap and fill cells back,
+7. fills the metals again, extracts with the flow's rules and reports.
+
+The stage fails if the router leaves a marker. Clock ports keep their tree
+roots. Ports with no row within 100 um stay bare and are listed in the log.
+
+Those are the sample inputs on the west edge. They face the partitions'
+pins across 4 um, and the nearest rows lie in the strip east of the column,
+1,470 um away. Run top-eco-1 buffered them there, and the sample inputs then
+missed setup by up to 0.51 ns on the flow's extraction, so they are left bare. Closing them needs
+rows between the west edge and the partition column, or the sample ports on
+another edge, which is a new floorplan.
+
+Results of the sign-off command (slack, electrical, clocks, routing and
+antenna) on the ECO layouts, setup at the slow corner in the functional mode:
+
+============ ========== ========== ========= ============ ============
+Run          Setup      TNS        Misses    Capacitance  Bare ports
+============ ========== ========== ========= ============ ============
+top-route-10 -0.223 ns  -2.949 ns  39        6 pins       135
+top-eco-2    -0.106 ns  -0.712 ns  23        1 pin        not read
+top-eco-3    -0.075 ns  -0.812 ns  24        1 pin        124 by flow
+============ ========== ========== ========= ============ ============
+
+The ECO mends the register read path into ``ack_rdata`` and the path from
+``u_core_reset.stage3``. The partitions' reset pins and the monopulse
+accumulator still miss, and each pass moves the capacitance miss to another
+long net, because the repair sees only estimated routes (``runs/top-eco.rst``).
+Sign-off reads ``final.def`` and ``final.gds`` of the top, so the ECO layout
+is signed off only from a configuration whose files name ``6_eco.def`` and
+``6_eco.gds``.
 
 Decap, fill and GDS
 ~~~~~~~~~~~~~~~~~~~
@@ -578,3 +638,7 @@ Open problems
   with diodes instead.
 - No IR run has been made on either level, and the top's DRC, LVS and
   antenna decks have not been run on top-route-10.
+- The top's 124 sample inputs on the west edge have no port buffer, because
+  no row lies between them and the partitions. The ECO of top-eco-3 still
+  misses setup by 0.075 ns at sign-off and leaves one pin over the
+  capacitance limit.

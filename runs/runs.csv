@@ -44,3 +44,6 @@ part-layout-1,mbt_part,final,0.993,,0.079,,,,,sign-off slack electrical clocks r
 top-fill-1,mbt_top,final,,,,,,,,estimated global density of top-route-10 merged GDS: Metal1 to TopMetal2 at 43.1 38.4 37.2 44.2 43.3 45.4 46.5%; kit deck not finished
 part-signoff-1,mbt_part,sign-off,0.927,0.00,0.091,0,6,440130,25246,whole run on part-route-3 at 7aab017: 25 checks pass; drc global density M2-TM2; gatesim start state; mutants 20/30 and 12/20; no record row
 part-signoff-2,mbt_part,sign-off,0.993,0.00,0.079,0,2,438136,25445,whole run on part-route-4 at 29e3957 with the bench of 10:56: 26 checks pass; drc TM1.c and TM2.c only; mutants 21/30 (control 14/20 passes); IR 0.14% at 26.08 mW
+top-eco-1,mbt_top,sign-off ECO,-0.511,-1.59,0.117,,0,742070,156160,flow extraction; ECO of top-route-10 on its sign-off parasitics; 148 port buffers with the west sample ports' 1470 um away; not signed off
+top-eco-2,mbt_top,sign-off ECO,-0.106,-0.71,,,0,736418,155743,sign-off setup func slow; 124 west sample ports left bare; 1 capacitance miss; flow WNS +0.028; sign-off stopped after timing
+top-eco-3,mbt_top,sign-off ECO,-0.075,-0.81,0.112,,0,736886,155885,sign-off setup func slow; 24 misses at the partition resets and the monopulse accumulator; rebuffer1932 382 fF; flow WNS +0.050

@@ -1,0 +1,20 @@
+# Top settings of the sign-off ECO
+
+# Nets buffered at their driver
+# The synchronous copy of the core reset drives a long wire into the crossing registers of the register block and
+# the AXI slave, so a strong buffer beside the flop takes that load off its output.
+set eco_driver_buffers {u_core_reset.stage3}
+set eco_driver_buffer_cell sg13g2_buf_8
+
+# Port buffers
+set eco_port_buffer_cell sg13g2_buf_4
+set eco_port_reach 100.0
+
+# Repair margins
+# Capacitance is repaired 25% inside the limit and setup 100 ps beyond zero, because the new routes are only
+# estimated while the repair runs, and a routed ECO buffer read 20% more load at sign-off than repair allowed it.
+# Setup repair may spend 20% of area on each 1% of the period, since only a few hundred cells are at stake. The
+# ECO pads only the hold ends that miss the margin, so that it touches few nets.
+set eco_cap_margin 25
+set eco_setup_margin 0.1
+set eco_area_per_period 20
