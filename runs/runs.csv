@@ -47,3 +47,4 @@ part-signoff-2,mbt_part,sign-off,0.993,0.00,0.079,0,2,438136,25445,whole run on 
 top-eco-1,mbt_top,sign-off ECO,-0.511,-1.59,0.117,,0,742070,156160,flow extraction; ECO of top-route-10 on its sign-off parasitics; 148 port buffers with the west sample ports' 1470 um away; not signed off
 top-eco-2,mbt_top,sign-off ECO,-0.106,-0.71,,,0,736418,155743,sign-off setup func slow; 124 west sample ports left bare; 1 capacitance miss; flow WNS +0.028; sign-off stopped after timing
 top-eco-3,mbt_top,sign-off ECO,-0.075,-0.81,0.112,,0,736886,155885,sign-off setup func slow; 24 misses at the partition resets and the monopulse accumulator; rebuffer1932 382 fF; flow WNS +0.050
+top-signoff-1,mbt_top,sign-off,-0.223,-2.95,0.117,,,735202,,whole run on top-route-10 at 29e3957: function logic clocks constraints power IR (0.75%) routing gatesim pass; slack electrical mutants (25/30) fail; lvs waits on the partition; drc unread at commit

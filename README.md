@@ -26,13 +26,14 @@ Closed:
   LVS, IR and power;
 - the partition outline, derived from the measured cell area for 52%
   utilization (1,456.6 x 737.5 um, routed utilization 51.4%);
-- the top's mutant check (26 of 30 and 17 of 20) and coverage at both levels.
+- coverage at both levels (90% of lines and branches) and the mutant check's
+  control draw at both levels.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- the partition's mutant check reaches 21 of 30 in the all-modules draw
-  (bar 26), because eight survivors sit in the BIST engines' failure paths,
-  which no port can reach with a working SRAM;
+- the mutant check's all-modules draw reaches 21 of 30 at the partition and
+  25 of 30 at the top (bar 26); eight of the partition's survivors sit in the
+  BIST engines' failure paths, which no port can reach with a working SRAM;
 - the partition's DRC fails only the global TopMetal1 and TopMetal2 density,
   layers that the plan gives to the top over the partitions; the top's LVS
   and levels checks wait on that;
@@ -40,11 +41,14 @@ Open, each listed with its figure in `signoff/pending`:
   the function, logic, clock, constraint, power, IR, routing and gate-level
   checks, and fails setup by 0.223 ns on the synchronous reset copy into the
   register file's read data and electrical on six drivers and 135 unbuffered
-  ports; a scripted ECO for these is being written;
+  ports; the scripted ECO stage (`make eco`) takes setup to -0.075 ns and
+  the capacitance misses to one pin (top-eco-3), and the west sample ports
+  have no rows within reach for a port buffer;
 - spare reach is 191.8 um in the partition and 297.1 um in the top against
   150 um;
 - flat timing across the hierarchy and the flat IR run of both levels
-  together have not yet run on the final top.
+  together have not yet run on the final top, and the top's DRC result was
+  not read before this commit.
 
 RTL freeze is not declared yet.
 
@@ -64,7 +68,7 @@ Figures come from the runs named (runs/runs.csv), on the commit given.
 | Latency, west to east | 10 cycles | 9 | bench, test=workload | de634af |
 | Combined sample interval | 4 cycles | 4 | bench, test=workload | de634af |
 | Update after a dwell | 1,000 cycles | 419 | bench, test=workload | de634af |
-| Mutants, top | 26 of 30, 14 of 20 | 26, 17 | build/so/mut_2 | 476803b |
+| Mutants, top | 26 of 30, 14 of 20 | 25, passes | top whole run | 29e3957 |
 | Mutants, partition | 26 of 30, 14 of 20 | 21, 14 | part-signoff-2 | 29e3957 |
 | Partition cells, synthesized | 17,000 planned | 20,733 (N_LANES 4) | part-signoff-2 | 29e3957 |
 | Top cells, synthesized, partitions as boxes | 15,000 planned | 30,370 | top-synth-1 | 4444cea |
