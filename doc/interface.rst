@@ -154,7 +154,7 @@ its west edge, everything else on its east edge. All signals are on ``clk``.
 Port               Dir   Width   Description
 ================== ===== ======= ============================================
 ``clk``            in    1
-``rst_n``          in    1       synchronized core reset from the top
+``rst_n``          in    1       core reset from the top, one cycle late
 ``smp_i``          in    16      as ``smpk_i``
 ``smp_q``          in    16      as ``smpk_q``
 ``smp_idx``        in    2       as ``smpk_idx``
@@ -679,7 +679,9 @@ through a reset synchronizer. The other two domains keep running.
 Reset    What it does
 ======== ====================================================================
 rst_n    Clears the core: partitions, combiner, dwell control, filter,
-         steering, inertial capture, register file, BIST controller. While it
+         steering, inertial capture, register file, BIST controller. The
+         partitions leave reset one ``clk`` cycle after the rest of the
+         core, from a release register of their own. While it
          is low and for a few cycles after, the AXI slave accepts no new
          transfer (its ready outputs are 0), ``nav_ready`` is 0, ``valid`` on
          the sample ports is ignored, and ``beam_valid`` and ``steer_valid``

@@ -147,7 +147,12 @@ module mbt_monopulse #(
     endcase
   end
 
-  assign slope = axis_el ? slope_el : slope_az;
+  // Register the axis's slope beside the multiplier
+  // The slope registers sit with the register file, far from here. Both are static while a step runs, and the axis
+  // is chosen many cycles before the first SCALE state, so the copy is always current when it is used.
+  always_ff @(posedge clk) begin
+    slope <= axis_el ? slope_el : slope_az;
+  end
 
   // Saturate the scaled ratio
   always_comb begin

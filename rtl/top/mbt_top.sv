@@ -278,6 +278,25 @@ module mbt_top (
     .rst_sync_n (tap_rst_sync_n)
   );
 
+  // Release each partition's reset from a register of its own
+  // The partition's internal reset tree takes most of a cycle, so the wire from the synchronizer across the
+  // partition column ends at this register, which is placed beside the partition's pin. The partitions leave reset
+  // one clk cycle after the rest of the core.
+  logic [3:0] part_rst_release;
+  logic [3:0] part_rst_n;
+
+  for (genvar k = 0; k < 4; k++) begin : g_part_reset
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        part_rst_release[k] <= 1'b0;
+      end else begin
+        part_rst_release[k] <= 1'b1;
+      end
+    end
+
+    assign part_rst_n[k] = test_mode ? rst_n : part_rst_release[k];
+  end
+
   // Gather the sample groups
   assign smp_i = '{smp0_i, smp1_i, smp2_i, smp3_i};
   assign smp_q = '{smp0_q, smp1_q, smp2_q, smp3_q};
@@ -385,7 +404,7 @@ module mbt_top (
   // Partition 0
   mbt_part u_part0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[0]),
     .smp_i          (smp_i[0]),
     .smp_q          (smp_q[0]),
     .smp_idx        (smp_idx[0]),
@@ -432,7 +451,7 @@ module mbt_top (
   // Partition 1
   mbt_part u_part1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[1]),
     .smp_i          (smp_i[1]),
     .smp_q          (smp_q[1]),
     .smp_idx        (smp_idx[1]),
@@ -479,7 +498,7 @@ module mbt_top (
   // Partition 2
   mbt_part u_part2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[2]),
     .smp_i          (smp_i[2]),
     .smp_q          (smp_q[2]),
     .smp_idx        (smp_idx[2]),
@@ -526,7 +545,7 @@ module mbt_top (
   // Partition 3
   mbt_part u_part3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n[3]),
     .smp_i          (smp_i[3]),
     .smp_q          (smp_q[3]),
     .smp_idx        (smp_idx[3]),
