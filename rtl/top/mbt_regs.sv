@@ -107,9 +107,10 @@ module mbt_regs (
   localparam logic [7:0] HIST_SHIFT_ADDR = 8'd0;
   localparam logic [7:0] INDEX_CLEAR_ADDR = 8'd1;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     EXECUTE,
+    READ,
     CONFIG,
     MEMORY
   } state_t;
@@ -132,6 +133,8 @@ module mbt_regs (
   logic        mapped;
   logic        broadcast;
   logic [31:0] register_data;
+  logic [31:0] read_data;
+  logic        register_read;
   logic [14:0] dwell_len_written;
   logic [3:0]  errors;
   logic [3:0]  errors_clear;
@@ -355,7 +358,9 @@ module mbt_regs (
         EXECUTE: begin
           state <= IDLE;
           bist_seen <= 1'b0;
-          if (broadcast) begin
+          if (register_read) begin
+            state <= READ;
+          end else if (broadcast) begin
             state <= CONFIG;
             cfg_req <= 4'b1111;
             pending <= 4'b1111;
@@ -373,6 +378,10 @@ module mbt_regs (
             state <= MEMORY;
             mem_req <= 1'b1;
           end
+        end
+
+        READ: begin
+          state <= IDLE;
         end
 
         CONFIG: begin
@@ -394,6 +403,17 @@ module mbt_regs (
     end
   end
 
+  // Hold a register read for one cycle
+  // The read multiplexer gathers registers from the whole strip, so its result is registered beside it and
+  // answered from the READ state.
+  assign register_read = in_registers && !op_write && mapped;
+
+  always_ff @(posedge clk) begin
+    if (state == EXECUTE) begin
+      read_data <= register_data;
+    end
+  end
+
   // Form the answer
   // An SRAM access that met a BIST run is answered with SLVERR, since the partition acknowledges it without effect.
   always_comb begin
@@ -403,9 +423,8 @@ module mbt_regs (
     case (state)
       EXECUTE: begin
         if (in_registers) begin
-          finish = !broadcast;
+          finish = !broadcast && !register_read;
           finish_error = !mapped;
-          finish_data = (op_write || !mapped) ? 32'd0 : register_data;
         end else if (in_table) begin
           finish = sts_bist_active || (op_write && !high_half);
           finish_error = sts_bist_active;
@@ -413,6 +432,11 @@ module mbt_regs (
           finish = sts_bist_active || op_write || !in_sram;
           finish_error = 1'b1;
         end
+      end
+
+      READ: begin
+        finish = 1'b1;
+        finish_data = read_data;
       end
 
       CONFIG: begin
