@@ -242,6 +242,8 @@ own-checks-bad: check-cells
 	python3 checks/scan_shift/cut_scan_pin.py $(PART_LAYOUT) $(BAD_OUT)/part_chain_cut.def SCD
 	sed 's/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' $(PART_GATES) > $(BAD_OUT)/part_reset_cut.v
 	sed 's/^\(\s*\)mbt_part u_part2 /\1mbt_part_missing u_part2 /' $(TOP_GATES) > $(BAD_OUT)/top_unlinked.v
+	{ test -f $(PART_SPEF) && awk '/^\*D_NET/ && ++nets > 1000 {exit} {print}' $(PART_SPEF); } > $(BAD_OUT)/part_cut.spef || true
+	{ test -f $(TOP_TAPS) && awk '!($$1 == "VDD" && $$2 == "north" && !dropped++)' $(TOP_TAPS); } > $(BAD_OUT)/top_taps_short.txt || true
 	@failed=; number=0; \
 	for case in \
 	  "FAIL check-utilization PART_LAYOUT=$(BAD_OUT)/part_stray_row.def" \
@@ -258,7 +260,8 @@ own-checks-bad: check-cells
 	  "FAIL check-gate-bench PART_GATES=$(BAD_OUT)/part_reset_cut.v" \
 	  "FAIL check-flat-timing-dry DRY_PART_NETLIST=$(PART_GATES) DRY_TOP_NETLIST=$(BAD_OUT)/top_unlinked.v" \
 	  "FAIL check-flat-timing PART_FINAL_NETLIST=$(BAD_OUT)/missing.v" \
-	  "FAIL check-flat-ir" ; do \
+	  "FAIL check-flat-timing PART_SPEF=$(BAD_OUT)/part_cut.spef" \
+	  "FAIL check-flat-ir TOP_TAPS=$(BAD_OUT)/top_taps_short.txt" ; do \
 	  set -- $$case; wanted=$$1; shift; \
 	  number=$$((number + 1)); out=$(BAD_OUT)/case_$$number; \
 	  if $(MAKE) --no-print-directory "$$@" CHECKS_OUT=$$out > $$out.log 2>&1; then got=PASS; else got=FAIL; fi; \

@@ -16,9 +16,20 @@ Each check has its own folder under ``checks/`` and a make target in
 ``checks/checks.mk``. ``make own-checks`` runs them all and fails if any fails.
 Every target prints its progress and ends with one line of the form
 ``CHECK <name> PASS|FAIL <figure>``, and exits non-zero on a failure. A check
-writes one result for each level or run under ``build/checks/<name>/``. A
-level that leaves no result, because its input is missing or its tool stopped,
-counts as failed, so a check that cannot run never passes.
+writes one result for each level or run under ``build/checks/<name>/``, or
+under the folder that ``CHECKS_OUT`` names. A level that leaves no result,
+because its input is missing or its tool stopped, counts as failed, so a check
+that cannot run never passes.
+
+To check the final layouts and netlists of both levels, you run::
+
+    make own-checks CHECK_STAGE=final PART_GATES=build/mbt_part/final.v \
+      TOP_GATES=build/mbt_top/final.v CHECKS_OUT=build/checks_final \
+      CHECK_THREADS=4 THREADS=4
+
+Another ``CHECKS_OUT`` keeps the run apart from ``build/checks``. The checks
+only read the level folders, so they can run while the flow builds other
+versions elsewhere.
 
 =========================== ================================================= ===============
 Target                      Measures                                          Levels
@@ -172,6 +183,14 @@ comes from the constraints. The final netlists and parasitics are expected at
 ``build/<level>/final.v`` and ``build/<level>/final.spef``, and each file
 may be named with a make variable. A missing file fails the run with its name.
 
+After reading the parasitics, the script lists every driver that has none. A
+driver whose net has a load fails the run, because its wire would be timed as
+free, as a partition's file that did not match or a cut file would leave it.
+Extraction writes no net without a load, so the outputs of the unused spare
+cells (1,794 drivers in run checks-final-1) are counted but allowed. Each run
+names the start and end of its worst setup and hold paths in its progress
+lines, and the log holds both paths in full.
+
 ``make check-flat-timing-dry`` proves the script on what exists. It times the
 netlists that ``check-scan-shift`` writes from the layouts under check, with
 ideal clocks and no parasitics. It also gives the SRAM clock pins inside the
@@ -192,16 +211,24 @@ solving the merged layout, in three steps:
    and shifts the dump to start at time 0. The timer takes a dump to run from
    time 0 to its last time, and the simulator closes a dump only at the end of
    the run, so without the shift the activity came out some 70 times too low.
+   Both runs must exit cleanly with ``BENCH PASS``, the second must find the
+   same window, and the dump must count in picoseconds and end with its
+   ``$dumpoff``, since the shift and the cut rely on both.
 #. ``checks/flat_ir/flat_ir.tcl`` reads the routed partition, its parasitics
    and the activity of ``u_part0``, solves both rails from the partition's
    TopMetal1 pins, and hands its power and worst drop to the top's run.
-#. The same script then reads the routed top and the tap list that the flow
-   writes beside it (``build/mbt_top/taps.txt``), checks that each rail has
-   three taps on the north edge and two on the south, all on TopMetal2, gives
-   each partition instance the partition's power, solves both rails from the
-   taps, and takes the worst of its own drop and of the
-   drop at each partition instance plus the partition's own drop. The
-   partition's drop therefore counts at its worst placement in the column.
+#. The same script then checks the tap list that the flow writes beside the
+   top (``build/mbt_top/taps.txt``) before it reads anything else. Each rail
+   must have three taps on the north edge and two on the south, all on
+   TopMetal2. It then reads the routed top, gives each partition instance the
+   partition's power, solves both rails from the taps, and takes the worst of
+   its own drop and of the drop at each partition instance plus the
+   partition's own drop. The partition's drop therefore counts at its worst
+   placement in the column.
+
+In both runs, every pin of the layout must take its activity from the dump. A
+pin that the dump misses would take the timer's default activity, and a scope
+that matches nothing would leave the power a guess, so either fails the run.
 
 Static drop is linear in current, so the check takes the workload's activity as
 it is and scales the drop by 1.25. The power comes from the typical libraries.
@@ -210,8 +237,10 @@ a partition is read at that node and not along its TopMetal1 stripes. The
 check does not cover dynamic drop or electromigration.
 
 ``make check-flat-ir-dry`` runs the same steps on the placed levels without
-parasitics, with the activity of the synthesized netlists. Where the tap list
-is missing it goes on from the top's own supply pins and fails.
+parasitics, with the activity of the synthesized netlists. The repair buffers
+of the placed layout are not in that dump, so the dry run needs only some pins
+from it. Where the tap list is missing it goes on from the top's own supply
+pins and fails.
 
 Bench on the netlists
 ---------------------
@@ -231,8 +260,105 @@ their own timing checks, which warn about hold on the zero-delay netlist some
 two thousand times in a BIST run. The warnings are left out of the progress
 lines, and the runs pass with them.
 
-Current results
----------------
+Results of checks-final-1
+-------------------------
+
+Run checks-final-1 is the command under Running the checks, on the final
+layouts of top-route-10 and part-route-4. The folder ``build/checks_final``
+keeps the log (``checks-final-1.log``) and the md5 sums of the inputs
+(``inputs.md5``), which tie the figures to these files:
+
+=============================== ====================================
+File                            md5
+=============================== ====================================
+``build/mbt_part/final.v``      ``df188016a23c4204f3b93333052a8626``
+``build/mbt_part/final.def``    ``69d39c93edd70e916bf8e18f11c9da36``
+``build/mbt_part/final.spef``   ``7bd0aad2613d6787f5e2e9f254df4fa9``
+``build/mbt_top/final.v``       ``7060f1a6522fe8ff77183da7936f33a2``
+``build/mbt_top/final.def``     ``855e73a5b8554cdaa6dacf43b33d1b87``
+``build/mbt_top/final.spef``    ``582f5eb1c78abc73a46ef677cc2ed983``
+``build/mbt_top/taps.txt``      ``c4d4389b7d8e53607851c9196c7d7211``
+``tb/mbt_tb.sv``                ``95bc5c4c96b8b9812590f88a3ac69146``
+=============================== ====================================
+
+The bench gained its SRAM fault hooks while the run went on, and the bench
+and flat IR checks read the version above, with no fault armed. An earlier run
+of both on the bench before that change gave the same figures.
+
+Nine of the ten checks passed. The spares check failed at both levels, which is
+a miss of the layouts and not of the script.
+
+=========================== ======= ========= ====================================================
+Check                       Result  Time      Figure
+=========================== ======= ========= ====================================================
+utilization                 PASS    3 s       51.4%
+spares                      FAIL    14 s      partition 297 of 254 needed, reach 191.8 um, top 606
+                                              of 421 needed, reach 297.1 um (limit 150 um)
+decap                       PASS    13 s      92.9% at the partition, 95.7% at the top
+layers                      PASS    21 s      25,416 partition nets on Metal1 to Metal5, 41,392
+                                              top nets on Metal1 to TopMetal1, supply on the
+                                              planned layers
+scan_shift                  PASS    25 s      partition 4 chains of 900 flops, top 20 chains with
+                                              20,463 flops, no chain wrong
+reset_state                 PASS    2 s       0 of 6 partition and 0 of 9 top outputs unknown
+flat_timing                 PASS    40 s      worst setup +0.004 ns, worst hold +0.084 ns
+flat_ir                     PASS    645 s     VDD 14.11 mV, VSS 14.24 mV at 1.25 x peak (limit
+                                              24 mV)
+gate_bench                  PASS    30 s      BIST status 00000001, latency 9 cycles, update 417
+                                              cycles
+sync_reset                  PASS    1 s       84 crossing registers, each reset by a tie-high net
+=========================== ======= ========= ====================================================
+
+The whole run took 13 minutes on four threads.
+
+Timing paths
+~~~~~~~~~~~~
+
+Every driven net of the block had its parasitics. The worst paths of each run
+were:
+
+====== ====== ============ ====================================================== ==========
+Mode   Corner Check        Path                                                   Slack
+====== ====== ============ ====================================================== ==========
+func   slow   setup        ``u_regs.op_addr[6]`` to ``u_regs.ack_rdata[17]``      +0.004 ns
+func   fast   setup        ``smp3_i[15]`` to ``u_part3/u_input.sample_i[15]``     +2.455 ns
+shift  slow   setup        ``u_tap.tdo_en`` to ``tdo_en``                         +3.386 ns
+shift  fast   setup        ``u_tap.tdo_en`` to ``tdo_en``                         +3.622 ns
+bist   slow   setup        as ``func``                                            +0.004 ns
+bist   fast   setup        as ``func``                                            +2.455 ns
+every  slow   hold         ``nav_rate_el[11]`` to ``u_nav.latest_el[11]``         +0.266 ns
+every  fast   hold         ``nav_rate_el[11]`` to ``u_nav.latest_el[11]``         +0.084 ns
+====== ====== ============ ====================================================== ==========
+
+No path misses, and TNS is zero in every run. The worst setup path lies in the
+top's register read multiplexer, and the top's own final stage reported the
+same +0.004 ns, so timing the partitions flat costs the top nothing. The
+worst hold path runs from a top input port into the top. The worst recovery
+path ends in a partition: the core reset reaches ``u_part0/u_cfg.history_wen``
+with +0.06 ns (``func`` at the slow corner), from the top's reset synchronizer
+``u_core_reset.stage2`` through the top's buffers.
+
+IR figures
+~~~~~~~~~~
+
+The workload's peak window ran from 130,217 ns to 131,742 ns on the final
+netlists, and the dump gave an activity to every pin of both layouts (91,654 in
+the partition and 147,661 in the top). With its parasitics the partition draws
+30.4 mW and its own drop is 1.77 mV on VDD and 1.04 mV on VSS at 1 x peak, or
+2.2 mV at 1.25 times the peak against its share of 7.5 mV. The block draws
+155 mW. The worst node of the top lies at the centre of ``u_part2`` (9.53 mV on
+VDD and 10.35 mV on VSS at 1 x peak), so the sums are 14.11 mV on VDD and
+14.24 mV on VSS at 1.25 times the peak, against 24 mV. These are estimates, at
+the typical corner, with zero-delay activity that has no glitches, and with
+each copy given the power of ``u_part0``. A one-off power run on the same dump
+gave the other copies 30.2, 30.2 and 30.1 mW, so ``u_part0`` is the busiest in
+this window.
+
+Earlier runs
+------------
+
+Placed levels
+~~~~~~~~~~~~~
 
 These come from one run of ``make own-checks`` on the placed levels (stage
 ``2_place``) and the synthesized netlists of both levels.
@@ -311,23 +437,39 @@ Failing on damaged inputs
 ``build/checks/bad/`` and runs each check on them. It passes only when each
 damaged copy fails its check and each sound copy with added spares, decap or
 routes passes, so that a check that always fails is seen as well as one that
-always passes. On the placed levels it gave the results below. The row on the
-update time was run by hand, since it replays a log in place of the simulator.
+always passes.
+
+The copies are made from the layouts under check. A final layout already holds
+the flow's spares and decap, so the helper scripts rename the flow's spares
+(``flow_spare_*``) and turn its decap into fill cells of the same width before
+they add their own, and a routed net takes the added wire as one more piece of
+its route. Only what the helpers add is then judged. Without this, on the
+final layouts the sound spare clusters failed on the flow's own spares, the
+case with 75% of added decap passed on top of the flow's own decap, and no wire
+was added to the routed nets, so the TopMetal1 case passed. The flat IR case
+with a short tap list replaces the case of missing routed layouts, which the
+final layouts would now pass after the full IR run, and the flat timing case
+with cut parasitics is new.
+
+With the options of checks-final-1, ``make own-checks-bad`` passed in 614 s
+and gave the results below. ``make check-sync-reset-bad`` is a target of its
+own. The row on the update time comes from the placed levels and was run by
+hand, since it replays a log in place of the simulator.
 
 ============= ================================================================ ========== ==================================
 Check         Input                                                            Expected   Seen
 ============= ================================================================ ========== ==================================
-utilization   partition with one stray row, which widens the core              FAIL       FAIL, 20.0%
-spares        both levels with a nand, a nor and a scan flop every 100 um,     PASS       PASS, reach 114.1 um and 106.5 um
+utilization   partition with one stray row, which widens the core              FAIL       FAIL, 20.9%
+spares        both levels with a nand, a nor and a scan flop every 100 um,     PASS       PASS, reach 146.7 um and 139.7 um
               inputs tied low
-spares        as above, no scan flop in the partition's east half              FAIL       FAIL, reach 806.0 um
+spares        as above, no scan flop in the partition's east half              FAIL       FAIL, reach 838.6 um
 spares        as above, one nand input in every cluster left open              FAIL       FAIL, 98 untied inputs
 decap         decap in 85% of the free sites at both levels                    PASS       PASS, 85.0%
 decap         decap in 75% of the partition's free sites                       FAIL       FAIL, 75.0%
 layers        20 partition nets on Metal2, 20 top nets on TopMetal1            PASS       PASS
-layers        20 partition nets on TopMetal1                                   FAIL       FAIL
-scan_shift    partition with one scan flop's ``SCE`` pin unconnected           FAIL       FAIL, chain 3 gives X from
-                                                                                          cycle 901
+layers        20 partition nets on TopMetal1                                   FAIL       FAIL, 20 shapes off the plan
+scan_shift    partition with one scan flop's ``SCE`` pin unconnected           FAIL       FAIL, chain 2 gives X in cycle
+                                                                                          900
 scan_shift    partition with one scan flop's ``SCD`` pin unconnected           FAIL       FAIL, chain open, no result
 reset_state   partition netlist with every ``RESET_B`` tied high               FAIL       FAIL, 4 of 6 outputs unknown
 gate_bench    the same partition netlist                                       FAIL       FAIL, AXI write response
@@ -336,7 +478,9 @@ gate_bench    the workload's own log with the update time raised to 1,419      F
               cycles, replayed in place of the simulator
 flat_timing   dry run with one partition instance of an unknown module         FAIL       FAIL, 3 partitions linked
 flat_timing   final partition netlist missing                                  FAIL       FAIL, file named
-flat_ir       routed layouts missing                                           FAIL       FAIL, files named
+flat_timing   partition parasitics cut after the first 1,000 nets              FAIL       FAIL, 96,084 driven nets without
+                                                                                          parasitics
+flat_ir       tap list without its first VDD tap on the north edge             FAIL       FAIL, VDD has 2 north taps
 sync_reset    top netlist with ``u_regs.core_ready`` reset from ``rst_n``      FAIL       FAIL, 1 with an asynchronous
                                                                                           reset
 ============= ================================================================ ========== ==================================
@@ -358,8 +502,22 @@ of them to ``rst_n`` and sees the check fail.
 What is not covered
 -------------------
 
-The flat timing and flat IR checks have not yet run on routed data, since
-neither level is routed. The scan shift and layer checks run on the placed
-layouts until ``CHECK_STAGE`` points them at the final ones, and the reset
-state and bench checks run on the synthesized netlists until ``PART_GATES``
-and ``TOP_GATES`` do. No gate-level run here uses delays or SDF.
+No gate-level run here uses delays or SDF, so the bench, the reset state and
+the scan shift show function only. Timing comes from the flat timing check.
+
+The flat IR figures rest on the typical Liberty, on zero-delay activity without
+glitches, and on the bench's peak window, which overlaps a cell reload with the
+update of dwell 2. In that window of checks-final-1 the phase table SRAM of
+``u_part0`` was enabled in 2% of the cycles and never read, and the history
+SRAM was idle, so the SRAMs' read power is not in the figure. Each partition
+instance is attached at one node, and each copy takes the power of
+``u_part0``. Dynamic drop and electromigration are not checked.
+
+The spares check fails on the final layouts of both levels. In the partition
+four input buffers in the south-east corner, near (1,452, 9) um, lie 186 to
+192 um from the nearest spares. In the top 106 cells lie more than 150 um from
+the nearest scan flop spare, up to 297 um. Of these, 102 stand at the north
+end of the strip near (1,472, 3,041) um, beyond the northernmost spares at
+y = 2,996 um, and are 63 antenna diodes and 39 buffers and inverters. The
+other four are antenna diodes at its south-west corner. This is a miss of the
+layouts, and the check is unchanged.

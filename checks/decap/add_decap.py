@@ -13,6 +13,10 @@ with open(lef) as source:
 # Count the free sites
 with open(layout) as source:
     text = source.read()
+
+# Turn the flow's decap into fill of the same width
+# A routed layout has decap of its own, and only the cells added below may count.
+text = re.sub(r"(?<= )sg13g2_decap_(\d+)(?= )", r"sg13g2_fill_\1", text)
 row_sites = sum(int(count) for count in re.findall(r"^ROW \S+ \S+ \d+ \d+ \S+ DO (\d+) BY 1", text, re.M))
 taken = 0
 for master in re.findall(r"^\s*- \S+ (sg13g2_\w+) ", text, re.M):

@@ -22,7 +22,6 @@ set inputs [list $::env(IR_LAYOUT) {*}$::env(IR_LEFS) {*}$::env(IR_LIBS) $::env(
 if {!$dry_run} {
     lappend inputs $::env(IR_SPEF)
 }
-set tap_problem ""
 if {$level eq "mbt_top"} {
     lappend inputs $::env(PART_IR)
 }
@@ -31,48 +30,12 @@ foreach name $inputs {
         finish FAIL "$name missing"
     }
 }
-set_thread_count $::env(THREADS)
 
-# Read the layout and its timing views
-foreach lef $::env(IR_LEFS) {
-    read_lef $lef
-}
-foreach lib $::env(IR_LIBS) {
-    read_liberty $lib
-}
-read_def $::env(IR_LAYOUT)
-read_sdc constraints/${level}_func.sdc
-set block [ord::get_db_block]
-
-# Take the activity of the workload's peak window
-# Static drop is linear in current, so the run takes the workload as it is and scales the drop by 1.25 at the end.
-if {$dry_run} {
-    puts "flat_ir: $level dry run without parasitics"
-} else {
-    read_spef $::env(IR_SPEF)
-}
-read_vcd -scope $::env(IR_SCOPE) $::env(IR_ACTIVITY)
-report_activity_annotation
-report_power
-
-# Read the partition's own figures and give each copy its power
+# Check the ten taps and write them as the solver's sources
+# The list is read before the layout, so that a bad list fails at once. A dry run without taps goes on from the
+# layout's own supply pins, to prove the rest of the script, but fails.
+set tap_problem ""
 if {$level eq "mbt_top"} {
-    set channel [open $::env(PART_IR)]
-    set part_figures [read $channel]
-    close $channel
-    set copies {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "mbt_part"} {
-            lappend copies [$inst getName]
-            set_pdnsim_inst_power -inst [$inst getName] -power [dict get $part_figures power]
-        }
-    }
-    if {[llength $copies] != 4} {
-        finish FAIL "[llength $copies] partitions in the top, 4 expected"
-    }
-
-    # Check the ten taps and write them as the solver's sources
-    # A dry run without taps goes on from the layout's own supply pins, to prove the rest of the script, but fails.
     if {![file isfile $::env(IR_TAPS)]} {
         set tap_problem "tap list $::env(IR_TAPS) missing"
     } else {
@@ -108,6 +71,64 @@ if {$level eq "mbt_top"} {
             finish FAIL $tap_problem
         }
         puts "flat_ir: $level $tap_problem, dry run goes on from the supply pins"
+    }
+}
+set_thread_count $::env(THREADS)
+
+# Read the layout and its timing views
+foreach lef $::env(IR_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(IR_LIBS) {
+    read_liberty $lib
+}
+read_def $::env(IR_LAYOUT)
+read_sdc constraints/${level}_func.sdc
+set block [ord::get_db_block]
+
+# Take the activity of the workload's peak window
+# Static drop is linear in current, so the run takes the workload as it is and scales the drop by 1.25 at the end.
+if {$dry_run} {
+    puts "flat_ir: $level dry run without parasitics"
+} else {
+    read_spef $::env(IR_SPEF)
+}
+read_vcd -scope $::env(IR_SCOPE) $::env(IR_ACTIVITY)
+with_output_to_variable annotation {report_activity_annotation}
+puts $annotation
+report_power
+
+# Require the dump to cover every pin of the final layout
+# A pin that the dump misses takes the default activity, and a scope that matches nothing would leave the power a
+# guess. The dry run reads the synthesized netlists' dump on the placed layout, whose repair buffers it lacks.
+set counts {}
+foreach line [split [string trim $annotation] \n] {
+    if {![regexp {^(\S+)\s+(\d+)$} [string trim $line] -> origin count]} {
+        finish FAIL "unparsed line in the activity annotation: $line"
+    }
+    dict set counts $origin $count
+}
+set from_dump [expr {[dict exists $counts vcd] ? [dict get $counts vcd] : 0}]
+set unannotated [expr {[dict exists $counts unannotated] ? [dict get $counts unannotated] : 0}]
+puts "flat_ir: $level activity of $from_dump pins from the dump, $unannotated without"
+if {$from_dump == 0 || (!$dry_run && $unannotated > 0)} {
+    finish FAIL "$unannotated pins without activity from $::env(IR_ACTIVITY) in scope $::env(IR_SCOPE), $from_dump with"
+}
+
+# Read the partition's own figures and give each copy its power
+if {$level eq "mbt_top"} {
+    set channel [open $::env(PART_IR)]
+    set part_figures [read $channel]
+    close $channel
+    set copies {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "mbt_part"} {
+            lappend copies [$inst getName]
+            set_pdnsim_inst_power -inst [$inst getName] -power [dict get $part_figures power]
+        }
+    }
+    if {[llength $copies] != 4} {
+        finish FAIL "[llength $copies] partitions in the top, 4 expected"
     }
 }
 

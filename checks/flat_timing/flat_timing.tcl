@@ -53,6 +53,41 @@ if {$dry_run} {
         read_spef -path [get_full_name $partition] $::env(PART_SPEF)
     }
     puts "flat_timing: $label read parasitics of the top and [llength $partitions] partitions"
+
+    # Require parasitics on every driven net
+    # A driver without them is timed as if its wire were free, which a partition's file under the wrong path or
+    # a cut file would give. Extraction leaves out nets without a load, such as the spare cells' outputs.
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set reports 0
+    set open_nets 0
+    set bare {}
+    foreach line [split $annotation \n] {
+        set line [string trim $line]
+        if {$line eq ""} continue
+        if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
+            incr reports
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $line]]
+        if {![llength $pin]} {
+            finish FAIL "$label: unparsed line in the parasitic annotation: $line"
+        }
+        set net [get_nets -of_objects $pin]
+        set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+            [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        if {[llength $loads]} {
+            lappend bare $line
+        } else {
+            incr open_nets
+        }
+    }
+    if {$reports != 2} {
+        finish FAIL "$label: parasitic annotation report not understood"
+    }
+    puts "flat_timing: $label [llength $bare] driven nets without parasitics, $open_nets drivers without a load"
+    if {[llength $bare]} {
+        finish FAIL "$label: [llength $bare] driven nets without parasitics, first at [lindex $bare 0]"
+    }
 }
 
 # Read the mode's constraints
@@ -70,15 +105,32 @@ if {$dry_run} {
 # Report the worst paths
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
+report_checks -path_delay max -fields {cap slew}
+report_checks -path_delay min -fields {cap slew}
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set total [total_negative_slack -max]
 if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e6 || abs($hold) > 1e6} {
     finish FAIL "$label: no constrained path, slack '$setup' and '$hold'"
 }
+
+# Name the worst setup and hold paths
+foreach {check delay} {setup max hold min} {
+    set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    set worst($check) "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+    puts "flat_timing: $label worst $check path from $worst($check)"
+}
+
+# Judge the run
 set figure [format "%s setup %+.3f ns (TNS %.3f) hold %+.3f ns" $label $setup $total $hold]
 if {$dry_run} {
     append figure " (dry run)"
+}
+if {$setup < 0} {
+    append figure ", setup from $worst(setup)"
+}
+if {$hold < 0} {
+    append figure ", hold from $worst(hold)"
 }
 if {$setup < 0 || $hold < 0} {
     finish FAIL $figure

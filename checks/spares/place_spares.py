@@ -9,6 +9,10 @@ kinds = {"nand": ("sg13g2_nand2_1", ["A", "B"]), "nor": ("sg13g2_nor2_1", ["A", 
 
 with open(layout) as source:
     text = source.read()
+
+# Rename the spares that the flow placed
+# A routed layout has spares of its own, and only the clusters below may be judged.
+text = re.sub(r"(?<=[\s(])spare_", "flow_spare_", text)
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 rows = [(int(x), int(y), int(count) * int(step)) for x, y, count, step in
         re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
