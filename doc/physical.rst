@@ -22,7 +22,7 @@ Partition floorplan
 .. figure:: mbt_part_routed.png
    :width: 600
 
-   The routed partition, run part-route-4, before metal fill.
+   The routed partition, run part-route-5, before metal fill.
 
 The phase table ``u_table`` lies against the north edge in R0 and the
 correlation history ``u_history_sram`` against the south edge in MX, both flush
@@ -70,11 +70,14 @@ Top floorplan
 .. figure:: mbt_top_routed.png
    :width: 400
 
-   The routed top, run top-route-10, before metal fill, with the partitions'
+   The routed top, run top-route-14, before metal fill, with the partitions'
    abstracts.
 
-The four partitions stack in one column against the west edge, ``u_part0`` at
-the north. The channels between them are 22.46 um, which is 20 um rounded up to
+The four partitions stack in one column near the west edge, ``u_part0`` at
+the north. West of the column, a band of rows 36 um wide (26 um of rows after
+the partitions' 10 um halo) holds the buffers of the sample ports, their
+antenna diodes and spares, so that every port meets a buffer within reach.
+The channels between the partitions are 22.46 um, which is 20 um rounded up to
 whole rows (at most 40 um). The top logic fills the strip east of the column.
 The inertial SRAM ``u_inertial`` stands upright (R270, pins facing west) in the
 north-east corner beside the navigation port. The beam state SRAM
@@ -109,15 +112,25 @@ of the die over capacity, so the strip stays at 35%
 ===================================== ===================== =====================
 Quantity                              Value                 Source
 ===================================== ===================== =====================
-Top's cells with scan flops           619,950 um²           run top-route-9
-Strip width                           681.7 um              derived
-Core                                  4,498 sites x 803     2,159.0 x 3,035.3 um
+Top's cells with scan flops           629,680 um²           run top-route-14
+Partition column                      4 x 741.1 um high,    partition views of
+                                      1,457.0 um wide       part-route-5
+Port buffer rows west of the column   36.0 um               one buffer, diode and
+                                                            spare cluster wide
+Channel east of the column            20.0 um
+Strip width                           691.6 um              derived
+Core                                  4,593 sites x 803     2,204.6 x 3,035.3 um
                                       rows
-Die                                   2,167.0 x 3,043.3 um  4 um margin
-Utilization of the top's rows, placed 34.5%                 run top-route-9
+Die                                   2,212.6 x 3,043.3 um  4 um margin
+Utilization of the top's rows, placed 32.8%                 run top-route-14
 Placement density target              0.50, routability     run top-route-3
                                       driven
 ===================================== ===================== =====================
+
+The core is widened by whole sites, where needed, until the last 10 um
+TopMetal1 stripe ends at least 2 um inside the east edge. A stripe that
+reached the edge put its via stack under the east pins in top-route-13, and
+the router shorted eight port wires to it.
 
 The top routes signals on Metal2 to TopMetal1. TopMetal2 carries power only.
 
@@ -137,7 +150,13 @@ block. TopMetal2 straps 10 um wide every 75.6 um per rail cross them, and the
 five taps per rail (three on the north edge, two on the south) join these
 straps. In the strip, Metal1 rails join the TopMetal1 stripes, and over the
 upright SRAMs TopMetal1 stripes every 12.4 um cross their Metal4 pins, which
-run east and west in that orientation.
+run east and west in that orientation. The rows west of the column have a
+TopMetal1 pair of their own, 4 um wide, which the TopMetal2 straps cross.
+
+Up to top-route-13 the top's stripes stood 5 um west of the partitions' centre
+lines, because the grid's offset gives a stripe's centre and not its edge.
+They still overlapped the partitions' pins by 1.1 um, so LVS and the IR check
+of top-route-10 passed. From top-route-14 they lie on the centre lines.
 
 Vertical supply path
 ~~~~~~~~~~~~~~~~~~~~
@@ -177,8 +196,8 @@ Partition   0.625%                0.5%                  from its TopMetal1 pins 
                                                         cells
 =========== ===================== ===================== ===============================
 
-A flat IR run fed from the ten taps checks that the two drops add up within 2%.
-Neither IR run has been made yet.
+A flat IR run fed from the ten taps checks that the two drops add up within 2%
+(``make check-flat-ir``, described with the project's checks).
 
 Clock plan
 ----------
@@ -289,7 +308,8 @@ level. It fails on any of these:
 - at the partition, an SRAM away from its corner, or on a routed layout a
   utilization outside 50% to 54% (on a placed one the figure is printed, and
   ``make check-utilization CHECK_STAGE=final`` holds the routed one);
-- at the top, a partition off the west edge, a channel over 40 um, ``u_part0``
+- at the top, a partition not behind the 36 um of port buffer rows at the
+  west edge, a channel over 40 um, ``u_part0``
   not at the north, sample pins away from their partition, or an SRAM away
   from its place on the east edge;
 - a broken chain, a chain with a register of another clock or ending on a

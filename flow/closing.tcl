@@ -63,8 +63,9 @@ proc nearest_row_point {x y width} {
     lrange $best 1 2
 }
 
-# Add a cluster of spare cells in each tile of the grid that holds cells of the level
-# A tile's centre on a macro or its halo moves to the nearest row. The flop is clocked by the level's clock, so
+# Add a cluster of spare cells in each tile of the grid that holds rows
+# Tiles with rows but no cells yet still get one, because repair and the tree later fill such rows too. A tile's
+# centre on a macro or its halo moves to the nearest row. The flop is clocked by the level's clock, so
 # that it joins the tree and stays timed, and every input but the clock is tied low.
 proc insert_spares {kinds clock pitch} {
     set db [ord::get_db]
@@ -76,12 +77,14 @@ proc insert_spares {kinds clock pitch} {
     set tile_width [expr {double([$core dx]) / $columns}]
     set tile_height [expr {double([$core dy]) / $lines}]
     set tiles {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        set column [expr {min($columns - 1, int((([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $tile_width))}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set first [expr {int(([$box xMin] - [$core xMin]) / $tile_width)}]
+        set last [expr {min($columns - 1, int(([$box xMax] - 1 - [$core xMin]) / $tile_width))}]
         set line [expr {min($lines - 1, int((([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $tile_height))}]
-        dict set tiles [list $column $line] 1
+        for {set column $first} {$column <= $last} {incr column} {
+            dict set tiles [list $column $line] 1
+        }
     }
     set clock_net [[find_port $clock] getNet]
     set cluster_width [[$db findMaster sg13g2_tielo] getWidth]
@@ -476,8 +479,9 @@ proc check_clocked_constraints {} {
     puts "flow: every endpoint is constrained"
 }
 
-# Buffer each input port that still meets logic, such as those held by case analysis, which port buffering leaves out
-proc buffer_bare_inputs {} {
+# Buffer each port that still meets logic or a block pin
+# Port buffering leaves out inputs held by case analysis and outputs driven straight from a hardened block's pin.
+proc buffer_bare_ports {} {
     set count 0
     set clock_ports {}
     foreach clock [all_clocks] {
@@ -486,43 +490,24 @@ proc buffer_bare_inputs {} {
         }
     }
     foreach port [[ord::get_db_block] getBTerms] {
-        if {[$port getIoType] ne "INPUT" || [$port getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$port getSigType] in {POWER GROUND CLOCK}} continue
         set net [$port getNet]
         if {$net eq "NULL" || [$port getName] in $clock_ports} continue
-        foreach iterm [$net getITerms] {
-            if {![regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+        if {[$port getIoType] eq "INPUT"} {
+            foreach iterm [$net getITerms] {
+                if {![regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+                    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name port_buffer -net_name port_buffered
+                    incr count
+                    break
+                }
+            }
+        } elseif {[$port getIoType] eq "OUTPUT"} {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} {
                 insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name port_buffer -net_name port_buffered
                 incr count
-                break
             }
         }
     }
-    puts "flow: buffered $count more input ports"
-}
-
-# Take the buffers back off the input ports that feed only hardened blocks
-# Such ports stand beside a block's own pins with no rows between, so their buffers would land far away and the
-# wires would cross the block twice. The block buffers each input behind its pin.
-proc unbuffer_block_inputs {} {
-    set names {}
-    foreach port [[ord::get_db_block] getBTerms] {
-        if {[$port getIoType] ne "INPUT"} continue
-        set net [$port getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
-        set buffer [[lindex [$net getITerms] 0] getInst]
-        if {![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} continue
-        set blocks {}
-        foreach iterm [[[$buffer getFirstOutput] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend blocks [[[$iterm getInst] getMaster] isBlock]
-            }
-        }
-        if {[llength $blocks] && 0 ni $blocks} {
-            lappend names [$buffer getName]
-        }
-    }
-    if {[llength $names]} {
-        remove_buffers {*}$names
-    }
-    puts "flow: took the buffers off [llength $names] inputs that feed only blocks"
+    puts "flow: buffered $count more ports"
 }

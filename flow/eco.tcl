@@ -23,16 +23,16 @@ report_hold
 
 # Repair the misses on the routed layout, then route the touched nets again
 # Hold short of the margin counts as a miss, because metal fill comes later and slows the SRAM inputs' hold. The
-# fill cells come out first to give repair room, and go back once the cells are legal. Setup is repaired 50 ps
-# beyond zero, because the hold buffers that follow and the fill both take some of it back, and a pass that still
-# misses on the new routes is followed by a second one.
-set setup_margin 0.05
+# fill cells come out first to give repair room, and go back once the cells are legal. Setup is repaired to the
+# level's margin, at least 50 ps beyond zero, because the hold buffers that follow and the fill both take some of
+# it back, and a pass that still misses half the margin on the new routes is followed by a second one.
+set setup_margin [expr {max($setup_margin, 0.05)}]
 set passes 0
-while {$passes < 2 && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $eco_hold_margin)} {
+while {$passes < 2 && ([sta::worst_slack -max] < $setup_margin / 2 || [sta::worst_slack -min] < $eco_hold_margin)} {
     incr passes
     remove_row_fill
     global_route -start_incremental
-    repair_design
+    repair_design -cap_margin $cap_margin -slew_margin $slew_margin
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement

@@ -26,8 +26,8 @@ report_stage 4_1_grt_routed
 
 # Repair what the routes cost
 global_route -start_incremental
-repair_design
-repair_timing -setup
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -10,17 +10,16 @@ read_clocked_stage 3_1_cts
 
 # Buffer every port
 buffer_ports
-buffer_bare_inputs
-unbuffer_block_inputs
+buffer_bare_ports
 
 # Repair slew, load and fanout
-repair_design
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 detailed_placement
 
 # Repair setup, then hold
 # The hold margin covers the gap between estimated and extracted wires at the SRAM inputs, which need the most.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

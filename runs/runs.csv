@@ -48,3 +48,11 @@ top-eco-1,mbt_top,sign-off ECO,-0.511,-1.59,0.117,,0,742070,156160,flow extracti
 top-eco-2,mbt_top,sign-off ECO,-0.106,-0.71,,,0,736418,155743,sign-off setup func slow; 124 west sample ports left bare; 1 capacitance miss; flow WNS +0.028; sign-off stopped after timing
 top-eco-3,mbt_top,sign-off ECO,-0.075,-0.81,0.112,,0,736886,155885,sign-off setup func slow; 24 misses at the partition resets and the monopulse accumulator; rebuffer1932 382 fF; flow WNS +0.050
 top-signoff-1,mbt_top,sign-off,-0.223,-2.95,0.117,,,735202,,whole run on top-route-10 at 29e3957: function logic clocks constraints power IR (0.75%) routing gatesim pass; slack electrical mutants (25/30) fail; lvs waits on the partition; drc unread at commit
+part-route-5,mbt_part,final,0.724,0.00,0.140,0,0,442443,68082,spare clusters in every tile with rows; spare reach 102.5 um; utilization 0.523 (project check 51.9%)
+top-route-11,mbt_top,final,0.192,0.00,,,0,,,port buffer rows west of the column; setup margin 0.2 ns; cap margin 20%; partition reset release and slope copy in RTL
+top-timing-11,mbt_top,final,0.087,,,,,,,sign-off slack electrical clocks of top-route-11: setup passes; 1 slew pin (partition output wire); 4 scan outputs unbuffered
+top-route-12,mbt_top,final,0.113,0.00,,,0,,,outputs driven by partition pins buffered; slew margin 20%
+top-timing-12,mbt_top,final,-0.283,-1.21,,,,,,sign-off slack electrical clocks of top-route-12: register read path 13 endpoints; 5 capacitance pins at 321.9 fF; port buffers pass
+top-route-13,mbt_top,detailed route,,,,,8,,,register read stage in RTL; 8 shorts of east pins to the last TopMetal1 stripe's via stack; stopped in the ECO stage
+top-route-14,mbt_top,final,0.285,0.00,0.111,2789 edges,0,745718,164835,stripes on the partitions' centre lines; core widened off the east stripe; cap margin 35%; die 2212.6 x 3043.3 um
+top-timing-14,mbt_top,final,0.334,0.00,0.107,,,,,sign-off slack electrical clocks antenna of top-route-14: setup hold electrical antenna pass

@@ -27,7 +27,8 @@ proc check_level_targets {} {
     set index 0
     foreach item $column {
         lassign $item name box
-        judge [expr {[$box xMin] == [$core xMin]}] "$name against the west edge"
+        set offset [microns [expr {[$box xMin] - [$core xMin]}]]
+        judge [expr {abs($offset - $::west_strip) < 0.48}] "$name [format %.2f $offset] um from the west edge, behind the port buffer rows of $::west_strip um"
         if {$previous ne ""} {
             set gap [microns [expr {[$previous yMin] - [$box yMax]}]]
             judge [expr {$gap > 0 && $gap <= 40.0}] "$name [format %.2f $gap] um below the one before, at most 40"

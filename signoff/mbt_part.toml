@@ -1,10 +1,14 @@
 include = ["signoff/mbt_part.limits.toml", "signoff/mbt_part_ports.toml"]
 design = "designs/mbt_part.json"
 
+# Build folder of the layouts, "build" unless given with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/mbt_part/synth.v"
-def = "build/mbt_part/final.def"
-gds = "build/mbt_part/final.gds"
+synth = "$build/mbt_part/synth.v"
+def = "$build/mbt_part/final.def"
+gds = "$build/mbt_part/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

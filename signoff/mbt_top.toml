@@ -4,10 +4,14 @@ design = "designs/mbt_top.json"
 # aclk is clk divided by 2 outside the block, rising with every second clk edge
 related_clocks = [["clk", "aclk"]]
 
+# Build folder of the layouts, "build" unless given with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/mbt_top/synth.v"
-def = "build/mbt_top/final.def"
-gds = "build/mbt_top/final.gds"
+synth = "$build/mbt_top/synth.v"
+def = "$build/mbt_top/final.def"
+gds = "$build/mbt_top/final.gds"
 
 # Test ports and shift mode: 3 ns each way against the port's clock, with the
 # driver and load of every other port
@@ -26,9 +30,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "mbt_part"
-lef = "build/mbt_part/mbt_part.lef"
-gds = "build/mbt_part/final.gds"
-lib = { slow = "build/mbt_part/mbt_part_slow.lib", fast = "build/mbt_part/mbt_part_fast.lib", typical = "build/mbt_part/mbt_part_typical.lib" }
+lef = "$build/mbt_part/mbt_part.lef"
+gds = "$build/mbt_part/final.gds"
+lib = { slow = "$build/mbt_part/mbt_part_slow.lib", fast = "$build/mbt_part/mbt_part_fast.lib", typical = "$build/mbt_part/mbt_part_typical.lib" }
 
 [[mode]]
 name = "func"
@@ -57,8 +61,8 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 
 # Supply taps on TopMetal2, three on the north edge and two on the south edge per rail
 [power]
-sources.VDD = [["TopMetal2", 364.23, 3007.36], ["TopMetal2", 1083.84, 3007.36], ["TopMetal2", 1803.45, 3007.36], ["TopMetal2", 544.08, 58.96], ["TopMetal2", 1623.60, 58.96]]
-sources.VSS = [["TopMetal2", 364.23, 2969.56], ["TopMetal2", 1083.84, 2969.56], ["TopMetal2", 1803.45, 2969.56], ["TopMetal2", 544.08, 21.16], ["TopMetal2", 1623.60, 21.16]]
+sources.VDD = [["TopMetal2", 371.83, 3007.36], ["TopMetal2", 1106.64, 3007.36], ["TopMetal2", 1841.45, 3007.36], ["TopMetal2", 555.48, 58.96], ["TopMetal2", 1657.80, 58.96]]
+sources.VSS = [["TopMetal2", 371.83, 2969.56], ["TopMetal2", 1106.64, 2969.56], ["TopMetal2", 1841.45, 2969.56], ["TopMetal2", 555.48, 21.16], ["TopMetal2", 1657.80, 21.16]]
 
 # Crossings between the TAP and the core
 [[crossing]]

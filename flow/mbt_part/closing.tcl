@@ -18,6 +18,9 @@ set balanced_clocks {}
 
 # Timing repair
 set hold_margin 0.1
+set setup_margin 0.0
+set cap_margin 0
+set slew_margin 0
 
 # Global route
 set protected_blocks {}

@@ -18,7 +18,14 @@ set balanced_clocks {aclk clk}
 set balance_tolerance 0.1
 
 # Timing repair
+# Sign-off read setup 0.23 ns below the flow's routed figure (top-route-10), one partition output's wire 6% over
+# the slew limit (top-route-11), and five repair buffers 7% over the capacitance limit that the flow had repaired
+# 20% inside it before metal fill (top-route-12). So setup is repaired 0.2 ns beyond zero, slew 20% and
+# capacitance 35% inside their limits.
 set hold_margin 0.1
+set setup_margin 0.2
+set cap_margin 35
+set slew_margin 20
 
 # Global route
 set protected_blocks {mbt_part}

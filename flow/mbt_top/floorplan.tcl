@@ -3,6 +3,22 @@
 source flow/common.tcl
 source flow/mbt_top/setup.tcl
 
+# Centre and kind of the partition's westernmost TopMetal1 supply stripe
+proc partition_first_stripe {} {
+    set centres {}
+    foreach mterm [[[ord::get_db] findMaster mbt_part] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+                    lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2e3}] [$mterm getSigType]]
+                }
+            }
+        }
+    }
+    lindex [lsort -real -index 0 $centres] 0
+}
+
 # Read the netlist
 read_layouts
 read_timing slow
@@ -50,15 +66,25 @@ foreach inst [$block getInsts] {
     }
 }
 set strip_width [expr {($cell_area * $growth / $strip_utilization + $sram_area) / ($rows * $row_height)}]
-set sites [expr {int(ceil(($partition_width + $channel + $strip_width) / $site_width))}]
+set sites [expr {int(ceil(($west_strip + $partition_width + $channel + $strip_width) / $site_width))}]
+
+# Widen the core until the last 10 um TopMetal1 stripe ends 2 um inside its east edge
+# The grid draws every stripe whose centre line lies in the core, and one that reaches the edge puts its via stack
+# under the east pins, which the router then shorts (top-route-13).
+set west_sites [expr {ceil($west_strip / $site_width)}]
+set stripe_start [expr {$west_sites * $site_width + [lindex [partition_first_stripe] 0]}]
+while {fmod($sites * $site_width - $stripe_start, 37.8) < 7.0} {
+    incr sites
+}
 puts "flow: core of $sites sites by $rows rows, strip [format %.1f $strip_width] um wide"
 initialize_floorplan -rows $rows -sites $sites -core_space $core_space -site CoreSite
 source flow/tracks.tcl
 
-# Stack the partitions against the west edge, u_part0 at the north
-# The channels are rounded up to whole rows, so the partitions stand at the same height above their rows.
+# Stack the partitions beside the west strip, u_part0 at the north
+# The channels are rounded up to whole rows, so the partitions stand at the same height above their rows. The
+# partition's x is rounded to whole sites.
 set core [$block getCoreArea]
-set west [expr {[$core xMin] / 1e3}]
+set west [expr {[$core xMin] / 1e3 + $west_sites * $site_width}]
 set top_edge [expr {[$core yMax] / 1e3}]
 set index 0
 foreach name $partitions {

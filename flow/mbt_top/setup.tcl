@@ -17,6 +17,8 @@ set macro_orientations [dict create $inertial_macro R270 $beam_state_macro R270 
 # Floorplan
 # The strip east of the partition column is sized for its cells at 55% after an expected 8% growth in layout.
 set channel 20.0
+# Rows west of the partition column hold the buffers of the sample ports, which stand on the die's west edge.
+set west_strip 36.0
 set halo 10.0
 set core_space 4.0
 set strip_utilization 0.35
