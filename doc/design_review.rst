@@ -74,7 +74,7 @@ First review
      - A 200 um spare grid cannot give 150 um reach.
      - high
      - Every kind in each cluster, a grid of at most 100 um, points on macros moved to the nearest rows.
-     - ``make check-spares``: spares are placed in clusters of every kind, but the reach is 191.8 um in the partition and 297.1 um in the top on the final layouts, so the finding is still open
+     - ``make check-spares CHECK_STAGE=final``: a cluster of every kind in each tile of a 100 um grid that holds rows; the farthest cell lies 102.5 um from a spare in the partition (part-route-5) and 102.4 um in the top (top-route-14)
    * - R12
      - The first partition outline holds about 70% of its logic.
      - medium

@@ -134,6 +134,37 @@ total, from the dwell's last sample              about 650
 The limit is 1,000 cycles. The measured figure is the ``update_cycles`` line
 of the workload run.
 
+Outlines
+--------
+
+Both outlines are derived from measured standard-cell area, as the physical
+design document shows step by step. Utilization counts every standard cell
+but fill and decap, spares included, over the core less the SRAMs and their
+10 um halos.
+
+The partition's outline holds its synthesized cells with scan flops
+(391,323 um²), grown by the factor that a routed partition measured (1.125),
+at 52% utilization, with both SRAMs and their halos as whole rows, at an
+aspect ratio of 0.5. That gives a core of 3,018 sites by 193 rows and, with
+a 4 um margin, a die of 1,456.6 x 737.5 um (1.074 mm²). The routed partition
+reads 51.9% by the project's check (part-route-5).
+
+The block's height is the partition column: four partitions and three
+channels of 20 um rounded up to whole rows, 803 rows in all. Its width is
+the port buffer rows west of the column (36 um), the column, a 20 um channel,
+and a strip that holds the top's cells with scan flops (629,680 um²) grown by
+8% at 35% of the strip's rows, beside its two SRAMs and their halos. The strip
+is held at 35% rather than 52%, because strips at 45% and 55% failed global
+routing. That gives a core of 4,593 sites by 803 rows and a die of
+2,212.6 x 3,043.3 um (6.734 mm²), run top-route-14.
+
+=========== ====================== ========== ====================
+Level       Die                    Area       Run
+=========== ====================== ========== ====================
+partition   1,456.6 x 737.5 um     1.074 mm²  part-route-5
+block       2,212.6 x 3,043.3 um   6.734 mm²  top-route-14
+=========== ====================== ========== ====================
+
 Memories
 --------
 
