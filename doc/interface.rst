@@ -725,7 +725,7 @@ March C- on all ten SRAMs at ``clk`` speed with a background of 0:
 
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
-Every word is 0 afterwards, ``CTRL.TRACK`` is cleared, and tracking stays off
+After a passing run every word is 0. ``CTRL.TRACK`` is cleared, and tracking stays off
 until firmware reloads the phase tables and sets it again. The run does not
 wait for samples, so it also works when the sample source has stopped.
 
@@ -760,7 +760,9 @@ Bits        Field
 [31:24]     0
 =========== ==========================================================
 
-A start while a run is in progress is ignored. ``done`` stays set until the
+The first failure is that of the lowest SRAM number whose fail bit is set,
+and its address is the first address at which that SRAM's march failed. A
+start while a run is in progress is ignored. ``done`` stays set until the
 next start.
 
 Meeting requests

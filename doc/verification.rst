@@ -239,10 +239,20 @@ Run                             What it does and checks
                                 ``BIST_STATUS`` must end as done with no failure,
                                 ``CTRL.TRACK`` must be 0 and sampled words of all ten
                                 SRAMs must be 0. The tables are reloaded and the first
-                                two dwells after BIST are checked.
+                                two dwells after BIST are checked. Dwell 1 after BIST
+                                carries four quiet periods and zeros elsewhere, in a
+                                phase with signal in I and Q, so the monopulse shift
+                                stays small and the low bits of the lane sums reach
+                                the filter state.
 ``test=bist_stopped``           The sample source stops during tracking and BIST
                                 starts. It must complete and pass, and ``BIST_STATUS``
-                                must read the same twice.
+                                must read the same twice. Four more BIST runs follow,
+                                each with one stuck bit in one SRAM (SRAM 1 word 0x5A,
+                                SRAM 0 word 0xC3, SRAM 8 word 0x6B, SRAM 7 word 0x47),
+                                and ``BIST_STATUS`` must read done, not running, that
+                                SRAM's fail bit alone, its number and the word's
+                                address. Each table's word 0 holds a nonzero value
+                                before BIST.
 ``test=steer``                  ``steer_ready`` is held low from before dwell 3 to the
                                 middle of dwell 5, and randomly low during the batch of
                                 dwell 7. The pending pointing must be replaced
@@ -277,7 +287,13 @@ Run                             What it does and checks
                                 byte lies between 64 and 127 and must not saturate.
                                 The history words of the dwell abandoned by the
                                 restart must read the same before and after it, and
-                                ``ERRORS`` must then read 0111.
+                                ``ERRORS`` must then read 0111. A further dwell of
+                                8,600 periods with a burst on port 1 and heavy
+                                minus-azimuth weights in partition 1 ends about 3%
+                                above 2^36 at ``HIST_SHIFT`` 30. Tracking is then
+                                restarted four times at ``HIST_SHIFT`` 3, each
+                                ``CTRL`` write one ``clk`` cycle later in the period,
+                                and the history of dwells 0 to 2 must not change.
 ``test=hold``                   In four dwells the hold bit is written 26, 20, 14 and 8
                                 cycles ahead of the previous dwell's ``UPDATE_CYCLES``,
                                 so that it reaches the core around the prefetch of the
@@ -415,13 +431,103 @@ known.
 Mutants
 ~~~~~~~
 
-The sign-off command's mutant check was run on the block with ``--only
-bench,mutants`` into ``build/so/mut_2``, before the shift of 3 in dwell 1 of the
-errors run and the check of the abandoned dwell's history were added, which
-only add checks. It caught 26 of the 30 mutants drawn
-over all modules (24 failed a run, 2 hung it) and 17 of the 20 drawn in control
-logic, against bars of 26 and 14. The four survivors of the first draw stay for
-these reasons:
+The sign-off command's mutant check was run with ``--only bench,mutants`` on
+the block into ``build/so/mut_3`` and on the partition, in place as
+``dut.u_part0``, into ``build/so/part_mut_3``. Both runs used the bench of this
+page and the RTL at commit d0b4705, with the partitions' reset release
+registers, the registered slope and the registered read multiplexer. The runs before them, in
+``build/signoff/mbt_top`` and ``build/signoff/mbt_part``, used the bench
+without the added steps listed below. The draw comes from the text of
+the RTL's expressions, so both pairs of runs drew the same mutants, except
+where a proof finished in one run but not in the other and the mutant was
+replaced.
+
+========= ============= =================== =================== ====
+Level     Draw          Before              Now                 Bar
+========= ============= =================== =================== ====
+block     all modules   25 of 30            28 of 30            26
+block     control logic 17 of 20            17 of 20            14
+partition all modules   21 of 30            26 of 30            26
+partition control logic 14 of 20            18 of 20            14
+========= ============= =================== =================== ====
+
+Both checks meet their bars. In both runs the command marked the check failed
+only because the pending list still held its row (``mbt_top:mutants`` and
+``mbt_part:mutants``), which no longer matched a failure. The sign-off command takes at most
+twelve runs, so each new test is a step of an existing run:
+
+=================== ==================================================== ==============================================
+Run                 Added step                                           Survivors of ``build/signoff`` it catches
+=================== ==================================================== ==============================================
+``bist_stopped``    Four more BIST runs follow the first, each with one  Write enable of the history or table march
+                    stuck cell (next table), and ``BIST_STATUS`` must    held high or inverted (a write-through read
+                    name exactly that SRAM and word. Word 0 of every     returns the expected value and hides every
+                    phase table is also given a nonzero value before     failure), failure address and ``fail`` path
+                    the first run, so that the check that BIST clears    of both partition marches, ``done`` of the
+                    it reads a word that was not 0 already. No           beam state march (its ``fail`` then stays set
+                    survivor failed on that alone.                       into the next run)
+``bist_tracking``   Dwell 1 after BIST carries four quiet periods and    Bit 3 of a partition's lane sum inverted
+                    zeros elsewhere, with a phase that puts signal in
+                    both parts, so the monopulse shift is small and the
+                    low bits of the lane sums move the filter state.
+``long_dwell``      After the burst dwell on port 2 at ``HIST_SHIFT``    The saturation mask of bit 36 with
+                    29, dwell 1 lasts 8,600 periods with a burst on      ``HIST_SHIFT`` + 7 cut to 5 bits
+                    port 1 and minus azimuth weights of 31 and -32 in
+                    subarray 3 of partition 1. That lane sum ends about
+                    3% above 2^36 and is read at ``HIST_SHIFT`` 30.
+``long_dwell``      Tracking is restarted four times at ``HIST_SHIFT``   ``in_dwell`` set before the first dwell start
+                    3, each ``CTRL`` write one ``clk`` cycle later in
+                    the slot than the one before, and stopped 60
+                    periods later. The history words of dwells 0 to 2
+                    must read the same before and after.
+=================== ==================================================== ==============================================
+
+The burst at ``HIST_SHIFT`` 29 and the one at 30 need two dwells, because the
+mask of bit 35 with the constant 7 inverted differs only at a shift of 29, and
+the mask of bit 36 with the cut sum only at 30 or 31. The restarts are stepped
+because a partition's first dwell start can fall on the last sample of a
+period, and then no sample lies between the start and the period end. The
+single restart of the earlier run did not catch the ``in_dwell`` mutant.
+
+The stuck cell is made by a module that the bench binds into both SRAM macro
+models, ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and ``_256x48_``. While the bench
+arms it, it overwrites one bit of one word in the model's array on every
+falling clock edge. A plain read then returns the stuck value and a
+write-through read returns the written data, as a real cell would. The module
+takes its SRAM number from the macro's instance path, whose names the
+netlists keep, so the same runs work at gate level. The fault is armed from
+the BIST start to the end of the run only, so the SRAMs read clean again
+afterwards. The expected status follows ``BIST_STATUS`` in the interface
+specification: done set, running clear, the fail bit of that SRAM alone, its
+SRAM number and the word's address.
+
+======== ======= ===== ===== ===============
+SRAM     Word    Bit   Stuck Expected status
+======== ======= ===== ===== ===============
+1        0x5A    13    1     0x005A_1009
+0        0xC3    40    0     0x00C3_0005
+8        0x6B    21    1     0x006B_8401
+7        0x47    2     0     0x0047_7201
+======== ======= ===== ===== ===============
+
+Only one SRAM fails in each run. The interface specification names the
+lowest failing SRAM number as the first failure, which no run checks with two
+failing SRAMs. The fault module writes into the kit model's internal array
+(``i_SRAM_1P_behavioral_bm_bist.memory``), so a change of the kit's SRAM
+model can break these steps.
+
+Each mutant of the last column was seen to fail its step, run one at a time
+against the mutated netlists in ``build/signoff`` with the bench of this page.
+All twelve runs passed in the four-state simulator (``make sim-rtl``), and
+``bist_stopped``, ``bist_tracking`` and ``long_dwell`` passed on the
+synthesized netlists of both levels in ``build/signoff``, from a random start
+and from all ones. The gate-level check of the sign-off command was not run
+with this bench. In the bench check of ``build/so/mut_3`` the twelve runs took
+37.2 s together on a machine with a load average near 19, ``long_dwell`` the
+longest at 9.4 s, and 28.5 s in ``build/so/part_mut_3``. The 40 s budget
+therefore has little margin on a loaded machine.
+
+The survivors of ``build/so/mut_3`` stay for these reasons:
 
 ========================================= ==================================================
 Survivor                                  Reason
@@ -434,17 +540,10 @@ Survivor                                  Reason
 BIST run                                   entry one or two cycles sooner. The answer is
                                            SLVERR with read data 0 either way, and the
                                            specification gives no exact response time.
-The beam state march keeps ``done`` from   The inertial march is the same length and
-the previous run                           starts with it, so the combined done is not
-                                           early, and ``fail`` differs only when an SRAM
-                                           fails, which the bench cannot cause.
-The history saturation mask of bit 36      It differs only at ``HIST_SHIFT`` 30 or 31 with a
-with ``HIST_SHIFT`` + 7 cut to 5 bits      lane sum of at least 2^36. That takes a burst of
-                                           about 8,300 periods at the heaviest weights,
-                                           which does not fit in the 40 s budget of the
-                                           runs.
 ========================================= ==================================================
 
+The report alignment counter ``age`` of the dwell control, never reset, was a
+survivor in ``build/signoff`` and was proved equivalent in ``build/so/mut_3``.
 The control draw keeps three survivors. The ``publish_wait`` condition of the
 BIST release only matters for a run shorter than the 32-cycle status gap. A
 ``req_wdata`` that follows ``s_axi_wdata`` after acceptance was not caught even
@@ -453,37 +552,20 @@ file has taken the data before the next ``aclk`` edge. The rounding constant of
 a multiply-subtract differs only when the product's low 16 bits are exactly
 0x8000, which no filter step reached.
 
-The partition, in place as ``dut.u_part0``, was run the same way with the
-bench before the changes of the gate-level section into
-``build/so/part_mut_2``. It caught 22 of 30 over all modules and 13 of 20 in
-control logic, against bars of 26 and 14, so the partition's mutant check
-fails. The mutant check was not run again with the current bench. Two
-survivors were run by hand against the mutated netlist of that folder with the
-current bench. ``fetching`` with the inverted fetch condition (a survivor of
-the control draw) now fails ``test=workload``, because the shadow weights keep
-reading the table and the swap at dwell 5 takes the rewritten words. The
-``in_dwell`` mutant still passed ``test=long_dwell`` with the small shift across
-the restart. If the first of them is caught in the sign-off run too, the
-control draw reaches 14 of 20, while the draw over all modules stays below its
-bar. The survivors are listed here with what is known of them.
+The survivors of ``build/so/part_mut_3`` stay for these reasons:
 
 =================================================== ==============================================
-Survivor                                            Status
+Survivor                                            Reason
 =================================================== ==============================================
-BIST write enable of the history or table march     The march rewrites the background value that
-held high or inverted (four mutants)                the element expects, so the contents and the
-                                                    result stay the same with good SRAMs.
-BIST failure address, ``fail`` path and             They differ only when an SRAM fails, which the
-``bist_done`` with ``!start`` stuck (four mutants)  bench cannot cause from the ports.
 ``test_mode`` stuck at 0 at a lane's clock gate     Shows only with ``test_mode`` at 1. The
                                                     specification defines that level only for scan
                                                     test and holds it at 0 in functional use, so it
                                                     gives no port behaviour to check.
 ``cfg_ack`` never reset                             Without its reset the register still loads the
-                                                    answer, which is 0 in reset, at every edge, and
-                                                    the slice that takes it is held by the same
-                                                    synchronized reset. The top's synchronizer keeps
-                                                    that reset low over a ``clk`` edge, so the stale
+                                                    answer, which is 0 in reset, at every edge. The
+                                                    core reset is held low over several ``clk``
+                                                    edges, and the slice that takes the answer is
+                                                    in reset over the first of them, so the stale
                                                     answer never leaves the block.
 ``despread_last`` never reset                       The same holds: it loads the dwell end flag,
                                                     which is 0 in reset, and the next stage is reset.
@@ -491,15 +573,16 @@ BIST failure address, ``fail`` path and             They differ only when an SRA
                                                     swap needs the flag to go round the slices and
                                                     the top's fetch state first, by which time the
                                                     fourth word has landed.
-``in_dwell`` set before the first dwell start       It accumulates and reports at most the samples of
-                                                    one period before the first dwell end. Not yet
-                                                    caught; a port silent across a restart would
-                                                    make that period a full one.
 Bit 13 of the period count inverted at every load   The bit toggles every cycle, and dwell ends fall
-                                                    on the four-cycle slot grid, so the count comes
+(control draw)                                      on the four-cycle slot grid, so the count comes
                                                     out right. Only an odd number of cycles without
                                                     a valid sample in a dwell shows it, which the
                                                     specification allows but the bench never sends.
+``!start`` stuck at 1 in ``bist_done``              ``bist_done`` could then rise in the cycle of a
+(control draw)                                      start while the last run's result is held. The
+                                                    top issues one ``bist_start`` per ``bist_req``,
+                                                    and the run flag clears while the request is
+                                                    low, so that cycle never comes.
 =================================================== ==============================================
 
 What is not checked

@@ -1,6 +1,69 @@
 // Tracker top-level testbench
 `timescale 1ns/1ps
 
+// SRAM fault under test, set by the bench
+// sram is the SRAM number of the interface (0 to 9), -1 while no fault is armed.
+package mbt_fault_pkg;
+  int sram = -1;
+  int address = 0;
+  int bit_index = 0;
+  bit value = 1'b0;
+endpackage
+
+// Stuck cell in one SRAM macro
+// The cell is overwritten in the macro model's array on every falling clock edge while armed, so a plain read
+// returns the stuck value and a write-through read returns the written data, as a real cell would. The SRAM
+// number comes from the instance path, whose names the netlists keep.
+module mbt_sram_fault (
+  input logic A_CLK,
+  input logic A_BIST_CLK,
+  input logic A_BIST_EN
+);
+
+  int number = -1;
+
+  function automatic bit path_has(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++) begin
+      if (path.substr(i, i + part.len() - 1) == part) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int number_of(string path);
+    if (path_has(path, "u_beam_state")) return 8;
+    if (path_has(path, "u_inertial")) return 9;
+    for (int k = 0; k < 4; k++) begin
+      if (path_has(path, $sformatf("u_part%0d", k))) begin
+        if (path_has(path, "u_table")) return 2 * k;
+        if (path_has(path, "u_history_sram")) return 2 * k + 1;
+      end
+    end
+    return -1;
+  endfunction
+
+  initial number = number_of($sformatf("%m"));
+
+  wire clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
+
+  always @(negedge clock) begin
+    if (number >= 0 && mbt_fault_pkg::sram == number)
+      i_SRAM_1P_behavioral_bm_bist.memory[mbt_fault_pkg::address][mbt_fault_pkg::bit_index] = mbt_fault_pkg::value;
+  end
+
+endmodule
+
+bind RM_IHPSG13_1P_256x64_c2_bm_bist mbt_sram_fault u_fault (
+  .A_CLK      (A_CLK),
+  .A_BIST_CLK (A_BIST_CLK),
+  .A_BIST_EN  (A_BIST_EN)
+);
+
+bind RM_IHPSG13_1P_256x48_c2_bm_bist mbt_sram_fault u_fault (
+  .A_CLK      (A_CLK),
+  .A_BIST_CLK (A_BIST_CLK),
+  .A_BIST_EN  (A_BIST_EN)
+);
+
 module mbt_tb;
   import mbt_model_pkg::*;
 
@@ -8,6 +71,8 @@ module mbt_tb;
   localparam int SLOTS = 32768;
   localparam int MAX_DWELLS = 256;
   localparam int CHECK_DELAY = 280;
+  localparam int SPARSE_FIRST = 100;
+  localparam int SPARSE_PERIODS = 4;
 
   localparam logic [15:0] A_ID = 16'h0000;
   localparam logic [15:0] A_CTRL = 16'h0004;
@@ -703,14 +768,14 @@ module mbt_tb;
   bit     port_silent [4] = '{default: 1'b0};
   longint drop_slot = -1;
   longint resume_slot = -1;
-  int     burst_port = -1;
-  longint burst_first = -1;
-  longint burst_last = -1;
+  longint burst_first [4] = '{default: -1};
+  longint burst_last [4] = '{default: -1};
   int     drop_port = 0;
   int     drop_index = 1;
   bit     zero_dwell [MAX_DWELLS] = '{default: 0};
   bit     full_scale_dwell [MAX_DWELLS] = '{default: 0};
   bit     quiet_dwell [MAX_DWELLS] = '{default: 0};
+  bit     sparse_dwell [MAX_DWELLS] = '{default: 0};
   bit     force_zero = 1'b0;
   int     seed = 1;
 
@@ -770,6 +835,9 @@ module mbt_tb;
     amplitude += 2400 * lean_az * ((subarray % 2 == 0) ? 1 : -1);
     amplitude += 2400 * lean_el * ((subarray < 2) ? 1 : -1);
     phase = hash(d, 7, 7) % 8;
+
+    // Sparse dwells take a phase in which both parts carry signal
+    if (d < MAX_DWELLS && sparse_dwell[d]) phase = 1;
     case (phase)
       0: begin c = 5; s = 0; end
       1: begin c = 4; s = 3; end
@@ -790,6 +858,7 @@ module mbt_tb;
     if (d < 0) return 1'b0;
     if (zero_dwell[d]) return 1'b1;
     r = s - dwell_start[d];
+    if (sparse_dwell[d] && (r < SPARSE_FIRST || r >= SPARSE_FIRST + SPARSE_PERIODS)) return 1'b1;
     if (r >= length_of(d) - 2) return 1'b1;
     if (d > 0 && r < 4) return 1'b1;
     if (drop_slot >= 0 && s >= drop_slot - 3 && s <= drop_slot + 3) return 1'b1;
@@ -846,7 +915,7 @@ module mbt_tb;
           s_q = (j % 2 == 0) ? 32768 : -32767;
           chip = 1'b1;
         end
-        if (k == burst_port && s >= burst_first && s <= burst_last) begin
+        if (s >= burst_first[k] && s <= burst_last[k]) begin
           s_i = 32768;
           s_q = 32768;
           chip = 1'b1;
@@ -861,7 +930,7 @@ module mbt_tb;
       end
       log_valid[index][k] = port_silent[k] ? 4'b0000 : 4'b1111;
       if (s == drop_slot && k == drop_port) log_valid[index][k][drop_index] = 1'b0;
-      log_burst[index][k] = (k == burst_port && s >= burst_first && s <= burst_last);
+      log_burst[index][k] = (s >= burst_first[k] && s <= burst_last[k]);
     end
   endtask
 
@@ -2198,15 +2267,38 @@ module mbt_tb;
     check_srams_cleared();
 
     // First dwells after BIST, with new combine weights so that dwell 0 shows at the beam port
+    // Dwell 1 carries only a few quiet periods, which keeps the monopulse shift small, so the low bits of the
+    // lane sums reach the filter.
     configure_filter();
     table_version = 3;
     load_tables();
+    quiet_dwell[1] = 1'b1;
+    sparse_dwell[1] = 1'b1;
     start_tracking();
     wait_dwell_start(0);
     check_dwells(0, 1);
     wait_checks();
     errors_dont_care[1] = 1'b1;
     expect_errors(4'b0000);
+  endtask
+
+  // BIST run with one stuck cell, whose result the status must name
+  task automatic bist_with_fault(int sram, int address, int bit_index, bit value);
+    logic [31:0] status;
+    logic [31:0] expected;
+
+    mbt_fault_pkg::address = address;
+    mbt_fault_pkg::bit_index = bit_index;
+    mbt_fault_pkg::value = value;
+    mbt_fault_pkg::sram = sram;
+    $display("[%0t] BIST with bit %0d of SRAM %0d word %0d stuck at %0d", $time, bit_index, sram, address, value);
+    tap_bist_start();
+    tap_bist_status(status);
+    expect_equal("BIST_STATUS while the run with a fault starts", status[1:0], 2'b10);
+    wait_bist(status);
+    mbt_fault_pkg::sram = -1;
+    expected = {8'd0, 8'(address), 4'(sram), 10'(1 << sram), 1'b0, 1'b1};
+    expect_equal($sformatf("BIST_STATUS with a stuck cell in SRAM %0d", sram), status, expected);
   endtask
 
   task automatic run_bist_stopped();
@@ -2217,6 +2309,9 @@ module mbt_tb;
     tap_logic_reset();
     configure_filter();
     load_tables();
+
+    // Give word 0 of each table a value that the march must clear
+    for (int k = 0; k < 4; k++) write_table_word(k, 0, 64'hA5C3_0F96_5AA5_C33C ^ 64'(k));
     start_tracking();
     wait_dwell_start(0);
     wait_slots(300);
@@ -2241,6 +2336,12 @@ module mbt_tb;
     axi_read(A_CTRL, value);
     expect_equal("CTRL.TRACK after BIST", value[0], 1'b0);
     check_srams_cleared();
+
+    // One stuck cell per run, so that the first failure is never in doubt
+    bist_with_fault(1, 8'h5A, 13, 1'b1);
+    bist_with_fault(0, 8'hC3, 40, 1'b0);
+    bist_with_fault(8, 8'h6B, 21, 1'b1);
+    bist_with_fault(7, 8'h47, 2, 1'b0);
     errors_dont_care = 4'b1111;
     expect_errors(4'b0000);
   endtask
@@ -2340,6 +2441,38 @@ module mbt_tb;
     expect_errors(4'b0111);
   endtask
 
+  // Restart tracking several times, each CTRL write one clk later in the slot than the last
+  // A partition must not report the samples between the first dwell start and its first period end, which the
+  // history of the abandoned dwell shows. A start on the last sample of a period leaves no such samples, so the
+  // phase is stepped.
+  task automatic restart_series();
+    logic [63:0] kept [4][12];
+    logic [63:0] word;
+
+    axi_write(A_HIST_SHIFT, 3);
+    axi_write(A_CTRL, 0);
+    stop_tracking_view();
+    weights_known = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      for (int w = 0; w < 12; w++) axi_read64(A_HISTORY + 16'(k * 16'h0800) + 16'(8 * w), kept[k][w]);
+    end
+    for (int n = 0; n < 4; n++) begin
+      wait_slots(20);
+      while (phase_in_slot != 0) @(posedge clk);
+      repeat (n) @(posedge clk);
+      axi_write(A_CTRL, 32'h1);
+      wait_slots(60);
+      axi_write(A_CTRL, 0);
+      $display("[%0t] restart %0d of the series", $time, n);
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int w = 0; w < 12; w++) begin
+        axi_read64(A_HISTORY + 16'(k * 16'h0800) + 16'(8 * w), word);
+        expect_equal($sformatf("history word %0d of partition %0d after the restarts", w, k), word, kept[k][w]);
+      end
+    end
+  endtask
+
   task automatic run_long_dwell();
     logic [63:0] heavy_word;
     logic [63:0] abandoned [4][4];
@@ -2363,11 +2496,15 @@ module mbt_tb;
       for (int j = 0; j < 4; j++) axi_read64(A_HISTORY + 16'(k * 16'h0800) + 16'(8 * (4 + j)), abandoned[k][j]);
     end
 
-    // Load heavy weights in the restart cell
+    // Load heavy weights in the restart cell, minus elevation in partition 2 and minus azimuth in partition 1
     heavy_word = table_copy[2][4 * cell_of(-1, -1) + 3];
     heavy_word[53:48] = 6'sd31;
     heavy_word[59:54] = -6'sd32;
     write_table_word(2, 4 * cell_of(-1, -1) + 3, heavy_word);
+    heavy_word = table_copy[1][4 * cell_of(-1, -1) + 3];
+    heavy_word[29:24] = 6'sd31;
+    heavy_word[35:30] = -6'sd32;
+    write_table_word(1, 4 * cell_of(-1, -1) + 3, heavy_word);
 
     // Restart with an index burst on port 2, which drives the heavy word's lane sum past 2^35
     axi_write(A_DWELL_LEN, 4400);
@@ -2381,12 +2518,18 @@ module mbt_tb;
     full_scale_dwell[0] = 1'b0;
     start_tracking();
     wait_dwell_start(0);
-    burst_port = 2;
-    burst_first = dwell_start[0] + 8;
-    burst_last = dwell_start[1] - 9;
+    burst_first[2] = dwell_start[0] + 8;
+    burst_last[2] = dwell_start[1] - 9;
     axi_write(A_HIST_SHIFT, 29);
-    axi_write(A_DWELL_LEN, 1024);
-    $display("[%0t] index burst on port 2 from slot %0d to %0d, HIST_SHIFT 29", $time, burst_first, burst_last);
+    $display("[%0t] index burst on port 2 from slot %0d to %0d, HIST_SHIFT 29", $time, burst_first[2],
+             burst_last[2]);
+
+    // Burst on port 1 through dwell 1, which drives the other heavy word's lane sum past 2^36
+    // Each burst period adds 4 * 32768 * 63 to the lane sum, so 8,600 periods end about 3% above 2^36.
+    axi_write(A_DWELL_LEN, 8600);
+    burst_first[1] = dwell_start[1] + 8;
+    burst_last[1] = dwell_start[1] + dwell_len_reg - 9;
+    $display("[%0t] index burst on port 1 from slot %0d to %0d", $time, burst_first[1], burst_last[1]);
     check_dwells(0, 0);
     wait_checks();
     for (int k = 0; k < 4; k++) begin
@@ -2396,9 +2539,18 @@ module mbt_tb;
                      abandoned[k][j]);
       end
     end
-    wait_dwell_slot(1, CHECK_DELAY + 200);
+
+    // Raise the shift once the history of dwell 0 is written
+    wait_dwell_slot(1, 400);
+    axi_write(A_DWELL_LEN, 1024);
+    axi_write(A_HIST_SHIFT, 30);
+    $display("[%0t] HIST_SHIFT 30 for dwell 1", $time);
+    check_dwells(1, 1);
+    wait_checks();
+    wait_dwell_slot(2, CHECK_DELAY + 200);
     wait (!axi_busy);
     expect_errors(4'b0111);
+    restart_series();
   endtask
 
   // Table hold set around the prefetch that follows each update
@@ -2445,6 +2597,7 @@ module mbt_tb;
       zero_dwell[d] = 1'b0;
       full_scale_dwell[d] = 1'b0;
       quiet_dwell[d] = 1'b0;
+      sparse_dwell[d] = 1'b0;
       update_cycles_of[d] = 0;
     end
     #0.01;
