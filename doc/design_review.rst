@@ -69,7 +69,7 @@ First review
      - North-south supply current over the partitions is in neither IR share.
      - high
      - Vertical top-level metal of at least 10 um per rail every 75.6 um over the partition column, and a flat IR run from the ten taps.
-     - the top's whole sign-off run passes ir with the ten taps as sources (top-route-10), the partition's passes at 0.14% (part-signoff-2), and the hand calculation is in the physical design document; the flat IR run of both levels together is not yet made
+     - the top's sign-off ir check passes at 0.24% with the ten taps as sources (top-timing-14), the partition's at 0.12% (part-signoff-3), and ``make check-flat-ir`` reads 13.44 mV at 1.25 times peak against 24 mV for both levels together (checks-final-2, an estimate at the typical corner); the hand calculation is in the physical design document
    * - R11
      - A 200 um spare grid cannot give 150 um reach.
      - high

@@ -623,42 +623,35 @@ Results
 Level        Run           Stage reached WNS        Hold       Over       Router     Cell area
                                                                capacity   markers
 ============ ============= ============= ========== ========== ========== ========== =========
-Partition    part-route-4  views         +0.938 ns  +0.101 ns  0%         0          438,136
+Partition    part-route-5  views         +0.724 ns  +0.140 ns  0%         0          442,443
                                                                                      um²
-Top          top-route-10  views         +0.004 ns  +0.117 ns  3.5%       0          735,202
-                                                                                     um²
+Top          top-route-14  views         +0.285 ns  +0.111 ns  2,789      0          745,718
+                                                               edges                 um²
 ============ ============= ============= ========== ========== ========== ========== =========
 
 The figures are the flow's own after metal fill, on extracted wires read
-back, setup at the slow corner and hold over both corners. Over capacity is
-the share of the die above the adjusted capacity at global route, with free
-tracks left on every edge. Utilization is 51.8% at the partition (51.4% by
-the project's check) and 37.9% of the top's rows.
+back, setup at the slow corner and hold over both corners. Over capacity
+counts the gcell edges above the adjusted capacity at global route, every one
+with free tracks left. Utilization is 52.3% at the partition (51.9% by the
+project's check) and 36.4% of the top's rows. The same layouts came out of the
+build from a clean checkout, whose netlists are identical.
 
-The partition's sign-off run of slack, electrical, clocks, routing and
-antenna on part-route-4 (part-layout-1) passed all five, with 0.993 ns of
-setup slack and 0.079 ns of hold slack.
+The sign-off command read setup +0.770 ns and hold +0.129 ns at the partition,
+and +0.334 ns and +0.107 ns at the top, in every mode (runs part-signoff-3
+and top-timing-14).
 
 Open problems
 -------------
 
-- The top's register read path in ``mbt_regs`` (``op_addr`` to
-  ``ack_rdata``) missed by 1.77 ns at global route before repair in
-  top-route-9, with long wires between the scattered registers and the read
-  multiplexer. Repair closes it, and the top's final setup slack is only
-  4 ps.
-- The strip stays at 35% (681.7 um). Strips at 45% and 55% did not route
+- The strip stays at 35% (691.6 um). Strips at 45% and 55% did not route
   even with TopMetal1 free over the partitions.
 - The SRAM clock leads are 0.15 to 0.5 ns above the plan's 0.9 ns on
   extracted wires, since the tree stage still adds the allowance that the
   unwired final figures suggested.
-- The taps of top-route-10 differ from those in the top's sign-off
-  configuration.
 - The partition's abstract has no antenna values; the top protects its pins
   with diodes instead.
-- No IR run has been made on either level, and the top's DRC, LVS and
-  antenna decks have not been run on top-route-10.
-- The top's 124 sample inputs on the west edge have no port buffer, because
-  no row lies between them and the partitions. The ECO of top-eco-3 still
-  misses setup by 0.075 ns at sign-off and leaves one pin over the
-  capacitance limit.
+- The partition alone cannot meet the kit's global TopMetal1 and TopMetal2
+  density, because the plan gives those layers over the partitions to the
+  top.
+- The taps in the top's sign-off configuration are copied from the flow's
+  tap list of the frozen layout, and must be copied again if the die moves.

@@ -54,4 +54,26 @@ if {$corner eq "slow"} {
     puts -nonewline $channel [join $kept \n]
     close $channel
     puts "flow: wrote $build/mbt_part.lef without its TopMetal1 obstruction"
+
+    # Write the netlist of cells, decap included, for the top's LVS of the partition's inside
+    # The SRAM stays a black box there, so the netlist carries its pin list alone, taken from the kit's netlist.
+    set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+    set sram_cdl $cells/sg13g2_sram/cdl/RM_IHPSG13_1P_256x64_c2_bm_bist.cdl
+    write_cdl -include_fillers -masters [list $cells/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl $sram_cdl] $build/mbt_part.cdl
+    set channel [open $sram_cdl]
+    set header {}
+    foreach line [split [read $channel] \n] {
+        if {[llength $header] && ![string match +* $line]} break
+        if {[llength $header] || [regexp -nocase {^\.subckt\s+RM_IHPSG13_1P_256x64_c2_bm_bist\s} $line]} {
+            lappend header $line
+        }
+    }
+    close $channel
+    if {![llength $header]} {
+        error "no subcircuit RM_IHPSG13_1P_256x64_c2_bm_bist in $sram_cdl"
+    }
+    set channel [open $build/mbt_part.cdl a]
+    puts $channel "\n[join $header \n]\n.ENDS"
+    close $channel
+    puts "flow: wrote $build/mbt_part.cdl with the SRAM as a black box"
 }

@@ -9,71 +9,87 @@ partition `mbt_part`, hardened once and placed four times, and the top
 `mbt_top` with the combiner, filter, steering, AXI4-Lite slave and memory
 BIST. The block holds ten SRAMs.
 
-![Routed block: four partitions in the west column, top logic and its two SRAMs to the east](doc/mbt_top_routed.png)
+![Routed block (top-route-14): four partitions in the west column behind the port buffer rows, top logic and its two SRAMs to the east](doc/mbt_top_routed.png)
 
 ## Status
 
-Nothing is signed off yet: no level has a SIGNOFF PASS.
+Nothing is signed off yet: no level has a SIGNOFF PASS. RTL is frozen at
+commit d0b4705. From there on, RTL changes only for a reason from a report, a
+review or a failing test, and each one is recorded in `runs/`.
+
+`make signoff` was run from a clean checkout at commit a77291a (runs
+part-signoff-3 and top-signoff-2). It built both levels to GDS, with layouts
+identical to part-route-5 and top-route-14, and ran the sign-off command on
+both levels in every mode and corner, then the project's own checks.
 
 Closed:
 
 - the RTL of both levels, the reference model and the top-level testbench,
-  whose twelve runs pass on the RTL and, at the partition, on the
-  synthesized and final netlists from random start states;
+  whose twelve runs pass on the RTL and on the synthesized and final
+  netlists of both levels from random start states;
 - both levels routed and filled at full size with scan chains, clock gates,
-  spares and decap; the partition's whole sign-off passes 26 checks
-  (part-signoff-2), among them slack in every mode and corner, equivalence,
-  LVS, IR and power;
-- the partition outline, derived from the measured cell area for 52%
-  utilization (1,456.6 x 737.5 um, routed utilization 51.4%);
-- coverage at both levels (90% of lines and branches) and the mutant check's
-  control draw at both levels.
+  spares and decap, with their views (GDS, LEF, Liberty per corner,
+  netlists, SPEF, SDC);
+- at the partition, 26 of the sign-off command's checks, among them setup
+  (+0.770 ns) and hold (+0.129 ns) in every mode and corner, equivalence,
+  LVS, IR (0.12%), power, gate-level simulation and coverage;
+- at the top, setup (+0.334 ns) and hold (+0.107 ns) in every mode and
+  corner, electrical (every port buffered, no slew or load miss), clocks,
+  constraints, crossings, equivalence, IR, routing, antenna, power,
+  gate-level simulation and coverage;
+- the mutant check at both levels with the current bench (28 of 30 and 17
+  of 20 at the top, 26 of 30 and 18 of 20 at the partition);
+- the project's own checks on the final layouts and netlists (checks-final-2,
+  on layouts identical to the clean checkout's): utilization, spares, decap,
+  layers, scan shift, reset state, flat timing, flat IR, gate-level bench
+  and synchronous reset;
+- the outlines of both levels, derived in the specification from the
+  measured cell area.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- the mutant check's all-modules draw reaches 21 of 30 at the partition and
-  25 of 30 at the top (bar 26); eight of the partition's survivors sit in the
-  BIST engines' failure paths, which no port can reach with a working SRAM;
 - the partition's DRC fails only the global TopMetal1 and TopMetal2 density,
-  layers that the plan gives to the top over the partitions; the top's LVS
-  and levels checks wait on that;
-- the top's whole sign-off (build/signoff/mbt_top on top-route-10) passes
-  the function, logic, clock, constraint, power, IR, routing and gate-level
-  checks, and fails setup by 0.223 ns on the synchronous reset copy into the
-  register file's read data and electrical on six drivers and 135 unbuffered
-  ports; the scripted ECO stage (`make eco`) takes setup to -0.075 ns and
-  the capacitance misses to one pin (top-eco-3), and the west sample ports
-  have no rows within reach for a port buffer;
-- spare reach is 191.8 um in the partition and 297.1 um in the top against
-  150 um;
-- flat timing across the hierarchy and the flat IR run of both levels
-  together have not yet run on the final top, and the top's DRC result was
-  not read before this commit.
+  layers that the plan gives to the top over the partitions, so the limit
+  cannot hold on the partition alone; this item is a limit that misstates
+  the requirements;
+- the top's levels check, and its LVS of the partition's inside, wait on a
+  partition run that passes whole, which the density rows above prevent;
+  the top now gives the partition's cell netlist for that LVS, and the first
+  run with it had not finished at this commit;
+- the top's DRC in the clean-checkout run had not finished at this commit,
+  so its result is not read, and the top's figures are not yet recorded.
 
-RTL freeze is not declared yet.
+The bench, gate-level, coverage and mutant figures above come from runs with
+the current bench (bench-top-2, bench-part-2) on the same netlists, because
+the clean checkout's commit held the bench before its stuck-cell steps. The
+flat IR figure is an estimate: it uses typical-corner power from a zero-delay
+run, and the partitions' SRAMs are nearly idle in the bench's peak window.
 
 ## Targets and results
 
-Figures come from the runs named (runs/runs.csv), on the commit given.
+Figures come from the runs named (`runs/runs.csv`), on the commit given.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Partition setup slack, slow corner, sign-off | 0 ns or better | +0.993 ns | part-signoff-2 | 29e3957 |
-| Partition hold slack, fast corner, sign-off | 0 ns or better | +0.079 ns | part-signoff-2 | 29e3957 |
-| Partition static IR at the workload | 0.5% | 0.14% (1.68 mV at 26.08 mW) | part-signoff-2 | 29e3957 |
-| Partition utilization, routed | 52% +- 2 | 51.4% | part-route-4 | 29e3957 |
-| Partition DRC, LVS | clean | LVS clean, DRC 2 density markers (TopMetal1, TopMetal2) | part-signoff-2 | 29e3957 |
-| Top setup slack, slow corner, sign-off | 0 ns or better | -0.223 ns (flow figure after ECO +0.004 ns) | top-route-10, whole run | 29e3957 |
-| Top static IR, ten taps, at the workload | 1.1% | 0.75% (8.95 mV on VSS, 0.69% on VDD) | top-route-10, whole run | 29e3957 |
-| Latency, west to east | 10 cycles | 9 | bench, test=workload | de634af |
-| Combined sample interval | 4 cycles | 4 | bench, test=workload | de634af |
-| Update after a dwell | 1,000 cycles | 419 | bench, test=workload | de634af |
-| Mutants, top | 26 of 30, 14 of 20 | 25, passes | top whole run | 29e3957 |
-| Mutants, partition | 26 of 30, 14 of 20 | 21, 14 | part-signoff-2 | 29e3957 |
-| Partition cells, synthesized | 17,000 planned | 20,733 (N_LANES 4) | part-signoff-2 | 29e3957 |
-| Top cells, synthesized, partitions as boxes | 15,000 planned | 30,370 | top-synth-1 | 4444cea |
-| Die, partition | | 1,456.6 x 737.5 um | part-route-4 | 29e3957 |
-| Die, block | 1,700 x 2,740 um planned | 2,167.0 x 3,043.3 um | top-route-10 | 29e3957 |
+| Partition setup slack, slow corner, sign-off | 0 ns or better | +0.770 ns | part-signoff-3 | a77291a |
+| Partition hold slack, fast corner, sign-off | 0 ns or better | +0.129 ns | part-signoff-3 | a77291a |
+| Partition static IR at the workload | 0.5% | 0.12% (1.40 mV at 26.13 mW) | part-signoff-3 | a77291a |
+| Partition utilization, routed | 52% +- 2 | 51.9% (flow 52.3%) | part-route-5 | a77291a |
+| Partition DRC, LVS | clean | LVS clean, DRC 2 density markers (TopMetal1, TopMetal2) | part-signoff-3 | a77291a |
+| Top setup slack, slow corner, sign-off | 0 ns or better | +0.334 ns | top-signoff-2 | a77291a |
+| Top hold slack, fast corner, sign-off | 0 ns or better | +0.107 ns | top-signoff-2 | a77291a |
+| Top static IR, ten taps, at the workload | 1.1% | 0.24% (2.86 mV) | top-timing-14 | a77291a |
+| Flat IR, both levels, 1.25 x peak (estimate, typical corner) | 2% (24 mV) | 1.12% (13.44 mV on VSS) | checks-final-2 | a77291a |
+| Flat timing, both levels, every mode | 0 ns or better | setup +0.285 ns, hold +0.111 ns | checks-final-2 | a77291a |
+| Latency, west to east | 10 cycles | 9 | bench, test=workload | d0b4705 |
+| Combined sample interval | 4 cycles | 4 | bench, test=workload | d0b4705 |
+| Update after a dwell | 1,000 cycles | 417 | bench, test=workload | d0b4705 |
+| Mutants, top | 26 of 30, 14 of 20 | 28, 17 | bench-top-2 | 47cda22 |
+| Mutants, partition | 26 of 30, 14 of 20 | 26, 18 | bench-part-2 | 47cda22 |
+| Spare reach | 150 um | 102.5 um (partition), 102.4 um (top) | part-route-5, top-route-14 | a77291a |
+| Partition cells, synthesized | 17,000 planned | 20,733 (N_LANES 4) | part-signoff-3 | a77291a |
+| Die, partition | | 1,456.6 x 737.5 um | part-route-5 | a77291a |
+| Die, block | 1,700 x 2,740 um planned | 2,212.6 x 3,043.3 um | top-route-14 | a77291a |
 
 ## Documents
 
@@ -99,3 +115,10 @@ and KLayout are used for the testbench builds and pictures.
 `.ci/run` installs what the checks need and runs it. `make` builds both
 levels from the committed files into `build/`; the runs table is in
 `runs/runs.csv`.
+
+`make signoff` builds both levels from the committed files to GDS, runs the
+sign-off command whole on the partition and then on the top, and then the
+project's own checks (`doc/checks.rst`). It runs outside CI and takes about
+three hours with 8 threads, most of it in the top's DRC. `make eco` keeps a
+scripted ECO stage for the routed top, which reads the sign-off parasitics;
+the frozen layout needs none.
