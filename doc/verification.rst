@@ -431,41 +431,40 @@ known.
 Mutants
 ~~~~~~~
 
-The sign-off command's mutant check was run with ``--only bench,mutants`` on
-the block into ``build/so/mut_3`` and on the partition, in place as
-``dut.u_part0``, into ``build/so/part_mut_3``. Both runs used the bench of this
-page and the RTL at commit d0b4705, with the partitions' reset release
-registers, the registered slope and the registered read multiplexer. The runs before them, in
-``build/signoff/mbt_top`` and ``build/signoff/mbt_part``, used the bench
-without the added steps listed below. The draw comes from the text of
-the RTL's expressions, so both pairs of runs drew the same mutants, except
-where a proof finished in one run but not in the other and the mutant was
-replaced.
+The sign-off command's mutant check was run with ``--only
+design,bench,coverage,mutants`` on the block into ``build/so/bench_top3`` and on
+the partition, in place as ``dut.u_part0``, into ``build/so/bench_part3``, with
+the bench of this page and the RTL at commit d0b4705 (runs bench-top-3 and
+bench-part-3). The draw comes from the text of the RTL's expressions, so the
+runs before them drew the same mutants, except where a proof finished in one
+run but not in the other and the mutant was replaced.
 
-========= ============= =================== =================== ====
-Level     Draw          Before              Now                 Bar
-========= ============= =================== =================== ====
-block     all modules   25 of 30            28 of 30            26
-block     control logic 17 of 20            17 of 20            14
-partition all modules   21 of 30            26 of 30            26
-partition control logic 14 of 20            18 of 20            14
-========= ============= =================== =================== ====
+========= ============= ============== ============== ============== ====
+Level     Draw          Older bench    Stuck cells    This bench     Bar
+========= ============= ============== ============== ============== ====
+block     all modules   25 of 30       28 of 30       26 of 30       26
+block     control logic 17 of 20       17 of 20       17 of 20       14
+partition all modules   21 of 30       26 of 30       23 of 30       26
+partition control logic 14 of 20       18 of 20       14 of 20       14
+========= ============= ============== ============== ============== ====
 
-Both checks meet their bars. In both runs the command marked the check failed
-only because the pending list still held its row (``mbt_top:mutants`` and
-``mbt_part:mutants``), which no longer matched a failure. The sign-off command takes at most
-twelve runs, so each new test is a step of an existing run:
+The block meets both bars, and the partition meets the control bar and
+misses the other by three. The middle column is a bench that bound a
+stuck-cell module into the kit's SRAM models (bench-top-2 and bench-part-2).
+Those steps caught every survivor that changes only a BIST engine's failure
+path, but the sign-off command's design check refuses a bench that reaches
+inside the design (``bench/inside``, seen in CI at commit 75295c1), so they
+were taken out. A failing SRAM without a reach inside the design needs a
+fault-capable SRAM model of the project's own that reads its fault from a
+package of the bench; none is written yet. The sign-off command takes at most
+twelve runs, so each added test is a step of an existing run:
 
 =================== ==================================================== ==============================================
-Run                 Added step                                           Survivors of ``build/signoff`` it catches
+Run                 Added step                                           Survivors it catches
 =================== ==================================================== ==============================================
-``bist_stopped``    Four more BIST runs follow the first, each with one  Write enable of the history or table march
-                    stuck cell (next table), and ``BIST_STATUS`` must    held high or inverted (a write-through read
-                    name exactly that SRAM and word. Word 0 of every     returns the expected value and hides every
-                    phase table is also given a nonzero value before     failure), failure address and ``fail`` path
-                    the first run, so that the check that BIST clears    of both partition marches, ``done`` of the
-                    it reads a word that was not 0 already. No           beam state march (its ``fail`` then stays set
-                    survivor failed on that alone.                       into the next run)
+``bist_stopped``    Word 0 of every phase table holds a nonzero value    none by itself
+                    before BIST, so that the check that BIST clears it
+                    reads a word that was not 0 already.
 ``bist_tracking``   Dwell 1 after BIST carries four quiet periods and    Bit 3 of a partition's lane sum inverted
                     zeros elsewhere, with a phase that puts signal in
                     both parts, so the monopulse shift is small and the
@@ -486,48 +485,22 @@ The burst at ``HIST_SHIFT`` 29 and the one at 30 need two dwells, because the
 mask of bit 35 with the constant 7 inverted differs only at a shift of 29, and
 the mask of bit 36 with the cut sum only at 30 or 31. The restarts are stepped
 because a partition's first dwell start can fall on the last sample of a
-period, and then no sample lies between the start and the period end. The
-single restart of the earlier run did not catch the ``in_dwell`` mutant.
+period, and then no sample lies between the start and the period end.
 
-The stuck cell is made by a module that the bench binds into both SRAM macro
-models, ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and ``_256x48_``. While the bench
-arms it, it overwrites one bit of one word in the model's array on every
-falling clock edge. A plain read then returns the stuck value and a
-write-through read returns the written data, as a real cell would. The module
-takes its SRAM number from the macro's instance path, whose names the
-netlists keep, so the same runs work at gate level. The fault is armed from
-the BIST start to the end of the run only, so the SRAMs read clean again
-afterwards. The expected status follows ``BIST_STATUS`` in the interface
-specification: done set, running clear, the fail bit of that SRAM alone, its
-SRAM number and the word's address.
+All twelve runs pass in Verilator with this bench. The gate-level check of
+the sign-off command ran with the stuck-cell bench (bench-top-2 and
+bench-part-2, 24 of 24 each) and not again with this one, which only lacks
+its fault steps. In the bench check of bench-top-2 the twelve runs took
+37.2 s together on a machine with a load average near 19, so the 40 s budget
+has little margin on a loaded machine.
 
-======== ======= ===== ===== ===============
-SRAM     Word    Bit   Stuck Expected status
-======== ======= ===== ===== ===============
-1        0x5A    13    1     0x005A_1009
-0        0xC3    40    0     0x00C3_0005
-8        0x6B    21    1     0x006B_8401
-7        0x47    2     0     0x0047_7201
-======== ======= ===== ===== ===============
+The survivors of the block's draw are ``corr_q`` and ``mem_ack`` below, the
+report alignment counter ``age`` of the dwell control never reset (proved
+equivalent in one earlier run, undecided in bench-top-3), and the beam state
+march's ``done`` with ``!busy`` stuck at 0, which shows only after a failing
+run.
 
-Only one SRAM fails in each run. The interface specification names the
-lowest failing SRAM number as the first failure, which no run checks with two
-failing SRAMs. The fault module writes into the kit model's internal array
-(``i_SRAM_1P_behavioral_bm_bist.memory``), so a change of the kit's SRAM
-model can break these steps.
-
-Each mutant of the last column was seen to fail its step, run one at a time
-against the mutated netlists in ``build/signoff`` with the bench of this page.
-All twelve runs passed in the four-state simulator (``make sim-rtl``), and
-``bist_stopped``, ``bist_tracking`` and ``long_dwell`` passed on the
-synthesized netlists of both levels in ``build/signoff``, from a random start
-and from all ones. The gate-level check of the sign-off command was not run
-with this bench. In the bench check of ``build/so/mut_3`` the twelve runs took
-37.2 s together on a machine with a load average near 19, ``long_dwell`` the
-longest at 9.4 s, and 28.5 s in ``build/so/part_mut_3``. The 40 s budget
-therefore has little margin on a loaded machine.
-
-The survivors of ``build/so/mut_3`` stay for these reasons:
+The survivors ``corr_q`` and ``mem_ack`` stay for these reasons:
 
 ========================================= ==================================================
 Survivor                                  Reason
@@ -542,8 +515,6 @@ BIST run                                   entry one or two cycles sooner. The a
                                            specification gives no exact response time.
 ========================================= ==================================================
 
-The report alignment counter ``age`` of the dwell control, never reset, was a
-survivor in ``build/signoff`` and was proved equivalent in ``build/so/mut_3``.
 The control draw keeps three survivors. The ``publish_wait`` condition of the
 BIST release only matters for a run shorter than the 32-cycle status gap. A
 ``req_wdata`` that follows ``s_axi_wdata`` after acceptance was not caught even
@@ -552,7 +523,13 @@ file has taken the data before the next ``aclk`` edge. The rounding constant of
 a multiply-subtract differs only when the product's low 16 bits are exactly
 0x8000, which no filter step reached.
 
-The survivors of ``build/so/part_mut_3`` stay for these reasons:
+The partition's draw keeps seven survivors. Three of them (the history
+march's write enable stuck at 1, the table march's write enable inverted at a
+start, and a bit of the history march's failure address stuck at 0), and four
+of the control draw (the march's write enable condition, its failure address
+condition in both marches, and the history march's write enable), change only
+what a BIST run does or reports when an SRAM fails, which no step of this
+bench causes. The others stay for these reasons:
 
 =================================================== ==============================================
 Survivor                                            Reason

@@ -62,3 +62,7 @@ bench-top-2,mbt_top,bench,,,,,,,,bench gatesim coverage mutants with the stuck-c
 bench-part-2,mbt_part,bench,,,,,,,,bench gatesim coverage mutants with the stuck-cell bench at 47cda22 on part-route-5: all pass; mutants 26/30 and 18/20
 part-record-2,mbt_part,sign-off,0.770,0.00,0.129,,,442443,,bench size structure placement routing slack power with --record on part-route-5: figures renewed in runs/signoff.csv
 checks-final-2,both,final,0.285,0.00,0.111,,,,,own checks on part-route-5 and top-route-14: all ten pass; flat IR 13.44 mV at 1.25 x peak (limit 24 mV); spare reach 102.5 and 102.4 um
+lvs-top-1,mbt_top,sign-off,,,,,,,,lvs with the partition's cell netlist given: stopped on the SRAM subcircuit missing from that netlist
+lvs-top-2,mbt_top,sign-off,,,,,,,,lvs with the SRAM as a black box in the partition's netlist: Magic had not finished extracting the partition after 60 minutes; netlist taken out of the configuration again
+bench-top-3,mbt_top,bench,,,,,,,,design bench coverage mutants with the stuck-cell steps taken out (design check refused the bind): all pass; mutants 26/30 and 17/20
+bench-part-3,mbt_part,bench,,,,,,,,design bench coverage mutants with the stuck-cell steps taken out: mutants 23/30 (bar 26) and 14/20; BIST failure paths untested

@@ -91,10 +91,27 @@ Lines of checks-final-2::
 The flat IR drop fell from 14.24 mV (checks-final-1, top-route-10) to
 13.44 mV once the top's stripes sat on the partitions' centre lines.
 
+The stuck-cell steps of bench-top-2 and bench-part-2 bound a module into the
+kit's SRAM models. The CI run of commit 75295c1 then failed the design check
+(``fail bench/inside: 2 places where the bench reaches inside the design:
+tb/mbt_tb.sv:55 bind RM_IHPSG13_1P_256x64_c2_bm_bist, ...``), so those steps
+were taken out and the checks run again (bench-top-3: design, bench, coverage
+and mutants pass, 26 of 30; bench-part-3: 23 of 30, below the bar of 26).
+
 The top's LVS named the partition's inside as unchecked, because no partition
 run passes DRC. The partition's views now include its cell netlist
 (``mbt_part.cdl``, written by the router from the final layout, decap
 included, with the SRAM as a black box), which the top's configuration gives
 as the partition's netlist. A first run of the top's LVS with it
-(``build/so/lvs_top``) stopped on the SRAM subcircuit, which the netlist then
-lacked; the second (``build/so/lvs_top2``) had not finished at this commit.
+(lvs-top-1) stopped on the SRAM subcircuit, which the netlist then lacked. In
+the second (lvs-top-2) Magic had not finished extracting the partition after
+60 minutes, so the configuration no longer gives the netlist, and the view
+stays for a later run with more patience.
+
+The top's DRC was still running at this commit, after more than two hours.
+Its main deck had finished (3,335 s) and listed 8,192 ``metal1_pin_Offgrid``
+markers, all inside the outlines of the eight partition SRAMs (the kit's
+view), and 100 fill spacing markers (``M2Fil.c`` to ``M5Fil.c``) and 3
+``M5.e`` markers at the partitions' edges, where the top's wires and vias
+reach the partitions' pins and meet the partitions' own fill and metal.
+Those rows stand in the pending list.

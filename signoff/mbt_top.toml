@@ -32,7 +32,6 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "mbt_part"
 lef = "$build/mbt_part/mbt_part.lef"
 gds = "$build/mbt_part/final.gds"
-netlist = "$build/mbt_part/mbt_part.cdl"
 lib = { slow = "$build/mbt_part/mbt_part_slow.lib", fast = "$build/mbt_part/mbt_part_fast.lib", typical = "$build/mbt_part/mbt_part_typical.lib" }
 
 [[mode]]

@@ -1,69 +1,6 @@
 // Tracker top-level testbench
 `timescale 1ns/1ps
 
-// SRAM fault under test, set by the bench
-// sram is the SRAM number of the interface (0 to 9), -1 while no fault is armed.
-package mbt_fault_pkg;
-  int sram = -1;
-  int address = 0;
-  int bit_index = 0;
-  bit value = 1'b0;
-endpackage
-
-// Stuck cell in one SRAM macro
-// The cell is overwritten in the macro model's array on every falling clock edge while armed, so a plain read
-// returns the stuck value and a write-through read returns the written data, as a real cell would. The SRAM
-// number comes from the instance path, whose names the netlists keep.
-module mbt_sram_fault (
-  input logic A_CLK,
-  input logic A_BIST_CLK,
-  input logic A_BIST_EN
-);
-
-  int number = -1;
-
-  function automatic bit path_has(string path, string part);
-    for (int i = 0; i + part.len() <= path.len(); i++) begin
-      if (path.substr(i, i + part.len() - 1) == part) return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
-  function automatic int number_of(string path);
-    if (path_has(path, "u_beam_state")) return 8;
-    if (path_has(path, "u_inertial")) return 9;
-    for (int k = 0; k < 4; k++) begin
-      if (path_has(path, $sformatf("u_part%0d", k))) begin
-        if (path_has(path, "u_table")) return 2 * k;
-        if (path_has(path, "u_history_sram")) return 2 * k + 1;
-      end
-    end
-    return -1;
-  endfunction
-
-  initial number = number_of($sformatf("%m"));
-
-  wire clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
-
-  always @(negedge clock) begin
-    if (number >= 0 && mbt_fault_pkg::sram == number)
-      i_SRAM_1P_behavioral_bm_bist.memory[mbt_fault_pkg::address][mbt_fault_pkg::bit_index] = mbt_fault_pkg::value;
-  end
-
-endmodule
-
-bind RM_IHPSG13_1P_256x64_c2_bm_bist mbt_sram_fault u_fault (
-  .A_CLK      (A_CLK),
-  .A_BIST_CLK (A_BIST_CLK),
-  .A_BIST_EN  (A_BIST_EN)
-);
-
-bind RM_IHPSG13_1P_256x48_c2_bm_bist mbt_sram_fault u_fault (
-  .A_CLK      (A_CLK),
-  .A_BIST_CLK (A_BIST_CLK),
-  .A_BIST_EN  (A_BIST_EN)
-);
-
 module mbt_tb;
   import mbt_model_pkg::*;
 
@@ -2282,25 +2219,6 @@ module mbt_tb;
     expect_errors(4'b0000);
   endtask
 
-  // BIST run with one stuck cell, whose result the status must name
-  task automatic bist_with_fault(int sram, int address, int bit_index, bit value);
-    logic [31:0] status;
-    logic [31:0] expected;
-
-    mbt_fault_pkg::address = address;
-    mbt_fault_pkg::bit_index = bit_index;
-    mbt_fault_pkg::value = value;
-    mbt_fault_pkg::sram = sram;
-    $display("[%0t] BIST with bit %0d of SRAM %0d word %0d stuck at %0d", $time, bit_index, sram, address, value);
-    tap_bist_start();
-    tap_bist_status(status);
-    expect_equal("BIST_STATUS while the run with a fault starts", status[1:0], 2'b10);
-    wait_bist(status);
-    mbt_fault_pkg::sram = -1;
-    expected = {8'd0, 8'(address), 4'(sram), 10'(1 << sram), 1'b0, 1'b1};
-    expect_equal($sformatf("BIST_STATUS with a stuck cell in SRAM %0d", sram), status, expected);
-  endtask
-
   task automatic run_bist_stopped();
     logic [31:0] status;
     logic [31:0] value;
@@ -2337,11 +2255,6 @@ module mbt_tb;
     expect_equal("CTRL.TRACK after BIST", value[0], 1'b0);
     check_srams_cleared();
 
-    // One stuck cell per run, so that the first failure is never in doubt
-    bist_with_fault(1, 8'h5A, 13, 1'b1);
-    bist_with_fault(0, 8'hC3, 40, 1'b0);
-    bist_with_fault(8, 8'h6B, 21, 1'b1);
-    bist_with_fault(7, 8'h47, 2, 1'b0);
     errors_dont_care = 4'b1111;
     expect_errors(4'b0000);
   endtask

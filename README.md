@@ -37,8 +37,8 @@ Closed:
   corner, electrical (every port buffered, no slew or load miss), clocks,
   constraints, crossings, equivalence, IR, routing, antenna, power,
   gate-level simulation and coverage;
-- the mutant check at both levels with the current bench (28 of 30 and 17
-  of 20 at the top, 26 of 30 and 18 of 20 at the partition);
+- the mutant check at the top (26 of 30 and 17 of 20, bench-top-3) and the
+  partition's control draw (14 of 20);
 - the project's own checks on the final layouts and netlists (checks-final-2,
   on layouts identical to the clean checkout's): utilization, spares, decap,
   layers, scan shift, reset state, flat timing, flat IR, gate-level bench
@@ -56,12 +56,20 @@ Open, each listed with its figure in `signoff/pending`:
   partition run that passes whole, which the density rows above prevent;
   the top now gives the partition's cell netlist for that LVS, and the first
   run with it had not finished at this commit;
-- the top's DRC in the clean-checkout run had not finished at this commit,
-  so its result is not read, and the top's figures are not yet recorded.
+- the partition's mutant check catches 23 of 30 over all modules (bar 26,
+  bench-part-3): its survivors change only the BIST engines' failure paths,
+  which need a failing SRAM, and stuck-cell steps bound into the kit's SRAM
+  models were taken out because the sign-off command refuses a bench that
+  reaches inside the design;
+- the top's DRC in the clean-checkout run had not finished at this commit.
+  Its main deck listed 8,192 off-grid Metal1 pin markers, all inside the
+  kit's SRAMs within the partitions (a row starting 'tool:'), and 103 fill
+  and Metal5 spacing markers where the top's wires reach the partitions' pins
+  and meet the partitions' own fill. The top's figures are not yet recorded.
 
-The bench, gate-level, coverage and mutant figures above come from runs with
-the current bench (bench-top-2, bench-part-2) on the same netlists, because
-the clean checkout's commit held the bench before its stuck-cell steps. The
+The mutant figures come from runs with the current bench (bench-top-3,
+bench-part-3) on the same RTL, because the clean checkout's commit held an
+older bench. The
 flat IR figure is an estimate: it uses typical-corner power from a zero-delay
 run, and the partitions' SRAMs are nearly idle in the bench's peak window.
 
@@ -84,8 +92,8 @@ Figures come from the runs named (`runs/runs.csv`), on the commit given.
 | Latency, west to east | 10 cycles | 9 | bench, test=workload | d0b4705 |
 | Combined sample interval | 4 cycles | 4 | bench, test=workload | d0b4705 |
 | Update after a dwell | 1,000 cycles | 417 | bench, test=workload | d0b4705 |
-| Mutants, top | 26 of 30, 14 of 20 | 28, 17 | bench-top-2 | 47cda22 |
-| Mutants, partition | 26 of 30, 14 of 20 | 26, 18 | bench-part-2 | 47cda22 |
+| Mutants, top | 26 of 30, 14 of 20 | 26, 17 | bench-top-3 | this commit's bench |
+| Mutants, partition | 26 of 30, 14 of 20 | 23, 14 | bench-part-3 | this commit's bench |
 | Spare reach | 150 um | 102.5 um (partition), 102.4 um (top) | part-route-5, top-route-14 | a77291a |
 | Partition cells, synthesized | 17,000 planned | 20,733 (N_LANES 4) | part-signoff-3 | a77291a |
 | Die, partition | | 1,456.6 x 737.5 um | part-route-5 | a77291a |
