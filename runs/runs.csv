@@ -57,7 +57,7 @@ top-route-13,mbt_top,detailed route,,,,,8,,,register read stage in RTL; 8 shorts
 top-route-14,mbt_top,final,0.285,0.00,0.111,2789 edges,0,745718,164835,stripes on the partitions' centre lines; core widened off the east stripe; cap margin 35%; die 2212.6 x 3043.3 um
 top-timing-14,mbt_top,final,0.334,0.00,0.107,,,,,sign-off slack electrical clocks antenna of top-route-14: setup hold electrical antenna pass
 part-signoff-3,mbt_part,sign-off,0.770,0.00,0.129,0,2,442443,25676,make signoff from a clean checkout at a77291a: 26 checks pass; drc TM1.c and TM2.c only; mutants 21/30 with the older bench; record moved (renewed by part-record-2); IR 0.117% at 26.13 mW
-top-signoff-2,mbt_top,sign-off,0.334,0.00,0.107,,,745718,,make signoff from a clean checkout at a77291a: slack electrical clocks equiv gatesim ir power routing pass; lvs inside/mbt_part open; mutants pass but a stale pending row; drc unread at commit
+top-signoff-2,mbt_top,sign-off,0.334,0.00,0.107,,8295,745718,,make signoff from a clean checkout at a77291a: slack electrical clocks equiv gatesim ir power routing pass; lvs inside/mbt_part open; mutants pass but a stale pending row; killed by the out-of-memory killer during drc (main deck 8295 markers: 8192 off-grid pins in the kit's SRAMs and 103 spacing); drc record levels not judged
 bench-top-2,mbt_top,bench,,,,,,,,bench gatesim coverage mutants with the stuck-cell bench at 47cda22 on top-route-14: all pass; mutants 28/30 and 17/20
 bench-part-2,mbt_part,bench,,,,,,,,bench gatesim coverage mutants with the stuck-cell bench at 47cda22 on part-route-5: all pass; mutants 26/30 and 18/20
 part-record-2,mbt_part,sign-off,0.770,0.00,0.129,,,442443,,bench size structure placement routing slack power with --record on part-route-5: figures renewed in runs/signoff.csv

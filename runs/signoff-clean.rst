@@ -108,10 +108,18 @@ the second (lvs-top-2) Magic had not finished extracting the partition after
 60 minutes, so the configuration no longer gives the netlist, and the view
 stays for a later run with more patience.
 
-The top's DRC was still running at this commit, after more than two hours.
-Its main deck had finished (3,335 s) and listed 8,192 ``metal1_pin_Offgrid``
+The top's run did not finish. The kernel's out-of-memory killer stopped one
+DRC deck (``extra0``) at about 15:09 and the sign-off process itself at about
+16:50, while other runs of the sign-off command (the LVS runs above and the
+bench and mutant runs) shared the machine's 48 GB with it. The checks
+reported above had finished by then; drc, record and levels were never
+judged. The DRC decks that had finished wrote their markers: the main deck
+(3,335 s) listed 8,192 ``metal1_pin_Offgrid``
 markers, all inside the outlines of the eight partition SRAMs (the kit's
 view), and 100 fill spacing markers (``M2Fil.c`` to ``M5Fil.c``) and 3
 ``M5.e`` markers at the partitions' edges, where the top's wires and vias
 reach the partitions' pins and meet the partitions' own fill and metal.
-Those rows stand in the pending list.
+The front-end, wells, density and extra decks 1, 2, 4 and 5 listed none;
+deck 0 was killed and deck 3 was stopped unfinished. Those rows stand in the
+pending list. ``make signoff`` ended with exit 2, after the own checks, all of
+which passed in that run (the same figures as checks-final-2).

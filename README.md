@@ -20,7 +20,11 @@ review or a failing test, and each one is recorded in `runs/`.
 `make signoff` was run from a clean checkout at commit a77291a (runs
 part-signoff-3 and top-signoff-2). It built both levels to GDS, with layouts
 identical to part-route-5 and top-route-14, and ran the sign-off command on
-both levels in every mode and corner, then the project's own checks.
+both levels in every mode and corner, then the project's own checks, which
+all passed. The top's run did not finish: the kernel's out-of-memory killer
+stopped it during its DRC, while other sign-off runs shared the machine, so
+the top's DRC, record and levels checks were not judged in it. A whole top
+run alone on the machine is the next step.
 
 Closed:
 
@@ -54,23 +58,22 @@ Open, each listed with its figure in `signoff/pending`:
   the requirements;
 - the top's levels check, and its LVS of the partition's inside, wait on a
   partition run that passes whole, which the density rows above prevent;
-  the top now gives the partition's cell netlist for that LVS, and the first
-  run with it had not finished at this commit;
+  a top LVS run given the partition's cell netlist instead did not finish
+  extracting the partition within an hour (lvs-top-2);
 - the partition's mutant check catches 23 of 30 over all modules (bar 26,
   bench-part-3): its survivors change only the BIST engines' failure paths,
   which need a failing SRAM, and stuck-cell steps bound into the kit's SRAM
   models were taken out because the sign-off command refuses a bench that
   reaches inside the design;
-- the top's DRC in the clean-checkout run had not finished at this commit.
-  Its main deck listed 8,192 off-grid Metal1 pin markers, all inside the
+- the top's DRC was not judged to its end in the clean-checkout run. Its
+  main deck listed 8,192 off-grid Metal1 pin markers, all inside the
   kit's SRAMs within the partitions (a row starting 'tool:'), and 103 fill
   and Metal5 spacing markers where the top's wires reach the partitions' pins
   and meet the partitions' own fill. The top's figures are not yet recorded.
 
 The mutant figures come from runs with the current bench (bench-top-3,
 bench-part-3) on the same RTL, because the clean checkout's commit held an
-older bench. The
-flat IR figure is an estimate: it uses typical-corner power from a zero-delay
+older bench. The flat IR figure is an estimate: it uses typical-corner power from a zero-delay
 run, and the partitions' SRAMs are nearly idle in the bench's peak window.
 
 ## Targets and results
