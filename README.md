@@ -123,7 +123,8 @@ and KLayout are used for the testbench builds and pictures.
 
     make ci
 
-`.ci/run` installs what the checks need and runs it. `make` builds both
+`.ci/run` installs what the checks need and runs it. A run in a fresh clone
+of commit db267c0, with an empty home folder, passed all six steps. `make` builds both
 levels from the committed files into `build/`; the runs table is in
 `runs/runs.csv`.
 
