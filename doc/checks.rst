@@ -440,10 +440,10 @@ routes passes, so that a check that always fails is seen as well as one that
 always passes.
 
 The copies are made from the layouts under check. A final layout already holds
-the flow's spares and decap, so the helper scripts rename the flow's spares
+the flow's spares and decap, so the damage scripts rename the flow's spares
 (``flow_spare_*``) and turn its decap into fill cells of the same width before
 they add their own, and a routed net takes the added wire as one more piece of
-its route. Only what the helpers add is then judged. Without this, on the
+its route. Only what the damage scripts add is then judged. Without this, on the
 final layouts the sound spare clusters failed on the flow's own spares, the
 case with 75% of added decap passed on top of the flow's own decap, and no wire
 was added to the routed nets, so the TopMetal1 case passed. The flat IR case
