@@ -11,7 +11,19 @@ read_db $build/5_2_eco.odb
 set_wire_model
 
 # Fill the metal layers to their density rules
-density_fill -rules $build/fill.json
+# A level with a fill keep-out fills only inside its die shrunk by that margin. A partition's neighbours at the top
+# route up to its outline, and its own fill there stood 0.21 to 0.34 um from the top's wires, against the kit's
+# 0.42 um between fill and metal (top-signoff-2: M2Fil.c to M5Fil.c and M5.e along the partitions' edges).
+if {[info exists fill_keepout]} {
+    set die [[ord::get_db_block] getDieArea]
+    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+    set fill_area [list [expr {[$die xMin] / double($unit) + $fill_keepout}] [expr {[$die yMin] / double($unit) + $fill_keepout}] \
+        [expr {[$die xMax] / double($unit) - $fill_keepout}] [expr {[$die yMax] / double($unit) - $fill_keepout}]]
+    puts "flow: fill inside $fill_area, $fill_keepout um from the die's edges"
+    density_fill -rules $build/fill.json -area $fill_area
+} else {
+    density_fill -rules $build/fill.json
+}
 
 # Save the layout and its netlist before extraction
 save_stage final
