@@ -2,7 +2,7 @@
 
 CI_OUT := build/ci
 CI_JOBS ?= 8
-CI_STEPS := ci-bench-part ci-bench-top ci-layout ci-eq ci-early ci-floorplan
+CI_STEPS := ci-sram-model ci-bench-part ci-bench-top ci-layout ci-eq ci-early ci-floorplan
 
 .PHONY: ci $(CI_STEPS)
 
@@ -33,3 +33,5 @@ ci-eq: eq-part
 ci-early: signoff-early
 
 ci-floorplan: check-floorplan
+
+ci-sram-model: sram-model

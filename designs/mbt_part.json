@@ -49,6 +49,7 @@
       "rtl/top/mbt_tap.sv",
       "rtl/top/mbt_top.sv",
       "model/mbt_model_pkg.sv",
+      "tb/mbt_fault_pkg.sv",
       "tb/mbt_tb.sv"
     ],
     "inc": [],

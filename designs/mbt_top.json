@@ -71,6 +71,7 @@
     "top": "mbt_tb",
     "files": [
       "model/mbt_model_pkg.sv",
+      "tb/mbt_fault_pkg.sv",
       "tb/mbt_tb.sv"
     ],
     "inc": [],

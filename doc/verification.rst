@@ -169,10 +169,22 @@ Runs
 ----
 
 Runs are selected with ``+test=NAME``. ``make -f tests/tests.mk
-sim-verilator`` builds the bench with the SRAM behavioural models of the kit
-(with ``-DFUNCTIONAL``, read from the PDK and never copied) and with
-assertions on, so the SRAM wrappers' own check of ``A_BIST_EN`` runs too, and
-then runs all twelve. ``sim-rtl`` runs them in the four-state simulator, whose
+sim-verilator`` builds the bench with the project's SRAM models
+(``tb/sram/mbt_sram_models.sv``) and with assertions on, so the SRAM
+wrappers' own check of ``A_BIST_EN`` runs too, and then runs all twelve. The
+sign-off configurations name the same models for both SRAM macros.
+
+The SRAM models behave as the kit's behavioural model does (bit mask,
+write-through on a read with a write, BIST port selected by ``A_BIST_EN``,
+``A_DLY`` ignored), and they can also hold one stuck cell. The bench arms it
+through the package ``mbt_fault_pkg`` (SRAM number of ``BIST_STATUS``, word,
+bit and value), and the model finds its own SRAM number from its instance
+path, so the bench never reaches inside the design. While armed, the cell
+keeps its stuck value whatever is written, and a write-through read still
+returns the written data. ``make sram-model`` (a CI step) runs 20,000 random
+accesses on both ports against the kit's behavioural model, read from the PDK
+and never copied, then a stuck cell. It also builds a copy of the model whose
+write-through read returns the old word and fails unless that copy fails. ``sim-rtl`` runs them in the four-state simulator, whose
 command comes from the tool settings as ``SIM``. Each
 run prints its progress, and its last line is ``BENCH PASS`` or
 ``BENCH FAIL``. The first mismatch ends a run with ``$error``.

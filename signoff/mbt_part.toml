@@ -12,10 +12,12 @@ gds = "$build/mbt_part/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/sram/mbt_sram_models.sv"
 
 # Used by the top around the partition in the bench
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = "tb/sram/mbt_sram_models.sv"
 
 [[mode]]
 name = "func"

@@ -24,9 +24,11 @@ load_ff = 10
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = "tb/sram/mbt_sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/sram/mbt_sram_models.sv"
 
 [[macro]]
 name = "mbt_part"

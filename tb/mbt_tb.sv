@@ -2219,6 +2219,25 @@ module mbt_tb;
     expect_errors(4'b0000);
   endtask
 
+  // BIST run with one stuck cell, whose result the status must name
+  task automatic bist_with_fault(int sram, int address, int bit_index, bit value);
+    logic [31:0] status;
+    logic [31:0] expected;
+
+    mbt_fault_pkg::address = address;
+    mbt_fault_pkg::bit_index = bit_index;
+    mbt_fault_pkg::value = value;
+    mbt_fault_pkg::sram = sram;
+    $display("[%0t] BIST with bit %0d of SRAM %0d word %0d stuck at %0d", $time, bit_index, sram, address, value);
+    tap_bist_start();
+    tap_bist_status(status);
+    expect_equal("BIST_STATUS while the run with a fault starts", status[1:0], 2'b10);
+    wait_bist(status);
+    mbt_fault_pkg::sram = -1;
+    expected = {8'd0, 8'(address), 4'(sram), 10'(1 << sram), 1'b0, 1'b1};
+    expect_equal($sformatf("BIST_STATUS with a stuck cell in SRAM %0d", sram), status, expected);
+  endtask
+
   task automatic run_bist_stopped();
     logic [31:0] status;
     logic [31:0] value;
@@ -2255,6 +2274,11 @@ module mbt_tb;
     expect_equal("CTRL.TRACK after BIST", value[0], 1'b0);
     check_srams_cleared();
 
+    // One stuck cell per run, so that the first failure is never in doubt
+    bist_with_fault(1, 8'h5A, 13, 1'b1);
+    bist_with_fault(0, 8'hC3, 40, 1'b0);
+    bist_with_fault(8, 8'h6B, 21, 1'b1);
+    bist_with_fault(7, 8'h47, 2, 1'b0);
     errors_dont_care = 4'b1111;
     expect_errors(4'b0000);
   endtask

@@ -6,9 +6,8 @@ TB_THREADS := 4
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TB_SOURCES := \
-  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-  $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  tb/sram/mbt_sram_models.sv \
+  tb/mbt_fault_pkg.sv \
   tb/cells/sg13g2_slgcp_1.sv \
   $(wildcard rtl/common/*.sv) \
   $(wildcard rtl/part/*.sv) \
@@ -75,3 +74,26 @@ sim-rtl: $(TB_BUILD)/files.f
 	  else echo "  FAIL, see $$log"; grep -m 3 -i 'error\|fail\|expected' $$log; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# SRAM model against the kit's model, and once damaged so that the check is seen to fail
+SRAM_MODEL_BUILD := build/sram_model
+SRAM_MODEL_SOURCES := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/mbt_fault_pkg.sv tests/sram_model/sram_model_tb.sv
+
+define sram_model_run
+	@mkdir -p $(SRAM_MODEL_BUILD)/$(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module sram_model_tb \
+	  -Mdir $(SRAM_MODEL_BUILD)/$(1) -o sram_model_tb $(SRAM_MODEL_SOURCES) $(2) > $(SRAM_MODEL_BUILD)/$(1)/build.log 2>&1 || \
+	  { tail -n 20 $(SRAM_MODEL_BUILD)/$(1)/build.log; exit 1; }
+	$(SRAM_MODEL_BUILD)/$(1)/sram_model_tb > $(SRAM_MODEL_BUILD)/$(1)/run.log 2>&1; grep '^sram_model\|^SRAM MODEL' $(SRAM_MODEL_BUILD)/$(1)/run.log | head -n 12
+endef
+
+.PHONY: sram-model
+sram-model:
+	$(call sram_model_run,sound,tb/sram/mbt_sram_models.sv)
+	@test "$$(grep '^SRAM MODEL' $(SRAM_MODEL_BUILD)/sound/run.log)" = "SRAM MODEL PASS"
+	sed 's/if (read) read_word <= written;/if (read) read_word <= array[address];/' tb/sram/mbt_sram_models.sv \
+	  > $(SRAM_MODEL_BUILD)/damaged.sv
+	@! cmp -s tb/sram/mbt_sram_models.sv $(SRAM_MODEL_BUILD)/damaged.sv || { echo "sram-model: damage not applied"; exit 1; }
+	$(call sram_model_run,damaged,$(SRAM_MODEL_BUILD)/damaged.sv)
+	@grep -q '^SRAM MODEL FAIL' $(SRAM_MODEL_BUILD)/damaged/run.log || { echo "sram-model: the damaged model passed"; exit 1; }
+	@echo "sram-model: the model matches the kit's, and the damaged copy fails"
