@@ -11,9 +11,9 @@ read_db $build/5_2_eco.odb
 set_wire_model
 
 # Fill the metal layers to their density rules
-# A level with a fill keep-out fills only inside its die shrunk by that margin. A partition's neighbours at the top
-# route up to its outline, and its own fill there stood 0.21 to 0.34 um from the top's wires, against the kit's
-# 0.42 um between fill and metal (top-signoff-2: M2Fil.c to M5Fil.c and M5.e along the partitions' edges).
+# A level with a fill keep-out fills only inside its die shrunk by that margin. The top routes to a partition's
+# pins in a band along its outline, and the partition's fill there stood 0.21 to 0.34 um from the top's wires,
+# against the kit's 0.42 um between fill and metal (top-signoff-2: M2Fil.c to M5Fil.c and M5.e).
 if {[info exists fill_keepout]} {
     set die [[ord::get_db_block] getDieArea]
     set unit [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -30,6 +30,6 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # The ECO repairs hold up to the margin of placement.
 set eco_hold_margin 0.1
 
-# Metal fill stays this far inside the outline, clear of the top's wires along it: the kit's 0.42 um from fill to
-# metal, the top's via enclosures and a margin
-set fill_keepout 1.0
+# Metal fill stays this far inside the outline, clear of the top's wires in the abstract's 0.8 um pin band: the kit's
+# 0.42 um from fill to metal and a margin
+set fill_keepout 2.0

@@ -26,34 +26,69 @@ puts "flow: wrote $build/mbt_part_$corner.lib"
 # The abstract merges the TopMetal1 supply stripes into one obstruction over the whole partition, which would bar
 # the top's stripes on the same centre lines and its signals between them. The partition routes no signal on
 # TopMetal1, so that obstruction is dropped and the stripes stay as pins.
+# On Metal1 to Metal5 the abstract follows the partition's shapes, and the top routed in the gaps it left near the
+# edges, 0.21 um from the partition's fill, where the kit asks 0.42 um (top-signoff-2). Those layers get one
+# obstruction each instead, over the whole outline but a band as deep as the pins, so the top reaches the pins and
+# stays clear of the fill inside.
 if {$corner eq "slow"} {
+    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+    set die [[ord::get_db_block] getDieArea]
+    set die_box [list [expr {[$die xMin] / double($unit)}] [expr {[$die yMin] / double($unit)}] \
+        [expr {[$die xMax] / double($unit)}] [expr {[$die yMax] / double($unit)}]]
+    lassign $die_box die_x0 die_y0 die_x1 die_y1
+
+    # Check that every signal pin lies within the band
+    set pin_band 0.8
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {[$term getSigType] ne "SIGNAL"} continue
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                set depth [expr {min([$box xMax] / double($unit) - $die_x0, $die_x1 - [$box xMin] / double($unit), \
+                    [$box yMax] / double($unit) - $die_y0, $die_y1 - [$box yMin] / double($unit))}]
+                if {$depth > $pin_band} {
+                    error "pin [$term getName] reaches $depth um inside the outline, beyond the $pin_band um band"
+                }
+            }
+        }
+    }
+
     write_abstract_lef $build/mbt_part.lef
     set channel [open $build/mbt_part.lef]
     set lines [split [read $channel] \n]
     close $channel
+    set replaced {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
     set kept {}
     set obstruction 0
     set dropping 0
+    set dropped {}
     foreach line $lines {
         if {[regexp {^\s*OBS\s*$} $line]} {
             set obstruction 1
         } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
+            foreach layer [lrange $replaced 0 end-1] {
+                lappend kept "    LAYER $layer ;"
+                lappend kept [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {$die_x0 + $pin_band}] \
+                    [expr {$die_y0 + $pin_band}] [expr {$die_x1 - $pin_band}] [expr {$die_y1 - $pin_band}]]
+            }
             set obstruction 0
             set dropping 0
         } elseif {$obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-            set dropping [expr {$layer eq "TopMetal1"}]
+            set dropping [expr {$layer in $replaced}]
+            if {$dropping} {
+                lappend dropped $layer
+            }
         }
         if {!$dropping} {
             lappend kept $line
         }
     }
-    if {[llength $kept] == [llength $lines]} {
+    if {"TopMetal1" ni $dropped} {
         error "the abstract has no TopMetal1 obstruction to drop"
     }
     set channel [open $build/mbt_part.lef w]
     puts -nonewline $channel [join $kept \n]
     close $channel
-    puts "flow: wrote $build/mbt_part.lef without its TopMetal1 obstruction"
+    puts "flow: wrote $build/mbt_part.lef without its TopMetal1 obstruction, Metal1 to Metal5 obstructed but a $pin_band um band"
 
     # Write the netlist of cells, decap included, for the top's LVS of the partition's inside
     # The SRAM stays a black box there, so the netlist carries its pin list alone, taken from the kit's netlist.
