@@ -27,9 +27,9 @@ puts "flow: wrote $build/mbt_part_$corner.lib"
 # the top's stripes on the same centre lines and its signals between them. The partition routes no signal on
 # TopMetal1, so that obstruction is dropped and the stripes stay as pins.
 # On Metal1 to Metal5 the abstract follows the partition's shapes, and the top routed in the gaps it left near the
-# edges, 0.21 um from the partition's fill, where the kit asks 0.42 um (top-signoff-2). Those layers get one
-# obstruction each instead, over the whole outline but a band as deep as the pins, so the top reaches the pins and
-# stays clear of the fill inside.
+# edges, 0.21 um from the partition's fill, where the kit asks 0.42 um (top-signoff-2). Those layers also get one
+# obstruction each over the whole outline but a band as deep as the pins, so the top reaches the pins and stays
+# clear of the fill inside. The shapes stay too, since the partition's own wires run in the band (top-signoff-3).
 if {$corner eq "slow"} {
     set unit [[ord::get_db_tech] getDbUnitsPerMicron]
     set die [[ord::get_db_block] getDieArea]
@@ -56,7 +56,7 @@ if {$corner eq "slow"} {
     set channel [open $build/mbt_part.lef]
     set lines [split [read $channel] \n]
     close $channel
-    set replaced {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+    set solid {Metal1 Metal2 Metal3 Metal4 Metal5}
     set kept {}
     set obstruction 0
     set dropping 0
@@ -65,7 +65,7 @@ if {$corner eq "slow"} {
         if {[regexp {^\s*OBS\s*$} $line]} {
             set obstruction 1
         } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
-            foreach layer [lrange $replaced 0 end-1] {
+            foreach layer $solid {
                 lappend kept "    LAYER $layer ;"
                 lappend kept [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {$die_x0 + $pin_band}] \
                     [expr {$die_y0 + $pin_band}] [expr {$die_x1 - $pin_band}] [expr {$die_y1 - $pin_band}]]
@@ -73,7 +73,7 @@ if {$corner eq "slow"} {
             set obstruction 0
             set dropping 0
         } elseif {$obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-            set dropping [expr {$layer in $replaced}]
+            set dropping [expr {$layer eq "TopMetal1"}]
             if {$dropping} {
                 lappend dropped $layer
             }
@@ -88,7 +88,7 @@ if {$corner eq "slow"} {
     set channel [open $build/mbt_part.lef w]
     puts -nonewline $channel [join $kept \n]
     close $channel
-    puts "flow: wrote $build/mbt_part.lef without its TopMetal1 obstruction, Metal1 to Metal5 obstructed but a $pin_band um band"
+    puts "flow: wrote $build/mbt_part.lef without its TopMetal1 obstruction, Metal1 to Metal5 obstructed but the shapes in a $pin_band um band"
 
     # Write the netlist of cells, decap included, for the top's LVS of the partition's inside
     # The SRAM stays a black box there, so the netlist carries its pin list alone, taken from the kit's netlist.
