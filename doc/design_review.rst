@@ -69,12 +69,12 @@ First review
      - North-south supply current over the partitions is in neither IR share.
      - high
      - Vertical top-level metal of at least 10 um per rail every 75.6 um over the partition column, and a flat IR run from the ten taps.
-     - the top's sign-off ir check passes at 0.24% with the ten taps as sources (top-timing-14), the partition's at 0.12% (part-signoff-3), and ``make check-flat-ir`` reads 13.44 mV at 1.25 times peak against 24 mV for both levels together (checks-final-2, an estimate at the typical corner); the hand calculation is in the physical design document
+     - the top's sign-off ir check passes at 0.24% with the ten taps as sources (top-timing-14), the partition's at 0.12% (part-signoff-3), and ``make check-flat-ir`` reads 13.56 mV at 1.25 times peak against 24 mV for both levels together (checks-final-4, an estimate at the typical corner); the hand calculation is in the physical design document
    * - R11
      - A 200 um spare grid cannot give 150 um reach.
      - high
      - Every kind in each cluster, a grid of at most 100 um, points on macros moved to the nearest rows.
-     - ``make check-spares CHECK_STAGE=final``: a cluster of every kind in each tile of a 100 um grid that holds rows; the farthest cell lies 102.5 um from a spare in the partition (part-route-5) and 102.4 um in the top (top-route-14)
+     - ``make check-spares CHECK_STAGE=final``: a cluster of every kind in each tile of a 100 um grid that holds rows; the farthest cell lies 102.5 um from a spare in the partition (part-route-7) and 104.3 um in the top (top-route-16)
    * - R12
      - The first partition outline holds about 70% of its logic.
      - medium

@@ -443,32 +443,31 @@ known.
 Mutants
 ~~~~~~~
 
-The sign-off command's mutant check was run with ``--only
-design,bench,coverage,mutants`` on the block into ``build/so/bench_top3`` and on
-the partition, in place as ``dut.u_part0``, into ``build/so/bench_part3``, with
-the bench of this page and the RTL at commit d0b4705 (runs bench-top-3 and
-bench-part-3). The draw comes from the text of the RTL's expressions, so the
-runs before them drew the same mutants, except where a proof finished in one
-run but not in the other and the mutant was replaced.
+The sign-off command's mutant check ran in the whole runs part-signoff-4
+(partition, in place as ``dut.u_part0``, commit d4bc027) and top-signoff-3
+(block, commit aceb2ff), with the bench of this page and the project's SRAM
+models, on the RTL frozen at d0b4705. The draw comes from the text of the
+RTL's expressions, so the earlier runs drew the same mutants, except where a
+proof finished in one run but not in the other and the mutant was replaced.
 
 ========= ============= ============== ============== ============== ====
-Level     Draw          Older bench    Stuck cells    This bench     Bar
+Level     Draw          Kit models,    Kit models,    Own models,    Bar
+                        bound fault    no fault       stuck cells
 ========= ============= ============== ============== ============== ====
-block     all modules   25 of 30       28 of 30       26 of 30       26
+block     all modules   28 of 30       26 of 30       28 of 30       26
 block     control logic 17 of 20       17 of 20       17 of 20       14
-partition all modules   21 of 30       26 of 30       23 of 30       26
-partition control logic 14 of 20       18 of 20       14 of 20       14
+partition all modules   26 of 30       23 of 30       26 of 30       26
+partition control logic 18 of 20       14 of 20       18 of 20       14
 ========= ============= ============== ============== ============== ====
 
-The block meets both bars, and the partition meets the control bar and
-misses the other by three. The middle column is a bench that bound a
+Both levels meet both bars. The first column is a bench that bound a
 stuck-cell module into the kit's SRAM models (bench-top-2 and bench-part-2).
-Those steps caught every survivor that changes only a BIST engine's failure
-path, but the sign-off command's design check refuses a bench that reaches
-inside the design (``bench/inside``, seen in CI at commit 75295c1), so they
-were taken out. A failing SRAM without a reach inside the design needs a
-fault-capable SRAM model of the project's own that reads its fault from a
-package of the bench; none is written yet. The sign-off command takes at most
+The sign-off command's design check refuses a bench that reaches inside the
+design (``bench/inside``, seen in CI at commit 75295c1), so those steps were
+taken out (second column, bench-top-3 and bench-part-3), and the partition
+then missed its bar. The last column has the same four stuck-cell BIST runs
+in ``test=bist_stopped``, armed through ``mbt_fault_pkg`` in the project's own
+SRAM models, so nothing reaches inside the design. The sign-off command takes at most
 twelve runs, so each added test is a step of an existing run:
 
 =================== ==================================================== ==============================================
@@ -500,17 +499,18 @@ because a partition's first dwell start can fall on the last sample of a
 period, and then no sample lies between the start and the period end.
 
 All twelve runs pass in Verilator with this bench. The gate-level check of
-the sign-off command ran with the stuck-cell bench (bench-top-2 and
-bench-part-2, 24 of 24 each) and not again with this one, which only lacks
-its fault steps. In the bench check of bench-top-2 the twelve runs took
+the sign-off command passed with it on the synthesized and final netlists of
+both levels (24 of 24 each in part-signoff-4 and top-signoff-3). In the bench
+check of bench-top-2 the twelve runs took
 37.2 s together on a machine with a load average near 19, so the 40 s budget
 has little margin on a loaded machine.
 
-The survivors of the block's draw are ``corr_q`` and ``mem_ack`` below, the
-report alignment counter ``age`` of the dwell control never reset (proved
-equivalent in one earlier run, undecided in bench-top-3), and the beam state
-march's ``done`` with ``!busy`` stuck at 0, which shows only after a failing
-run.
+The survivors of the block's draw in top-signoff-3 are ``corr_q`` and
+``mem_ack`` below. The command set two more aside by its rule for RAM pins,
+without a proof: the report alignment counter ``age`` of the dwell control
+never reset, a survivor of bench-top-3, and a partition's ``history_wen``
+never reset. The beam state march's ``done`` with ``!busy`` stuck at 0, the
+other survivor of bench-top-3, is now caught by the stuck-cell runs.
 
 The survivors ``corr_q`` and ``mem_ack`` stay for these reasons:
 
@@ -532,16 +532,14 @@ BIST release only matters for a run shorter than the 32-cycle status gap. A
 ``req_wdata`` that follows ``s_axi_wdata`` after acceptance was not caught even
 though the bench inverts the write data once it is taken, because the register
 file has taken the data before the next ``aclk`` edge. The rounding constant of
-a multiply-subtract differs only when the product's low 16 bits are exactly
-0x8000, which no filter step reached.
+a multiply-subtract, here through its ``subtract_reg`` stuck at 0, differs
+only when the product's low 16 bits are exactly 0x8000, which no filter step
+reached.
 
-The partition's draw keeps seven survivors. Three of them (the history
-march's write enable stuck at 1, the table march's write enable inverted at a
-start, and a bit of the history march's failure address stuck at 0), and four
-of the control draw (the march's write enable condition, its failure address
-condition in both marches, and the history march's write enable), change only
-what a BIST run does or reports when an SRAM fails, which no step of this
-bench causes. The others stay for these reasons:
+The partition's draw keeps four survivors and the control draw two, all in
+the table below. The survivors of the earlier runs that changed only what a
+BIST run does or reports when an SRAM fails (the marches' write enables and
+failure addresses) are caught by the stuck-cell runs.
 
 =================================================== ==============================================
 Survivor                                            Reason

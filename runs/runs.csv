@@ -66,3 +66,13 @@ lvs-top-1,mbt_top,sign-off,,,,,,,,lvs with the partition's cell netlist given: s
 lvs-top-2,mbt_top,sign-off,,,,,,,,lvs with the SRAM as a black box in the partition's netlist: Magic had not finished extracting the partition after 60 minutes; netlist taken out of the configuration again
 bench-top-3,mbt_top,bench,,,,,,,,design bench coverage mutants with the stuck-cell steps taken out (design check refused the bind): all pass; mutants 26/30 and 17/20
 bench-part-3,mbt_part,bench,,,,,,,,design bench coverage mutants with the stuck-cell steps taken out: mutants 23/30 (bar 26) and 14/20; BIST failure paths untested
+part-route-6,mbt_part,final,0.723,0.00,0.140,0,0,442443,68082,fill kept 1 um inside the outline; netlist identical to part-route-5
+top-route-15,mbt_top,final,0.170,0.00,0.120,,0,747600,164702,on the views of part-route-6
+checks-final-3,both,final,0.170,0.00,0.119,,,,,own checks on part-route-6 and top-route-15: all ten pass; flat IR 13.37 mV at 1.25 x peak
+part-signoff-4,mbt_part,sign-off,0.770,0.00,0.129,,2,442443,20733,whole run on part-route-6 at d4bc027 with --record: 26 pass; mutants 26/30 and 18/20 but failed on the stale pending row; drc open on TM1.c and TM2.c only
+part-route-7,mbt_part,final,0.723,0.00,0.140,0,0,442443,68082,fill kept 2 um inside; abstract obstructs Metal1 to Metal5 but a 0.8 um pin band; netlist identical to part-route-5
+top-route-16,mbt_top,final,0.248,0.00,0.113,3288 edges,0,756587,164673,on the views of part-route-7; no top shape on Metal1 to Metal5 deeper than 0.8 um inside a partition
+checks-final-4,both,final,0.248,0.00,0.113,,,,,own checks on part-route-7 and top-route-16: all ten pass; flat IR 13.56 mV at 1.25 x peak (limit 24 mV); spare reach 102.5 and 104.3 um
+part-route-8,mbt_part,final,0.723,0.00,0.140,0,0,442443,68082,abstract keeps the obstructions of the partition's shapes beside the solid ones; netlist identical to part-route-5
+top-route-17,mbt_top,final,0.124,0.00,0.121,4240 edges,0,756656,164947,on the views of part-route-8
+lvs-top-3,mbt_top,sign-off,,,,,,,,lvs of top-route-17: 11 of 12 pass; only the partition's inside open as before
