@@ -70,7 +70,7 @@ Top floorplan
 .. figure:: mbt_top_routed.png
    :width: 400
 
-   The routed top, run top-route-14, before metal fill, with the partitions'
+   The routed top, run top-route-17, before metal fill, with the partitions'
    abstracts.
 
 The four partitions stack in one column near the west edge, ``u_part0`` at
@@ -157,6 +157,28 @@ Up to top-route-13 the top's stripes stood 5 um west of the partitions' centre
 lines, because the grid's offset gives a stripe's centre and not its edge.
 They still overlapped the partitions' pins by 1.1 um, so LVS and the IR check
 of top-route-10 passed. From top-route-14 they lie on the centre lines.
+
+Partition edges
+~~~~~~~~~~~~~~~
+
+The partition's signal pins stand on its east edge, 0.72 um deep. Its
+abstract obstructs Metal1 to Metal5 with one rectangle per layer over the
+whole outline except a band of 0.8 um along the edges, and keeps the
+obstructions of the partition's own shapes, which include its wires in that
+band. The top reaches the pins and routes nowhere else inside the partition.
+The views script stops if a pin reaches deeper than the band. The partition's metal fill stays 2 um
+inside its outline, which leaves at least 1.2 um between the fill and any top
+wire in the band, against the kit's 0.42 um between fill and metal.
+
+Up to part-route-5 the abstract followed the partition's own shapes on those
+layers and the fill reached the edge. The top then routed in the gaps near
+the partition's edges, up to 2.2 um inside its outline, and the merged GDS of
+top-signoff-2 broke M2Fil.c to M5Fil.c and M5.e in 103 places there. A fill
+keep-out of 1 um alone (part-route-6) did not stop the top's wires, because
+the abstract still followed the shapes, now the fill's edge too. The solid
+rectangles alone (part-route-7) hid the partition's wires in the band, and a
+top wire touched one of them (an LVS short in top-signoff-3), so the shapes
+were kept from part-route-8 on.
 
 Vertical supply path
 ~~~~~~~~~~~~~~~~~~~~
@@ -623,9 +645,9 @@ Results
 Level        Run           Stage reached WNS        Hold       Over       Router     Cell area
                                                                capacity   markers
 ============ ============= ============= ========== ========== ========== ========== =========
-Partition    part-route-5  views         +0.724 ns  +0.140 ns  0%         0          442,443
+Partition    part-route-8  views         +0.723 ns  +0.140 ns  0%         0          442,443
                                                                                      um²
-Top          top-route-14  views         +0.285 ns  +0.111 ns  2,789      0          745,718
+Top          top-route-17  views         +0.124 ns  +0.121 ns  4,240      0          756,656
                                                                edges                 um²
 ============ ============= ============= ========== ========== ========== ========== =========
 
@@ -633,12 +655,13 @@ The figures are the flow's own after metal fill, on extracted wires read
 back, setup at the slow corner and hold over both corners. Over capacity
 counts the gcell edges above the adjusted capacity at global route, every one
 with free tracks left. Utilization is 52.3% at the partition (51.9% by the
-project's check) and 36.4% of the top's rows. The same layouts came out of the
-build from a clean checkout, whose netlists are identical.
+project's check) and 36.9% of the top's rows. The partition's netlist is the
+one of part-route-5, which a build from a clean checkout gave as well.
 
-The sign-off command read setup +0.770 ns and hold +0.129 ns at the partition,
-and +0.334 ns and +0.107 ns at the top, in every mode (runs part-signoff-3
-and top-timing-14).
+The sign-off command read setup +0.770 ns and hold +0.129 ns at the partition
+(part-signoff-4, on part-route-6), and +0.266 ns and +0.112 ns at the top (top-signoff-3,
+on top-route-16), in every mode. Those layouts differ from the ones above only
+at the partitions' edges.
 
 Open problems
 -------------
