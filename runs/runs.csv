@@ -77,4 +77,4 @@ part-route-8,mbt_part,final,0.723,0.00,0.140,0,0,442443,68082,abstract keeps the
 top-route-17,mbt_top,final,0.124,0.00,0.121,4240 edges,0,756656,164947,on the views of part-route-8
 lvs-top-3,mbt_top,sign-off,,,,,,,,lvs of top-route-17: 11 of 12 pass; only the partition's inside open as before
 top-timing-17,mbt_top,sign-off,-0.044,-0.044,0.088,,,756656,,slack electrical clocks routing antenna ir grid placement macros of top-route-17 at 970e609: setup misses on 1 of 13168 endpoints (u_regs.op_addr[12] to ack_rdata[6]); 1 pin over capacitance (max_cap23240/X 322.6 fF of 300); ir 0.27%; the rest pass
-top-signoff-3,mbt_top,sign-off,0.266,0.00,0.112,,8548,756587,,whole run at aceb2ff on top-route-16 with --record: lvs failed (1 short and 1 wire on a partition's Metal3 in its pin band); main deck 356 band markers and 8192 SRAM pin markers; extra0 ended without a report and extra3 was unfinished at this record; the rest passed
+top-signoff-3,mbt_top,sign-off,0.266,0.00,0.112,,8548,756587,,whole run at aceb2ff on top-route-16 with --record: lvs failed (1 short and 1 wire on a partition's Metal3 in its pin band); main deck 356 band markers and 8192 SRAM pin markers; extra0 ended without a report and extra3 was stopped unfinished at landing; the rest passed

@@ -58,7 +58,7 @@ BIST modes, slow corner) and the worst hold slack +0.112 ns (fast corner).
 The DRC decks density, extra1, extra2, extra4, extra5, wells and the front
 end finished without a marker. The main deck's markers follow. Deck extra0
 ran from 20:06 to about 23:25 and ended without a report, and deck extra3
-was still running after two hours when this record was written, so the drc
+was stopped unfinished after two hours when the session landed, so the drc
 check, the levels check, the record and the verdict are not in it.
 
 Every check but lvs, drc and levels passed, among them slack, electrical,

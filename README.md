@@ -28,7 +28,7 @@ made: LVS failed on one short and one wire touching a partition's Metal3 at
 its edge, the DRC decks that had finished found 356 markers of ten rules in
 the partitions' pin band and the 8,192 off-grid pins inside the kit's SRAMs,
 and the rest passed. Deck extra0 ended after about 3 h 20 min without a
-report, and deck extra3 was still running, so the top's DRC and its verdict
+report, and deck extra3 was stopped unfinished after two hours at landing, so the top's DRC and its verdict
 are not known yet (`runs/top-signoff-3.rst`).
 
 The current flow builds part-route-8 and top-route-17, which differ from the
