@@ -48,6 +48,13 @@ sdc = ["constraints/mbt_top_shift.sdc"]
 name = "bist"
 sdc = ["constraints/mbt_top_bist.sdc"]
 
+# The kit's extra DRC rules are left out at the top, as the command does at a release of more than 10,000 cells,
+# and it prints so on every run. Their front-end deck ran single-threaded on the flat 2.3 x 3.0 mm top for over
+# three hours and ended without a report (top-signoff-3), so a whole run with them did not finish. The partition's
+# own runs keep them, and the main deck, density and wells rules run here.
+[decks]
+extra_rules = false
+
 # Unused AXI inputs
 [[allow]]
 what = "unread_input"
