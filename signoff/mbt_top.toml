@@ -4,14 +4,16 @@ design = "designs/mbt_top.json"
 # aclk is clk divided by 2 outside the block, rising with every second clk edge
 related_clocks = [["clk", "aclk"]]
 
-# Build folder of the layouts, "build" unless given with -D build=FOLDER
+# Build folder of the layouts, "build" unless given with -D build=FOLDER, and the layout judged: "final" from the
+# flow, or "6_eco" from the sign-off ECO stage (make eco) with -D layout=6_eco
 [vars]
 build = "build"
+layout = "final"
 
 [files]
 synth = "$build/mbt_top/synth.v"
-def = "$build/mbt_top/final.def"
-gds = "$build/mbt_top/final.gds"
+def = "$build/mbt_top/$layout.def"
+gds = "$build/mbt_top/$layout.gds"
 
 # Test ports and shift mode: 3 ns each way against the port's clock, with the
 # driver and load of every other port
