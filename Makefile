@@ -19,9 +19,10 @@ all: part top
 
 # Record a stage's inputs by content
 # The record is rewritten only when a hash or a setting changes, so a stage reruns on new content, never on a new date.
+# Paths in the build folder are recorded without its name, so that the same layouts under another name are not redone.
 define record_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@{ sha256sum $(1) | sed 's|  $(BUILD)/|  BUILD/|'; echo "$(2)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $@ changed"; fi
 endef
 
