@@ -10,11 +10,18 @@ signoff: views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-part || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final PART_GATES=$(PART)/final.v TOP_GATES=$(TOP)/final.v || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final TOP_STAGE=6_eco TOP_FINAL_STAGE=6_eco PART_GATES=$(PART)/final.v \
+	  TOP_GATES=$(TOP)/6_eco.v || status=1; \
 	exit $$status
 
 signoff-part:
 	signoff run signoff/mbt_part.toml -j $(SIGNOFF_JOBS)
 
+# The top's routed layout first gets the sign-off extraction, the ECO stage repairs timing and capacitance on it, and
+# the whole run judges the ECO's layout.
+ECO_EXTRACTION := $(SIGNOFF_OUT)/mbt_top_extraction
 signoff-top:
-	signoff run signoff/mbt_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/mbt_top.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(ECO_EXTRACTION)
+	test -s $(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef && test -s $(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
+	$(MAKE) --no-print-directory eco ECO_PARASITICS=$(ECO_EXTRACTION)/parasitics
+	signoff run signoff/mbt_top.toml -j $(SIGNOFF_JOBS) -D layout=6_eco

@@ -16,7 +16,8 @@ OWN_CHECKS := check-utilization check-spares check-decap check-layers check-scan
 # Layouts and netlists under check
 # The placed stage stands in until the levels are routed, and CHECK_STAGE=final takes the final layouts.
 PART_LAYOUT ?= $(BUILD)/mbt_part/$(CHECK_STAGE).def
-TOP_LAYOUT ?= $(BUILD)/mbt_top/$(CHECK_STAGE).def
+TOP_STAGE ?= $(CHECK_STAGE)
+TOP_LAYOUT ?= $(BUILD)/mbt_top/$(TOP_STAGE).def
 PART_LEFS = $(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/lef/$(PART_SRAM).lef
 TOP_LEFS = $(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(BUILD)/mbt_part/mbt_part.lef
 PART_GATES ?= $(BUILD)/mbt_part/synth.v
@@ -146,10 +147,12 @@ check-reset-state: check-cells
 TIMING_OUT = $(CHECKS_OUT)/flat_timing
 TIMING_MODES := func shift bist
 TIMING_CORNERS := slow fast
+# The top's final stage is "final" from the flow, or 6_eco after the sign-off ECO stage.
+TOP_FINAL_STAGE ?= final
 PART_FINAL_NETLIST ?= $(BUILD)/mbt_part/final.v
-TOP_FINAL_NETLIST ?= $(BUILD)/mbt_top/final.v
+TOP_FINAL_NETLIST ?= $(BUILD)/mbt_top/$(TOP_FINAL_STAGE).v
 PART_SPEF ?= $(BUILD)/mbt_part/final.spef
-TOP_SPEF ?= $(BUILD)/mbt_top/final.spef
+TOP_SPEF ?= $(BUILD)/mbt_top/$(TOP_FINAL_STAGE).spef
 DRY_PART_NETLIST ?= $(SCAN_OUT)/mbt_part.v
 DRY_TOP_NETLIST ?= $(SCAN_OUT)/mbt_top.v
 timing_libs_slow = $(CELL_LIB_SLOW) $(PLATFORM_DIR)/lib/$(PART_SRAM)_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
@@ -195,7 +198,7 @@ define flat_ir
 	$(call check_verdict,flat_ir,activity mbt_part mbt_top)
 endef
 check-flat-ir: check-cells
-	$(call flat_ir,0,$(BUILD)/mbt_part/final.def,$(BUILD)/mbt_top/final.def,$(PART_FINAL_NETLIST),$(TOP_FINAL_NETLIST))
+	$(call flat_ir,0,$(BUILD)/mbt_part/final.def,$(BUILD)/mbt_top/$(TOP_FINAL_STAGE).def,$(PART_FINAL_NETLIST),$(TOP_FINAL_NETLIST))
 check-flat-ir-dry: check-cells
 	$(call flat_ir,1,$(PART_LAYOUT),$(TOP_LAYOUT),$(PART_GATES),$(TOP_GATES))
 
