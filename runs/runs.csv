@@ -78,3 +78,7 @@ top-route-17,mbt_top,final,0.124,0.00,0.121,4240 edges,0,756656,164947,on the vi
 lvs-top-3,mbt_top,sign-off,,,,,,,,lvs of top-route-17: 11 of 12 pass; only the partition's inside open as before
 top-timing-17,mbt_top,sign-off,-0.044,-0.044,0.088,,,756656,,slack electrical clocks routing antenna ir grid placement macros of top-route-17 at 970e609: setup misses on 1 of 13168 endpoints (u_regs.op_addr[12] to ack_rdata[6]); 1 pin over capacitance (max_cap23240/X 322.6 fF of 300); ir 0.27%; the rest pass
 top-signoff-3,mbt_top,sign-off,0.266,0.00,0.112,,8548,756587,,whole run at aceb2ff on top-route-16 with --record: lvs failed (1 short and 1 wire on a partition's Metal3 in its pin band); main deck 356 band markers and 8192 SRAM pin markers; extra0 ended without a report and extra3 was stopped unfinished at landing; the rest passed
+part-signoff-5,mbt_part,sign-off,0.770,0.00,0.129,,2,442443,20733,whole run on part-route-8 at fc86728 with --record: OPEN; 27 pass; drc open on TM1.c and TM2.c only (pending); mutants 26/30 and 18/20; IR 0.12%
+top-par-17,mbt_top,sign-off,-0.044,-0.044,0.088,,,756656,,slack and electrical of top-route-17 at fc86728 for the ECO's parasitics: the same two misses as top-timing-17
+top-eco-4,mbt_top,eco,0.138,0.00,0.122,,0,757124,164938,ECO stage on top-route-17 with the parasitics of top-par-17: 28 ports buffered; 7 cells resized for capacitance and 11 for setup; 131 nets rerouted; 0 router markers
+top-eco4-timing,mbt_top,sign-off,0.051,0.00,0.107,,,757124,,slack and electrical of top-eco-4 at f2f2df6: both pass but for the two pending rows of top-route-17 that nothing fails under any more

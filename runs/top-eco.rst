@@ -78,3 +78,36 @@ What is left
 - Every ECO starts again from 5_2_eco with the parasitics of top-route-10, so
   a second pass on the sign-off parasitics of the ECO layout is not possible
   yet.
+
+top-eco-4 on top-route-17
+-------------------------
+
+top-eco-4 ran the same stage, with the settings of top-eco-3, on the routed
+top of top-route-17 (commit f2f2df6). Its parasitics came from the sign-off
+command's extraction of top-route-17 in a run with slack and electrical only
+(top-par-17, commit fc86728), which read the same two misses as
+top-timing-17: setup -0.044 ns on ``u_regs.ack_rdata[6]`` in the functional
+and BIST modes, and ``max_cap23240/X`` at 322.6 fF against 300 fF.
+
+From the stage's log (``6_eco.log``):
+
+- 28 ports buffered in their nearest rows (20 ``nav_rate_*`` and
+  ``nav_ready`` on the north edge, 7 ``s_axi_wdata`` on the south edge,
+  ``steer_ready`` on the east edge); no port was left bare;
+- capacitance repair resized 7 cells, setup repair 11, hold repair 1;
+- 131 touched nets rerouted, with 0 router markers and 0 antenna
+  violations after two repair rounds;
+- the flow's timing of the result: setup +0.138 ns, hold +0.122 ns, cell
+  area 757,124 um2, 164,938 instances.
+
+The sign-off command then judged slack and electrical on the ECO layout
+(top-eco4-timing, with ``-D layout=6_eco``, commit f2f2df6): setup +0.051 ns
+at slow_1p08V_125C, hold +0.107 ns, and no capacitance miss. Both pending
+rows of top-route-17 were then removed, because the command fails a pending
+row under which nothing fails. Its report lines::
+
+    FAIL  electrical   28 of 29 items passed, 281 s
+            fail pending/capacitance/*/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+    FAIL  slack        69 of 70 items passed, 282 s
+            fail pending/setup/*/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+    figures: period_ns=7.518 setup_slack_ns=0.050695 hold_slack_ns=0.10661
