@@ -69,7 +69,7 @@ First review
      - North-south supply current over the partitions is in neither IR share.
      - high
      - Vertical top-level metal of at least 10 um per rail every 75.6 um over the partition column, and a flat IR run from the ten taps.
-     - the top's sign-off ir check passes at 0.24% with the ten taps as sources (top-timing-14), the partition's at 0.12% (part-signoff-3), and ``make check-flat-ir`` reads 13.56 mV at 1.25 times peak against 24 mV for both levels together (checks-final-4, an estimate at the typical corner); the hand calculation is in the physical design document
+     - the top's sign-off ir check passes at 0.73% with the ten taps as sources and each partition at its own run's power (top-signoff-4), the partition's at 0.12% (part-signoff-5), and ``make check-flat-ir`` reads 13.42 mV at 1.25 times peak against 24 mV for both levels together (checks-final-5, an estimate at the typical corner); the hand calculation is in the physical design document
    * - R11
      - A 200 um spare grid cannot give 150 um reach.
      - high

@@ -649,6 +649,8 @@ Partition    part-route-8  views         +0.723 ns  +0.140 ns  0%         0     
                                                                                      um²
 Top          top-route-17  views         +0.124 ns  +0.121 ns  4,240      0          756,656
                                                                edges                 um²
+Top          top-eco-4     sign-off ECO  +0.138 ns  +0.122 ns             0          757,124
+                                                                                     um²
 ============ ============= ============= ========== ========== ========== ========== =========
 
 The figures are the flow's own after metal fill, on extracted wires read
@@ -658,10 +660,13 @@ with free tracks left. Utilization is 52.3% at the partition (51.9% by the
 project's check) and 36.9% of the top's rows. The partition's netlist is the
 one of part-route-5, which a build from a clean checkout gave as well.
 
-The sign-off command read setup +0.770 ns and hold +0.129 ns at the partition
-(part-signoff-4, on part-route-6), and +0.266 ns and +0.112 ns at the top (top-signoff-3,
-on top-route-16), in every mode. Those layouts differ from the ones above only
-at the partitions' edges.
+top-eco-4 is the sign-off ECO stage on top-route-17 (``make eco``), which read
+the sign-off command's extraction of that layout, buffered 28 ports, resized
+19 cells and rerouted 131 nets. The sign-off command read setup +0.770 ns and
+hold +0.129 ns at the partition (part-signoff-5, on part-route-8), and
++0.051 ns and +0.107 ns at the top (top-signoff-4, on top-eco-4), in every
+mode. On top-route-17 before the ECO it had read -0.044 ns on one endpoint
+and one pin over its capacitance limit (top-timing-17).
 
 Open problems
 -------------

@@ -446,7 +446,9 @@ Mutants
 The sign-off command's mutant check ran in the whole runs part-signoff-4
 (partition, in place as ``dut.u_part0``, commit d4bc027) and top-signoff-3
 (block, commit aceb2ff), with the bench of this page and the project's SRAM
-models, on the RTL frozen at d0b4705. The draw comes from the text of the
+models, on the RTL frozen at d0b4705. The whole runs part-signoff-5 (commit
+fc86728) and top-signoff-4 (commit 30274c7) drew the same mutants and gave
+the same counts and survivors. The draw comes from the text of the
 RTL's expressions, so the earlier runs drew the same mutants, except where a
 proof finished in one run but not in the other and the mutant was replaced.
 
@@ -500,7 +502,8 @@ period, and then no sample lies between the start and the period end.
 
 All twelve runs pass in Verilator with this bench. The gate-level check of
 the sign-off command passed with it on the synthesized and final netlists of
-both levels (24 of 24 each in part-signoff-4 and top-signoff-3). In the bench
+both levels (24 of 24 each in part-signoff-4 and top-signoff-3, and again
+in part-signoff-5 and top-signoff-4). In the bench
 check of bench-top-2 the twelve runs took
 37.2 s together on a machine with a load average near 19, so the 40 s budget
 has little margin on a loaded machine.
