@@ -27,6 +27,9 @@ To check the final layouts and netlists of both levels, you run::
       TOP_GATES=build/mbt_top/final.v CHECKS_OUT=build/checks_final \
       CHECK_THREADS=4 THREADS=4
 
+After the sign-off ECO stage (``make eco``), the top's layout is ``6_eco``:
+add ``TOP_STAGE=6_eco TOP_FINAL_STAGE=6_eco`` and name
+``build/mbt_top/6_eco.v`` in ``TOP_GATES``, as ``make signoff`` does.
 Another ``CHECKS_OUT`` keeps the run apart from ``build/checks``. The checks
 only read the level folders, so they can run while the flow builds other
 versions elsewhere.
