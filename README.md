@@ -138,8 +138,8 @@ and KLayout are used for the testbench builds and pictures.
     make ci
 
 `.ci/run` installs what the checks need and runs it. A run in a fresh clone
-of commit d5f3d65, with an empty home folder, passed all seven steps in about
-40 minutes on a machine shared with a sign-off run. The first step,
+of commit fd399c8, with no home folder set, passed all seven steps in 22
+minutes on a machine shared with a DRC probe. The first step,
 `make sram-model`, holds the project's SRAM models to the kit's behavioural
 model and fails on a damaged copy. `make` builds both
 levels from the committed files into `build/`; the runs table is in
