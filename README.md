@@ -151,4 +151,6 @@ the sign-off command, runs the ECO stage on those parasitics (`make eco`),
 runs the sign-off command whole on the ECO's layout, and then the project's
 own checks on the final partition and the ECO's top (`doc/checks.rst`). It
 runs outside CI. The top's whole run took 1 h 24 min on 8 cores in
-top-signoff-4.
+top-signoff-4. In this form `make signoff` has not run from end to end: its
+steps ran one at a time on the same build (the extraction, `make eco`,
+top-signoff-4 and checks-final-5).
