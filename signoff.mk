@@ -1,6 +1,6 @@
 # Whole sign-off of both levels
 
-SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff signoff-part signoff-top
@@ -19,7 +19,7 @@ signoff-part:
 
 # The top's routed layout first gets the sign-off extraction, the ECO stage repairs timing and capacitance on it, and
 # the whole run judges the ECO's layout.
-ECO_EXTRACTION := $(SIGNOFF_OUT)/mbt_top_extraction
+ECO_EXTRACTION = $(SIGNOFF_OUT)/mbt_top_extraction
 signoff-top:
 	signoff run signoff/mbt_top.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(ECO_EXTRACTION)
 	test -s $(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef && test -s $(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
