@@ -85,3 +85,5 @@ top-eco4-timing,mbt_top,sign-off,0.051,0.00,0.107,,,757124,,slack and electrical
 checks-final-5,both,final,0.138,0.00,0.113,,,,,own checks on part-route-8 and top-eco-4 at 30274c7: all ten pass; flat IR 13.42 mV at 1.25 x peak (limit 24 mV); spare reach 102.5 and 106.8 um; decap 92.7 and 95.8%
 top-signoff-4,mbt_top,sign-off,0.051,0.00,0.107,,8192,757124,30785,whole run at 30274c7 on top-eco-4 (-D layout=6_eco) with --record: OPEN; 27 pass; open only on pending rows: drc 8192 SRAM pin markers (tool row); lvs partition inside; levels; extra DRC rules left out; IR 0.73%
 ci-5,both,ci,,,,,,,,.ci/run in a fresh clone of fd399c8 with HOME unset: 7 passed, 0 failed in 21 min 48 s
+top-signoff-5,mbt_top,sign-off,0.051,0.00,0.107,,8192,757124,30785,make signoff-top at 8c07ef7 from end to end (extraction; ECO; whole run on 6_eco): OPEN; 28 pass; record 20 of 20 equal to top-signoff-4; same pending rows
+extra-probe-1,mbt_top,probe,,,,,,,,kit's maximal DRC deck outside the sign-off command on 6_eco.gds in deep mode with 6 threads: no rule reported after 2 h 4 min; stopped at landing

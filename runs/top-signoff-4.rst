@@ -75,3 +75,28 @@ What it decided
   on the sign-off parasitics, and nothing else fails in the whole run.
 - With the extra rules left out, a whole top run takes under an hour and a
   half on 8 cores, so it fits beside other work.
+
+make signoff-top, top-signoff-5
+-------------------------------
+
+``make signoff-top`` then ran from end to end on the same build, at commit
+8c07ef7, with 8 cores: the sign-off extraction of
+top-route-17 (286 s), the ECO stage, which gave a layout of the same size
+and the same flow figures as top-eco-4, and the whole run on it. Verdict
+SIGNOFF OPEN, 28 checks pass; drc, lvs and levels are open on the same
+pending rows, and the record check found all 20 figures equal to those that
+top-signoff-4 wrote::
+
+    OPEN  drc          3 of 4 items passed, 4956 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN mbt_top (not signed off): 28 passed; open: drc, lvs, levels; not applicable: frozen, rebuilt, faults
+
+Extra rules probe
+-----------------
+
+To see whether the kit's extra rules could run on the top at all, its
+maximal deck ran outside the sign-off command on ``6_eco.gds`` in KLayout's
+deep mode with 6 threads (a probe, no sign-off). It used one core, reached
+4.5 GB and had reported no rule after 2 h 4 min, when it was stopped at
+landing. No result of the extra rules at the top exists.

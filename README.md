@@ -83,7 +83,9 @@ Open, each listed with its figure in `signoff/pending`:
   and was tried again in top-signoff-4 with the same result; the
   partition's own DRC stands in for the cells inside it;
 - the kit's extra DRC rules on the top, which its configuration leaves out
-  (above); no own check stands in for them.
+  (above); no own check stands in for them. A probe of the kit's maximal
+  deck on the top's GDS in KLayout's deep mode had reported no rule after
+  2 h 4 min and was stopped (extra-probe-1).
 
 The flat IR figure is an estimate: it uses typical-corner power from a
 zero-delay run, and the partitions' SRAMs are nearly idle in the bench's
@@ -151,6 +153,7 @@ the sign-off command, runs the ECO stage on those parasitics (`make eco`),
 runs the sign-off command whole on the ECO's layout, and then the project's
 own checks on the final partition and the ECO's top (`doc/checks.rst`). It
 runs outside CI. The top's whole run took 1 h 24 min on 8 cores in
-top-signoff-4. In this form `make signoff` has not run from end to end: its
-steps ran one at a time on the same build (the extraction, `make eco`,
-top-signoff-4 and checks-final-5).
+top-signoff-4. Its top part, `make signoff-top`, then ran from end to end
+on the same build (top-signoff-5, commit 8c07ef7: OPEN on the same pending
+rows, 28 checks pass, all 20 recorded figures equal). `make signoff` as a
+whole, from a clean checkout, has not run since the ECO stage joined it.
