@@ -4,7 +4,6 @@ include tools/tools.mk
 -include tests/tests.mk
 -include checks/checks.mk
 include ci.mk
-include signoff.mk
 .DEFAULT_GOAL := all
 
 THREADS ?= 4
@@ -269,5 +268,8 @@ pictures: $(PART)/2_place.odb $(TOP)/2_place.odb $(PART)/5_2_eco.odb $(TOP)/5_2_
 	IMAGE_LEFS="$(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(PART)/mbt_part.lef" IMAGE_DEF=$(TOP)/2_place.def IMAGE_WIDTH=600 IMAGE_PNG=doc/mbt_top_placed.png $(IMAGE)
 	IMAGE_LEFS="$(PLATFORM_DIR)/lef/$(PART_SRAM).lef" IMAGE_DEF=$(PART)/5_2_eco.def IMAGE_WIDTH=700 IMAGE_PNG=doc/mbt_part_routed.png $(IMAGE)
 	IMAGE_LEFS="$(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(PART)/mbt_part.lef" IMAGE_DEF=$(TOP)/5_2_eco.def IMAGE_WIDTH=500 IMAGE_PNG=doc/mbt_top_routed.png $(IMAGE)
+
+# Sign-off targets, after the level folders that their rules name
+include signoff.mk
 
 FORCE:

@@ -3,25 +3,32 @@
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff signoff-part signoff-top
+.PHONY: signoff signoff-part signoff-top top-eco-stage signoff-top-whole
 
-# Build every level to GDS, then run the sign-off command and the own checks
-signoff: views
+# Build every level to GDS, then run the sign-off command and the own checks.
+# The partition's whole run and the top's layout, extraction and ECO go side by side; the top's whole run follows the
+# partition's, since it takes the partition as a black box only on that run's passing drc and lvs of the same GDS.
+signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-part || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-part top-eco-stage || status=1; \
+	$(MAKE) --no-print-directory signoff-top-whole || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final TOP_STAGE=6_eco TOP_FINAL_STAGE=6_eco PART_GATES=$(PART)/final.v \
 	  TOP_GATES=$(TOP)/6_eco.v || status=1; \
 	exit $$status
 
-signoff-part:
+signoff-part: $(PART)/final.gds $(PART)/mbt_part.lef
 	signoff run signoff/mbt_part.toml -j $(SIGNOFF_JOBS)
 
 # The top's routed layout first gets the sign-off extraction, the ECO stage repairs timing and capacitance on it, and
 # the whole run judges the ECO's layout.
 ECO_EXTRACTION = $(SIGNOFF_OUT)/mbt_top_extraction
-signoff-top:
+top-eco-stage: $(PART)/final.gds $(PART)/mbt_part.lef $(TOP)/final.gds $(TOP)/mbt_top.lef
 	signoff run signoff/mbt_top.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(ECO_EXTRACTION)
 	test -s $(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef && test -s $(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
 	$(MAKE) --no-print-directory eco ECO_PARASITICS=$(ECO_EXTRACTION)/parasitics
+
+signoff-top-whole:
 	signoff run signoff/mbt_top.toml -j $(SIGNOFF_JOBS) -D layout=6_eco
+
+signoff-top: top-eco-stage
+	$(MAKE) --no-print-directory signoff-top-whole

@@ -9,8 +9,7 @@ ir_drop_pct = 0.5
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-[decks]
-density = true
+# Metal density is judged on the merged block, which fills TopMetal1 and TopMetal2 over the partitions
 
 [[timing.clock]]
 name = "clk"
@@ -23,3 +22,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# Outline for 52% utilization, 1,456.64 x 737.54 um
+[[goal]]
+figure = "die_area_um2"
+max = 1074400

@@ -90,3 +90,8 @@ max = 4
 [[goal]]
 figure = "bench_update_cycles"
 max = 1000
+
+# Block outline, 2,212.64 x 3,043.34 um
+[[goal]]
+figure = "die_area_um2"
+max = 6734000
