@@ -11,7 +11,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 BUILD ?= build
 export THREADS PLATFORM_DIR
 
-.PHONY: all part top views eco ci-place eq-part signoff-early check-floorplan pictures FORCE
+.PHONY: all part top views eco correlation ci-place eq-part signoff-early check-floorplan pictures FORCE
 .DELETE_ON_ERROR:
 
 all: part top
@@ -123,6 +123,7 @@ $(eval $(call closing_stages,$(PART),$(PART_SDC) $(PART_FLOW) flow/mbt_part/clos
 # Metal fill rules of the partition
 # The partition fills Metal1 to Metal5 only, so that no fill of its own meets the top's wide TopMetal1 stripes.
 $(PART)/fill.json: flow/fill_rules.py
+	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/fill_rules.py $(PLATFORM_DIR)/fill.json "Metal1 Metal2 Metal3 Metal4 Metal5" $@
 
 # Merged partition GDS
@@ -189,9 +190,11 @@ $(PART)/final.inputs: | $(PART)/fill.json
 $(TOP)/final.inputs: | $(TOP)/fill.json
 
 $(TOP)/fill.json: flow/fill_rules.py
+	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/fill_rules.py $(PLATFORM_DIR)/fill.json "Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2" $@
 
 # Merged top GDS with the partitions' own
+$(TOP)/final.gds.inputs: | $(PART)/final.gds
 $(eval $(call merge_gds,$(TOP),mbt_top,$(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(PART)/mbt_part.lef,$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(TOP_SRAM).gds $(PART)/final.gds))
 
 # Top views for the chip, one session for each corner
@@ -216,12 +219,20 @@ $(TOP)/6_eco.inputs: FORCE | $(TOP)/final.odb
 $(TOP)/6_eco.odb: $(TOP)/6_eco.inputs
 	$(call run_layout,flow/signoff_eco.tcl,$(TOP)/6_eco.log,LEVEL=mbt_top BUILD_DIR=$(TOP) PARTITION_DIR=$(PART) ECO_PARASITICS=$(ECO_PARASITICS))
 
-$(TOP)/6_eco.gds: $(TOP)/6_eco.odb
+$(TOP)/6_eco.gds: $(TOP)/6_eco.odb $(PART)/final.gds
 	GDS_DESIGN=mbt_top GDS_DEF=$(TOP)/6_eco.def GDS_OUT=$@ \
 	GDS_LEFS="$(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(PART)/mbt_part.lef" \
 	GDS_FILES="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(TOP_SRAM).gds $(PART)/final.gds" \
 	$(PYTHON_EXE) flow/gds.py > $(TOP)/6_eco.gds.log 2>&1 || { tail -n 30 $(TOP)/6_eco.gds.log; exit 1; }
 	@cat $(TOP)/6_eco.gds.log
+
+# Time one top layout with the flow's extraction and with sign-off's, corner by corner
+# The routed layout pairs with the top's extraction run, the ECO's layout with the top's whole run.
+CORRELATION_STAGE ?= final
+CORRELATION_PARASITICS ?= $(if $(filter final,$(CORRELATION_STAGE)),$(ECO_EXTRACTION),$(SIGNOFF_OUT)/mbt_top)/parasitics
+correlation: $(TOP)/$(CORRELATION_STAGE).odb
+	$(call run_layout,flow/correlation.tcl,$(TOP)/correlation_$(CORRELATION_STAGE).log,THREADS=2 LEVEL=mbt_top BUILD_DIR=$(TOP) \
+	  PARTITION_DIR=$(PART) CORRELATION_STAGE=$(CORRELATION_STAGE) CORRELATION_PARASITICS=$(CORRELATION_PARASITICS))
 
 # Hand-off views of both levels: GDS, LEF, Liberty of three corners, netlist, SPEF and SDC
 views: $(PART)/final.gds $(PART)/mbt_part.lef $(TOP)/final.gds $(TOP)/mbt_top.lef
