@@ -53,10 +53,44 @@ proc read_constraints {sdc} {
 }
 
 # Set wire parasitics and routing layers
+# The platform's RC script gives each via a tenth of the kit's resistance, and the database keeps that value for
+# every later extraction, which then read the top 0.17 ns better than sign-off. Restore the technology LEF's figure.
 proc set_wire_model {} {
     global platform
     source $platform/setRC.tcl
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} [kit_via_resistances] {
+        [$tech findLayer $layer] setResistance $ohms
+    }
     set_routing_layers -signal $::signal_layers
+}
+
+# Read each cut layer's resistance from the technology LEF
+proc kit_via_resistances {} {
+    global platform
+    set file [open $platform/lef/sg13g2_tech.lef]
+    set lines [split [read $file] "\n"]
+    close $file
+    set found [dict create]
+    set layer ""
+    set cut 0
+    foreach line $lines {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set found $layer $ohms
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+            set cut 0
+        }
+    }
+    if {[dict size $found] < 6} {
+        error "technology LEF gives a resistance for only [dict size $found] cut layers"
+    }
+    return $found
 }
 
 # Save a stage as database and DEF
