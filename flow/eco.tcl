@@ -25,7 +25,11 @@ report_hold
 # Hold short of the margin counts as a miss, because metal fill comes later and slows the SRAM inputs' hold. The
 # fill cells come out first to give repair room, and go back once the cells are legal. Setup is repaired to the
 # level's margin, at least 50 ps beyond zero, because the hold buffers that follow and the fill both take some of
-# it back, and a pass that still misses half the margin on the new routes is followed by a second one.
+# it back, and a pass that still misses half the margin on the new routes is followed by a second one. A level
+# whose flow reads routed setup better than sign-off gives a routed margin of its own.
+if {[info exists routed_setup_margin]} {
+    set setup_margin $routed_setup_margin
+}
 set setup_margin [expr {max($setup_margin, 0.05)}]
 set passes 0
 while {$passes < 2 && ([sta::worst_slack -max] < $setup_margin / 2 || [sta::worst_slack -min] < $eco_hold_margin)} {

@@ -32,7 +32,10 @@ set protected_blocks {mbt_part}
 set layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
 
 # Routed repair
-# The ECO repairs hold up to the margin of placement.
+# The flow's extraction read the routed top 0.15 ns better than sign-off's at the slow corner (top-route-17), and
+# metal fill then takes about 0.07 ns more, so routed setup is repaired 0.35 ns beyond zero. The ECO repairs hold
+# up to the margin of placement.
+set routed_setup_margin 0.35
 set eco_hold_margin 0.1
 
 # Supply taps
