@@ -87,3 +87,5 @@ top-signoff-4,mbt_top,sign-off,0.051,0.00,0.107,,8192,757124,30785,whole run at 
 ci-5,both,ci,,,,,,,,.ci/run in a fresh clone of fd399c8 with HOME unset: 7 passed, 0 failed in 21 min 48 s
 top-signoff-5,mbt_top,sign-off,0.051,0.00,0.107,,8192,757124,30785,make signoff-top at 8c07ef7 from end to end (extraction; ECO; whole run on 6_eco): OPEN; 28 pass; record 20 of 20 equal to top-signoff-4; same pending rows
 extra-probe-1,mbt_top,probe,,,,,,,,kit's maximal DRC deck outside the sign-off command on 6_eco.gds in deep mode with 6 threads: no rule reported after 2 h 4 min; stopped at landing
+units-1,both,synthesis,,,,,,,,make unit-cells at ac3cd65 with 2 threads: flat rebuilds give synth_cells exactly (20733 and 30785 standard cells); kept-hierarchy builds 20800 and 30579 with the same registers (3600 and 6210); its tables had a rule inside and were not used
+units-2,both,synthesis,,,,,,,,make unit-cells at b844513 with 2 threads: figures equal to units-1; the tables of cells by unit in the specification
