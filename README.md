@@ -114,13 +114,17 @@ Figures come from the runs named (`runs/runs.csv`), on the commit given.
 | Mutants, top | 26 of 30, 14 of 20 | 28, 17 | top-signoff-4 | 30274c7 |
 | Mutants, partition | 26 of 30, 14 of 20 | 26, 18 | part-signoff-5 | fc86728 |
 | Spare reach | 150 um | 102.5 um (partition), 106.8 um (top) | checks-final-5 | 30274c7 |
-| Partition cells, synthesized | 17,000 planned | 20,733 (N_LANES 4) | part-signoff-5 | fc86728 |
+| Partition cells, synthesized | 17,000 planned | 20,733 (synth_cells, N_LANES 4) | part-signoff-5 | fc86728 |
+| Top cells, own, synthesized | 15,000 planned | 30,785 (synth_cells) | top-signoff-4 | 30274c7 |
 | Die, partition | | 1,456.6 x 737.5 um | part-route-8 | 970e609 |
 | Die, block | 1,700 x 2,740 um planned | 2,212.6 x 3,043.3 um | top-signoff-4 | 30274c7 |
 
+The specification splits both cell counts by unit (run units-2, `make
+unit-cells`) and names the units that put each level over its plan.
+
 ## Documents
 
-- `doc/specification.rst`: the plan (levels, clocks, data flow, budgets)
+- `doc/specification.rst`: the plan (levels and cells by unit, clocks, data flow, budgets)
 - `doc/interface.rst`: ports, registers, SRAM windows, formats and arithmetic
 - `doc/physical.rst`: floorplan, power grid and port budgets
 - `doc/integration.rst`: integration notes
