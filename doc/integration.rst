@@ -3,8 +3,69 @@ Integration notes
 
 Brooklime-MBT is delivered as a hardened block, ``mbt_top``, with its four
 partitions and ten SRAMs inside. This page lists what you must provide around
-it and how firmware brings it up. Ports and registers are specified in the
-interface document.
+it, how you place it and how firmware brings it up. Ports and registers are
+specified in the interface document. Figures taken from the layout name the run
+that made them.
+
+Outline
+-------
+
+The die of run top-route-18 is 2,211.68 x 3,043.34 um. The block's DEF, GDS and
+abstract share one coordinate frame, in which the die runs from (0.32, 3.56) to
+(2,212.00, 3,046.90) um. The abstract's outline starts at the origin
+(``SIZE 2212 BY 3046.9``), so it reaches 0.32 um beyond the die on the west and
+3.56 um on the south, and the block has no shapes in those strips. The flow
+sizes the core from the synthesized cells, so its width can move by a few
+sites between runs (4,591 sites in top-route-18, 4,593 in top-route-14). Take
+the outline from the abstract that you receive.
+
+Pins
+----
+
+Every signal pin stands on the die edge. Pins on the west and east edges are on
+Metal3, pins on the north and south edges on Metal2. Each pin is 0.20 um wide
+and reaches 0.72 um into the die. Pin centres are at least 0.84 um apart on the
+west and east edges and 0.96 um apart on the north and south edges. The table
+gives the pin centres of run top-route-18, read from its DEF, as y on the west
+and east edges and x on the north and south edges.
+
+=============================== ====== ====== ==== ==========================
+Group                           Edge   Layer  Pins Span along the edge (um)
+=============================== ====== ====== ==== ==========================
+``smp0_*``                      west   Metal3 36   2,680.22 to 2,807.90
+``smp1_*``                      west   Metal3 36   1,916.66 to 2,044.34
+``smp2_*``                      west   Metal3 36   1,153.10 to 1,280.78
+``smp3_*``                      west   Metal3 36   389.54 to 517.22
+``rst_n``                       east   Metal3 1    1,425.26
+``clk``                         east   Metal3 1    1,469.78
+``steer_*``                     east   Metal3 34   1,569.74 to 1,597.46
+``beam_*``                      east   Metal3 33   1,598.30 to 1,625.18
+``scan_in``                     north  Metal2 20   1,517.60 to 2,209.76
+``scan_out``                    north  Metal2 20   1,532.96 to 1,591.52
+``scan_en``                     north  Metal2 1    1,548.32
+``test_mode``                   north  Metal2 1    1,575.20
+``nav_*``                       north  Metal2 50   1,991.84 to 2,039.84
+``s_axi_*``                     south  Metal2 114  1,517.60 to 2,207.84
+``aclk``                        south  Metal2 1    1,653.92
+``aresetn``                     south  Metal2 1    1,667.36
+``trst_n``                      south  Metal2 1    1,700.00
+``tdi``, ``tms``                south  Metal2 2    1,744.16 and 1,746.08
+``tdo``, ``tdo_en``             south  Metal2 2    1,750.88 and 1,751.84
+``tck``                         south  Metal2 1    1,753.76
+=============================== ====== ====== ==== ==========================
+
+The floorplan script holds each group to a region of its edge, and the pin
+placer picks the places inside it, so positions can change between runs. Each
+sample group stays within the height of its partition, which for ``smp0_*`` is
+y = 2,301.80 to 3,042.90 um. The east pins stay in the middle 200 um of the
+core's height (y = 1,425.23 to 1,625.23 um). The north and south pins stay east
+of x = 1,517.28 um, where the strip beside the partition column begins. The
+partitions stand in a column on the west side, ``u_part0`` at the north, so the
+sample groups are in the order 0 to 3 from north to south.
+
+The inputs ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and ``s_axi_wstrb``
+drive nothing inside the block, as the interface allows. They keep their pins,
+and you can tie them to any level.
 
 Clocks and resets
 -----------------
