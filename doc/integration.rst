@@ -70,15 +70,56 @@ and you can tie them to any level.
 Clocks and resets
 -----------------
 
-* Drive ``clk`` at 133 MHz (7.518 ns). Drive ``aclk`` from ``clk`` divided by
-  2, so that its rising edge lies within 100 ps of every second rising edge of
-  ``clk`` at the block's pins. The block times the paths between the two as
-  single-cycle ``clk`` paths and budgets that skew in their uncertainty. The
-  phase of the divider after reset is free.
-* ``tck`` is asynchronous to both, up to 25 MHz.
-* ``rst_n``, ``aresetn`` and ``trst_n`` may be asserted asynchronously and
-  independently. Each is released inside the block through its own reset
-  synchronizer, so release timing at the pin is free.
+======== ====== =========================================================
+Clock    Edge   What you drive
+======== ====== =========================================================
+``clk``  east   133 MHz (7.518 ns)
+``aclk`` south  ``clk`` divided by 2, in phase with ``clk``
+``tck``  south  up to 25 MHz (40 ns), asynchronous to ``clk`` and ``aclk``
+======== ====== =========================================================
+
+Drive ``aclk`` from ``clk`` through a divider by 2, so that each rising edge
+of ``aclk`` lies within 100 ps of a rising edge of ``clk`` at the block's pins.
+The block times the paths between the two clocks as single-cycle ``clk`` paths
+and budgets that 100 ps in their uncertainty, so a larger pin skew eats into
+its setup and hold margins. The phase of the divider after reset is free,
+because the block does not depend on which ``clk`` edge is an ``aclk`` edge.
+Note that the two pins are far apart. In run top-route-18 ``clk`` stands on
+the east edge at y = 1,469.78 um and ``aclk`` on the south edge at
+x = 1,653.92 um, about 2,020 um apart along the edges, so the chip's clock
+tree must balance its two branches to these pins.
+
+In scan shift the tester drives ``clk`` and ``aclk`` in phase at 40 ns and
+keeps ``tck`` idle.
+
+============= ========= ====== ================================================
+Reset         Clock     Edge   Clears
+============= ========= ====== ================================================
+``rst_n``     ``clk``   east   the core, which is every unit but the AXI slave
+                               and the TAP
+``aresetn``   ``aclk``  south  the AXI slave only
+``trst_n``    ``tck``   south  the TAP (IDCODE selected, Test-Logic-Reset)
+============= ========= ====== ================================================
+
+All three are active low. You can assert each of them asynchronously and
+independently of the others. Each enters a reset synchronizer on its own
+clock, which releases it on the second rising edge of that clock after the pin
+rises, so in functional use the release needs no timing relation to the clock.
+The partitions leave reset one ``clk`` cycle after the rest of the core.
+
+Hold each reset low for at least two rising edges of its clock, with the clock
+running. The registers on the ``clk``/``aclk`` crossing, in the AXI slave and
+the register file, take a synchronous copy of their domain's reset from a third
+register stage, so they are cleared only on clock edges, and at power-up in no
+other way. Keep ``aclk`` running during a core reset as well, because the AXI
+slave needs it to answer a transfer that was in flight when ``rst_n`` fell.
+After ``trst_n`` rises, give ``tck`` two cycles before the first TMS sequence,
+since the TAP stays in Test-Logic-Reset until its synchronizer releases it.
+
+In scan test (``test_mode`` = 1) the three resets bypass their synchronizers
+and act on the registers straight from the pins. While a reset is low, the
+outputs of its domain are held at 0, as the interface document gives in its
+section Resets.
 
 Port timing
 -----------
@@ -108,7 +149,7 @@ carries power only.
 Bring-up sequence
 -----------------
 
-1. Release the resets. The AXI slave raises its ready outputs a few cycles
+1. With the three clocks running, release the resets. The AXI slave raises its ready outputs a few cycles
    after both ``rst_n`` and ``aresetn`` are high.
 2. Write the filter parameters (``DT``, ``Q_*``, ``R_*``, ``SLOPE_*``,
    ``P0_*``), ``DWELL_LEN``, ``SETTLE``, ``HIST_SHIFT``, ``SIGMA_FLOOR``,
