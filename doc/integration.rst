@@ -141,10 +141,82 @@ Group                       Clock    Input (ns) Output (ns)
 Power
 -----
 
-Each rail is fed at five TopMetal2 taps, three on the north edge and two on
-the south edge. The static IR limit of 2% at 1.25 times peak power is shared
-between the levels (top 1.375%, partition 0.625%). TopMetal2 above the block
-carries power only.
+The block has one supply domain with the rails VDD and VSS. The SRAMs' own
+supply pins are joined to these rails inside the block, so you connect VDD and
+VSS only.
+
+The block's supply pins are its TopMetal2 straps. They run east and west
+across the core from x = 4.32 to 2,208.00 um, 10 um wide, one per rail every
+75.6 um, and VSS and VDD alternate 37.8 um apart. In run top-route-18 there are
+40 straps per rail, from VSS at y = 21.16 um in the south to VDD at
+y = 3,007.36 um in the north (centres). Below them, TopMetal1 stripes 10 um
+wide run north and south over the whole block, one per rail every 75.6 um, and
+carry the current from the straps to the partitions.
+
+Feed each rail at five taps, three on its northernmost strap and two on its
+southernmost, at a sixth, a half and five sixths of the core's width in the
+north and at a quarter and three quarters in the south. The static IR limit of
+2% at 1.25 times peak power is shared between the levels (top 1.375%,
+partition 0.625%), and the block's share holds only with the chip's supply
+delivered at these points. The flow prints the taps at its final stage, and
+these are the positions of run top-route-18:
+
+===== ====== ========== ========== ==========
+Rail  Edge   Layer      x (um)     y (um)
+===== ====== ========== ========== ==========
+VDD   north  TopMetal2  371.67     3,007.36
+VDD   north  TopMetal2  1,106.16   3,007.36
+VDD   north  TopMetal2  1,840.65   3,007.36
+VDD   south  TopMetal2  555.24     58.96
+VDD   south  TopMetal2  1,657.08   58.96
+VSS   north  TopMetal2  371.67     2,969.56
+VSS   north  TopMetal2  1,106.16   2,969.56
+VSS   north  TopMetal2  1,840.65   2,969.56
+VSS   south  TopMetal2  555.24     21.16
+VSS   south  TopMetal2  1,657.08   21.16
+===== ====== ========== ========== ==========
+
+The x positions follow the core's width, which can change between runs, so
+take the taps from ``build/mbt_top/taps.txt`` of the layout that you receive.
+
+At each tap you must land the chip's supply of that rail on the strap.
+TopMetal2 is the top metal of the kit, and the block's TopMetal2 fill (squares
+of 10 x 5 um, kept 4.9 um from the straps) lies between the straps and between
+the north straps and the die edge, up to y = 3,038.56 um. A feed on TopMetal2
+from the die edge therefore cannot reach the straps without clashing with the
+fill. The north VSS taps also lie behind the north VDD strap, and the south VDD
+taps behind the south VSS strap. The layout therefore leaves only a connection
+from above, through an opening in the passivation on each tap, and whatever
+you land there must touch only the strap of its rail, which is 10 um wide with
+27.8 um to the next strap. The taps have not been checked against a chip
+floorplan or a pad or bump arrangement.
+
+Routing blockages
+-----------------
+
+The block uses every routing layer of the kit, so you must route no chip wire
+across its outline on any layer. Signals are routed on Metal2 to TopMetal1
+(501 nets have wires on TopMetal1 in the DEF of run top-route-18), power is on
+TopMetal1 and TopMetal2 as given above, and metal fill covers every layer from
+Metal1 to TopMetal2. Neither TopMetal1 nor TopMetal2 is free over the block.
+
+The views stage writes the abstract with ``write_abstract_lef`` and its
+default settings. The build of top-route-18 holds no views of the top, so for
+this page an abstract was written the same way from a copy of its final
+layout. Its obstructions cover the share of the outline given below and leave
+open only the signal pins and the TopMetal2 straps, which are the supply pins.
+
+=========== ============================================== ===========
+Layer       Use in the block (top-route-18)                Obstructed
+=========== ============================================== ===========
+Metal1      cell rails, pin access, fill                   99.4%
+Metal2      signals, north and south pins, fill            99.4%
+Metal3      signals, west and east pins, fill              99.4%
+Metal4      signals, fill                                  99.5%
+Metal5      signals, fill                                  99.3%
+TopMetal1   signals, supply stripes, fill                  99.1%
+TopMetal2   supply straps, fill                            98.9%
+=========== ============================================== ===========
 
 Bring-up sequence
 -----------------
