@@ -124,8 +124,8 @@ section Resets.
 Port timing
 -----------
 
-The block meets these budgets, counted from the mean clock arrival at its
-registers. A valid/ready pair keeps one budget for both directions.
+The constraints hold the block to these budgets, counted from the mean clock
+arrival at its registers. A valid/ready pair keeps one budget for both directions.
 
 =========================== ======== ========== =================
 Group                       Clock    Input (ns) Output (ns)
@@ -136,6 +136,9 @@ Group                       Clock    Input (ns) Output (ns)
 ``nav_*``                   clk      3.0        3.0
 ``s_axi_*``                 aclk     7.5        7.5
 ``tdi``, ``tms``, ``tdo*``  tck      16         16
+``test_mode``, ``scan_en``  clk      3.0
+``scan_*[18:0]``            clk      3.0        3.0
+``scan_*[19]``              aclk     3.0        3.0
 =========================== ======== ========== =================
 
 Power
@@ -237,17 +240,102 @@ To rewrite table entries while tracking, set ``CTRL.HOLD``, wait until
 Memory BIST
 -----------
 
-Load ``BIST_CTRL`` (instruction ``1000``) with 1 through the TAP, then poll
-``BIST_STATUS`` (instruction ``1001``) until its done bit is set. BIST leaves
-every SRAM word at 0 and clears ``CTRL.TRACK``, so repeat steps 3 and 4 of the
-bring-up afterwards.
+The BIST engines run March C- on all ten SRAMs at once, at ``clk`` speed, and
+you start and read them through the TAP. The TAP's instruction register is 4
+bits long, Capture-IR loads ``0001``, and every register shifts its least
+significant bit first.
+
+=============== ====== ====== ==============================================
+Instruction     Code   Length Data register
+=============== ====== ====== ==============================================
+IDCODE          0001   32     ``0x1000_A001``, selected after a TAP reset
+BIST_CTRL       1000   1      Update-DR with 1 starts a run
+BIST_STATUS     1001   32     status word, taken in Capture-DR
+BYPASS          others 1
+=============== ====== ====== ==============================================
+
+=========== ==========================================================
+Bits        BIST_STATUS field
+=========== ==========================================================
+[0]         done, the last run has finished
+[1]         running
+[11:2]      fail, one bit per SRAM number
+[15:12]     lowest SRAM number that failed
+[23:16]     first failing address of that SRAM
+[31:24]     0
+=========== ==========================================================
+
+SRAM numbers 0 to 7 are in the partitions (``2k`` the phase table and
+``2k + 1`` the history of ``u_partk``), 8 is the beam state and 9 the inertial
+SRAM. To run BIST:
+
+1. Load instruction ``1000`` (BIST_CTRL), shift a single 1 into the data
+   register and pass Update-DR. Tracking stops within a few ``clk`` cycles,
+   ``STATUS.BIST_ACTIVE`` reads 1, and every AXI access to an SRAM window is
+   answered with SLVERR until the run ends.
+2. Load instruction ``1001`` (BIST_STATUS) and shift the 32 bits out,
+   repeating the data scan until ``done`` reads 1. A passing run reads
+   ``0x0000_0001``.
+3. Repeat steps 3 and 4 of the bring-up. A passing run leaves every SRAM word
+   at 0 and clears ``CTRL.TRACK``.
+
+Each march makes ten accesses per word on 256 words, one access per ``clk``
+cycle, so a run takes about 2,560 ``clk`` cycles (19 us) plus the entry and
+exit. That figure is read from the RTL and has not been measured. A start
+while a run is in progress is ignored, and a TAP reset during a run lets it
+finish.
+
+Keep ``tck`` running from the Update-DR until ``done`` reads 1. The TAP takes
+the status word when it sees the core's status toggle change, and the core
+changes it at the start and at the end of a run. If ``tck`` stops for the
+whole run, the two changes cancel, and the TAP keeps the word that it held
+before the start. Should that happen, pulse ``trst_n``, because the TAP takes
+the word afresh a few ``tck`` cycles after its reset.
 
 Scan
 ----
 
-``test_mode`` and ``scan_en`` are 0 in functional use. In scan test,
-``test_mode`` is 1, the clock gates are transparent and the three resets come
-straight from their pins. ``scan_in[15:0]`` and ``scan_out[15:0]`` are the
-partitions' chains (four each), ``scan_in[18:16]`` the top's ``clk`` chains
-and ``scan_in[19]`` its ``aclk`` chain. Shift at 25 MHz on ``clk`` and
-``aclk``.
+============= ==================================================================
+Pin           Use
+============= ==================================================================
+``test_mode`` 1 in scan test. The clock gates are transparent, the three resets
+              come straight from their pins and ``scan_out`` follows the chains.
+``scan_en``   1 while the chains shift. It also opens the clock gates.
+``scan_in``   chain inputs, 20 bits
+``scan_out``  chain outputs, 20 bits, held at 0 while ``test_mode`` is 0
+============= ==================================================================
+
+Hold ``test_mode`` and ``scan_en`` at 0 in functional use and in BIST. In scan
+test, shift at 40 ns with ``clk`` and ``aclk`` in phase, and keep ``tck``
+idle. Scan flops replace every register of the ``clk`` and ``aclk`` domains.
+The 78 registers of the TAP (``tck`` domain) and the spare flops (268 at the
+top and 104 in each partition) are on no chain. The layout stitches the chains
+by location after its first global placement, so their order is the one in the
+routed netlist, which your pattern generator must read.
+
+The chain lengths below were counted on the routed netlists of the top and of
+the partition in the build of run top-route-18, by following each chain from its ``scan_in`` port through
+buffers and inverters to its ``scan_out`` port. They agree with the stitching
+lines in the flow's logs. Every chain passes through an even number of
+inverters, so each shifts its data uninverted.
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+=============== ========= ============================== ===========
+Chains          Clock     Registers                      Flops
+=============== ========= ============================== ===========
+``4k`` to       ``clk``   chain ``j`` of ``u_partk`` in  900 each
+``4k + 3``                chain ``4k + j``
+16, 17 and 18   ``clk``   the top's ``clk`` registers    2,012 each
+19              ``aclk``  the top's ``aclk`` registers   96
+=============== ========= ============================== ===========
+
+The 20 chains hold 20,532 flops. The longest, at 2,012 flops, sets the shift
+time at about 80 us per load at 40 ns.
+
+Hand-off views
+--------------
+
+The views hold the block alone. The GDS of run top-route-18 has no pad ring,
+seal ring or passivation opening, so the supply connection at the taps is the
+chip's to draw.
