@@ -12,7 +12,8 @@ Outline
 
 The die of run top-route-18 is 2,211.68 x 3,043.34 um. The block's DEF, GDS and
 abstract share one coordinate frame, in which the die runs from (0.32, 3.56) to
-(2,212.00, 3,046.90) um. The abstract's outline starts at the origin
+(2,212.00, 3,046.90) um. The outline of the abstract, written from that
+layout as given under Routing blockages, starts at the origin
 (``SIZE 2212 BY 3046.9``), so it reaches 0.32 um beyond the die on the west and
 3.56 um on the south, and the block has no shapes in those strips. The flow
 sizes the core from the synthesized cells, so its width can move by a few
@@ -186,12 +187,11 @@ At each tap you must land the chip's supply of that rail on the strap.
 TopMetal2 is the top metal of the kit, and the block's TopMetal2 fill (squares
 of 10 x 5 um, kept 4.9 um from the straps) lies between the straps and between
 the north straps and the die edge, up to y = 3,038.56 um. A feed on TopMetal2
-from the die edge therefore cannot reach the straps without clashing with the
-fill. The north VSS taps also lie behind the north VDD strap, and the south VDD
-taps behind the south VSS strap. The layout therefore leaves only a connection
-from above, through an opening in the passivation on each tap, and whatever
-you land there must touch only the strap of its rail, which is 10 um wide with
-27.8 um to the next strap. The taps have not been checked against a chip
+from the die edge would clash with that fill, and the north VSS taps lie behind
+the north VDD strap, as the south VDD taps lie behind the south VSS strap. The
+layout thus leaves only a connection from above, through an opening in the
+passivation on each tap. Whatever you land there must touch only the strap of
+its rail, which is 10 um wide with 27.8 um to the next strap. The taps have not been checked against a chip
 floorplan or a pad or bump arrangement.
 
 Routing blockages
@@ -224,8 +224,9 @@ TopMetal2   supply straps, fill                            98.9%
 Bring-up sequence
 -----------------
 
-1. With the three clocks running, release the resets. The AXI slave raises its ready outputs a few cycles
-   after both ``rst_n`` and ``aresetn`` are high.
+1. With the three clocks running, release the resets. The AXI slave raises
+   its ready outputs a few cycles after both ``rst_n`` and ``aresetn`` are
+   high.
 2. Write the filter parameters (``DT``, ``Q_*``, ``R_*``, ``SLOPE_*``,
    ``P0_*``), ``DWELL_LEN``, ``SETTLE``, ``HIST_SHIFT``, ``SIGMA_FLOOR``,
    ``CELL_SHIFT`` and ``INIT_CELL``.
