@@ -84,8 +84,12 @@ top-eco-4,mbt_top,eco,0.138,0.00,0.122,,0,757124,164938,ECO stage on top-route-1
 top-eco4-timing,mbt_top,sign-off,0.051,0.00,0.107,,,757124,,slack and electrical of top-eco-4 at f2f2df6: both pass but for the two pending rows of top-route-17 that nothing fails under any more
 checks-final-5,both,final,0.138,0.00,0.113,,,,,own checks on part-route-8 and top-eco-4 at 30274c7: all ten pass; flat IR 13.42 mV at 1.25 x peak (limit 24 mV); spare reach 102.5 and 106.8 um; decap 92.7 and 95.8%
 top-signoff-4,mbt_top,sign-off,0.051,0.00,0.107,,8192,757124,30785,whole run at 30274c7 on top-eco-4 (-D layout=6_eco) with --record: OPEN; 27 pass; open only on pending rows: drc 8192 SRAM pin markers (tool row); lvs partition inside; levels; extra DRC rules left out; IR 0.73%
-ci-5,both,ci,,,,,,,,.ci/run in a fresh clone of fd399c8 with HOME unset: 7 passed, 0 failed in 21 min 48 s
+ci-5,both,ci,,,,,,,,.ci/run in a fresh clone of fd399c8 with HOME unset: 7 passed and 0 failed in 21 min 48 s
 top-signoff-5,mbt_top,sign-off,0.051,0.00,0.107,,8192,757124,30785,make signoff-top at 8c07ef7 from end to end (extraction; ECO; whole run on 6_eco): OPEN; 28 pass; record 20 of 20 equal to top-signoff-4; same pending rows
 extra-probe-1,mbt_top,probe,,,,,,,,kit's maximal DRC deck outside the sign-off command on 6_eco.gds in deep mode with 6 threads: no rule reported after 2 h 4 min; stopped at landing
 units-1,both,synthesis,,,,,,,,make unit-cells at ac3cd65 with 2 threads: flat rebuilds give synth_cells exactly (20733 and 30785 standard cells); kept-hierarchy builds 20800 and 30579 with the same registers (3600 and 6210); its tables had a rule inside and were not used
 units-2,both,synthesis,,,,,,,,make unit-cells at b844513 with 2 threads: figures equal to units-1; the tables of cells by unit in the specification
+clean-signoff-6,both,sign-off,,,,,,,,make signoff from a clean clone of 6fc5618 with the partition's run beside the top's layout: the side-by-side make ran the top's fill rules before its folder existed and merged the top GDS before the partition's; top not built; partition run stopped during drc after 26 checks passed (bench and lvs among them)
+corr-17,mbt_top,correlation,,,,,,,,flow/correlation.tcl on top-route-17 with the kit's via resistance: flow slow setup 0.104 and fast hold 0.105 ns; sign-off's extraction of the same layout -0.046 and 0.088 ns
+top-route-18,mbt_top,final,0.186,0.00,,,0,,,experiment at fb3d016 (kit's via resistance; routed setup margin 0.35 ns) with partition and top rebuilt: 5_2_eco routed 0.069 then 0.216 ns after one pass
+top-timing-18,mbt_top,sign-off,0.167,0.00,0.102,,,,,parasitics slack electrical of top-route-18 before the ECO: setup and hold pass in every mode and corner; capacitance 2 pins over (max_cap6836/X 340.5 fF and max_cap23747/X 303.9 fF of 300)
