@@ -202,6 +202,19 @@ check-flat-ir: check-cells
 check-flat-ir-dry: check-cells
 	$(call flat_ir,1,$(PART_LAYOUT),$(TOP_LAYOUT),$(PART_GATES),$(TOP_GATES))
 
+# Contents of the workload's peak window on the RTL
+# PEAK_START_NS and PEAK_END_NS probe another window in place of the one that the workload reports.
+WINDOW_OUT = $(CHECKS_OUT)/peak_window
+.PHONY: peak-window peak-window-bad
+peak-window: build/tb/files.f
+	@SIM="$(SIM)" CHECK_TIMEOUT=$(CHECK_TIMEOUT) checks/flat_ir/peak_window.sh $(WINDOW_OUT) build/tb/files.f \
+	  "$(PEAK_START_NS)" "$(PEAK_END_NS)"
+
+# Probe a window before tracking starts, which must fail
+peak-window-bad: build/tb/files.f
+	@! SIM="$(SIM)" CHECK_TIMEOUT=$(CHECK_TIMEOUT) checks/flat_ir/peak_window.sh $(WINDOW_OUT)_bad build/tb/files.f 20000 21525
+	@echo "peak_window: the window before tracking fails as it must"
+
 # The project's bench on the whole block's netlists
 # The bench holds the latency to its limit but not the update time, so the workload's figures are judged here too.
 GATE_OUT = $(CHECKS_OUT)/gate_bench
