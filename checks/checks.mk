@@ -215,6 +215,39 @@ peak-window-bad: build/tb/files.f
 	@! SIM="$(SIM)" CHECK_TIMEOUT=$(CHECK_TIMEOUT) checks/flat_ir/peak_window.sh $(WINDOW_OUT)_bad build/tb/files.f 20000 21525
 	@echo "peak_window: the window before tracking fails as it must"
 
+# Static IR maps of both rails at 1.25 times the peak, from the layouts that sign-off judges
+# The flat IR run goes into a folder of its own, emptied first, so that the maps never read an older run. Its
+# verdict is left to the drawing, which fails on any output the run did not write or that it cannot parse.
+IR_MAP_OUT ?= $(BUILD)/ir_maps
+IR_MAP_STAGE ?= 6_eco
+IR_MAP_RUN ?= ir-maps
+IR_MAP_PNG ?= doc/ir_map
+.PHONY: ir-maps ir-maps-bad
+ir-maps:
+	rm -rf $(IR_MAP_OUT)
+	-$(MAKE) --no-print-directory check-flat-ir CHECKS_OUT=$(IR_MAP_OUT) TOP_FINAL_STAGE=$(IR_MAP_STAGE)
+	$(PYTHON_EXE) checks/flat_ir/ir_map.py $(IR_MAP_OUT)/flat_ir $(BUILD)/mbt_top/$(IR_MAP_STAGE).def \
+	  $(BUILD)/mbt_part/mbt_part.lef $(IR_MAP_RUN) $(IR_MAP_PNG)_mbt_part.png $(IR_MAP_PNG)_mbt_top.png
+
+# Draw from damaged copies of the last maps' run, each of which must fail
+IR_MAP_BAD = $(IR_MAP_OUT)/bad
+ir-maps-bad:
+	rm -rf $(IR_MAP_BAD)
+	mkdir -p $(IR_MAP_BAD)/missing $(IR_MAP_BAD)/garbled $(IR_MAP_BAD)/moved
+	cp $(IR_MAP_OUT)/flat_ir/*.csv $(IR_MAP_OUT)/flat_ir/*.result $(IR_MAP_OUT)/flat_ir/mbt_part.ir $(IR_MAP_BAD)/missing
+	cp $(IR_MAP_BAD)/missing/* $(IR_MAP_BAD)/garbled
+	cp $(IR_MAP_BAD)/missing/* $(IR_MAP_BAD)/moved
+	rm $(IR_MAP_BAD)/missing/mbt_top_VSS.csv
+	sed -i '2000s/,[^,]*$$/,n\/a/' $(IR_MAP_BAD)/garbled/mbt_part_VDD.csv
+	sed -i 's/VSS [0-9.]* mV/VSS 9.99 mV/' $(IR_MAP_BAD)/moved/mbt_top.result
+	@for case in missing garbled moved; do \
+	  if $(PYTHON_EXE) checks/flat_ir/ir_map.py $(IR_MAP_BAD)/$$case $(BUILD)/mbt_top/$(IR_MAP_STAGE).def \
+	      $(BUILD)/mbt_part/mbt_part.lef bad $(IR_MAP_BAD)/$$case/part.png $(IR_MAP_BAD)/$$case/top.png > $(IR_MAP_BAD)/$$case.log 2>&1; then \
+	    echo "ir_map: $$case copy drew its maps, a failure was expected"; exit 1; \
+	  fi; \
+	  echo "ir_map: $$case copy fails as it must: $$(grep '^ir_map: FAIL' $(IR_MAP_BAD)/$$case.log)"; \
+	done
+
 # The project's bench on the whole block's netlists
 # The bench holds the latency to its limit but not the update time, so the workload's figures are judged here too.
 GATE_OUT = $(CHECKS_OUT)/gate_bench
