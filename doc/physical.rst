@@ -221,6 +221,114 @@ Partition   0.625%                0.5%                  from its TopMetal1 pins 
 A flat IR run fed from the ten taps checks that the two drops add up within 2%
 (``make check-flat-ir``, described with the project's checks).
 
+Peak power window
+~~~~~~~~~~~~~~~~~
+
+The specification's peak is a tracking dwell in which all 16 subarrays
+correlate, overlapped with a Kalman update and an AXI reload of the phase
+table. The bench's workload run (``+test=workload``) holds one such overlap.
+Dwell 3 correlates while the update of dwell 2 runs, and the bench rewrites
+cell 37 under the table hold. The bench prints the overlap as the figures
+``peak_start_ns`` and ``peak_end_ns``, from the later of the reload's start
+and the end of dwell 2 to the earlier of the reload's end and the update's
+end. In this run that is from the start of the reload to the end of the
+update. In the tables below, cycle n is the ``clk``
+rising edge at about n x 7.518 ns from the start of the run.
+
+The sign-off command and the flat IR check read that run over different
+spans:
+
+================== ================= ======================================== ======================================
+Check              Bench run         Span                                     Activity
+================== ================= ======================================== ======================================
+sign-off command   ``test=workload`` whole run, 0 to 238,205 ns, because      the command's own simulation of the
+                                     ``[power]`` in ``signoff/mbt_part.toml`` final netlist, for power and IR
+                                     and ``signoff/mbt_top.toml`` sets no
+                                     ``workload``, ``from_ns`` or ``to_ns``
+``check-flat-ir``  ``test=workload`` 130,217 ns to 131,742 ns, cycles         a dump of that span from the final
+                                     17,321 to 17,523 (203 cycles)            netlists of both levels
+                                     (``checks/flat_ir/peak_activity.sh``)
+================== ================= ======================================== ======================================
+
+The command therefore judges IR at the workload's mean power, which takes in
+the bring-up, the table loading and the idle time before tracking. It read
+134.3 mW for the block (top-signoff-5) and 26.13 mW for each partition
+(part-signoff-5). In the peak window the flat check reads 156 mW for the block
+and 30.5 mW for ``u_part0`` (ir-map-2).
+
+``make peak-window`` runs the workload on the RTL, takes the window from its
+figures, and probes that window in a second run with
+``checks/flat_ir/window_probe.sv`` bound into the bench. It fails unless the
+window holds whole periods with all 16 subarrays, cycles with the Kalman
+filter busy, and accepted AXI writes. Run peak-window-2 gave:
+
+=================================== ========================================== ==================================
+Activity                            In the window (cycles 17,321 to 17,523)    Signal
+=================================== ========================================== ==================================
+correlation of dwell 3, all 16      199 of 203 cycles, from cycle 17,325 on,   ``product_accumulate`` of all four
+subarrays                           49 whole periods                           partitions
+update of dwell 2, monopulse ratios cycles 17,257 to 17,372, so 52 cycles of   ``u_monopulse.state``
+                                    the window
+update of dwell 2, Kalman filter    cycles 17,375 to 17,521 (147 cycles)       ``u_kalman.busy``
+reload of cell 37                   13 AXI writes accepted, 6 of the cell's 16 ``s_axi_awvalid``,
+                                    table words written (4 in ``u_part0``, 2   ``s_axi_awready``, the table's
+                                    in ``u_part1``)                            ``men`` and ``wen``
+=================================== ========================================== ==================================
+
+The window does contain all three activities. All three run together from
+cycle 17,375 to 17,521, while the first 54 cycles of the window (17,321 to
+17,374) hold the monopulse ratios of the same update and the start of the
+correlation. The reload goes on after the window, which ends with the update,
+to its last table write at 134,005 ns (cycle 17,824). The probe reads the RTL, and the
+final netlists gave the same window in ir-map-2, since they are simulated
+without delays. ``make peak-window-bad`` probes 20,000 ns to 21,525 ns,
+during the table loading before tracking, and fails as it must for lack of
+correlation and of the Kalman filter.
+
+SRAM power in the window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Neither check takes an SRAM figure from a datasheet or from
+``power.macro_mw``. Both cost each SRAM by the kit's typical-corner Liberty,
+that is, the internal energy of each pin under its ``when`` state plus
+leakage, with the activity of their own span.
+
+=================== ================================================ ==========================================
+Check               Partition SRAMs                                  Top SRAMs
+=================== ================================================ ==========================================
+sign-off command    inside each partition's 26.13 mW, which the top  0.224 uW (beam state) and 0.219 uW
+                    takes from the partition's own run, because      (inertial), 0.149 uW of each leakage
+                    ``[power]`` sets no ``macro_mw``                 (top-signoff-5)
+``check-flat-ir``   13.0 uW for both SRAMs of ``u_part0``, 0.40 uW   2.05 uW for both (ir-map-2)
+                    of it leakage, and every copy takes the power of
+                    ``u_part0`` (ir-map-2)
+=================== ================================================ ==========================================
+
+The top's run keeps no figure for each SRAM inside the partition. In the
+window the SRAMs are nearly idle (peak-window-2):
+
+=========================== ====== ====== ============
+SRAM                        Reads  Writes BIST access
+=========================== ====== ====== ============
+``u_part0.u_table``         0      4      0
+``u_part1.u_table``         0      2      0
+``u_part2.u_table``,        0      0      0
+``u_part3.u_table``
+every ``u_history_sram``    0      0      0
+``u_records.u_beam_state``  0      1      0
+``u_records.u_inertial``    0      1      0
+=========================== ====== ====== ============
+
+All SRAM figures are estimates. The Liberty has typical-corner tables only,
+and gives an idle clock edge (``A_MEN`` low) no energy. The timer also weighs
+each ``when`` state by the duties of ``A_MEN``, ``A_WEN`` and ``A_REN`` as if
+they were independent, so a write counts at about the product of their
+duties. Counted per access with the Liberty's own clock energy (63.4 pJ for a
+write of the 256x64 macro, 48.4 pJ of the 256x48), the window's writes come
+to 0.17 mW in ``u_part0`` and 0.7 mW in the block with every copy at
+``u_part0``'s four writes. That is under 0.5% of the block's 156 mW, so the
+IR figures below would move by less than 0.1 mV.
+
 Clock plan
 ----------
 

@@ -87,3 +87,5 @@ top-signoff-4,mbt_top,sign-off,0.051,0.00,0.107,,8192,757124,30785,whole run at 
 ci-5,both,ci,,,,,,,,.ci/run in a fresh clone of fd399c8 with HOME unset: 7 passed, 0 failed in 21 min 48 s
 top-signoff-5,mbt_top,sign-off,0.051,0.00,0.107,,8192,757124,30785,make signoff-top at 8c07ef7 from end to end (extraction; ECO; whole run on 6_eco): OPEN; 28 pass; record 20 of 20 equal to top-signoff-4; same pending rows
 extra-probe-1,mbt_top,probe,,,,,,,,kit's maximal DRC deck outside the sign-off command on 6_eco.gds in deep mode with 6 threads: no rule reported after 2 h 4 min; stopped at landing
+peak-window-1,both,rtl,,,,,,,,window probe bound into the RTL workload by hand at 6fc5618: peak window 130217 to 131742 ns is clk cycles 17321 to 17523; all 16 subarrays from cycle 17325; Kalman busy 17375 to 17521; 13 AXI writes and 6 table writes; reload ends at 134005 ns
+peak-window-2,both,rtl,,,,,,,,make peak-window at b7c4ac6: PASS with the figures of peak-window-1; make peak-window-bad on 20000 to 21525 ns fails for lack of correlation and Kalman
