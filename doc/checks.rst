@@ -239,6 +239,10 @@ The solver attaches each partition instance at one node, so the top's drop at
 a partition is read at that node and not along its TopMetal1 stripes. The
 check does not cover dynamic drop or electromigration.
 
+``make peak-window`` shows what the bench's peak window holds, and
+``make ir-maps`` draws both rails of each level from a run of this check.
+Both are described with the power grid in the physical design document.
+
 ``make check-flat-ir-dry`` runs the same steps on the placed levels without
 parasitics, with the activity of the synthesized netlists. The repair buffers
 of the placed layout are not in that dump, so the dry run needs only some pins

@@ -329,6 +329,77 @@ to 0.17 mW in ``u_part0`` and 0.7 mW in the block with every copy at
 ``u_part0``'s four writes. That is under 0.5% of the block's 156 mW, so the
 IR figures below would move by less than 0.1 mV.
 
+Static IR maps
+~~~~~~~~~~~~~~
+
+``make ir-maps`` runs the flat IR check on the layouts that sign-off judges,
+the partition's ``final`` and the top's ``6_eco``, into ``build/ir_maps``. It
+then draws both rails of each level at 1.25 times the peak window's power
+with ``checks/flat_ir/ir_map.py`` and KLayout's Python module. Each tile
+(8 um in the partition, 12 um in the block) shows the worst drop of the cell
+supply pins inside it, and white tiles hold no standard cell. In the block,
+each partition copy shows the top's drop at the copy's node plus the
+partition's own map, which is how the flat check adds the two levels. The
+script fails on a missing output or an unparsed line of the run, and when
+its worst drop differs from the check's own sum. ``make ir-maps-bad`` shows
+it failing on a missing voltage file, a garbled voltage line and a changed
+sum (run ir-map-3), for example::
+
+    ir_map: garbled copy fails as it must: ir_map: FAIL unparsed line 2000 in
+      build/ir_maps/bad/garbled/mbt_part_VDD.csv: FILL_106_535,VDD,Metal1,262.0910,411.4230,n/a
+
+.. figure:: ir_map_mbt_part.png
+   :width: 700
+
+   Static drop of the partition at 1.25 times the peak, run ir-map-2. The
+   magenta ticks mark its TopMetal1 supply pins.
+
+.. figure:: ir_map_mbt_top.png
+   :width: 600
+
+   Static drop of the block at 1.25 times the peak, run ir-map-2. The magenta
+   squares are the five TopMetal2 taps of each rail.
+
+=========== ===== ========== ======== ================================================================
+Level       Rail  Worst drop Supply   Fed from
+=========== ===== ========== ======== ================================================================
+Partition   VDD   1.89 mV    0.16%    19 TopMetal1 pins, 2.2 um wide every 75.6 um, x = 54.62 um to
+                                      1,417.62 um
+Partition   VSS   1.37 mV    0.11%    19 TopMetal1 pins, 2.2 um wide every 75.6 um, x = 16.82 um to
+                                      1,379.82 um
+Block       VDD   13.01 mV   1.08%    five TopMetal2 taps (table below)
+Block       VSS   13.42 mV   1.12%    five TopMetal2 taps (table below)
+=========== ===== ========== ======== ================================================================
+
+The figures are from run ir-map-2 at 1.25 times the power of the peak
+window, 30.5 mW in each partition and 156 mW in the block, against the limit
+of 24 mV (2%). They equal the flat check's own figures. The worst node of
+the block lies in ``u_part1`` on VSS (12.05 mV at its node plus the
+partition's own 1.37 mV) and in ``u_part2`` on VDD (11.12 mV plus 1.89 mV).
+
+===== ====== ========== ========== ==========
+Rail  Edge   Layer      x (um)     y (um)
+===== ====== ========== ========== ==========
+VDD   north  TopMetal2  371.83     3,007.36
+VDD   north  TopMetal2  1,106.64   3,007.36
+VDD   north  TopMetal2  1,841.45   3,007.36
+VDD   south  TopMetal2  555.48     58.96
+VDD   south  TopMetal2  1,657.80   58.96
+VSS   north  TopMetal2  371.83     2,969.56
+VSS   north  TopMetal2  1,106.64   2,969.56
+VSS   north  TopMetal2  1,841.45   2,969.56
+VSS   south  TopMetal2  555.48     21.16
+VSS   south  TopMetal2  1,657.80   21.16
+===== ====== ========== ========== ==========
+
+These taps are the ones in ``build/mbt_top/taps.txt`` of the judged layout
+and in the top's sign-off configuration. Every figure is an estimate: the
+power is the typical corner's from zero-delay activity without glitches, the
+SRAMs are costed as above, and every copy draws ``u_part0``'s power. The
+solver also attaches each copy to the top's grid at one node, so the map
+inside a copy does not show the gradient along the column's TopMetal1
+stripes.
+
 Clock plan
 ----------
 

@@ -89,3 +89,6 @@ top-signoff-5,mbt_top,sign-off,0.051,0.00,0.107,,8192,757124,30785,make signoff-
 extra-probe-1,mbt_top,probe,,,,,,,,kit's maximal DRC deck outside the sign-off command on 6_eco.gds in deep mode with 6 threads: no rule reported after 2 h 4 min; stopped at landing
 peak-window-1,both,rtl,,,,,,,,window probe bound into the RTL workload by hand at 6fc5618: peak window 130217 to 131742 ns is clk cycles 17321 to 17523; all 16 subarrays from cycle 17325; Kalman busy 17375 to 17521; 13 AXI writes and 6 table writes; reload ends at 134005 ns
 peak-window-2,both,rtl,,,,,,,,make peak-window at b7c4ac6: PASS with the figures of peak-window-1; make peak-window-bad on 20000 to 21525 ns fails for lack of correlation and Kalman
+ir-map-1,both,final,,,,,,,,check-flat-ir on part-route-8 final and top-eco-4 (6_eco) with 3 threads at 6fc5618: PASS; partition 30.5 mW own drop 1.51 and 1.10 mV at 1 x peak; block 156 mW; VDD 13.01 mV and VSS 13.42 mV at 1.25 x peak
+ir-map-2,both,final,,,,,,,,make ir-maps at 3867725: flat IR as ir-map-1 (PASS in 10 min 50 s); maps doc/ir_map_mbt_part.png (VDD 1.89 mV VSS 1.37 mV) and doc/ir_map_mbt_top.png (VDD 13.01 mV VSS 13.42 mV) at 1.25 x peak
+ir-map-3,both,final,,,,,,,,make ir-maps-bad on the outputs of ir-map-2 at 3867725: a missing voltage file and a garbled voltage line and a changed sum each fail the drawing
