@@ -221,6 +221,185 @@ Partition   0.625%                0.5%                  from its TopMetal1 pins 
 A flat IR run fed from the ten taps checks that the two drops add up within 2%
 (``make check-flat-ir``, described with the project's checks).
 
+Peak power window
+~~~~~~~~~~~~~~~~~
+
+The specification's peak is a tracking dwell in which all 16 subarrays
+correlate, overlapped with a Kalman update and an AXI reload of the phase
+table. The bench's workload run (``+test=workload``) holds one such overlap.
+Dwell 3 correlates while the update of dwell 2 runs, and the bench rewrites
+cell 37 under the table hold. The bench prints the overlap as the figures
+``peak_start_ns`` and ``peak_end_ns``, from the later of the reload's start
+and the end of dwell 2 to the earlier of the reload's end and the update's
+end. In this run that is from the start of the reload to the end of the
+update. In the tables below, cycle n is the ``clk``
+rising edge at about n x 7.518 ns from the start of the run.
+
+The sign-off command and the flat IR check read that run over different
+spans:
+
+================== ================= ======================================== ======================================
+Check              Bench run         Span                                     Activity
+================== ================= ======================================== ======================================
+sign-off command   ``test=workload`` whole run, 0 to 238,205 ns, because      the command's own simulation of the
+                                     ``[power]`` in ``signoff/mbt_part.toml`` final netlist, for power and IR
+                                     and ``signoff/mbt_top.toml`` sets no
+                                     ``workload``, ``from_ns`` or ``to_ns``
+``check-flat-ir``  ``test=workload`` 130,217 ns to 131,742 ns, cycles         a dump of that span from the final
+                                     17,321 to 17,523 (203 cycles)            netlists of both levels
+                                     (``checks/flat_ir/peak_activity.sh``)
+================== ================= ======================================== ======================================
+
+The command therefore judges IR at the workload's mean power, which takes in
+the bring-up, the table loading and the idle time before tracking. It read
+134.3 mW for the block (top-signoff-5) and 26.13 mW for each partition
+(part-signoff-5). In the peak window the flat check reads 156 mW for the block
+and 30.5 mW for ``u_part0`` (ir-map-2).
+
+``make peak-window`` runs the workload on the RTL, takes the window from its
+figures, and probes that window in a second run with
+``checks/flat_ir/window_probe.sv`` bound into the bench. It fails unless the
+window holds whole periods with all 16 subarrays, cycles with the Kalman
+filter busy, and accepted AXI writes. Run peak-window-2 gave:
+
+=================================== ========================================== ==================================
+Activity                            In the window (cycles 17,321 to 17,523)    Signal
+=================================== ========================================== ==================================
+correlation of dwell 3, all 16      199 of 203 cycles, from cycle 17,325 on,   ``product_accumulate`` of all four
+subarrays                           49 whole periods                           partitions
+update of dwell 2, monopulse ratios cycles 17,257 to 17,372, so 52 cycles of   ``u_monopulse.state``
+                                    the window
+update of dwell 2, Kalman filter    cycles 17,375 to 17,521 (147 cycles)       ``u_kalman.busy``
+reload of cell 37                   13 AXI writes accepted, 6 of the cell's 16 ``s_axi_awvalid``,
+                                    table words written (4 in ``u_part0``, 2   ``s_axi_awready``, the table's
+                                    in ``u_part1``)                            ``men`` and ``wen``
+=================================== ========================================== ==================================
+
+The window does contain all three activities. All three run together from
+cycle 17,375 to 17,521, while the first 54 cycles of the window (17,321 to
+17,374) hold the monopulse ratios of the same update and the start of the
+correlation. The reload goes on after the window, which ends with the update,
+to its last table write at 134,005 ns (cycle 17,824). The probe reads the RTL, and the
+final netlists gave the same window in ir-map-2, since they are simulated
+without delays. ``make peak-window-bad`` probes 20,000 ns to 21,525 ns,
+during the table loading before tracking, and fails as it must for lack of
+correlation and of the Kalman filter.
+
+SRAM power in the window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Neither check takes an SRAM figure from a datasheet or from
+``power.macro_mw``. Both cost each SRAM by the kit's typical-corner Liberty,
+that is, the internal energy of each pin under its ``when`` state plus
+leakage, with the activity of their own span.
+
+=================== ================================================ ==========================================
+Check               Partition SRAMs                                  Top SRAMs
+=================== ================================================ ==========================================
+sign-off command    inside each partition's 26.13 mW, which the top  0.224 uW (beam state) and 0.219 uW
+                    takes from the partition's own run, because      (inertial), 0.149 uW of each leakage
+                    ``[power]`` sets no ``macro_mw``                 (top-signoff-5)
+``check-flat-ir``   13.0 uW for both SRAMs of ``u_part0``, 0.40 uW   2.05 uW for both (ir-map-2)
+                    of it leakage, and every copy takes the power of
+                    ``u_part0`` (ir-map-2)
+=================== ================================================ ==========================================
+
+The top's run keeps no figure for each SRAM inside the partition. In the
+window the SRAMs are nearly idle (peak-window-2):
+
+=========================== ====== ====== ============
+SRAM                        Reads  Writes BIST access
+=========================== ====== ====== ============
+``u_part0.u_table``         0      4      0
+``u_part1.u_table``         0      2      0
+``u_part2.u_table``,        0      0      0
+``u_part3.u_table``
+every ``u_history_sram``    0      0      0
+``u_records.u_beam_state``  0      1      0
+``u_records.u_inertial``    0      1      0
+=========================== ====== ====== ============
+
+All SRAM figures are estimates. The Liberty has typical-corner tables only,
+and gives an idle clock edge (``A_MEN`` low) no energy. The timer also weighs
+each ``when`` state by the duties of ``A_MEN``, ``A_WEN`` and ``A_REN`` as if
+they were independent, so a write counts at about the product of their
+duties. Counted per access with the Liberty's own clock energy (63.4 pJ for a
+write of the 256x64 macro, 48.4 pJ of the 256x48), the window's writes come
+to 0.17 mW in ``u_part0`` and 0.7 mW in the block with every copy at
+``u_part0``'s four writes. That is under 0.5% of the block's 156 mW, so the
+IR figures below would move by less than 0.1 mV.
+
+Static IR maps
+~~~~~~~~~~~~~~
+
+``make ir-maps`` runs the flat IR check on the layouts that sign-off judges,
+the partition's ``final`` and the top's ``6_eco``, into ``build/ir_maps``. It
+then draws both rails of each level at 1.25 times the peak window's power
+with ``checks/flat_ir/ir_map.py`` and KLayout's Python module. Each tile
+(8 um in the partition, 12 um in the block) shows the worst drop of the cell
+supply pins inside it, and white tiles hold no standard cell. In the block,
+each partition copy shows the top's drop at the copy's node plus the
+partition's own map, which is how the flat check adds the two levels. The
+script fails on a missing output or an unparsed line of the run, and when
+its worst drop differs from the check's own sum. ``make ir-maps-bad`` shows
+it failing on a missing voltage file, a garbled voltage line and a changed
+sum (run ir-map-3), for example::
+
+    ir_map: garbled copy fails as it must: ir_map: FAIL unparsed line 2000 in
+      build/ir_maps/bad/garbled/mbt_part_VDD.csv: FILL_106_535,VDD,Metal1,262.0910,411.4230,n/a
+
+.. figure:: ir_map_mbt_part.png
+   :width: 700
+
+   Static drop of the partition at 1.25 times the peak, run ir-map-2. The
+   magenta ticks mark its TopMetal1 supply pins.
+
+.. figure:: ir_map_mbt_top.png
+   :width: 600
+
+   Static drop of the block at 1.25 times the peak, run ir-map-2. The magenta
+   squares are the five TopMetal2 taps of each rail.
+
+=========== ===== ========== ======== ================================================================
+Level       Rail  Worst drop Supply   Fed from
+=========== ===== ========== ======== ================================================================
+Partition   VDD   1.89 mV    0.16%    19 TopMetal1 pins, 2.2 um wide every 75.6 um, x = 54.62 um to
+                                      1,417.62 um
+Partition   VSS   1.37 mV    0.11%    19 TopMetal1 pins, 2.2 um wide every 75.6 um, x = 16.82 um to
+                                      1,379.82 um
+Block       VDD   13.01 mV   1.08%    five TopMetal2 taps (table below)
+Block       VSS   13.42 mV   1.12%    five TopMetal2 taps (table below)
+=========== ===== ========== ======== ================================================================
+
+The figures are from run ir-map-2 at 1.25 times the power of the peak
+window, 30.5 mW in each partition and 156 mW in the block, against the limit
+of 24 mV (2%). They equal the flat check's own figures. The worst node of
+the block lies in ``u_part1`` on VSS (12.05 mV at its node plus the
+partition's own 1.37 mV) and in ``u_part2`` on VDD (11.12 mV plus 1.89 mV).
+
+===== ====== ========== ========== ==========
+Rail  Edge   Layer      x (um)     y (um)
+===== ====== ========== ========== ==========
+VDD   north  TopMetal2  371.83     3,007.36
+VDD   north  TopMetal2  1,106.64   3,007.36
+VDD   north  TopMetal2  1,841.45   3,007.36
+VDD   south  TopMetal2  555.48     58.96
+VDD   south  TopMetal2  1,657.80   58.96
+VSS   north  TopMetal2  371.83     2,969.56
+VSS   north  TopMetal2  1,106.64   2,969.56
+VSS   north  TopMetal2  1,841.45   2,969.56
+VSS   south  TopMetal2  555.48     21.16
+VSS   south  TopMetal2  1,657.80   21.16
+===== ====== ========== ========== ==========
+
+These taps are the ones in ``build/mbt_top/taps.txt`` of the judged layout
+and in the top's sign-off configuration. Every figure is an estimate: the
+power is the typical corner's from zero-delay activity without glitches, the
+SRAMs are costed as above, and every copy draws ``u_part0``'s power. The
+solver also attaches each copy to the top's grid at one node, so the map
+inside a copy does not show the gradient along the column's TopMetal1
+stripes.
+
 Clock plan
 ----------
 

@@ -93,3 +93,8 @@ clean-signoff-6,both,sign-off,,,,,,,,make signoff from a clean clone of 6fc5618 
 corr-17,mbt_top,correlation,,,,,,,,flow/correlation.tcl on top-route-17 with the kit's via resistance: flow slow setup 0.104 and fast hold 0.105 ns; sign-off's extraction of the same layout -0.046 and 0.088 ns
 top-route-18,mbt_top,final,0.186,0.00,,,0,,,experiment at fb3d016 (kit's via resistance; routed setup margin 0.35 ns) with partition and top rebuilt: 5_2_eco routed 0.069 then 0.216 ns after one pass
 top-timing-18,mbt_top,sign-off,0.167,0.00,0.102,,,,,parasitics slack electrical of top-route-18 before the ECO: setup and hold pass in every mode and corner; capacitance 2 pins over (max_cap6836/X 340.5 fF and max_cap23747/X 303.9 fF of 300)
+peak-window-1,both,rtl,,,,,,,,window probe bound into the RTL workload by hand at 6fc5618: peak window 130217 to 131742 ns is clk cycles 17321 to 17523; all 16 subarrays from cycle 17325; Kalman busy 17375 to 17521; 13 AXI writes and 6 table writes; reload ends at 134005 ns
+peak-window-2,both,rtl,,,,,,,,make peak-window at b7c4ac6: PASS with the figures of peak-window-1; make peak-window-bad on 20000 to 21525 ns fails for lack of correlation and Kalman
+ir-map-1,both,final,,,,,,,,check-flat-ir on part-route-8 final and top-eco-4 (6_eco) with 3 threads at 6fc5618: PASS; partition 30.5 mW own drop 1.51 and 1.10 mV at 1 x peak; block 156 mW; VDD 13.01 mV and VSS 13.42 mV at 1.25 x peak
+ir-map-2,both,final,,,,,,,,make ir-maps at 3867725: flat IR as ir-map-1 (PASS in 10 min 50 s); maps doc/ir_map_mbt_part.png (VDD 1.89 mV VSS 1.37 mV) and doc/ir_map_mbt_top.png (VDD 13.01 mV VSS 13.42 mV) at 1.25 x peak
+ir-map-3,both,final,,,,,,,,make ir-maps-bad on the outputs of ir-map-2 at 3867725: a missing voltage file and a garbled voltage line and a changed sum each fail the drawing
