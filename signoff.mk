@@ -22,7 +22,7 @@ signoff-part: $(PART)/final.gds $(PART)/mbt_part.lef
 # The top's routed layout first gets the sign-off extraction, the ECO stage repairs timing and capacitance on it, and
 # the whole run judges the ECO's layout.
 ECO_EXTRACTION = $(SIGNOFF_OUT)/mbt_top_extraction
-top-eco-stage: $(PART)/final.gds $(PART)/mbt_part.lef $(TOP)/final.gds $(TOP)/mbt_top.lef
+top-eco-stage: $(PART)/final.gds $(PART)/mbt_part.lef $(TOP)/final.gds
 	signoff run signoff/mbt_top.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(ECO_EXTRACTION)
 	test -s $(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef && test -s $(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
 	$(MAKE) --no-print-directory eco ECO_PARASITICS=$(ECO_EXTRACTION)/parasitics

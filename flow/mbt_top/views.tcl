@@ -4,14 +4,24 @@ source flow/common.tcl
 source flow/closing.tcl
 source flow/mbt_top/setup.tcl
 
-# Read the filled layout and its extracted wires at one corner
+# Read the sign-off ECO layout and its extracted wires at one corner
 set corner $::env(CORNER)
 read_timing $corner
-read_db $build/final.odb
+read_db $build/6_eco.odb
 set_wire_model
-read_spef $build/final.spef
+read_spef $build/6_eco.spef
 set ::clock_tree_built 1
+
+# Read the constraints without the ports' driving cell
+# The timing model would count the driving cell into every arc, the clock port's included, so it is skipped while
+# the constraints are read, as the partition's views do through FLOW_NO_PORT_DRIVERS.
+rename ::set_driving_cell ::port_set_driving_cell
+proc ::set_driving_cell {args} {
+    puts "flow: driving cell left out of the timing model"
+}
 read_constraints $sdc
+rename ::set_driving_cell {}
+rename ::port_set_driving_cell ::set_driving_cell
 set_propagated_clock [all_clocks]
 
 # Write the timing model of this corner
