@@ -194,9 +194,12 @@ $(TOP)/fill.json: flow/fill_rules.py
 # Merged top GDS with the partitions' own
 $(eval $(call merge_gds,$(TOP),mbt_top,$(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(PART)/mbt_part.lef,$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(TOP_SRAM).gds $(PART)/final.gds))
 
-# Top views for the chip, one session for each corner
-$(TOP)/views.inputs: FORCE | $(TOP)/final.odb
-	$(call record_inputs,$(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) $(TOP_FLOW) flow/closing.tcl flow/mbt_top/views.tcl,)
+# Top views for the chip, one session for each corner, from the sign-off ECO layout
+# The ECO layout is read as it stands. This rule never reruns the ECO, whose inputs include the sign-off
+# extraction: make eco or make signoff writes it.
+$(TOP)/views.inputs: FORCE
+	@test -s $(TOP)/6_eco.odb -a -s $(TOP)/6_eco.spef || { echo "views: no sign-off ECO layout in $(TOP), run make eco first"; exit 1; }
+	$(call record_inputs,$(TOP)/6_eco.odb $(TOP)/6_eco.spef $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/closing.tcl flow/mbt_top/views.tcl,)
 
 $(TOP)/mbt_top.lef: $(TOP)/views.inputs
 	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_slow.log,CORNER=slow BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
@@ -223,8 +226,71 @@ $(TOP)/6_eco.gds: $(TOP)/6_eco.odb
 	$(PYTHON_EXE) flow/gds.py > $(TOP)/6_eco.gds.log 2>&1 || { tail -n 30 $(TOP)/6_eco.gds.log; exit 1; }
 	@cat $(TOP)/6_eco.gds.log
 
-# Hand-off views of both levels: GDS, LEF, Liberty of three corners, netlist, SPEF and SDC
-views: $(PART)/final.gds $(PART)/mbt_part.lef $(TOP)/final.gds $(TOP)/mbt_top.lef
+# Hand-off views of both levels: GDS, LEF, Liberty of three corners, netlist, SPEF and SDC of each mode
+# Each level's folder holds copies of the files that sign-off judged, under the level's name, the sign-off
+# extraction of each corner, and constraints written out from the signed-off layout. The top's files are those of
+# the sign-off ECO layout, which must exist already.
+VIEWS = $(BUILD)/views
+VIEW_MODES := func shift bist
+EXTRACTION_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+VIEWS_JOBS ?= 3
+PART_HANDOFF := $(PART)/final.gds $(PART)/mbt_part.lef $(PART)/mbt_part_slow.lib $(PART)/mbt_part_fast.lib \
+  $(PART)/mbt_part_typical.lib $(PART)/final.v $(PART)/final.odb $(PART)/final.def $(PART)/final.spef
+TOP_HANDOFF := $(TOP)/6_eco.gds $(TOP)/mbt_top.lef $(TOP)/mbt_top_slow.lib $(TOP)/mbt_top_fast.lib \
+  $(TOP)/mbt_top_typical.lib $(TOP)/6_eco.v $(TOP)/6_eco.odb $(TOP)/6_eco.def $(TOP)/6_eco.spef $(TOP_VIEWS)
+
+views: $(VIEWS)/mbt_part/SHA256SUMS $(VIEWS)/mbt_top/SHA256SUMS
+
+# Write one level's constraints of every mode: level, build folder, layout
+define write_view_sdcs
+	@mkdir -p $(VIEWS)/logs
+	for mode in $(VIEW_MODES); do \
+	  LEVEL=$(1) BUILD_DIR=$(2) PARTITION_DIR=$(PART) LAYOUT_NAME=$(3) MODE=$$mode SDC_OUT=$(VIEWS)/$(1)/$(1)_$$mode.sdc \
+	    $(LAYOUT) flow/views_sdc.tcl > $(VIEWS)/logs/$(1)_$$mode.sdc.log 2>&1 || { tail -n 30 $(VIEWS)/logs/$(1)_$$mode.sdc.log; exit 1; }; \
+	  grep '^flow: wrote' $(VIEWS)/logs/$(1)_$$mode.sdc.log; \
+	done
+endef
+
+# Copy the sign-off extraction of one level: level, options of the sign-off run
+define copy_extraction
+	rm -rf $(VIEWS)/extraction/$(1)
+	signoff run signoff/$(1).toml -j $(VIEWS_JOBS) --only parasitics -D build=$(BUILD) $(2) --out $(VIEWS)/extraction/$(1) \
+	  > $(VIEWS)/logs/$(1)_extraction.log 2>&1 || { tail -n 30 $(VIEWS)/logs/$(1)_extraction.log; exit 1; }
+	for corner in $(EXTRACTION_CORNERS); do \
+	  test -s $(VIEWS)/extraction/$(1)/parasitics/$$corner.spef || { echo "views: no $$corner extraction of $(1)"; exit 1; }; \
+	  cp $(VIEWS)/extraction/$(1)/parasitics/$$corner.spef $(VIEWS)/$(1)/$(1)_$$corner.spef; \
+	done
+endef
+
+# Partition hand-off
+$(VIEWS)/mbt_part.inputs: FORCE | $(PART)/final.gds $(PART)/mbt_part.lef
+	$(call record_inputs,$(PART_HANDOFF) $(PART_SDC) constraints/mbt_part_shift.sdc constraints/mbt_part_bist.sdc \
+	  signoff/mbt_part.toml flow/common.tcl flow/closing.tcl flow/mbt_part/setup.tcl flow/views_sdc.tcl,$(EXTRACTION_CORNERS))
+
+$(VIEWS)/mbt_part/SHA256SUMS: $(VIEWS)/mbt_part.inputs
+	rm -rf $(VIEWS)/mbt_part && mkdir -p $(VIEWS)/mbt_part $(VIEWS)/logs
+	cp $(PART)/final.gds $(VIEWS)/mbt_part/mbt_part.gds
+	cp $(PART)/mbt_part.lef $(PART)/mbt_part_slow.lib $(PART)/mbt_part_fast.lib $(PART)/mbt_part_typical.lib $(VIEWS)/mbt_part/
+	cp $(PART)/final.v $(VIEWS)/mbt_part/mbt_part.v
+	$(call copy_extraction,mbt_part,)
+	$(call write_view_sdcs,mbt_part,$(PART),final)
+	cd $(VIEWS)/mbt_part && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	@echo "views: wrote $(VIEWS)/mbt_part"
+
+# Top hand-off, from the sign-off ECO layout
+$(VIEWS)/mbt_top.inputs: FORCE | $(TOP)/mbt_top.lef
+	$(call record_inputs,$(TOP_HANDOFF) $(TOP_SDC) constraints/mbt_top_shift.sdc constraints/mbt_top_bist.sdc \
+	  signoff/mbt_top.toml flow/common.tcl flow/closing.tcl flow/mbt_top/setup.tcl flow/views_sdc.tcl,$(EXTRACTION_CORNERS))
+
+$(VIEWS)/mbt_top/SHA256SUMS: $(VIEWS)/mbt_top.inputs
+	rm -rf $(VIEWS)/mbt_top && mkdir -p $(VIEWS)/mbt_top $(VIEWS)/logs
+	cp $(TOP)/6_eco.gds $(VIEWS)/mbt_top/mbt_top.gds
+	cp $(TOP)/mbt_top.lef $(TOP)/mbt_top_slow.lib $(TOP)/mbt_top_fast.lib $(TOP)/mbt_top_typical.lib $(VIEWS)/mbt_top/
+	cp $(TOP)/6_eco.v $(VIEWS)/mbt_top/mbt_top.v
+	$(call copy_extraction,mbt_top,-D layout=6_eco)
+	$(call write_view_sdcs,mbt_top,$(TOP),6_eco)
+	cd $(VIEWS)/mbt_top && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	@echo "views: wrote $(VIEWS)/mbt_top"
 
 # Run the partition through global placement
 # The stage fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or a cut supply.
