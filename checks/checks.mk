@@ -289,3 +289,137 @@ check-sync-reset-bad:
 	sed '/u_regs.core_ready\$$_DFF/,/);/ s/RESET_B([^)]*)/RESET_B(rst_n)/' $(TOP_GATES) > $(BAD_OUT)/top_async_crossing.v
 	! python3 checks/sync_reset/check.py $(BAD_OUT)/top_async_crossing.v $(BAD_OUT)/top_async_crossing.result
 	@echo "sync_reset: the damaged netlist fails as it must"
+
+# Hand-off views of both levels
+# The checks read the folders that make views writes, and compare them with the layouts that sign-off judged.
+HANDOFF ?= $(BUILD)/views
+VIEW_CORNERS := slow fast typical
+PART_JUDGED_GDS ?= $(BUILD)/mbt_part/final.gds
+TOP_JUDGED_GDS ?= $(BUILD)/mbt_top/6_eco.gds
+VIEWS_LIBERTY_SPEF_PART ?= $(BUILD)/mbt_part/final.spef
+VIEWS_LIBERTY_SPEF_TOP ?= $(BUILD)/mbt_top/6_eco.spef
+kit_lib_slow = $(CELL_LIB_SLOW)
+kit_lib_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+kit_lib_typical = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+sram_corner_slow = slow_1p08V_125C
+sram_corner_fast = fast_1p32V_m55C
+sram_corner_typical = typ_1p20V_25C
+view_libs_mbt_part = $(kit_lib_$(1)) $(PLATFORM_DIR)/lib/$(PART_SRAM)_$(sram_corner_$(1)).lib
+view_libs_mbt_top = $(kit_lib_$(1)) $(PLATFORM_DIR)/lib/$(TOP_SRAM)_$(sram_corner_$(1)).lib $(HANDOFF)/mbt_part/mbt_part_$(1).lib
+view_clocks_mbt_part_func = clk=7.518
+view_clocks_mbt_part_shift = clk=40
+view_clocks_mbt_part_bist = clk=7.518
+view_clocks_mbt_top_func = aclk=15.036 clk=7.518 tck=40
+view_clocks_mbt_top_shift = aclk=40 clk=40 tck=40
+view_clocks_mbt_top_bist = aclk=15.036 clk=7.518 tck=40
+.PHONY: check-views check-views-gds check-views-lef check-views-sdc check-views-liberty check-views-bad
+
+check-views: check-views-gds check-views-lef check-views-sdc check-views-liberty
+
+# Hand-off GDS, the very file that DRC and LVS judged
+define view_gds
+	@mkdir -p $(CHECKS_OUT)/views_gds
+	@handoff=$$(sha256sum < $(HANDOFF)/$(1)/$(1).gds 2>/dev/null | cut -c1-16); judged=$$(sha256sum < $(2) 2>/dev/null | cut -c1-16); \
+	if [ ! -s $(HANDOFF)/$(1)/$(1).gds ] || [ ! -s $(2) ]; then echo "FAIL $(1) $(HANDOFF)/$(1)/$(1).gds or $(2) missing"; \
+	elif [ "$$handoff" = "$$judged" ]; then echo "PASS $(1) sha256 $$handoff, the same as $(2)"; \
+	else echo "FAIL $(1) sha256 $$handoff, $(2) has $$judged"; fi > $(CHECKS_OUT)/views_gds/$(1).result
+	@echo "views_gds: $$(cat $(CHECKS_OUT)/views_gds/$(1).result)"
+endef
+check-views-gds:
+	$(call view_gds,mbt_part,$(PART_JUDGED_GDS))
+	$(call view_gds,mbt_top,$(TOP_JUDGED_GDS))
+	$(call check_verdict,views_gds,mbt_part mbt_top)
+
+# Abstract pins against the routed netlist's ports
+check-views-lef:
+	$(call check_level,views_lef,mbt_part,python3 checks/views/lef_pins.py $(CHECKS_OUT)/views_lef/mbt_part.result mbt_part \
+	  $(HANDOFF)/mbt_part/mbt_part.lef $(HANDOFF)/mbt_part/mbt_part.v)
+	$(call check_level,views_lef,mbt_top,python3 checks/views/lef_pins.py $(CHECKS_OUT)/views_lef/mbt_top.result mbt_top \
+	  $(HANDOFF)/mbt_top/mbt_top.lef $(HANDOFF)/mbt_top/mbt_top.v)
+	$(call check_verdict,views_lef,mbt_part mbt_top)
+
+# Hand-off constraints read back in a fresh session with only the netlist and Liberty, at every corner
+view_sdc_runs = $(foreach level,mbt_part mbt_top,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(level)_$(mode)_$(corner))))
+define view_sdc_run
+	rm -f $(CHECKS_OUT)/views_sdc/$(1)_$(2)_$(3).result; \
+	VIEW_LEVEL=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc VIEW_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	  VIEW_LIBS="$(call view_libs_$(1),$(3))" VIEW_CLOCKS="$(view_clocks_$(1)_$(2))" RESULT=$(CHECKS_OUT)/views_sdc/$(1)_$(2)_$(3).result \
+	  timeout $(CHECK_TIMEOUT) $(LAYOUT) -threads $(CHECK_THREADS) checks/views/read_sdc.tcl > $(CHECKS_OUT)/views_sdc/$(1)_$(2)_$(3).log 2>&1; \
+	grep '^views_sdc:' $(CHECKS_OUT)/views_sdc/$(1)_$(2)_$(3).log || true
+
+endef
+check-views-sdc:
+	@mkdir -p $(CHECKS_OUT)/views_sdc
+	$(foreach level,mbt_part mbt_top,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_sdc_run,$(level),$(mode),$(corner)))))
+	$(call check_verdict,views_sdc,$(view_sdc_runs))
+
+# The partition's timing models in the top against flat timing
+# Each corner times the top twice with the hand-off constraints: flat over the partition's routed netlist, and with
+# the partition's model, both on the flow's extraction that check-flat-timing reads. Every port and every top pin on
+# a net into a partition must read the same setup and hold slack within the limits below. The model and the flat
+# netlist differ in the slews at the partition's pins and in where the derates apply, which moved single pins by up
+# to 41 ps on the signed-off layouts, while a view of the wrong corner moves clock-to-output by hundreds.
+VIEWS_OPTIMISM ?= 0.04
+VIEWS_PESSIMISM ?= 0.1
+VIEWS_LIBERTY_MODES ?= func shift
+views_liberty_runs = $(foreach mode,$(VIEWS_LIBERTY_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+define views_liberty_session
+	TIMING_VIEW=$(1) TIMING_CORNER=$(3) TIMING_MODE=$(2) DUMP=$(CHECKS_OUT)/views_liberty/$(2)_$(3)_$(1).txt \
+	  TIMING_SDC=$(HANDOFF)/mbt_top/mbt_top_$(2).sdc TIMING_TOP=mbt_top THREADS=$(CHECK_THREADS) \
+	  timeout $(CHECK_TIMEOUT) $(LAYOUT) checks/views/liberty.tcl > $(CHECKS_OUT)/views_liberty/$(2)_$(3)_$(1).log 2>&1; \
+	  grep '^views_liberty:' $(CHECKS_OUT)/views_liberty/$(2)_$(3)_$(1).log || true
+endef
+define views_liberty_run
+	rm -f $(CHECKS_OUT)/views_liberty/$(1)_$(2)_*.txt $(CHECKS_OUT)/views_liberty/$(1)_$(2).result; \
+	TIMING_LIBS="$(call view_libs_mbt_part,$(2)) $(PLATFORM_DIR)/lib/$(TOP_SRAM)_$(sram_corner_$(2)).lib" \
+	  TIMING_NETLISTS="$(HANDOFF)/mbt_part/mbt_part.v $(HANDOFF)/mbt_top/mbt_top.v" TIMING_SPEFS=$(VIEWS_LIBERTY_SPEF_TOP) \
+	  PART_SPEF=$(VIEWS_LIBERTY_SPEF_PART) $(call views_liberty_session,flat,$(1),$(2)); \
+	TIMING_LIBS="$(call view_libs_mbt_top,$(2))" TIMING_NETLISTS=$(HANDOFF)/mbt_top/mbt_top.v \
+	  TIMING_SPEFS=$(VIEWS_LIBERTY_SPEF_TOP) PART_SPEF= $(call views_liberty_session,partition_model,$(1),$(2)); \
+	python3 checks/views/compare_slack.py $(CHECKS_OUT)/views_liberty/$(1)_$(2).result "partition $(1) $(2)" \
+	  $(CHECKS_OUT)/views_liberty/$(1)_$(2)_flat.txt $(CHECKS_OUT)/views_liberty/$(1)_$(2)_partition_model.txt \
+	  $(VIEWS_OPTIMISM) $(VIEWS_PESSIMISM) || true
+
+endef
+check-views-liberty:
+	@mkdir -p $(CHECKS_OUT)/views_liberty
+	$(foreach mode,$(VIEWS_LIBERTY_MODES),$(foreach corner,$(VIEW_CORNERS),$(call views_liberty_run,$(mode),$(corner))))
+	$(call check_verdict,views_liberty,$(views_liberty_runs))
+
+# Every hand-off check on a damaged copy of the views
+# Each case links a copy of the hand-off folders, damages one file, and the check must then fail.
+VIEWS_BAD = $(CHECKS_OUT)/views_bad
+define link_handoff
+	rm -rf $(VIEWS_BAD)/$(1) && mkdir -p $(VIEWS_BAD)/$(1)/mbt_part $(VIEWS_BAD)/$(1)/mbt_top
+	for level in mbt_part mbt_top; do for file in $(abspath $(HANDOFF))/$$level/*; do ln -s $$file $(VIEWS_BAD)/$(1)/$$level/; done; done
+endef
+check-views-bad:
+	@mkdir -p $(VIEWS_BAD)
+	{ cat $(PART_JUDGED_GDS); printf x; } > $(VIEWS_BAD)/part_changed.gds
+	$(call link_handoff,lef)
+	rm $(VIEWS_BAD)/lef/mbt_part/mbt_part.lef
+	sed 's/^\(  PIN\|  END\) cfg_req$$/\1 cfg_request/' $(HANDOFF)/mbt_part/mbt_part.lef > $(VIEWS_BAD)/lef/mbt_part/mbt_part.lef
+	$(call link_handoff,source)
+	rm $(VIEWS_BAD)/source/mbt_top/mbt_top_func.sdc
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF)/mbt_top/mbt_top_func.sdc; } > $(VIEWS_BAD)/source/mbt_top/mbt_top_func.sdc
+	$(call link_handoff,unmatched)
+	rm $(VIEWS_BAD)/unmatched/mbt_part/mbt_part_shift.sdc
+	sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {u_missing\/CLK}]/' $(HANDOFF)/mbt_part/mbt_part_shift.sdc \
+	  > $(VIEWS_BAD)/unmatched/mbt_part/mbt_part_shift.sdc
+	$(call link_handoff,corner)
+	rm $(VIEWS_BAD)/corner/mbt_part/mbt_part_fast.lib
+	sed 's/library *( *mbt_part_slow *)/library (mbt_part_fast)/' $(HANDOFF)/mbt_part/mbt_part_slow.lib > $(VIEWS_BAD)/corner/mbt_part/mbt_part_fast.lib
+	@failed=; number=0; \
+	for case in \
+	  "check-views-gds PART_JUDGED_GDS=$(VIEWS_BAD)/part_changed.gds" \
+	  "check-views-lef HANDOFF=$(VIEWS_BAD)/lef" \
+	  "check-views-sdc HANDOFF=$(VIEWS_BAD)/source VIEW_CORNERS=slow" \
+	  "check-views-sdc HANDOFF=$(VIEWS_BAD)/unmatched VIEW_CORNERS=slow" \
+	  "check-views-liberty HANDOFF=$(VIEWS_BAD)/corner VIEWS_LIBERTY_MODES=func VIEW_CORNERS=fast" ; do \
+	  number=$$((number + 1)); out=$(VIEWS_BAD)/case_$$number; \
+	  if $(MAKE) --no-print-directory $$case CHECKS_OUT=$$out > $$out.log 2>&1; then got=PASS; else got=FAIL; fi; \
+	  echo "bad views: case $$number, FAIL expected, $$got from $$case"; grep '^CHECK' $$out.log | sed 's/^/bad views:   /' | cut -c1-300; \
+	  [ $$got = FAIL ] || failed="$$failed $$number"; \
+	done; \
+	echo "CHECK views_bad $${failed:+FAIL}$${failed:-PASS} $${failed:-every view check failed on its damaged copy}$${failed:+ passed on damaged case$$failed}"; \
+	test -z "$$failed"
