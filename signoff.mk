@@ -3,15 +3,16 @@
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff signoff-part signoff-top top-eco-stage signoff-top-whole
+.PHONY: signoff signoff-part signoff-top top-eco-stage signoff-top-whole handoff
 
 # Build every level to GDS, then run the sign-off command and the own checks.
 # The partition's whole run and the top's layout, extraction and ECO go side by side; the top's whole run follows the
 # partition's, since it takes the partition as a black box only on that run's passing drc and lvs of the same GDS.
+# The hand-off views and their checks read the ECO layout, so they run beside the top's whole run.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-part top-eco-stage || status=1; \
-	$(MAKE) --no-print-directory signoff-top-whole || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-top-whole handoff || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final TOP_STAGE=6_eco TOP_FINAL_STAGE=6_eco PART_GATES=$(PART)/final.v \
 	  TOP_GATES=$(TOP)/6_eco.v || status=1; \
 	exit $$status
@@ -32,3 +33,8 @@ signoff-top-whole:
 
 signoff-top: top-eco-stage
 	$(MAKE) --no-print-directory signoff-top-whole
+
+# Hand-off views of both levels, then their checks
+handoff:
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory -k check-views
