@@ -133,7 +133,8 @@ Checks
 
 ``make check-views`` runs four checks on the folders, and
 ``make check-views-bad`` shows that each fails on a damaged copy. The last
-run on the signed-off layouts gave these results.
+run (views-1, on the layouts in the build folder at commit 31c2f51) gave these
+results.
 
 ========================= ==================================================== ===================================
 Target                    Compares                                             Result
