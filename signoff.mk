@@ -3,15 +3,16 @@
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff signoff-part signoff-top top-eco-stage signoff-top-whole
+.PHONY: signoff signoff-part signoff-top top-eco-stage signoff-top-whole handoff
 
 # Build every level to GDS, then run the sign-off command and the own checks.
 # The partition's whole run and the top's layout, extraction and ECO go side by side; the top's whole run follows the
 # partition's, since it takes the partition as a black box only on that run's passing drc and lvs of the same GDS.
+# The hand-off views read the ECO layout, so they are written beside the top's whole run.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-part top-eco-stage || status=1; \
-	$(MAKE) --no-print-directory signoff-top-whole || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-top-whole handoff || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final TOP_STAGE=6_eco TOP_FINAL_STAGE=6_eco PART_GATES=$(PART)/final.v \
 	  TOP_GATES=$(TOP)/6_eco.v || status=1; \
 	exit $$status
@@ -22,7 +23,7 @@ signoff-part: $(PART)/final.gds $(PART)/mbt_part.lef
 # The top's routed layout first gets the sign-off extraction, the ECO stage repairs timing and capacitance on it, and
 # the whole run judges the ECO's layout.
 ECO_EXTRACTION = $(SIGNOFF_OUT)/mbt_top_extraction
-top-eco-stage: $(PART)/final.gds $(PART)/mbt_part.lef $(TOP)/final.gds $(TOP)/mbt_top.lef
+top-eco-stage: $(PART)/final.gds $(PART)/mbt_part.lef $(TOP)/final.gds
 	signoff run signoff/mbt_top.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(ECO_EXTRACTION)
 	test -s $(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef && test -s $(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
 	$(MAKE) --no-print-directory eco ECO_PARASITICS=$(ECO_EXTRACTION)/parasitics
@@ -32,3 +33,9 @@ signoff-top-whole:
 
 signoff-top: top-eco-stage
 	$(MAKE) --no-print-directory signoff-top-whole
+
+# Hand-off views of both levels
+# Their checks stay a target of their own (make check-views), because the Liberty check's shift-mode miss of the
+# partition's model is listed open and would hold every sign-off run's status at a failure.
+handoff:
+	$(MAKE) --no-print-directory views
