@@ -129,14 +129,30 @@ $(PART)/fill.json: flow/fill_rules.py
 # Merged partition GDS
 $(eval $(call merge_gds,$(PART),mbt_part,$(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/lef/$(PART_SRAM).lef,$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(PART_SRAM).gds))
 
-# Partition views for the top, one session for each corner, from the filled layout and its extracted wires
-$(PART)/views.inputs: FORCE | $(PART)/final.odb
-	$(call record_inputs,$(PART)/final.odb $(PART)/final.spef $(PART_SDC) $(PART_FLOW) flow/closing.tcl flow/mbt_part/views.tcl,)
+# Sign-off extraction of the filled partition at each corner
+# The partition's views are timed on it, because sign-off extracts the slow corner at maximum and the fast at minimum
+# interconnect, and views written on the flow's single nominal extraction read single pins up to 0.12 ns too
+# optimistic at the top.
+PART_EXTRACTION = $(BUILD)/signoff/mbt_part_extraction
+PART_CORNER_SPEFS := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C,$(PART_EXTRACTION)/parasitics/$(corner).spef)
+
+$(PART)/extraction.inputs: FORCE | $(PART)/final.odb
+	$(call record_inputs,$(PART)/final.def signoff/mbt_part.toml,)
+
+$(PART)/extraction.done: $(PART)/extraction.inputs
+	signoff run signoff/mbt_part.toml -j $(THREADS) --only parasitics -D build=$(BUILD) --out $(PART_EXTRACTION) > $(PART)/extraction.log 2>&1 || \
+	  { tail -n 30 $(PART)/extraction.log; exit 1; }
+	for spef in $(PART_CORNER_SPEFS); do test -s $$spef || { echo "no sign-off extraction $$spef"; exit 1; }; done
+	sha256sum $(PART_CORNER_SPEFS) > $@
+
+# Partition views for the top, one session for each corner, from the filled layout and that corner's extraction
+$(PART)/views.inputs: FORCE | $(PART)/extraction.done
+	$(call record_inputs,$(PART)/final.odb $(PART)/extraction.done $(PART_SDC) $(PART_FLOW) flow/closing.tcl flow/mbt_part/views.tcl,)
 
 $(PART)/mbt_part.lef: $(PART)/views.inputs
-	$(call run_layout,flow/mbt_part/views.tcl,$(PART)/views_slow.log,CORNER=slow BUILD_DIR=$(PART))
-	$(call run_layout,flow/mbt_part/views.tcl,$(PART)/views_fast.log,CORNER=fast BUILD_DIR=$(PART))
-	$(call run_layout,flow/mbt_part/views.tcl,$(PART)/views_typical.log,CORNER=typical BUILD_DIR=$(PART))
+	$(call run_layout,flow/mbt_part/views.tcl,$(PART)/views_slow.log,CORNER=slow BUILD_DIR=$(PART) VIEW_SPEF=$(word 1,$(PART_CORNER_SPEFS)))
+	$(call run_layout,flow/mbt_part/views.tcl,$(PART)/views_fast.log,CORNER=fast BUILD_DIR=$(PART) VIEW_SPEF=$(word 2,$(PART_CORNER_SPEFS)))
+	$(call run_layout,flow/mbt_part/views.tcl,$(PART)/views_typical.log,CORNER=typical BUILD_DIR=$(PART) VIEW_SPEF=$(word 3,$(PART_CORNER_SPEFS)))
 
 # Top sources
 TOP := $(BUILD)/mbt_top

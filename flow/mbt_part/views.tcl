@@ -4,14 +4,14 @@ source flow/common.tcl
 source flow/closing.tcl
 source flow/mbt_part/setup.tcl
 
-# Read the filled layout and its extracted wires at one corner
+# Read the filled layout and the sign-off extraction of one corner
 # The ports' driving cell stays out, because the timing model would count it into every arc. The test pins stay free,
 # so that the model keeps the scan arcs.
 set corner $::env(CORNER)
 read_timing $corner
 read_db $build/final.odb
 set_wire_model
-read_spef $build/final.spef
+read_spef $::env(VIEW_SPEF)
 set ::env(FLOW_NO_PORT_DRIVERS) 1
 set ::env(FLOW_TEST_PINS_FREE) 1
 set ::clock_tree_built 1
