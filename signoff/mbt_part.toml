@@ -37,3 +37,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; functional mode holds the test pins at 0"
+
+# Power and IR over the bench's peak window, as at the top
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

@@ -71,7 +71,11 @@ stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; functional mode holds the test pins at 0"
 
 # Supply taps on TopMetal2, three on the north edge and two on the south edge per rail
+# Power and IR are counted over the bench's peak window, a tracking dwell of all 16 subarrays that overlaps a Kalman
+# update and a phase-table reload, which the workload run prints as peak_start_ns and peak_end_ns.
 [power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 sources.VDD = [["TopMetal2", 371.83, 3007.36], ["TopMetal2", 1106.64, 3007.36], ["TopMetal2", 1841.45, 3007.36], ["TopMetal2", 555.48, 58.96], ["TopMetal2", 1657.80, 58.96]]
 sources.VSS = [["TopMetal2", 371.83, 2969.56], ["TopMetal2", 1106.64, 2969.56], ["TopMetal2", 1841.45, 2969.56], ["TopMetal2", 555.48, 21.16], ["TopMetal2", 1657.80, 21.16]]
 
