@@ -2,6 +2,8 @@
 
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 6
+# Options of both whole runs, such as --record or --release
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-part signoff-top top-eco-stage signoff-top-whole handoff
 
@@ -18,7 +20,7 @@ signoff:
 	exit $$status
 
 signoff-part: $(PART)/final.gds $(PART)/mbt_part.lef
-	signoff run signoff/mbt_part.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/mbt_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The top's routed layout first gets the sign-off extraction, the ECO stage repairs timing and capacitance on it, and
 # the whole run judges the ECO's layout.
@@ -29,7 +31,7 @@ top-eco-stage: $(PART)/final.gds $(PART)/mbt_part.lef $(TOP)/final.gds
 	$(MAKE) --no-print-directory eco ECO_PARASITICS=$(ECO_EXTRACTION)/parasitics
 
 signoff-top-whole:
-	signoff run signoff/mbt_top.toml -j $(SIGNOFF_JOBS) -D layout=6_eco
+	signoff run signoff/mbt_top.toml -j $(SIGNOFF_JOBS) -D layout=6_eco $(SIGNOFF_FLAGS)
 
 signoff-top: top-eco-stage
 	$(MAKE) --no-print-directory signoff-top-whole

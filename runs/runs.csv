@@ -98,3 +98,7 @@ peak-window-2,both,rtl,,,,,,,,make peak-window at b7c4ac6: PASS with the figures
 ir-map-1,both,final,,,,,,,,check-flat-ir on part-route-8 final and top-eco-4 (6_eco) with 3 threads at 6fc5618: PASS; partition 30.5 mW own drop 1.51 and 1.10 mV at 1 x peak; block 156 mW; VDD 13.01 mV and VSS 13.42 mV at 1.25 x peak
 ir-map-2,both,final,,,,,,,,make ir-maps at 3867725: flat IR as ir-map-1 (PASS in 10 min 50 s); maps doc/ir_map_mbt_part.png (VDD 1.89 mV VSS 1.37 mV) and doc/ir_map_mbt_top.png (VDD 13.01 mV VSS 13.42 mV) at 1.25 x peak
 ir-map-3,both,final,,,,,,,,make ir-maps-bad on the outputs of ir-map-2 at 3867725: a missing voltage file and a garbled voltage line and a changed sum each fail the drawing
+clean-signoff-7,both,sign-off,0.990,0.00,,,,,,make signoff from a clean clone of a9db7f5: partition FAIL on record alone (setup 0.990 ns against 0.770 recorded; drc and lvs pass); top ECO buffered 38 ports and rerouted 154 nets; top whole run stopped for the partition views on the corner extraction
+top-route-19,mbt_top,final,0.321,0.00,,,0,,,on partition views timed on the sign-off extraction of each corner (2f0da1f)
+top-timing-19,mbt_top,sign-off,0.305,0.00,0.102,,,,,parasitics slack electrical of top-route-19 before the ECO: setup and hold pass in every mode and corner; capacitance 1 pin over (max_cap21751/X 344.5 fF of 300)
+ir-window-1,mbt_part,sign-off,,,,,,,,power and ir of part-route-8 over the peak window (130217 to 131742 ns): 29.55 mW and 0.12% (1.45 mV); both pass
