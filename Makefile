@@ -143,7 +143,7 @@ $(PART)/extraction.done: $(PART)/extraction.inputs
 	signoff run signoff/mbt_part.toml -j $(THREADS) --only parasitics -D build=$(BUILD) --out $(PART_EXTRACTION) > $(PART)/extraction.log 2>&1 || \
 	  { tail -n 30 $(PART)/extraction.log; exit 1; }
 	for spef in $(PART_CORNER_SPEFS); do test -s $$spef || { echo "no sign-off extraction $$spef"; exit 1; }; done
-	sha256sum $(PART_CORNER_SPEFS) > $@
+	for spef in $(PART_CORNER_SPEFS); do sed '/^\*DATE/d' $$spef | sha256sum | sed "s|-|$$(basename $$spef)|"; done > $@
 
 # Partition views for the top, one session for each corner, from the filled layout and that corner's extraction
 $(PART)/views.inputs: FORCE | $(PART)/extraction.done
