@@ -76,8 +76,8 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 [power]
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-sources.VDD = [["TopMetal2", 371.83, 3007.36], ["TopMetal2", 1106.64, 3007.36], ["TopMetal2", 1841.45, 3007.36], ["TopMetal2", 555.48, 58.96], ["TopMetal2", 1657.80, 58.96]]
-sources.VSS = [["TopMetal2", 371.83, 2969.56], ["TopMetal2", 1106.64, 2969.56], ["TopMetal2", 1841.45, 2969.56], ["TopMetal2", 555.48, 21.16], ["TopMetal2", 1657.80, 21.16]]
+sources.VDD = [["TopMetal2", 371.67, 3007.36], ["TopMetal2", 1106.16, 3007.36], ["TopMetal2", 1840.65, 3007.36], ["TopMetal2", 555.24, 58.96], ["TopMetal2", 1657.08, 58.96]]
+sources.VSS = [["TopMetal2", 371.67, 2969.56], ["TopMetal2", 1106.16, 2969.56], ["TopMetal2", 1840.65, 2969.56], ["TopMetal2", 555.24, 21.16], ["TopMetal2", 1657.08, 21.16]]
 
 # Crossings between the TAP and the core
 [[crossing]]
