@@ -597,3 +597,9 @@ What is not checked
   the specification does not state. The RTL keeps them across BIST.
 * The cycle at which BIST stops tracking, to within 10 periods.
 * Scan shift is not simulated here.
+* If ``tck`` stops for a whole BIST run, the TAP keeps the status word that
+  it held before the start, because the core's status toggle changes at the
+  start and at the end and the two changes cancel. This was found by reading
+  ``mbt_tap`` and ``mbt_mbist_ctrl`` and was not simulated. The integration
+  notes tell you to keep ``tck`` running until ``done`` reads 1, or to pulse
+  ``trst_n`` afterwards.
