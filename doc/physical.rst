@@ -661,6 +661,53 @@ repair and the metal fill. Up to part-route-3 and top-route-6 the ECO and
 final stages wrote the extracted wires without reading them back, so their
 figures there hold no wire delay.
 
+Correlation with sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow extracts its routed layouts with the kit's OpenRCX rules and times
+both corners on that one nominal extraction. The sign-off command extracts
+the same layout with the same rules, sets each via to the technology LEF's
+resistance and scales the wires' capacitance for each corner, 12% up at the
+slow corner and 12% down at the fast one (the ``*C_UNIT`` of its SPEF). Its
+extraction engine also places and couples the capacitance differently from
+the router's, and its nominal net totals came out about 6% below the flow's
+on top-route-17.
+
+Until commit c293b02 the flow also ran with a tenth of the kit's via
+resistance, 2 ohm for Via1 to Via4 against 20, because the platform's RC
+script sets every via with a unit that the database then kept. The flow now
+restores each cut layer's resistance from the technology LEF after that
+script.
+
+``make correlation`` times one top layout twice with the same constraints,
+once on the flow's extraction and once on the sign-off command's, and prints
+the worst slack of each corner. The gap is the flow's figure minus the
+command's, so a positive gap means that the flow is optimistic.
+
+============= ========== ============== ============== ============== ==============
+Layout        Run        Slow setup     Slow hold      Fast setup     Fast hold
+============= ========== ============== ============== ============== ==============
+top-route-17  corr-17    +0.150 ns      +0.003 ns      -0.076 ns      +0.017 ns
+top-route-19  corr-19    +0.015 ns      +0.019 ns      -0.077 ns      +0.014 ns
+============= ========== ============== ============== ============== ==============
+
+Both rows use the kit's via resistance in the flow. With the platform's
+values, top-route-17 read +0.124 ns on the flow's side against -0.044 ns at
+sign-off, a gap of 0.17 ns. The gap at the slow corner follows the worst
+path. On top-route-17 that path ran from the register file to the
+``ack_rdata`` outputs over long wires, and on top-route-19 it is a shorter
+one. The fast corner's setup is read pessimistic by the flow, since sign-off
+takes 12% off the capacitance there.
+
+The routed repair of the top (``routed_setup_margin`` in
+``flow/mbt_top/closing.tcl``) is set from the largest gap seen, 0.15 ns, plus
+the 0.07 ns that metal fill took from the routed figure of top-route-17 and
+the shortfall of a repair on estimated routes. At 0.35 ns the routed top of
+top-route-19 met setup at sign-off before the ECO stage, +0.305 ns in every
+mode and corner, and the ECO then had only ports and one pin's capacitance to
+mend. Hold keeps the 0.1 ns margin of placement, which covers the fast
+corner's gap of 0.014 to 0.017 ns.
+
 Sign-off ECO of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 

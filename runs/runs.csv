@@ -102,3 +102,4 @@ clean-signoff-7,both,sign-off,0.990,0.00,,,,,,make signoff from a clean clone of
 top-route-19,mbt_top,final,0.321,0.00,,,0,,,on partition views timed on the sign-off extraction of each corner (2f0da1f)
 top-timing-19,mbt_top,sign-off,0.305,0.00,0.102,,,,,parasitics slack electrical of top-route-19 before the ECO: setup and hold pass in every mode and corner; capacitance 1 pin over (max_cap21751/X 344.5 fF of 300)
 ir-window-1,mbt_part,sign-off,,,,,,,,power and ir of part-route-8 over the peak window (130217 to 131742 ns): 29.55 mW and 0.12% (1.45 mV); both pass
+corr-19,mbt_top,correlation,,,,,,,,make correlation on top-route-19 final: flow slow setup 0.321 hold 0.343 and fast setup 2.390 hold 0.116 ns; sign-off's extraction 0.306 0.324 2.467 0.102 ns
