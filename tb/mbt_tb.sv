@@ -405,6 +405,7 @@ module mbt_tb;
   logic [31:0]  axi_result_data = '0;
   logic [1:0]   axi_result_resp = '0;
   bit           axi_trace = 1'b0;
+  event         axi_answered;
 
   initial begin
     axi_request_t request;
@@ -424,6 +425,7 @@ module mbt_tb;
       if (axi_trace) $display("[%0t] AXI %s 0x%04h: %08h resp %0d", $time, request.write ? "write" : "read",
                               request.address, request.write ? request.data : axi_result_data, axi_result_resp);
       axi_served++;
+      -> axi_answered;
       axi_unlock();
       #0.001;
     end
@@ -434,7 +436,9 @@ module mbt_tb;
     int ticket;
     ticket = axi_tickets++;
     axi_requests.push_back('{write: write, address: address, data: data});
-    wait (axi_served > ticket);
+
+    // Wait on one shared event, because a wait on the ticket would give every call site a trigger of its own
+    while (axi_served <= ticket) @(axi_answered);
     result = axi_result_data;
     resp = axi_result_resp;
   endtask
