@@ -1790,7 +1790,10 @@ module mbt_tb;
     axi_check(A_HIST_SHIFT, 16, "HIST_SHIFT after the second core reset");
 
     // Tables are kept, so tracking restarts from the registers alone, from another cell
+    // R_ANGLE of 0x7F97 makes the product k0 * p01 of the first angle update from the start state end in exactly
+    // 0x8000, where a multiply-subtract must round the other way from a multiply-add.
     configure_filter();
+    axi_write(A_R_ANGLE, 32'h0000_7F97);
     axi_write(A_INIT_CELL, cell_of(1, 1));
     start_tracking();
     wait_dwell_start(0);
@@ -1808,6 +1811,10 @@ module mbt_tb;
     $display("[%0t] tracking restarted during an update", $time);
     wait_dwell_start(0);
     check_dwells(0, 1);
+
+    // Send a large rate in the first dwell, whose rate update turns a one-LSB error of p01 into THETA
+    wait_slots(300);
+    nav_send(24'h04_0000, 24'hFC_0000);
     wait_checks();
     expect_errors(4'b0000);
   endtask
