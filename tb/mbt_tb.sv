@@ -893,49 +893,58 @@ module mbt_tb;
   // The source works on the falling edge, so every monitor of the rising edge has settled before it plans a slot
   longint index3_cycle = 0;
 
+  int pause_cycles = 0;
+
   always @(negedge clk) begin
     int index;
     logic complete;
 
-    // Log the finished slot
-    if (phase_in_slot == 0) begin
-      if (slot > 0) begin
-        index = int'((slot - 1) % SLOTS);
-        complete = 1'b1;
-        for (int k = 0; k < 4; k++) complete &= (log_valid[index][k] == 4'hF) && !log_burst[index][k];
-        // Periods that start within a few cycles of the core reset release may be ignored
-        if (complete && rst_n && !log_in_reset[index]) begin
-          beam_queue.push_back('{slot: slot - 1, index3_cycle: index3_cycle,
-                                 optional: index3_cycle < reset_release_cycle + 40});
+    // Pause every port together between two slots
+    if (phase_in_slot == 0 && pause_cycles > 0) begin
+      for (int k = 0; k < 4; k++) smp_valid[k] <= 1'b0;
+      pause_cycles--;
+    end else begin
+
+      // Log the finished slot
+      if (phase_in_slot == 0) begin
+        if (slot > 0) begin
+          index = int'((slot - 1) % SLOTS);
+          complete = 1'b1;
+          for (int k = 0; k < 4; k++) complete &= (log_valid[index][k] == 4'hF) && !log_burst[index][k];
+          // Periods that start within a few cycles of the core reset release may be ignored
+          if (complete && rst_n && !log_in_reset[index]) begin
+            beam_queue.push_back('{slot: slot - 1, index3_cycle: index3_cycle,
+                                   optional: index3_cycle < reset_release_cycle + 40});
+          end
+        end
+        if (source_on) plan_slot(slot);
+        else begin
+          index = int'(slot % SLOTS);
+          for (int k = 0; k < 4; k++) begin
+            log_valid[index][k] = 4'b0000;
+            log_burst[index][k] = 1'b0;
+          end
+          log_kind[index] = SLOT_NORMAL;
+          log_in_reset[index] = !rst_n;
         end
       end
-      if (source_on) plan_slot(slot);
-      else begin
-        index = int'(slot % SLOTS);
-        for (int k = 0; k < 4; k++) begin
-          log_valid[index][k] = 4'b0000;
-          log_burst[index][k] = 1'b0;
-        end
-        log_kind[index] = SLOT_NORMAL;
-        log_in_reset[index] = !rst_n;
+
+      // Drive the ports
+      index = int'(slot % SLOTS);
+      for (int k = 0; k < 4; k++) begin
+        smp_i[k] <= log_i[index][4 * k + phase_in_slot];
+        smp_q[k] <= log_q[index][4 * k + phase_in_slot];
+        smp_chip[k] <= log_chip[index][4 * k + phase_in_slot];
+        smp_idx[k] <= log_burst[index][k] ? 2'd3 : 2'(phase_in_slot);
+        smp_valid[k] <= log_valid[index][k][phase_in_slot];
       end
-    end
 
-    // Drive the ports
-    index = int'(slot % SLOTS);
-    for (int k = 0; k < 4; k++) begin
-      smp_i[k] <= log_i[index][4 * k + phase_in_slot];
-      smp_q[k] <= log_q[index][4 * k + phase_in_slot];
-      smp_chip[k] <= log_chip[index][4 * k + phase_in_slot];
-      smp_idx[k] <= log_burst[index][k] ? 2'd3 : 2'(phase_in_slot);
-      smp_valid[k] <= log_valid[index][k][phase_in_slot];
+      if (phase_in_slot == 3) begin
+        index3_cycle = cycle;
+        slot <= slot + 1;
+      end
+      phase_in_slot <= (phase_in_slot + 1) % 4;
     end
-
-    if (phase_in_slot == 3) begin
-      index3_cycle = cycle;
-      slot <= slot + 1;
-    end
-    phase_in_slot <= (phase_in_slot + 1) % 4;
   end
 
   initial begin
@@ -2538,6 +2547,38 @@ module mbt_tb;
     check_dwells(5, 5);
     wait_checks();
     expect_errors(4'b0000);
+    pause_in_two_dwells();
+  endtask
+
+  // Pause the ports for one cycle in each of two dwells, under the hold so that no batch or swap follows
+  // The dwell timer counts cycles, so a one-cycle pause moves every later period end one cycle against it, and a
+  // dwell can then end one period early. That takes one phase of the dwell start within the period, and the second
+  // pause moves the phase on, so at most one of the two dwells is incomplete.
+  task automatic pause_in_two_dwells();
+    logic [63:0] word;
+    int          first;
+    int          length;
+    int          complete;
+    longint      boundary;
+
+    set_hold(1'b1);
+    first = dwells_known;
+    boundary = dwell_start[first];
+    length = dwell_len_reg;
+    stop_tracking_view();
+    for (int n = 0; n < 2; n++) begin
+      wait_slot(boundary + n * length + length / 2);
+      pause_cycles = 1;
+      $display("[%0t] ports paused for one cycle in dwell %0d", $time, first + n);
+    end
+    wait_slot(boundary + 2 * length + CHECK_DELAY);
+    complete = 0;
+    for (int n = 0; n < 2; n++) begin
+      axi_read64(A_BEAM_STATE + 16'(8 * ((first + n) % 256)), word);
+      $display("[%0t] dwell %0d with a pause reads %s", $time, first + n, word[43] ? "incomplete" : "complete");
+      if (!word[43]) complete++;
+    end
+    if (complete == 0) fail($sformatf("both dwells with a one-cycle pause, %0d and %0d, read incomplete", first, first + 1));
   endtask
 
   initial begin
