@@ -97,6 +97,11 @@ no cycle that the specification leaves free:
 * a missing sample, and the first periods after a silent port resumes, are
   surrounded by zero periods on all ports.
 
+The source can also pause all four ports together for one cycle between two
+slots. Every later period then ends one cycle later against the dwell timer,
+which counts cycles, so the bench stops following the dwell grid before it
+pauses the ports.
+
 A burst makes one port send every sample of a slot with index 3 and at full
 scale (-32768 with the chip set, in both I and Q). No period of that port
 completes, so the dwell is incomplete and the periods are not combined, while
@@ -213,10 +218,16 @@ Run                             What it does and checks
                                 registers must hold their reset values, so neither the
                                 cut write nor an older one is replayed. Tracking then
                                 restarts from the kept tables and three dwells are
-                                checked. Tracking is then cleared and set again about
-                                20 periods into the update of dwell 3, from another
-                                cell, and two dwells are checked against a filter that
-                                starts from the start state.
+                                checked, with ``R_ANGLE`` at 0x7F97. Tracking is then
+                                cleared and set again about 20 periods into the update
+                                of dwell 3, from another cell, and two dwells are
+                                checked against a filter that starts from the start
+                                state. An inertial rate of 4.0 (-4.0 in elevation)
+                                arrives in the first of them. ``R_ANGLE`` 0x7F97 makes
+                                the product ``k0 * p01`` of the first angle update end
+                                in exactly 0x8000, where a multiply-subtract rounds
+                                the other way from a multiply-add, and the rate update
+                                carries that one-LSB step of ``p01`` into ``THETA``.
 ``test=reset_axi,aclk_phase=1`` During tracking: ``aresetn`` pulses in the middle of a
                                 history read (odd count) and of a register read (even
                                 count), and once while idle. The late answer of the cut
@@ -314,7 +325,13 @@ Run                             What it does and checks
                                 tables carry no elevation weights, so only the azimuth
                                 angle update runs, and inertial samples in dwells 1 and
                                 3 give two rate updates on axes whose covariances
-                                differ.
+                                differ. With the hold then set, so that no swap or batch
+                                follows, all four ports pause for one cycle in the
+                                middle of each of the next two dwells. Each pause can
+                                cost its dwell one period, for one of the four phases
+                                of the dwell start within a period, and the first pause
+                                moves that phase on, so at most one of the two beam
+                                state records may read incomplete.
 =============================== =============================================================
 
 Figures
@@ -404,17 +421,18 @@ Figure                   Result      Limit
 ======================== =========== ========
 ``latency_cycles``       9           10
 ``beam_interval_cycles`` 4           4
-``update_cycles``        419         1,000
-``peak_start_ns``        130,036
-``peak_end_ns``          131,577
+``update_cycles``        417         1,000
+``peak_start_ns``        130,217
+``peak_end_ns``          131,742
 ======================== =========== ========
 
-The twelve Verilator runs of the current bench took 40.5 s together, one after
-another, on a machine loaded by a gate-level sign-off run, the long dwell run
-the longest at 9.1 s and the errors run next at 5.9 s. The same binary took
-31.9 s in the run before, with a lighter load, when the BIST run still stopped
-early at 0.8 s. The 40 s budget therefore holds only on a lightly loaded
-machine, and the figure should be measured again on a quiet one. The bench was seen to fail on four
+The twelve runs took 8.3 s together in the bench check of mut-top-1 and 9.1 s
+in ``make sim-verilator``, on a machine with a load average of about 12 from
+other work, the long dwell run the longest at 2.2 to 2.5 s. Before the AXI
+callers waited on one shared event, each call site of a transfer had a wait on
+its own ticket, which gave the simulator over 360 triggers to evaluate at every
+step, and the same runs took 29.3 s (37.2 s in bench-top-2 under a load near
+19). The change left every log line of the twelve runs as it was. The bench was seen to fail on four
 deliberately broken copies of the RTL, built outside the tree: no rounding
 constant in the combiner (``workload``, beam mismatch), a rounding constant of
 127 (``workload``), blanking that ends 20 cycles early (``workload``,
@@ -448,29 +466,33 @@ The sign-off command's mutant check ran in the whole runs part-signoff-4
 (block, commit aceb2ff), with the bench of this page and the project's SRAM
 models, on the RTL frozen at d0b4705. The whole runs part-signoff-5 (commit
 fc86728) and top-signoff-4 (commit 30274c7) drew the same mutants and gave
-the same counts and survivors. The draw comes from the text of the
-RTL's expressions, so the earlier runs drew the same mutants, except where a
-proof finished in one run but not in the other and the mutant was replaced.
+the same counts and survivors. The runs mut-top-1 and mut-part-1 (``signoff
+run ... --only design,bench,mutants -j 3``, commit 011af73) drew them again
+with the two directed steps below. The draw comes from the text of the RTL's
+expressions, so every run drew the same mutants, except where a proof finished
+in one run but not in the other and the mutant was replaced.
 
-========= ============= ============== ============== ============== ====
-Level     Draw          Kit models,    Kit models,    Own models,    Bar
-                        bound fault    no fault       stuck cells
-========= ============= ============== ============== ============== ====
-block     all modules   28 of 30       26 of 30       28 of 30       26
-block     control logic 17 of 20       17 of 20       17 of 20       14
-partition all modules   26 of 30       23 of 30       26 of 30       26
-partition control logic 18 of 20       14 of 20       18 of 20       14
-========= ============= ============== ============== ============== ====
+========= ============= ============== ============== ============== ============== ====
+Level     Draw          Kit models,    Kit models,    Own models,    mut-top-1,     Bar
+                        bound fault    no fault       stuck cells    mut-part-1
+========= ============= ============== ============== ============== ============== ====
+block     all modules   28 of 30       26 of 30       28 of 30       28 of 30       26
+block     control logic 17 of 20       17 of 20       17 of 20       18 of 20       14
+partition all modules   26 of 30       23 of 30       26 of 30       26 of 30       26
+partition control logic 18 of 20       14 of 20       18 of 20       19 of 20       14
+========= ============= ============== ============== ============== ============== ====
 
 Both levels meet both bars. The first column is a bench that bound a
 stuck-cell module into the kit's SRAM models (bench-top-2 and bench-part-2).
 The sign-off command's design check refuses a bench that reaches inside the
 design (``bench/inside``, seen in CI at commit 75295c1), so those steps were
 taken out (second column, bench-top-3 and bench-part-3), and the partition
-then missed its bar. The last column has the same four stuck-cell BIST runs
+then missed its bar. The third column has the same four stuck-cell BIST runs
 in ``test=bist_stopped``, armed through ``mbt_fault_pkg`` in the project's own
-SRAM models, so nothing reaches inside the design. The sign-off command takes at most
-twelve runs, so each added test is a step of an existing run:
+SRAM models, so nothing reaches inside the design. The last column adds the
+rounding step of ``test=reset_core`` and the pauses of ``test=hold``. The
+sign-off command takes at most twelve runs, so each added test is a step of an
+existing run:
 
 =================== ==================================================== ==============================================
 Run                 Added step                                           Survivors it catches
@@ -492,6 +514,15 @@ Run                 Added step                                           Survivo
                     the slot than the one before, and stopped 60
                     periods later. The history words of dwells 0 to 2
                     must read the same before and after.
+``reset_core``      ``R_ANGLE`` 0x7F97 from the second start of          The MAC's ``subtract_reg`` stuck at 0
+                    tracking, and an inertial rate of 4.0 in the first   (block control draw, caught in mut-top-1)
+                    dwell of the last start, so that a multiply-subtract
+                    meets a product whose low 16 bits are 0x8000 and
+                    the rate update carries its rounding into
+                    ``THETA``.
+``hold``            All four ports pause for one cycle in each of two    Bit 13 of the period count inverted at
+                    dwells under the table hold, and at least one of     every load (partition control draw, caught
+                    the two beam state records must read complete.       in mut-part-1)
 =================== ==================================================== ==============================================
 
 The burst at ``HIST_SHIFT`` 29 and the one at 30 need two dwells, because the
@@ -500,80 +531,160 @@ the mask of bit 36 with the cut sum only at 30 or 31. The restarts are stepped
 because a partition's first dwell start can fall on the last sample of a
 period, and then no sample lies between the start and the period end.
 
+``R_ANGLE`` 0x7F97 was found by walking the covariance of the filter from the
+start state, which does not depend on the samples, over the values of
+``R_ANGLE`` near 0x8000, for one at which a multiply-subtract of the first
+update meets a product ending in 0x8000 and the rate gains of the same dwell
+then differ. Without the step, the filter of the bench never reached such a
+product. The period counter with bit 13 inverted at every load is wrong in
+bit 13 exactly after an odd number of cycles since the last dwell end, and
+with four-cycle periods every dwell end is an even number of cycles after
+the one before, so only a pause of an odd number of cycles shows it. Each step
+was seen to fail on a patched copy of the RTL file built outside the tree
+(``THETA_AZ`` after dwell 0 of the last start 4 LSB high, and both paused
+dwells read incomplete) and to pass on the RTL, and the mutant check then
+caught both survivors.
+
 All twelve runs pass in Verilator with this bench. The gate-level check of
-the sign-off command passed with it on the synthesized and final netlists of
-both levels (24 of 24 each in part-signoff-4 and top-signoff-3, and again
-in part-signoff-5 and top-signoff-4). In the bench
-check of bench-top-2 the twelve runs took
-37.2 s together on a machine with a load average near 19, so the 40 s budget
-has little margin on a loaded machine.
+the sign-off command passed with the bench before these steps on the
+synthesized and final netlists of both levels (24 of 24 each in
+part-signoff-4 and top-signoff-3, and again in part-signoff-5 and
+top-signoff-4). Its results with the current bench are in Gate-level runs
+above.
 
-The survivors of the block's draw in top-signoff-3 are ``corr_q`` and
-``mem_ack`` below. The command set two more aside by its rule for RAM pins,
-without a proof: the report alignment counter ``age`` of the dwell control
-never reset, a survivor of bench-top-3, and a partition's ``history_wen``
-never reset. The beam state march's ``done`` with ``!busy`` stuck at 0, the
-other survivor of bench-top-3, is now caught by the stuck-cell runs.
+Survivors
+~~~~~~~~~
 
-The survivors ``corr_q`` and ``mem_ack`` stay for these reasons:
+These are the survivors of mut-top-1 and mut-part-1. The sign-off command's
+own proof did not decide them. Six are equivalent at the block's ports in the
+modes that the specification defines, which was shown by reading the RTL lines
+cited below, not with an equivalence checker. Two change only a cycle that the
+specification leaves free, so no check of the specification can catch them.
 
-========================================= ==================================================
-Survivor                                  Reason
-========================================= ==================================================
-``corr_q`` of a partition never reset      The top adds a partition's lane sums only while
-                                           its ``corr_valid`` is high, and each sum is
-                                           loaded before that, so the value after a reset
-                                           never reaches a port of the block.
-``mem_ack`` raised for every cycle of a    It only answers a record read that meets BIST
-BIST run                                   entry one or two cycles sooner. The answer is
-                                           SLVERR with read data 0 either way, and the
-                                           specification gives no exact response time.
-========================================= ==================================================
+======================================================== ============= ===================================
+Survivor                                                 Draw          Outcome
+======================================================== ============= ===================================
+``u_part1.u_history.corr_q`` never reset                 block, all    equivalent (argument 1)
+``publish_wait == 5'd0`` stuck at 1 in ``RELEASE``       block,        equivalent (argument 2)
+                                                         control
+``write_taken`` stuck at 1 for ``req_wdata``             block,        equivalent under the specified
+                                                         control       clock relation (argument 3)
+``despread_last`` and ``cfg_ack`` never reset            partition,    equivalent in the func and bist
+                                                         all           modes (argument 4)
+``test_mode`` stuck at 0 at a lane's clock gate          partition,    equivalent in the three modes
+                                                         all           (argument 5)
+``!start`` stuck at 1 in ``bist_done``                   partition,    equivalent in the block
+                                                         control       (argument 6)
+``mem_req`` stuck at 1 in ``mem_ack``                    block, all    one ``clk`` cycle sooner, free
+                                                                       (argument 7)
+``landing_word`` compared with 2 instead of 3            partition,    one ``clk`` cycle sooner, free
+                                                         all           (argument 8)
+======================================================== ============= ===================================
 
-The control draw keeps three survivors. The ``publish_wait`` condition of the
-BIST release only matters for a run shorter than the 32-cycle status gap. A
-``req_wdata`` that follows ``s_axi_wdata`` after acceptance was not caught even
-though the bench inverts the write data once it is taken, because the register
-file has taken the data before the next ``aclk`` edge. The rounding constant of
-a multiply-subtract, here through its ``subtract_reg`` stuck at 0, differs
-only when the product's low 16 bits are exactly 0x8000, which no filter step
-reached.
+1. ``corr_q`` (``mbt_part_history.sv`` line 133) is clocked only through
+   ``u_report_gate`` while ``report_busy`` is 1 (lines 126 to 143), and
+   ``corr_valid`` loads ``report_busy && !hold`` at the same edges (line 112),
+   so every cycle with ``corr_valid`` at 1 follows an edge that loaded
+   ``corr_q`` with a lane sum. The slice registers both
+   (``mbt_part_slice.sv`` lines 100 to 130). The dwell control reads
+   ``corr_q`` only through the delay lines and the tree sum
+   (``mbt_dwell_ctrl.sv`` lines 389 to 411), which enter the lane totals only
+   while ``summing`` (line 330), that is once every partition has begun its
+   report (line 329), with each partition's value taken at the age of its
+   report (lines 374 to 378). A report with a gap sets ``part_bad`` (line
+   309), and then ``complete`` is 0 (line 286) and ``mono_start`` stays 0
+   (line 451), and the monopulse reads the totals only after its start
+   (``mbt_monopulse.sv`` line 196). The value that ``corr_q`` holds before its
+   first load therefore never reaches a port of the block.
+2. The BIST controller leaves ``IDLE`` only through ``start_taken``
+   (``mbt_mbist_ctrl.sv`` lines 108 and 172), which needs ``publish_fresh``
+   and ``publish_wait`` at 0 and publishes, so ``publish_wait`` is reloaded
+   with 31 (lines 106 and 116). Outside ``IDLE`` the only publish is that of
+   ``RELEASE`` with ``publish_wait`` at 0 (line 107), so ``publish_wait``
+   reaches 0 within 31 cycles and stays there (line 120). ``RELEASE`` follows
+   ``RUN``, which ends on ``all_done`` (line 128), and that needs every
+   partition's ``bist_done``. A partition raises it only after its own marches
+   ran from a start of the current request (``mbt_part_mbist.sv`` lines 104 to
+   116, ``mbt_march.sv`` lines 117 to 135), which takes over 2,500 cycles.
+   ``publish_wait`` is therefore 0 whenever line 219 is evaluated, and the
+   constant 1 changes nothing.
+3. With the mutant, ``req_wdata`` takes ``s_axi_wdata`` at every ``aclk``
+   edge instead of only at an accepted write (``mbt_axi_slave.sv`` line 89).
+   Its only reader is ``op_wdata`` (``mbt_regs.sv`` line 176), loaded when
+   ``accept`` is 1 (line 164). The slave takes a transfer only in its own
+   ``IDLE``, after the response of the one before (``mbt_axi_slave.sv`` lines
+   57 to 60 and 117 to 158), and the register file toggles a response in the
+   cycle in which it returns to ``IDLE`` (``mbt_regs.sv`` lines 351 to 404
+   and 473 to 477). After an ``aresetn`` pulse ``core_ready`` stays 0 until the
+   register file is idle (line 472), and a core reset leaves it idle. So at
+   the first ``clk`` edge after the ``aclk`` edge that toggles a request,
+   ``accept`` is 1, and that edge is not an ``aclk`` edge, because ``aclk``
+   rises with every second rising edge of ``clk`` (Brooklime-MBT
+   specification, Clocks, resets and modes). Both designs then hold the
+   accepted data, and the mutant loads the bus one ``clk`` cycle later. For a
+   read ``op_wdata`` can differ, but a read uses it nowhere: register writes,
+   the staging register, the broadcast and the error clear all need
+   ``op_write`` (lines 191, 268, 309 and 367), and a partition writes its
+   table only for a write request (``mbt_part_cfg.sv`` line 119). A proof with
+   two free clocks finds two ``aclk`` edges with no ``clk`` edge between, which
+   the integration excludes.
+4. ``despread_last`` (``mbt_part_input.sv`` line 206) loads ``dwell_end``,
+   which needs ``sample_valid`` (lines 104 and 128), and ``cfg_ack``
+   (``mbt_part_cfg.sv`` line 236) loads ``answer``, which needs ``pending`` or
+   ``access_returned`` (lines 85 and 205). All of these are 0 in reset, so
+   either register loads 0 at every ``clk`` edge while the partition is in
+   reset. With ``test_mode`` at 0 a partition's reset is its release register
+   in the top (``mbt_top.sv`` lines 285 to 297), which falls with the core
+   reset synchronizer and rises one edge after it, and the synchronizer rises
+   only at the second ``clk`` edge after the pin (``mbt_reset_sync.sv`` lines
+   31 to 39). Every partition reset therefore spans at least two rising
+   ``clk`` edges, and the register leaves reset at 0, as with its reset. In
+   the shift mode the pin drives the partition's reset directly, and a pulse
+   with no ``clk`` edge can leave a 1, which only the scan chains of the
+   layout can observe.
+5. The mutant makes that gate's ``test_enable`` equal to ``scan_en``
+   (``mbt_part.sv`` line 122). The specification's modes set ``test_mode``
+   and ``scan_en`` to 0 and 0 (func, bist) or 1 and 1 (shift) (Brooklime-MBT
+   specification, Clocks, resets and modes), and for both pairs
+   ``test_mode || scan_en`` equals ``scan_en``. The two differ only with
+   ``test_mode`` at 1 and ``scan_en`` at 0, the capture cycles of a scan test,
+   which no mode of the specification lists and the RTL bench cannot observe.
+6. The mutant differs only in a cycle with ``start`` at 1 while ``ran`` and
+   both marches' ``done`` are 1 (``mbt_part_mbist.sv`` line 114). ``ran`` is
+   set by a start and cleared while ``requested`` is 0 (lines 109 to 112), so
+   that needs two starts in one high period of ``requested``. In the block the
+   partition's ``bist_start`` is the controller's, registered once in the
+   slice (``mbt_part_slice.sv`` line 86), which is 1 for one cycle of
+   ``LAUNCH`` in each run (``mbt_mbist_ctrl.sv`` line 202), and ``bist_req``
+   is 1 only from ``start_taken`` to ``RELEASE`` (lines 176 and 222) and 0 for
+   at least 32 cycles between runs, as in argument 2. ``ran`` is therefore 0
+   whenever ``start`` is 1.
+7. With the mutant, ``mem_ack`` is 1 in every cycle of ``top_bist_req`` and
+   the one after (``mbt_records.sv`` line 188). The register file reads
+   ``mem_ack`` only in ``MEMORY`` (``mbt_regs.sv`` lines 393 to 397), which it
+   enters only with ``sts_bist_active`` at 0 (line 377), and
+   ``sts_bist_active`` is ``bist_active``, set and cleared in the same cycles
+   as ``top_bist_req`` (``mbt_mbist_ctrl.sv`` lines 174 to 177 and 221 to
+   223). The mutant thus acts only on a record read that has already left
+   ``read_pending`` when BIST starts: its answer comes one ``clk`` cycle
+   sooner, as SLVERR with read data 0 in both designs (``mbt_regs.sv`` line
+   452). The interface specification asks for SLVERR and read data 0 and
+   gives no response time, so this survivor stays.
+8. With the mutant, ``dwell_fetched`` rises when word 2 lands, one cycle
+   before word 3 (``mbt_part_weights.sv`` line 109). The read of word 3 has
+   then already been made at the SRAM, because the prefetch reads come in
+   consecutive cycles ahead of every other access, so the shadow words are
+   the same, and a swap waits for the flag to pass the slice and the top's
+   fetch state first. The top's fetch can complete one cycle sooner, so
+   ``STATUS.HOLD_ACTIVE``, the first dwell start after tracking starts and a
+   swap whose refetch ends right at a dwell boundary can come one cycle
+   earlier. The specification fixes none of these cycles, so this survivor
+   stays.
 
-The partition's draw keeps four survivors and the control draw two, all in
-the table below. The survivors of the earlier runs that changed only what a
-BIST run does or reports when an SRAM fails (the marches' write enables and
-failure addresses) are caught by the stuck-cell runs.
-
-=================================================== ==============================================
-Survivor                                            Reason
-=================================================== ==============================================
-``test_mode`` stuck at 0 at a lane's clock gate     Shows only with ``test_mode`` at 1. The
-                                                    specification defines that level only for scan
-                                                    test and holds it at 0 in functional use, so it
-                                                    gives no port behaviour to check.
-``cfg_ack`` never reset                             Without its reset the register still loads the
-                                                    answer, which is 0 in reset, at every edge. The
-                                                    core reset is held low over several ``clk``
-                                                    edges, and the slice that takes the answer is
-                                                    in reset over the first of them, so the stale
-                                                    answer never leaves the block.
-``despread_last`` never reset                       The same holds: it loads the dwell end flag,
-                                                    which is 0 in reset, and the next stage is reset.
-``landing_word`` compared with 2 instead of 3       ``dwell_fetched`` rises one cycle early, but a
-                                                    swap needs the flag to go round the slices and
-                                                    the top's fetch state first, by which time the
-                                                    fourth word has landed.
-Bit 13 of the period count inverted at every load   The bit toggles every cycle, and dwell ends fall
-(control draw)                                      on the four-cycle slot grid, so the count comes
-                                                    out right. Only an odd number of cycles without
-                                                    a valid sample in a dwell shows it, which the
-                                                    specification allows but the bench never sends.
-``!start`` stuck at 1 in ``bist_done``              ``bist_done`` could then rise in the cycle of a
-(control draw)                                      start while the last run's result is held. The
-                                                    top issues one ``bist_start`` per ``bist_req``,
-                                                    and the run flag clears while the request is
-                                                    low, so that cycle never comes.
-=================================================== ==============================================
+The command also set aside, by its rule for RAM pins and without a proof, a
+partition's ``history_wen`` never reset in mut-top-1 and ``table_wen`` never
+reset in mut-part-1, and it replaced five mutants of mut-top-1 and two of
+mut-part-1 that its proof showed equivalent.
 
 What is not checked
 -------------------
@@ -596,4 +707,8 @@ What is not checked
 * Whether the partitions' active weights survive a core reset or BIST, which
   the specification does not state. The RTL keeps them across BIST.
 * The cycle at which BIST stops tracking, to within 10 periods.
+* The response cycle of an SRAM access cut by BIST entry, and the cycles of
+  ``STATUS.HOLD_ACTIVE`` and of a fetch that completes, which the
+  specification leaves free. Two survivors of the mutant check change only
+  these (see Survivors).
 * Scan shift is not simulated here.

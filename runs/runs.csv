@@ -87,3 +87,5 @@ top-signoff-4,mbt_top,sign-off,0.051,0.00,0.107,,8192,757124,30785,whole run at 
 ci-5,both,ci,,,,,,,,.ci/run in a fresh clone of fd399c8 with HOME unset: 7 passed, 0 failed in 21 min 48 s
 top-signoff-5,mbt_top,sign-off,0.051,0.00,0.107,,8192,757124,30785,make signoff-top at 8c07ef7 from end to end (extraction; ECO; whole run on 6_eco): OPEN; 28 pass; record 20 of 20 equal to top-signoff-4; same pending rows
 extra-probe-1,mbt_top,probe,,,,,,,,kit's maximal DRC deck outside the sign-off command on 6_eco.gds in deep mode with 6 threads: no rule reported after 2 h 4 min; stopped at landing
+mut-top-1,mbt_top,bench,,,,,,,,design bench mutants at 011af73 (-j 3): all pass; twelve runs 8.3 s; mutants 28/30 and 18/20; subtract_reg survivor caught by reset_core; survivors corr_q mem_ack publish_wait req_wdata
+mut-part-1,mbt_part,bench,,,,,,,,design bench mutants at 011af73 (-j 3): all pass; mutants 26/30 and 19/20; period count survivor caught by hold; survivors despread_last cfg_ack test_mode landing_word !start
