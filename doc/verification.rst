@@ -431,32 +431,36 @@ in ``make sim-verilator``, on a machine with a load average of about 12 from
 other work, the long dwell run the longest at 2.2 to 2.5 s. Before the AXI
 callers waited on one shared event, each call site of a transfer had a wait on
 its own ticket, which gave the simulator over 360 triggers to evaluate at every
-step, and the same runs took 29.3 s (37.2 s in bench-top-2 under a load near
-19). The change left every log line of the twelve runs as it was. The bench was seen to fail on four
-deliberately broken copies of the RTL, built outside the tree: no rounding
-constant in the combiner (``workload``, beam mismatch), a rounding constant of
-127 (``workload``), blanking that ends 20 cycles early (``workload``,
-``THETA_AZ`` after dwell 2) and an OKAY answer to a read cut by the core reset
-(``reset_core``).
+step, and the same runs took 29.3 s in a local build of the sign-off command's
+bench flags (37.2 s in bench-top-2 under a load near 19). The change left every
+log line of the twelve runs as it was.
+
+The bench was seen to fail on four deliberately broken copies of the RTL,
+built outside the tree: no rounding constant in the combiner (``workload``,
+beam mismatch), a rounding constant of 127 (``workload``), blanking that ends
+20 cycles early (``workload``, ``THETA_AZ`` after dwell 2) and an OKAY answer
+to a read cut by the core reset (``reset_core``). Two more are in Mutants
+below.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
 
-The sign-off command's gate-level check of the partition runs every run on
-the synthesized and the final netlist from three random starts and from all
-ones. Before the two reset pulses and the explicit start values, the runs
+The sign-off command's gate-level check runs every run on the synthesized and
+the final netlist from three random starts and from all ones. Before the two
+reset pulses and the explicit start values, the runs
 ``test=reset_axi,aclk_phase=1`` and ``test=axi,aclk_phase=1`` failed from every
-start with a write response counted at time 0 (``build/so/part_full``). With
-the bench of this page the check passed 22 of 24 items in ``build/so/gs_3``.
-Both failures were ``test=bist_tracking``, where the longer bring-up moved the
-BIST start two slots before the start of dwell 2, which then lost its batch to
-BIST. That case is one that the specification allows, and the batch check now
-accepts a missing batch at a dwell start within 10 periods of the Update-DR.
-The run passes again in Verilator on the RTL. The check was started once more
-into ``build/so/gs_4`` with that fix. It passed ``test=workload`` and
-``test=reset_core`` on both netlists from all four starts and then stopped
-before it finished, so the gate-level result of the current bench is not yet
-known.
+start with a write response counted at time 0 (``build/so/part_full``). Later,
+``test=bist_tracking`` failed twice in ``build/so/gs_3``, where the longer
+bring-up moved the BIST start two slots before the start of dwell 2, which then
+lost its batch to BIST. That case is one that the specification allows, and
+the batch check accepts a missing batch at a dwell start within 10 periods of
+the Update-DR.
+
+With the bench of commit 011af73 the check passed 24 of 24 items at both
+levels, on the synthesized netlists and the layouts that the last whole runs
+judged: gates-top-1 (``--only gatesim -D layout=6_eco``, the ECO layout, 294 s)
+and gates-part-1 (the final layout, 299 s). In all eight starts of
+``test=hold`` both paused dwells read complete.
 
 Mutants
 ~~~~~~~
@@ -543,14 +547,16 @@ the one before, so only a pause of an odd number of cycles shows it. Each step
 was seen to fail on a patched copy of the RTL file built outside the tree
 (``THETA_AZ`` after dwell 0 of the last start 4 LSB high, and both paused
 dwells read incomplete) and to pass on the RTL, and the mutant check then
-caught both survivors.
+caught both survivors. In every run of this page both paused dwells read
+complete. To see the other phases, a copy of the bench built outside the tree
+paused the ports for 1, 2 or 3 more cycles before the two pauses of
+``test=hold``: with 2, dwell 8 read incomplete, with 3, dwell 7, and in no
+case both, as the argument above expects.
 
-All twelve runs pass in Verilator with this bench. The gate-level check of
-the sign-off command passed with the bench before these steps on the
-synthesized and final netlists of both levels (24 of 24 each in
-part-signoff-4 and top-signoff-3, and again in part-signoff-5 and
-top-signoff-4). Its results with the current bench are in Gate-level runs
-above.
+All twelve runs pass in Verilator and in the four-state simulator with this
+bench. The gate-level check passed with the bench before these steps (24 of 24
+at each level in part-signoff-4, top-signoff-3, part-signoff-5 and
+top-signoff-4) and with this bench in gates-top-1 and gates-part-1.
 
 Survivors
 ~~~~~~~~~

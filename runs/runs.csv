@@ -89,3 +89,5 @@ top-signoff-5,mbt_top,sign-off,0.051,0.00,0.107,,8192,757124,30785,make signoff-
 extra-probe-1,mbt_top,probe,,,,,,,,kit's maximal DRC deck outside the sign-off command on 6_eco.gds in deep mode with 6 threads: no rule reported after 2 h 4 min; stopped at landing
 mut-top-1,mbt_top,bench,,,,,,,,design bench mutants at 011af73 (-j 3): all pass; twelve runs 8.3 s; mutants 28/30 and 18/20; subtract_reg survivor caught by reset_core; survivors corr_q mem_ack publish_wait req_wdata
 mut-part-1,mbt_part,bench,,,,,,,,design bench mutants at 011af73 (-j 3): all pass; mutants 26/30 and 19/20; period count survivor caught by hold; survivors despread_last cfg_ack test_mode landing_word !start
+gates-top-1,mbt_top,gatesim,,,,,,,,gatesim at 011af73 on synth.v and the 6_eco layout of the last whole run (-j 3): 24 of 24 in 294 s; both paused dwells of test=hold complete from every start
+gates-part-1,mbt_part,gatesim,,,,,,,,gatesim at 011af73 on synth.v and the final layout of the last whole run (-j 3): 24 of 24 in 299 s
