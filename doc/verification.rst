@@ -426,9 +426,11 @@ Figure                   Result      Limit
 ``peak_end_ns``          131,742
 ======================== =========== ========
 
-The twelve runs took 8.3 s together in the bench check of mut-top-1 and 9.1 s
-in ``make sim-verilator``, on a machine with a load average of about 12 from
-other work, the long dwell run the longest at 2.2 to 2.5 s. Before the AXI
+The twelve runs took 8.2 to 12.4 s together in the bench checks of mut-top-1,
+mut-part-1, ci-bench-top-1 and ci-bench-part-1 (the figure
+``rtl_simulation_s``) and 9.1 s in ``make sim-verilator``, on a machine with a
+load average of about 10 to 12 from other work, the long dwell run the longest
+at 2.2 to 2.5 s. Before the AXI
 callers waited on one shared event, each call site of a transfer had a wait on
 its own ticket, which gave the simulator over 360 triggers to evaluate at every
 step, and the same runs took 29.3 s in a local build of the sign-off command's
@@ -535,8 +537,9 @@ the mask of bit 36 with the cut sum only at 30 or 31. The restarts are stepped
 because a partition's first dwell start can fall on the last sample of a
 period, and then no sample lies between the start and the period end.
 
-``R_ANGLE`` 0x7F97 was found by walking the covariance of the filter from the
-start state, which does not depend on the samples, over the values of
+``R_ANGLE`` 0x7F97 was found by a short script, not kept in the tree, that
+walked the covariance of the filter from the start state, which does not
+depend on the samples, with the model's arithmetic over the values of
 ``R_ANGLE`` near 0x8000, for one at which a multiply-subtract of the first
 update meets a product ending in 0x8000 and the rate gains of the same dwell
 then differ. Without the step, the filter of the bench never reached such a
@@ -553,6 +556,13 @@ paused the ports for 1, 2 or 3 more cycles before the two pauses of
 ``test=hold``: with 2, dwell 8 read incomplete, with 3, dwell 7, and in no
 case both, as the argument above expects.
 
+The CI steps ``make ci-bench-top`` and ``make ci-bench-part`` with
+``CI_JOBS=3`` (ci-bench-top-1 and ci-bench-part-1, bench of commit 011af73)
+then passed with the same mutant counts and survivors and the coverage of the
+runs before (block lines 98.4% and branches 95.2%, partition 99.6% and 98.7%).
+Their lock check had nothing to compare in this checkout, and the two limits
+files were compared with the locked copies by hand and are equal.
+
 All twelve runs pass in Verilator and in the four-state simulator with this
 bench. The gate-level check passed with the bench before these steps (24 of 24
 at each level in part-signoff-4, top-signoff-3, part-signoff-5 and
@@ -562,9 +572,9 @@ Survivors
 ~~~~~~~~~
 
 These are the survivors of mut-top-1 and mut-part-1. The sign-off command's
-own proof did not decide them. Six are equivalent at the block's ports in the
-modes that the specification defines, which was shown by reading the RTL lines
-cited below, not with an equivalence checker. Two change only a cycle that the
+own proof did not decide them. Seven are equivalent at the block's ports in
+the modes and the clock relation that the specification defines, which was
+shown by reading the RTL lines cited below, not with an equivalence checker. Two change only a cycle that the
 specification leaves free, so no check of the specification can catch them.
 
 ======================================================== ============= ===================================

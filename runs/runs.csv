@@ -91,3 +91,5 @@ mut-top-1,mbt_top,bench,,,,,,,,design bench mutants at 011af73 (-j 3): all pass;
 mut-part-1,mbt_part,bench,,,,,,,,design bench mutants at 011af73 (-j 3): all pass; mutants 26/30 and 19/20; period count survivor caught by hold; survivors despread_last cfg_ack test_mode landing_word !start
 gates-top-1,mbt_top,gatesim,,,,,,,,gatesim at 011af73 on synth.v and the 6_eco layout of the last whole run (-j 3): 24 of 24 in 294 s; both paused dwells of test=hold complete from every start
 gates-part-1,mbt_part,gatesim,,,,,,,,gatesim at 011af73 on synth.v and the final layout of the last whole run (-j 3): 24 of 24 in 299 s
+ci-bench-top-1,mbt_top,ci,,,,,,,,make ci-bench-top CI_JOBS=3 with the bench of 011af73: design bench coverage mutants pass; lock not applicable in this checkout; coverage lines 98.4% branches 95.2%; mutants 28/30 and 18/20
+ci-bench-part-1,mbt_part,ci,,,,,,,,make ci-bench-part CI_JOBS=3 with the bench of 011af73: design bench coverage mutants pass; lock not applicable in this checkout; coverage lines 99.6% branches 98.7%; mutants 26/30 and 19/20
