@@ -103,3 +103,9 @@ top-route-19,mbt_top,final,0.321,0.00,,,0,,,on partition views timed on the sign
 top-timing-19,mbt_top,sign-off,0.305,0.00,0.102,,,,,parasitics slack electrical of top-route-19 before the ECO: setup and hold pass in every mode and corner; capacitance 1 pin over (max_cap21751/X 344.5 fF of 300)
 ir-window-1,mbt_part,sign-off,,,,,,,,power and ir of part-route-8 over the peak window (130217 to 131742 ns): 29.55 mW and 0.12% (1.45 mV); both pass
 corr-19,mbt_top,correlation,,,,,,,,make correlation on top-route-19 final: flow slow setup 0.321 hold 0.343 and fast setup 2.390 hold 0.116 ns; sign-off's extraction 0.306 0.324 2.467 0.102 ns
+mut-top-1,mbt_top,bench,,,,,,,,design bench mutants at 011af73 (-j 3): all pass; twelve runs 8.3 s; mutants 28/30 and 18/20; subtract_reg survivor caught by reset_core; survivors corr_q mem_ack publish_wait req_wdata
+mut-part-1,mbt_part,bench,,,,,,,,design bench mutants at 011af73 (-j 3): all pass; mutants 26/30 and 19/20; period count survivor caught by hold; survivors despread_last cfg_ack test_mode landing_word !start
+gates-top-1,mbt_top,gatesim,,,,,,,,gatesim at 011af73 on synth.v and the 6_eco layout of the last whole run (-j 3): 24 of 24 in 294 s; both paused dwells of test=hold complete from every start
+gates-part-1,mbt_part,gatesim,,,,,,,,gatesim at 011af73 on synth.v and the final layout of the last whole run (-j 3): 24 of 24 in 299 s
+ci-bench-top-1,mbt_top,ci,,,,,,,,make ci-bench-top CI_JOBS=3 with the bench of 011af73: design bench coverage mutants pass; lock not applicable in this checkout; coverage lines 98.4% branches 95.2%; mutants 28/30 and 18/20
+ci-bench-part-1,mbt_part,ci,,,,,,,,make ci-bench-part CI_JOBS=3 with the bench of 011af73: design bench coverage mutants pass; lock not applicable in this checkout; coverage lines 99.6% branches 98.7%; mutants 26/30 and 19/20
