@@ -109,3 +109,6 @@ gates-top-1,mbt_top,gatesim,,,,,,,,gatesim at 011af73 on synth.v and the 6_eco l
 gates-part-1,mbt_part,gatesim,,,,,,,,gatesim at 011af73 on synth.v and the final layout of the last whole run (-j 3): 24 of 24 in 299 s
 ci-bench-top-1,mbt_top,ci,,,,,,,,make ci-bench-top CI_JOBS=3 with the bench of 011af73: design bench coverage mutants pass; lock not applicable in this checkout; coverage lines 98.4% branches 95.2%; mutants 28/30 and 18/20
 ci-bench-part-1,mbt_part,ci,,,,,,,,make ci-bench-part CI_JOBS=3 with the bench of 011af73: design bench coverage mutants pass; lock not applicable in this checkout; coverage lines 99.6% branches 98.7%; mutants 26/30 and 19/20
+closing-1,both,sign-off,0.322,0.00,0.116,,,761164,,make signoff from a clean clone of 851cab4 with --release --record: both levels built with views and own checks (all pass) in 29 min; both whole runs refused the two flags together (SIGNOFF ERROR) and were made again with --record alone
+part-signoff-6,mbt_part,sign-off,0.990,0.00,0.138,,0,444780,20733,"whole run at 851cab4 on the partition of closing-1 with --record (-j 14, 22 min): SIGNOFF PASS, 29 passed; power 29.64 mW; mutants 26/30 and 19/20"
+ci-1,both,ci,,,,,,,,env -u HOME bash .ci/run in a fresh clone of 851cab4: 7 of 7 steps pass in 1163 s
