@@ -267,99 +267,41 @@ their own timing checks, which warn about hold on the zero-delay netlist some
 two thousand times in a BIST run. The warnings are left out of the progress
 lines, and the runs pass with them.
 
-Results of checks-final-1
--------------------------
+Results of the closing run
+--------------------------
 
-Run checks-final-1 is the command under Running the checks, on the final
-layouts of top-route-10 and part-route-4. The folder ``build/checks_final``
-keeps the log (``checks-final-1.log``) and the md5 sums of the inputs
-(``inputs.md5``), which tie the figures to these files:
+The own checks ran as the last step of ``make signoff`` in run closing-1
+(commit 851cab4, from a clean clone), on the partition's ``final`` layout
+and the top's ``6_eco`` layout, the same layouts that the sign-off runs
+part-signoff-6 and top-signoff-6 judged. All ten passed
+(``runs/closing-1-own-checks.txt``):
 
-=============================== ====================================
-File                            md5
-=============================== ====================================
-``build/mbt_part/final.v``      ``df188016a23c4204f3b93333052a8626``
-``build/mbt_part/final.def``    ``69d39c93edd70e916bf8e18f11c9da36``
-``build/mbt_part/final.spef``   ``7bd0aad2613d6787f5e2e9f254df4fa9``
-``build/mbt_top/final.v``       ``7060f1a6522fe8ff77183da7936f33a2``
-``build/mbt_top/final.def``     ``855e73a5b8554cdaa6dacf43b33d1b87``
-``build/mbt_top/final.spef``    ``582f5eb1c78abc73a46ef677cc2ed983``
-``build/mbt_top/taps.txt``      ``c4d4389b7d8e53607851c9196c7d7211``
-``tb/mbt_tb.sv``                ``95bc5c4c96b8b9812590f88a3ac69146``
-=============================== ====================================
+=========================== ======= ======================================================
+Check                       Result  Figure
+=========================== ======= ======================================================
+utilization                 PASS    partition 52.2% (target 52% +/- 2)
+spares                      PASS    partition 312 of 259 needed, reach 102.5 um; top 804
+                                    of 427 needed, reach 104.3 um (limit 150 um); nand2,
+                                    nor2 and scan flop at each level
+decap                       PASS    92.7% of free sites at the partition, 95.8% at the top
+layers                      PASS    25,866 partition nets on Metal1 to Metal5, 41,894 top
+                                    nets on Metal1 to TopMetal1, supply on the planned
+                                    layers
+scan_shift                  PASS    partition 4 chains of 900 flops; top 20 chains with
+                                    20,532 flops; no bit wrong
+reset_state                 PASS    0 of 6 partition and 0 of 9 top outputs unknown
+flat_timing                 PASS    setup +0.322 ns (func and bist, slow), hold +0.116 ns
+                                    (fast, every mode), flow extraction
+flat_ir                     PASS    VDD 13.24 mV, VSS 13.69 mV at 1.25 x peak (limit
+                                    24 mV), estimate; partition 30.5 mW
+gate_bench                  PASS    BIST status 00000001; latency 9, interval 4, update
+                                    417 cycles
+sync_reset                  PASS    84 crossing registers, none with an asynchronous reset
+=========================== ======= ======================================================
 
-The bench gained its SRAM fault hooks while the run went on, and the bench
-and flat IR checks read the version above, with no fault armed. An earlier run
-of both on the bench before that change gave the same figures.
-
-Nine of the ten checks passed. The spares check failed at both levels, which is
-a miss of the layouts and not of the script.
-
-=========================== ======= ========= ====================================================
-Check                       Result  Time      Figure
-=========================== ======= ========= ====================================================
-utilization                 PASS    3 s       51.4%
-spares                      FAIL    14 s      partition 297 of 254 needed, reach 191.8 um, top 606
-                                              of 421 needed, reach 297.1 um (limit 150 um)
-decap                       PASS    13 s      92.9% at the partition, 95.7% at the top
-layers                      PASS    21 s      25,416 partition nets on Metal1 to Metal5, 41,392
-                                              top nets on Metal1 to TopMetal1, supply on the
-                                              planned layers
-scan_shift                  PASS    25 s      partition 4 chains of 900 flops, top 20 chains with
-                                              20,463 flops, no chain wrong
-reset_state                 PASS    2 s       0 of 6 partition and 0 of 9 top outputs unknown
-flat_timing                 PASS    40 s      worst setup +0.004 ns, worst hold +0.084 ns
-flat_ir                     PASS    645 s     VDD 14.11 mV, VSS 14.24 mV at 1.25 x peak (limit
-                                              24 mV)
-gate_bench                  PASS    30 s      BIST status 00000001, latency 9 cycles, update 417
-                                              cycles
-sync_reset                  PASS    1 s       84 crossing registers, each reset by a tie-high net
-=========================== ======= ========= ====================================================
-
-The whole run took 13 minutes on four threads.
-
-Timing paths
-~~~~~~~~~~~~
-
-Every driven net of the block had its parasitics. The worst paths of each run
-were:
-
-====== ====== ============ ====================================================== ==========
-Mode   Corner Check        Path                                                   Slack
-====== ====== ============ ====================================================== ==========
-func   slow   setup        ``u_regs.op_addr[6]`` to ``u_regs.ack_rdata[17]``      +0.004 ns
-func   fast   setup        ``smp3_i[15]`` to ``u_part3/u_input.sample_i[15]``     +2.455 ns
-shift  slow   setup        ``u_tap.tdo_en`` to ``tdo_en``                         +3.386 ns
-shift  fast   setup        ``u_tap.tdo_en`` to ``tdo_en``                         +3.622 ns
-bist   slow   setup        as ``func``                                            +0.004 ns
-bist   fast   setup        as ``func``                                            +2.455 ns
-every  slow   hold         ``nav_rate_el[11]`` to ``u_nav.latest_el[11]``         +0.266 ns
-every  fast   hold         ``nav_rate_el[11]`` to ``u_nav.latest_el[11]``         +0.084 ns
-====== ====== ============ ====================================================== ==========
-
-No path misses, and TNS is zero in every run. The worst setup path lies in the
-top's register read multiplexer, and the top's own final stage reported the
-same +0.004 ns, so timing the partitions flat costs the top nothing. The
-worst hold path runs from a top input port into the top. The worst recovery
-path ends in a partition: the core reset reaches ``u_part0/u_cfg.history_wen``
-with +0.06 ns (``func`` at the slow corner), from the top's reset synchronizer
-``u_core_reset.stage2`` through the top's buffers.
-
-IR figures
-~~~~~~~~~~
-
-The workload's peak window ran from 130,217 ns to 131,742 ns on the final
-netlists, and the dump gave an activity to every pin of both layouts (91,654 in
-the partition and 147,661 in the top). With its parasitics the partition draws
-30.4 mW and its own drop is 1.77 mV on VDD and 1.04 mV on VSS at 1 x peak, or
-2.2 mV at 1.25 times the peak against its share of 7.5 mV. The block draws
-155 mW. The worst node of the top lies at the centre of ``u_part2`` (9.53 mV on
-VDD and 10.35 mV on VSS at 1 x peak), so the sums are 14.11 mV on VDD and
-14.24 mV on VSS at 1.25 times the peak, against 24 mV. These are estimates, at
-the typical corner, with zero-delay activity that has no glitches, and with
-each copy given the power of ``u_part0``. A one-off power run on the same dump
-gave the other copies 30.2, 30.2 and 30.1 mW, so ``u_part0`` is the busiest in
-this window.
+The flat IR figure rests on the typical Liberty and zero-delay activity in
+the window 130,217 to 131,742 ns of the workload run, with each partition
+copy given the power of ``u_part0``; it is an estimate.
 
 Earlier runs
 ------------
@@ -520,11 +462,8 @@ SRAM was idle, so the SRAMs' read power is not in the figure. Each partition
 instance is attached at one node, and each copy takes the power of
 ``u_part0``. Dynamic drop and electromigration are not checked.
 
-The spares check fails on the final layouts of both levels. In the partition
-four input buffers in the south-east corner, near (1,452, 9) um, lie 186 to
-192 um from the nearest spares. In the top 106 cells lie more than 150 um from
-the nearest scan flop spare, up to 297 um. Of these, 102 stand at the north
-end of the strip near (1,472, 3,041) um, beyond the northernmost spares at
-y = 2,996 um, and are 63 antenna diodes and 39 buffers and inverters. The
-other four are antenna diodes at its south-west corner. This is a miss of the
-layouts, and the check is unchanged.
+The spares check passes on the final layouts of both levels in closing-1
+(reach 102.5 um at the partition and 104.3 um at the top). It reads the
+distance from each logic cell to the nearest spare of each kind, not the
+routing room around the spares, so it does not show that an ECO can reach
+them within the routing.
