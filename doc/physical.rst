@@ -739,12 +739,11 @@ the last sign-off run). It then:
 The stage fails if the router leaves a marker. Clock ports keep their tree
 roots. Ports with no row within 100 um stay bare and are listed in the log.
 
-Those are the sample inputs on the west edge. They face the partitions'
-pins across 4 um, and the nearest rows lie in the strip east of the column,
-1,470 um away. Run top-eco-1 buffered them there, and the sample inputs then
-missed setup by up to 0.51 ns on the flow's extraction, so they are left bare. Closing them needs
-rows between the west edge and the partition column, or the sample ports on
-another edge, which is a new floorplan.
+In the floorplans up to top-route-10 these were the sample inputs on the
+west edge, 1,470 um from the nearest rows, and run top-eco-1 buffered them
+there at a cost of 0.51 ns of setup. The port buffer rows behind the west
+edge (top floorplan above) gave every port a row within reach: in closing-1
+no port stayed bare.
 
 Results of the sign-off command (slack, electrical, clocks, routing and
 antenna) on the ECO layouts, setup at the slow corner in the functional mode:
@@ -761,9 +760,14 @@ The ECO mends the register read path into ``ack_rdata`` and the path from
 ``u_core_reset.stage3``. The partitions' reset pins and the monopulse
 accumulator still miss, and each pass moves the capacitance miss to another
 long net, because the repair sees only estimated routes (``runs/top-eco.rst``).
-Sign-off reads ``final.def`` and ``final.gds`` of the top, so the ECO layout
-is signed off only from a configuration whose files name ``6_eco.def`` and
-``6_eco.gds``.
+``make signoff`` judges the ECO layout, with ``-D layout=6_eco``, which
+makes the top's configuration read ``6_eco.def`` and ``6_eco.gds``.
+
+In closing-1 (commit 851cab4), on the routed top whose flow figures were
+setup +0.321 ns and hold +0.116 ns, the stage buffered 25 ports and the reset
+synchronizer stage, rerouted 88 nets with no router marker and left setup
++0.322 ns and hold +0.116 ns on the flow's extraction. The sign-off command's
+figures on that layout are those of top-signoff-6 (``runs/closing-1.rst``).
 
 Decap, fill and GDS
 ~~~~~~~~~~~~~~~~~~~
@@ -840,59 +844,52 @@ Each rail of the top is fed from five taps on TopMetal2, three on its
 northernmost strap and two on its southernmost, at a sixth, a half and five
 sixths of the core's width in the north and a quarter and three quarters in
 the south. The final stage writes them to ``build/mbt_top/taps.txt``. For the
-floorplan of top-route-10 (core from x = 4.32 um, 2,159.04 um wide) they are:
+frozen floorplan (taps.txt of closing-1) they are:
 
 ===== ====== ========== ========== ==========
 Rail  Edge   Layer      x (um)     y (um)
 ===== ====== ========== ========== ==========
-VDD   north  TopMetal2  364.23     3,007.36
-VDD   north  TopMetal2  1,083.84   3,007.36
-VDD   north  TopMetal2  1,803.45   3,007.36
-VDD   south  TopMetal2  544.08     58.96
-VDD   south  TopMetal2  1,623.60   58.96
-VSS   north  TopMetal2  364.23     2,969.56
-VSS   north  TopMetal2  1,083.84   2,969.56
-VSS   north  TopMetal2  1,803.45   2,969.56
-VSS   south  TopMetal2  544.08     21.16
-VSS   south  TopMetal2  1,623.60   21.16
+VDD   north  TopMetal2  371.67     3,007.36
+VDD   north  TopMetal2  1,106.16   3,007.36
+VDD   north  TopMetal2  1,840.65   3,007.36
+VDD   south  TopMetal2  555.24     58.96
+VDD   south  TopMetal2  1,657.08   58.96
+VSS   north  TopMetal2  371.67     2,969.56
+VSS   north  TopMetal2  1,106.16   2,969.56
+VSS   north  TopMetal2  1,840.65   2,969.56
+VSS   south  TopMetal2  555.24     21.16
+VSS   south  TopMetal2  1,657.08   21.16
 ===== ====== ========== ========== ==========
 
 The vertical supply path of the plan is drawn: the top's TopMetal1 stripes,
 10 um wide, lie on the partitions' stripe centre lines over the whole column,
-and the TopMetal2 straps cross them every 75.6 um per rail. The taps of
-top-route-10 differ from those of top-route-5, which the top's sign-off
-configuration still lists, because the taller column moved the north straps
-and widened the core.
+and the TopMetal2 straps cross them every 75.6 um per rail. The top's sign-off
+configuration lists the same taps as its power sources.
 
 Results
 -------
 
-============ ============= ============= ========== ========== ========== ========== =========
-Level        Run           Stage reached WNS        Hold       Over       Router     Cell area
-                                                               capacity   markers
-============ ============= ============= ========== ========== ========== ========== =========
-Partition    part-route-8  views         +0.723 ns  +0.140 ns  0%         0          442,443
-                                                                                     um²
-Top          top-route-17  views         +0.124 ns  +0.121 ns  4,240      0          756,656
-                                                               edges                 um²
-Top          top-eco-4     sign-off ECO  +0.138 ns  +0.122 ns             0          757,124
-                                                                                     um²
-============ ============= ============= ========== ========== ========== ========== =========
+Run closing-1 (commit 851cab4, ``make signoff`` from a clean clone) built
+both levels; the figures below are the flow's own after metal fill, on
+extracted wires read back, setup at the slow corner and hold over both
+corners.
 
-The figures are the flow's own after metal fill, on extracted wires read
-back, setup at the slow corner and hold over both corners. Over capacity
-counts the gcell edges above the adjusted capacity at global route, every one
-with free tracks left. Utilization is 52.3% at the partition (51.9% by the
-project's check) and 36.9% of the top's rows. The partition's netlist is the
-one of part-route-5, which a build from a clean checkout gave as well.
+============ ============= ============= ========== ========== ========== =========
+Level        Run           Stage         Setup      Hold       Router     Cell area
+                                                               markers
+============ ============= ============= ========== ========== ========== =========
+Partition    closing-1     final         +0.901 ns  +0.135 ns  0          444,780
+                                                                          um²
+Top          closing-1     final         +0.321 ns  +0.116 ns  0          760,772
+                                                                          um²
+Top          closing-1     6_eco         +0.322 ns  +0.116 ns  0          761,164
+                                                                          um²
+============ ============= ============= ========== ========== ========== =========
 
-top-eco-4 is the sign-off ECO stage on top-route-17 (``make eco``), which read
-the sign-off command's extraction of that layout, buffered 28 ports, resized
-19 cells and rerouted 131 nets. The sign-off command read setup +0.770 ns and
-hold +0.129 ns at the partition (part-signoff-5, on part-route-8), and
-+0.051 ns and +0.107 ns at the top (top-signoff-4, on top-eco-4), in every
-mode. On top-route-17 before the ECO it had read -0.044 ns on one endpoint
-and one pin over its capacitance limit (top-timing-17).
+Utilization is 52.5% at the partition by the flow (52.2% by the project's
+check) and 37.2% of the top's rows. The sign-off command read setup +0.990 ns
+and hold +0.138 ns at the partition (part-signoff-6), and the top's figures
+of top-signoff-6 stand in ``runs/closing-1.rst`` and the tapeout checklist.
 
 Open problems
 -------------
@@ -904,8 +901,5 @@ Open problems
   unwired final figures suggested.
 - The partition's abstract has no antenna values; the top protects its pins
   with diodes instead.
-- The partition alone cannot meet the kit's global TopMetal1 and TopMetal2
-  density, because the plan gives those layers over the partitions to the
-  top.
 - The taps in the top's sign-off configuration are copied from the flow's
   tap list of the frozen layout, and must be copied again if the die moves.
