@@ -21,16 +21,16 @@ mbt_top,bench_latency_cycles,9
 mbt_top,bench_peak_end_ns,131742
 mbt_top,bench_peak_start_ns,130217
 mbt_top,bench_update_cycles,417
-mbt_top,cell_area_um2,757124
-mbt_top,core_area_um2,6.69183e+06
-mbt_top,die_area_um2,6.73382e+06
+mbt_top,cell_area_um2,761164
+mbt_top,core_area_um2,6.68892e+06
+mbt_top,die_area_um2,6.73089e+06
 mbt_top,excepted_endpoints,6466
 mbt_top,exceptions,18
-mbt_top,hold_slack_ns,0.106613
+mbt_top,hold_slack_ns,0.101434
 mbt_top,max_delays_ns,62.554
 mbt_top,period_ns,7.518
-mbt_top,power_mw,134.314
-mbt_top,setup_slack_ns,0.050695
-mbt_top,synth_cells,30785
+mbt_top,power_mw,156.398
+mbt_top,setup_slack_ns,0.29759
+mbt_top,synth_cells,30763
 mbt_top,timed_endpoints,48948
-mbt_top,wire_length_um,5.64117e+06
+mbt_top,wire_length_um,5.46425e+06
