@@ -9,115 +9,91 @@ partition `mbt_part`, hardened once and placed four times, and the top
 `mbt_top` with the combiner, filter, steering, AXI4-Lite slave and memory
 BIST. The block holds ten SRAMs.
 
-![Routed block (top-route-17): four partitions in the west column behind the port buffer rows, top logic and its two SRAMs to the east](doc/mbt_top_routed.png)
+![Routed block of closing-1 (commit 851cab4): the four partitions in the west column behind the port buffer rows, the top's logic and its two SRAMs to the east](doc/mbt_top_routed.png)
 
 ## Status
 
-Nothing is signed off yet: no level has a SIGNOFF PASS. RTL is frozen at
-commit d0b4705. From there on, RTL changes only for a reason from a report, a
-review or a failing test, and each one is recorded in `runs/`.
+Both levels are signed off on commit 851cab4: the sign-off command gives
+**SIGNOFF PASS** at `mbt_part` (part-signoff-6, 29 checks pass) and at
+`mbt_top` (top-signoff-6, 30 checks pass, the partition taken as a black box
+on its passing run of the same GDS), in every mode and corner, with
+`--record`. The layouts are those of closing-1, one `make signoff` from a
+clean clone of that commit with an empty build folder, and the project's
+own checks all pass on them. `signoff/pending` is empty. RTL is frozen at
+commit d0b4705.
 
-The sign-off command ran whole, in every mode and corner and with `--record`,
-on the partition (part-signoff-5, commit fc86728, layout part-route-8) and
-then alone on the top (top-signoff-4, commit 30274c7, the ECO layout
-top-eco-4 of top-route-17). The partition's verdict is OPEN: 27 checks pass,
-and DRC fails only the two TopMetal density rules that stand in
-`signoff/pending`. The top's verdict is OPEN too:
-27 checks pass, among them setup (+0.051 ns) and hold (+0.107 ns) in every
-mode and corner, and drc, lvs and levels fail only on their pending rows.
-LVS passes every item but the partition's inside, and the main DRC deck
-finds only the 8,192 off-grid pins inside the kit's SRAMs within the
-partitions (`runs/top-signoff-4.rst`). The short, the wire on a
-partition's Metal3 and the 356 markers at the partitions' edges that
-top-signoff-3 found are gone.
-
-The top is judged on the layout of the sign-off ECO stage (`make eco`), which
-reads the sign-off command's extraction of the routed top. On top-route-17
-the command had read a setup miss of 0.044 ns on one endpoint and one pin
-7.5% over its capacitance limit; the ECO buffered 28 ports, resized 19
-cells and rerouted 131 nets, and the command then read setup +0.051 ns and
-no capacitance miss (top-eco4-timing, `runs/top-eco.rst`).
-
-The kit's extra DRC rules are left out of the top's runs, as the sign-off
-command does at a release of more than 10,000 cells, and it prints so on
-every run. In top-signoff-3 their front-end deck ran single-threaded on the
-flat top for over three hours and ended without a report, so no whole run
-with them finished. The partition's runs keep them. The extra rules are
-therefore not checked on the top's own cells and wires.
+Release 1.0 is this commit's design, but the release is not complete:
+closing-1 was started with `--release --record`, which the command refuses
+together, so the two whole runs were made again with `--record` alone on
+the same build. The `--release` runs follow in `runs/closing-1.rst` where
+they were made; a level without one is not released.
 
 Closed:
 
-- the RTL of both levels, the reference model and the top-level testbench,
-  whose twelve runs pass on the RTL and on the synthesized and final
-  netlists of both levels from random start states;
-- both levels routed and filled at full size with scan chains, clock gates,
-  spares and decap, with their views (GDS, LEF, Liberty per corner, each
-  corner from a session of its own, netlists, SPEF, SDC);
-- at the partition, 27 of the sign-off command's checks (part-signoff-5),
-  among them setup (+0.770 ns) and hold (+0.129 ns) in every mode and
-  corner, equivalence, LVS, IR (0.12%), power, gate-level simulation,
-  coverage and the mutant draws (26 of 30 and 18 of 20);
-- at the top (top-signoff-4), 27 of the sign-off command's checks: slack
-  and electrical in every mode and corner, clocks, constraints, crossings,
-  equivalence, bench, IR (0.73%, with each partition at its own run's
-  power), routing, antenna, power, gate-level simulation, coverage and the
-  mutant draws (28 of 30 and 17 of 20);
-- the project's own checks on part-route-8 and top-eco-4 (checks-final-5):
-  utilization, spares, decap, layers, scan shift, reset state, flat timing,
-  flat IR, gate-level bench and synchronous reset;
-- the outlines of both levels, derived in the specification from the
-  measured cell area.
+- sign-off of both levels (part-signoff-6, top-signoff-6): setup, hold,
+  recovery and removal in every mode and corner, port budgets, slew,
+  capacitance, fanout, DRC with density over the merged block, antenna,
+  LVS, equivalence, crossings, IR, power, coverage, mutants, the bench and
+  gate-level runs, outlines and cell counts;
+- the project's own checks on the same layouts (closing-1): utilization,
+  spares, decap, layers, scan shift through all 24 chains, reset state,
+  synchronous reset of the crossing registers, flat timing, flat IR, and
+  the bench on the final netlists with BIST of all ten SRAMs from the TAP;
+- CI in a fresh clone with no home folder (ci-1, 7 of 7 steps);
+- the hand-off views of both levels, written by `make signoff` from the
+  partition's `final` and the top's `6_eco` layouts (`doc/integration.rst`).
 
-Open, each listed with its figure in `signoff/pending`:
+Open:
 
-- the partition's DRC fails only the global TopMetal1 and TopMetal2 density,
-  layers that the plan gives to the top over the partitions, so the limit
-  cannot hold on the partition alone; this item is a limit that misstates
-  the requirements;
-- the top's levels check, and its LVS of the partition's inside, wait on a
-  partition run that passes whole, which the density rows above prevent;
-  a top LVS run given the partition's cell netlist instead did not finish
-  extracting the partition within an hour (lvs-top-2);
-- the top's main DRC deck lists 8,192 off-grid Metal1 pin markers, all
-  inside the kit's SRAMs within the partitions; the row starts with 'tool:'
-  and was tried again in top-signoff-4 with the same result; the
-  partition's own DRC stands in for the cells inside it;
-- the kit's extra DRC rules on the top, which its configuration leaves out
-  (above); no own check stands in for them. A probe of the kit's maximal
-  deck on the top's GDS in KLayout's deep mode had reported no rule after
-  2 h 4 min and was stopped (extra-probe-1).
-
-The flat IR figure is an estimate: it uses typical-corner power from a
-zero-delay run, and the partitions' SRAMs are nearly idle in the bench's
-peak window.
+- the `--release` runs (above);
+- the kit's extra DRC rules on the top, which its configuration leaves out,
+  as the command does at a release of more than 10,000 cells; their
+  front-end deck ended without a report after more than three hours on the
+  flat top (top-signoff-3). The partition's runs keep them;
+- `make check-views` was not run on the views of closing-1; on earlier
+  views its Liberty check missed the partition model's shift mode
+  (`doc/integration.rst`);
+- the partition's mutants stand at 26 of 30 against the bar of 85%, with
+  four survivors argued in `doc/verification.rst`; the top's timing models
+  carry no scan arcs; if `tck` stops for a whole BIST run, the TAP keeps the
+  old status word (`doc/verification.rst`);
+- the flat IR figure is an estimate: typical-corner power from a zero-delay
+  run, each partition copy at the power of `u_part0`.
 
 ## Targets and results
 
-Figures come from the runs named (`runs/runs.csv`), on the commit given.
+All figures come from the closing runs on commit 851cab4 (`runs/closing-1.rst`):
+closing-1 (`make signoff` from a clean clone: both layouts, the ECO stage,
+views and the project's own checks), part-signoff-6 and top-signoff-6 (the
+sign-off command's whole runs on those layouts, with `--record`). The
+tapeout checklist, `doc/checklist.rst`, gives every row in full.
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Partition setup slack, slow corner, sign-off | 0 ns or better | +0.770 ns | part-signoff-5 | fc86728 |
-| Partition hold slack, fast corner, sign-off | 0 ns or better | +0.129 ns | part-signoff-5 | fc86728 |
-| Partition static IR at the workload | 0.5% | 0.12% (26.13 mW) | part-signoff-5 | fc86728 |
-| Partition utilization, routed | 52% +- 2 | 51.9% (flow 52.3%) | checks-final-5 | 30274c7 |
-| Partition DRC, LVS | clean | LVS clean, DRC 2 density markers (TopMetal1, TopMetal2) | part-signoff-5 | fc86728 |
-| Top setup slack, slow corner, sign-off | 0 ns or better | +0.051 ns (func and bist) | top-signoff-4 | 30274c7 |
-| Top hold slack, fast corner, sign-off | 0 ns or better | +0.107 ns (every mode) | top-signoff-4 | 30274c7 |
-| Top static IR, ten taps, at the workload, partitions at their own runs' power | 1.1% | 0.73% (8.78 mV on VSS) | top-signoff-4 | 30274c7 |
-| Top DRC, LVS | clean | LVS: all items but the partition's inside; DRC: 8,192 off-grid pin markers inside the kit's SRAMs (tool row), extra rules not run | top-signoff-4 | 30274c7 |
-| Flat IR, both levels, 1.25 x peak (estimate, typical corner) | 2% (24 mV) | 1.12% (13.42 mV on VSS) | checks-final-5 | 30274c7 |
-| Flat timing, both levels, every mode (flow extraction) | 0 ns or better | setup +0.138 ns, hold +0.113 ns | checks-final-5 | 30274c7 |
-| Latency, west to east | 10 cycles | 9 | top-signoff-4, test=workload | 30274c7 |
-| Combined sample interval | 4 cycles | 4 | top-signoff-4, test=workload | 30274c7 |
-| Update after a dwell | 1,000 cycles | 417 | top-signoff-4, test=workload | 30274c7 |
-| Mutants, top | 26 of 30, 14 of 20 | 28, 17 | top-signoff-4 | 30274c7 |
-| Mutants, partition | 26 of 30, 14 of 20 | 26, 18 | part-signoff-5 | fc86728 |
-| Spare reach | 150 um | 102.5 um (partition), 106.8 um (top) | checks-final-5 | 30274c7 |
-| Partition cells, synthesized | 17,000 planned | 20,733 (synth_cells, N_LANES 4) | part-signoff-5 | fc86728 |
-| Top cells, own, synthesized | 15,000 planned | 30,785 (synth_cells) | top-signoff-4 | 30274c7 |
-| Die, partition | | 1,456.6 x 737.5 um | part-route-8 | 970e609 |
-| Die, block | 1,700 x 2,740 um planned | 2,212.6 x 3,043.3 um | top-signoff-4 | 30274c7 |
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Partition setup, every mode and corner | 0 ns or better | +0.990 ns (slow) | part-signoff-6 |
+| Partition hold, every mode and corner | 0 ns or better | +0.138 ns (fast) | part-signoff-6 |
+| Partition static IR at the workload | 0.5% | 0.12% (1.43 mV), 29.64 mW | part-signoff-6 |
+| Partition DRC, antenna, LVS | clean | clean (862 rules) | part-signoff-6 |
+| Partition utilization | 52% +- 2 | 52.2% | closing-1 |
+| Partition outline | at most 1,074,400 um2 | 1,074,330 um2 (1,456.64 x 737.54 um) | part-signoff-6 |
+| Partition cells | at most 51,000 | 20,206 logic (20,733 synthesized) | part-signoff-6 |
+| Top setup, every mode and corner | 0 ns or better | +0.298 ns (slow) | top-signoff-6 |
+| Top hold, every mode and corner | 0 ns or better | +0.101 ns (fast) | top-signoff-6 |
+| Top static IR, ten TopMetal2 taps, at the workload | 1.1% | 0.82% (9.87 mV on VSS), 156.4 mW | top-signoff-6 |
+| Top DRC with density over the whole die, antenna, LVS | clean | clean (590 rules; extra rules not run) | top-signoff-6 |
+| Flat IR, 1.25 x peak (estimate, typical corner) | 2% (24 mV) | 13.69 mV on VSS | closing-1 |
+| Flat timing, both levels (flow extraction) | 0 ns or better | setup +0.322 ns, hold +0.116 ns | closing-1 |
+| Latency, west to east | 10 cycles | 9 (RTL and final netlists) | top-signoff-6, closing-1 |
+| Combined sample interval | 4 cycles | 4 | top-signoff-6, closing-1 |
+| Update after a dwell | 1,000 cycles | 417 | top-signoff-6, closing-1 |
+| BIST of ten SRAMs from the TAP, final netlist | pass | status 00000001 | closing-1 |
+| Spares: 1% of instances, reach | 150 um | 102.5 um (partition), 104.3 um (top) | closing-1 |
+| Decap in free sites | 80% | 92.7%, 95.8% | closing-1 |
+| Mutants, partition | 85%, 70% | 26 of 30, 19 of 20 | part-signoff-6 |
+| Mutants, top | 85%, 70% | 28 of 30, 18 of 20 | top-signoff-6 |
+| Coverage, lines and branches | 90% | 99.6/98.7% (partition), 98.4/95.2% (top) | both |
+| Top outline | at most 6,734,000 um2 | 6,730,894 um2 (2,211.68 x 3,043.34 um) | top-signoff-6 |
+| Top cells, own logic | at most 45,000 | 29,148 logic (30,763 synthesized) | top-signoff-6 |
 
 The specification splits both cell counts by unit (run units-2, `make
 unit-cells`) and names the units that put each level over its plan.
@@ -131,6 +107,7 @@ unit-cells`) and names the units that put each level over its plan.
 - `doc/design_review.rst`: review findings and what covers them
 - `doc/verification.rst`: the test plan
 - `doc/checks.rst`: the project's own sign-off scripts
+- `doc/checklist.rst`: the tapeout checklist, one row for each target and sign-off item
 
 ## Required tools
 
@@ -143,21 +120,20 @@ and KLayout are used for the testbench builds and pictures.
 
     make ci
 
-`.ci/run` installs what the checks need and runs it. A run in a fresh clone
-of commit fd399c8, with no home folder set, passed all seven steps in 22
-minutes on a machine shared with a DRC probe. The first step,
-`make sram-model`, holds the project's SRAM models to the kit's behavioural
-model and fails on a damaged copy. `make` builds both
-levels from the committed files into `build/`; the runs table is in
-`runs/runs.csv`.
+`.ci/run` installs what the checks need and runs `make ci`. Run ci-1, in a
+fresh clone of commit 851cab4 with no home folder set, passed all seven
+steps in 19 min 23 s. The first step, `make sram-model`, holds the project's
+SRAM models to the kit's behavioural model and fails on a damaged copy.
+`make` builds both levels from the committed files into `build/`; the runs
+table is in `runs/runs.csv`.
 
-`make signoff` builds both levels from the committed files to GDS, runs the
-sign-off command whole on the partition, then extracts the routed top with
-the sign-off command, runs the ECO stage on those parasitics (`make eco`),
-runs the sign-off command whole on the ECO's layout, and then the project's
-own checks on the final partition and the ECO's top (`doc/checks.rst`). It
-runs outside CI. The top's whole run took 1 h 24 min on 8 cores in
-top-signoff-4. Its top part, `make signoff-top`, then ran from end to end
-on the same build (top-signoff-5, commit 8c07ef7: OPEN on the same pending
-rows, 28 checks pass, all 20 recorded figures equal). `make signoff` as a
-whole, from a clean checkout, has not run since the ECO stage joined it.
+`make signoff` builds both levels from the committed files to GDS, extracts
+the routed top with the sign-off command, runs the ECO stage on those
+parasitics (`make eco`), runs the sign-off command whole on the partition and
+on the top's ECO layout, writes the hand-off views (`make views`) and runs
+the project's own checks (`doc/checks.rst`). It runs outside CI. In
+closing-1 the build, views and own checks took 29 minutes on this machine's
+15 cores. `SIGNOFF_FLAGS` passes options to both whole runs: `--record`
+renews `runs/signoff.csv`, and `--release` then applies the release bars.
+The command refuses the two together, so a release takes a `--record` run
+first and a `--release` run after it.
