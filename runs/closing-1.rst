@@ -1,7 +1,7 @@
 Closing runs closing-1, part-signoff-6 and top-signoff-6
 ========================================================
 
-All three ran on commit 851cab4, from a clean clone with an empty build
+All ran on commit 851cab4, from a clean clone with an empty build
 folder, on one machine of 15 cores.
 
 closing-1: make signoff
@@ -76,6 +76,37 @@ IR within its limit, synthesized cells 20,733, cell area 444,780 um2, die
 1,074,300 um2 (goal at most 1,074,400), mutants 26 of 30 and 19 of 20 with
 the survivors argued in the verification plan. The run wrote the
 partition's rows of ``runs/signoff.csv``.
+
+top-signoff-6
+-------------
+
+``signoff run signoff/mbt_top.toml -j 14 -D layout=6_eco --record`` on the
+top's ECO layout of closing-1, after part-signoff-6 had passed on the same
+partition GDS; 59 minutes. Verdict::
+
+    PASS  lvs          11 of 11 items passed, 1777 s
+            note: black boxes, not checked inside: mbt_part (passed in .../signoff/mbt_part/report.json)
+    PASS  drc          3 of 3 items passed, 3537 s
+            note: black boxes, not checked inside: mbt_part (passed in .../signoff/mbt_part/report.json)
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mbt_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Figures: setup +0.298 ns (func and bist, slow corner, ``u_regs.state[2]`` to
+``u_regs.ack_rdata[18]``), hold +0.101 ns (fast corner, BIST address into
+the beam-state SRAM), IR 0.77% on VDD and 0.82% on VSS from the ten taps,
+power 156.4 mW of which 118.5 mW the four partitions, DRC 0 markers with
+the density rules over the merged die, LVS of 164,148 instances, mutants 28
+of 30 and 18 of 20, lines 98.4% and branches 95.2%, latency 9, interval 4,
+update 417 cycles, die 6,730,894 um2, 29,148 logic cells.
+
+The three rows that the top carried before (off-grid pins, the partition's
+inside at LVS, levels) are gone, as the partition now passes on the same
+GDS. The flow's routed top met setup before the ECO stage at sign-off (the
+routed margin of the correlation section in the physical design document),
+and the ECO stage only buffered ports.
 
 ci-1
 ----
