@@ -104,9 +104,9 @@ update 417 cycles, die 6,730,894 um2, 29,148 logic cells.
 
 The three rows that the top carried before (off-grid pins, the partition's
 inside at LVS, levels) are gone, as the partition now passes on the same
-GDS. The flow's routed top met setup before the ECO stage at sign-off (the
-routed margin of the correlation section in the physical design document),
-and the ECO stage only buffered ports.
+GDS. This run did not time the routed top before the ECO stage on the sign-off
+extraction; the flow read +0.321 ns there, and on the earlier build
+top-route-19 the command had read +0.305 ns before the ECO (top-timing-19).
 
 ci-1
 ----
