@@ -132,5 +132,11 @@ Release runs
 ------------
 
 The command refuses ``--release`` together with ``--record`` (closing-1),
-so the release bars take a run of their own after the record runs. Those
-that were made on this commit stand in ``runs/closing-1.rst``.
+so the release bars take a run of their own after the record runs.
+
+=========== ============================================================ ================ ========
+Level       Measured                                                     Run              Result
+=========== ============================================================ ================ ========
+mbt_part    SIGNOFF PASS, 30 checks, record 19 of 19                     part-release-1   PASS
+mbt_top     no release run made                                          none             not run
+=========== ============================================================ ================ ========

@@ -108,6 +108,23 @@ GDS. This run did not time the routed top before the ECO stage on the sign-off
 extraction; the flow read +0.321 ns there, and on the earlier build
 top-route-19 the command had read +0.305 ns before the ECO (top-timing-19).
 
+part-release-1
+--------------
+
+``signoff run signoff/mbt_part.toml -j 14 --release`` in a clean checkout
+of commit 7d7991e (the record of part-signoff-6 and top-signoff-6 committed;
+the design files equal 851cab4's) on the same build, 10 minutes. Verdict::
+
+    PASS  drc          3 of 3 items passed, 616 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mbt_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release run of the top was not made: a whole top run takes about an
+hour, and it did not fit in the time left. The top therefore has SIGNOFF
+PASS from its ``--record`` run but no release verdict.
+
 ci-1
 ----
 

@@ -113,3 +113,4 @@ closing-1,both,sign-off,0.322,0.00,0.116,,,761164,,make signoff from a clean clo
 part-signoff-6,mbt_part,sign-off,0.990,0.00,0.138,,0,444780,20733,"whole run at 851cab4 on the partition of closing-1 with --record (-j 14, 22 min): SIGNOFF PASS, 29 passed; power 29.64 mW; mutants 26/30 and 19/20"
 ci-1,both,ci,,,,,,,,env -u HOME bash .ci/run in a fresh clone of 851cab4: 7 of 7 steps pass in 1163 s
 top-signoff-6,mbt_top,sign-off,0.298,0.00,0.101,,0,761164,30763,"whole run at 851cab4 on the 6_eco layout of closing-1 with --record (-j 14, 59 min): SIGNOFF PASS, 30 passed; IR 0.82%; power 156.4 mW; mutants 28/30 and 18/20; drc with density, extra rules left out"
+part-release-1,mbt_part,sign-off,0.990,0.00,0.138,,0,444780,20733,"signoff run --release at 7d7991e on the partition of closing-1 (-j 14, 10 min): SIGNOFF PASS, 30 passed, record 19 of 19; extra DRC rules left out at a release over 10,000 cells"

@@ -25,8 +25,11 @@ commit d0b4705.
 Release 1.0 is this commit's design, but the release is not complete:
 closing-1 was started with `--release --record`, which the command refuses
 together, so the two whole runs were made again with `--record` alone on
-the same build. The `--release` runs follow in `runs/closing-1.rst` where
-they were made; a level without one is not released.
+the same build. The partition's `--release` run then passed
+(part-release-1, 30 checks, the record 19 of 19). The top's `--release` run
+was not made, so the top is signed off but not released, and Release 1.0
+waits on that one run (`make signoff-top-whole SIGNOFF_FLAGS=--release` on
+the same build).
 
 Closed:
 
@@ -45,7 +48,7 @@ Closed:
 
 Open:
 
-- the `--release` runs (above);
+- the top's `--release` run (above);
 - the kit's extra DRC rules on the top, which its configuration leaves out,
   as the command does at a release of more than 10,000 cells; their
   front-end deck ended without a report after more than three hours on the
