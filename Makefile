@@ -213,17 +213,20 @@ $(TOP)/fill.json: flow/fill_rules.py
 $(TOP)/final.gds.inputs: | $(PART)/final.gds
 $(eval $(call merge_gds,$(TOP),mbt_top,$(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(PART)/mbt_part.lef,$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(TOP_SRAM).gds $(PART)/final.gds))
 
-# Top views for the chip, one session for each corner, from the sign-off ECO layout
+# Top views for the chip, one session for each mode and corner, from the sign-off ECO layout
 # The ECO layout is read as it stands. This rule never reruns the ECO, whose inputs include the sign-off
 # extraction: make eco or make signoff writes it.
 $(TOP)/views.inputs: FORCE
 	@test -s $(TOP)/6_eco.odb -a -s $(TOP)/6_eco.spef || { echo "views: no sign-off ECO layout in $(TOP), run make eco first"; exit 1; }
-	$(call record_inputs,$(TOP)/6_eco.odb $(TOP)/6_eco.spef $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/closing.tcl flow/mbt_top/views.tcl,)
+	$(call record_inputs,$(TOP)/6_eco.odb $(TOP)/6_eco.spef $(TOP_SDC) constraints/mbt_top_shift.sdc $(TOP_VIEWS) $(TOP_FLOW) flow/closing.tcl flow/mbt_top/views.tcl,)
 
 $(TOP)/mbt_top.lef: $(TOP)/views.inputs
-	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_slow.log,CORNER=slow BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
-	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_fast.log,CORNER=fast BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
-	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_typical.log,CORNER=typical BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
+	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_slow.log,MODE=func CORNER=slow BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
+	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_fast.log,MODE=func CORNER=fast BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
+	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_typical.log,MODE=func CORNER=typical BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
+	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_shift_slow.log,MODE=shift CORNER=slow BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
+	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_shift_fast.log,MODE=shift CORNER=fast BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
+	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_shift_typical.log,MODE=shift CORNER=typical BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
 
 # Sign-off ECO of the top, on the parasitics of the last sign-off run
 # It reads the routed layout before metal fill, buffers ports and repairs timing and capacitance, routes the touched
@@ -263,8 +266,10 @@ EXTRACTION_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 VIEWS_JOBS ?= 3
 PART_HANDOFF := $(PART)/final.gds $(PART)/mbt_part.lef $(PART)/mbt_part_slow.lib $(PART)/mbt_part_fast.lib \
   $(PART)/mbt_part_typical.lib $(PART)/final.v $(PART)/final.odb $(PART)/final.def $(PART)/final.spef
-TOP_HANDOFF := $(TOP)/6_eco.gds $(TOP)/mbt_top.lef $(TOP)/mbt_top_slow.lib $(TOP)/mbt_top_fast.lib \
-  $(TOP)/mbt_top_typical.lib $(TOP)/6_eco.v $(TOP)/6_eco.odb $(TOP)/6_eco.def $(TOP)/6_eco.spef $(TOP_VIEWS)
+TOP_MODELS := $(TOP)/mbt_top_slow.lib $(TOP)/mbt_top_fast.lib $(TOP)/mbt_top_typical.lib \
+  $(TOP)/mbt_top_shift_slow.lib $(TOP)/mbt_top_shift_fast.lib $(TOP)/mbt_top_shift_typical.lib
+TOP_HANDOFF := $(TOP)/6_eco.gds $(TOP)/mbt_top.lef $(TOP_MODELS) $(TOP)/6_eco.v $(TOP)/6_eco.odb $(TOP)/6_eco.def \
+  $(TOP)/6_eco.spef $(TOP_VIEWS)
 
 views: $(VIEWS)/mbt_part/SHA256SUMS $(VIEWS)/mbt_top/SHA256SUMS
 
@@ -312,7 +317,7 @@ $(VIEWS)/mbt_top.inputs: FORCE | $(TOP)/mbt_top.lef
 $(VIEWS)/mbt_top/SHA256SUMS: $(VIEWS)/mbt_top.inputs
 	rm -rf $(VIEWS)/mbt_top && mkdir -p $(VIEWS)/mbt_top $(VIEWS)/logs
 	cp $(TOP)/6_eco.gds $(VIEWS)/mbt_top/mbt_top.gds
-	cp $(TOP)/mbt_top.lef $(TOP)/mbt_top_slow.lib $(TOP)/mbt_top_fast.lib $(TOP)/mbt_top_typical.lib $(VIEWS)/mbt_top/
+	cp $(TOP)/mbt_top.lef $(TOP_MODELS) $(VIEWS)/mbt_top/
 	cp $(TOP)/6_eco.v $(VIEWS)/mbt_top/mbt_top.v
 	$(call copy_extraction,mbt_top,-D layout=6_eco)
 	$(call write_view_sdcs,mbt_top,$(TOP),6_eco)
