@@ -2,6 +2,8 @@
 
 import sys
 
+PREFIX = sys.argv[7] if len(sys.argv) > 7 else "views_liberty"
+
 
 def read_dump(path):
     slacks = {}
@@ -28,7 +30,7 @@ def read_dump(path):
 
 
 def finish(result, label, verdict, figure):
-    print(f"views_liberty: {label} {verdict} {figure}")
+    print(f"{PREFIX}: {label} {verdict} {figure}")
     with open(result, "w") as channel:
         channel.write(f"{verdict} {label} {figure}\n")
     sys.exit(0 if verdict == "PASS" else 1)
@@ -68,7 +70,7 @@ def main():
             finish(result, label, "FAIL", f"no pin has a {check} path in both sessions")
         gaps.sort()
         low, high = gaps[0], gaps[-1]
-        print(f"views_liberty: {label} {check} at {len(gaps)} pins, model minus flat from {low[0]:+.3f} ns ({low[1]}) "
+        print(f"{PREFIX}: {label} {check} at {len(gaps)} pins, model minus flat from {low[0]:+.3f} ns ({low[1]}) "
               f"to {high[0]:+.3f} ns ({high[1]}), {len(one_sided)} timed in one session only")
         figures.append(f"{check} {low[0]:+.3f} to {high[0]:+.3f} ns at {len(gaps)} pins")
         if high[0] > optimism:
