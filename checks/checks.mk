@@ -358,9 +358,9 @@ view_clocks_mbt_part_bist = clk=7.518
 view_clocks_mbt_top_func = aclk=15.036 clk=7.518 tck=40
 view_clocks_mbt_top_shift = aclk=40 clk=40 tck=40
 view_clocks_mbt_top_bist = aclk=15.036 clk=7.518 tck=40
-.PHONY: check-views check-views-gds check-views-lef check-views-sdc check-views-liberty check-views-bad
+.PHONY: check-views check-views-gds check-views-lef check-views-sdc check-views-liberty check-views-top-model check-views-bad
 
-check-views: check-views-gds check-views-lef check-views-sdc check-views-liberty
+check-views: check-views-gds check-views-lef check-views-sdc check-views-liberty check-views-top-model
 
 # Hand-off GDS, the very file that DRC and LVS judged
 define view_gds
@@ -432,6 +432,46 @@ check-views-liberty:
 	$(foreach mode,$(VIEWS_LIBERTY_MODES),$(foreach corner,$(VIEW_CORNERS),$(call views_liberty_run,$(mode),$(corner))))
 	$(call check_verdict,views_liberty,$(views_liberty_runs))
 
+# The top's timing models against flat timing
+# Each mode and corner times the block twice with its hand-off constraints: flat over the top's and the partition's
+# netlists, on the top's extraction that the models were written from and the partition's extraction of that corner,
+# and as the top's model alone, inside a wrapper that brings every port out under its own name. Every port must read
+# the same setup and hold slack within the limits above. top_model.tcl gives the changes that both sessions make to
+# the constraints. A functional model timed in shift mode leaves the scan outputs without a path.
+VIEWS_TOP_MODEL_MODES ?= func shift
+VIEWS_TOP_MODEL_DRIVERS ?= 0
+TOP_MODEL_OUT = $(CHECKS_OUT)/views_top_model
+extraction_corner_slow = slow_1p08V_125C
+extraction_corner_fast = fast_1p32V_m40C
+extraction_corner_typical = typ_1p20V_25C
+top_model_lib_func = $(HANDOFF)/mbt_top/mbt_top_$(1).lib
+top_model_lib_shift = $(HANDOFF)/mbt_top/mbt_top_shift_$(1).lib
+views_top_model_runs = $(foreach mode,$(VIEWS_TOP_MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+define views_top_model_session
+	TIMING_VIEW=$(1) TIMING_CORNER=$(3) TIMING_MODE=$(2) DUMP=$(TOP_MODEL_OUT)/$(2)_$(3)_$(1).txt \
+	  TIMING_SDC=$(HANDOFF)/mbt_top/mbt_top_$(2).sdc TOP_MODEL_DRIVERS=$(VIEWS_TOP_MODEL_DRIVERS) THREADS=$(CHECK_THREADS) \
+	  timeout $(CHECK_TIMEOUT) $(LAYOUT) checks/views/top_model.tcl > $(TOP_MODEL_OUT)/$(2)_$(3)_$(1).log 2>&1; \
+	  grep '^views_top_model:' $(TOP_MODEL_OUT)/$(2)_$(3)_$(1).log || true
+endef
+define views_top_model_run
+	rm -f $(TOP_MODEL_OUT)/$(1)_$(2)_*.txt $(TOP_MODEL_OUT)/$(1)_$(2).result; \
+	TIMING_TOP=mbt_top TIMING_LIBS="$(call view_libs_mbt_part,$(2)) $(PLATFORM_DIR)/lib/$(TOP_SRAM)_$(sram_corner_$(2)).lib" \
+	  TIMING_NETLISTS="$(HANDOFF)/mbt_part/mbt_part.v $(HANDOFF)/mbt_top/mbt_top.v" TOP_SPEF=$(VIEWS_LIBERTY_SPEF_TOP) \
+	  PART_SPEF=$(HANDOFF)/mbt_part/mbt_part_$(extraction_corner_$(2)).spef $(call views_top_model_session,flat,$(1),$(2)); \
+	TIMING_TOP=mbt_top_wrapper TIMING_LIBS="$(kit_lib_$(2)) $(call top_model_lib_$(1),$(2))" \
+	  TIMING_NETLISTS=$(TOP_MODEL_OUT)/wrapper.v TOP_SPEF= PART_SPEF= $(call views_top_model_session,top_model,$(1),$(2)); \
+	python3 checks/views/compare_slack.py $(TOP_MODEL_OUT)/$(1)_$(2).result "top model $(1) $(2)" \
+	  $(TOP_MODEL_OUT)/$(1)_$(2)_flat.txt $(TOP_MODEL_OUT)/$(1)_$(2)_top_model.txt \
+	  $(VIEWS_OPTIMISM) $(VIEWS_PESSIMISM) views_top_model || true
+
+endef
+check-views-top-model:
+	@mkdir -p $(TOP_MODEL_OUT)
+	rm -f $(TOP_MODEL_OUT)/wrapper.v
+	python3 checks/views/wrapper.py $(HANDOFF)/mbt_top/mbt_top.v mbt_top mbt_top_wrapper $(TOP_MODEL_OUT)/wrapper.v || true
+	$(foreach mode,$(VIEWS_TOP_MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(call views_top_model_run,$(mode),$(corner))))
+	$(call check_verdict,views_top_model,$(views_top_model_runs))
+
 # Every hand-off check on a damaged copy of the views
 # Each case links a copy of the hand-off folders, damages one file, and the check must then fail.
 VIEWS_BAD = $(CHECKS_OUT)/views_bad
@@ -455,13 +495,21 @@ check-views-bad:
 	$(call link_handoff,corner)
 	rm $(VIEWS_BAD)/corner/mbt_part/mbt_part_fast.lib
 	sed 's/library *( *mbt_part_slow *)/library (mbt_part_fast)/' $(HANDOFF)/mbt_part/mbt_part_slow.lib > $(VIEWS_BAD)/corner/mbt_part/mbt_part_fast.lib
+	$(call link_handoff,top_corner)
+	rm $(VIEWS_BAD)/top_corner/mbt_top/mbt_top_slow.lib
+	sed 's/library *( *mbt_top_fast *)/library (mbt_top_slow)/' $(HANDOFF)/mbt_top/mbt_top_fast.lib > $(VIEWS_BAD)/top_corner/mbt_top/mbt_top_slow.lib
+	$(call link_handoff,top_mode)
+	rm $(VIEWS_BAD)/top_mode/mbt_top/mbt_top_shift_slow.lib
+	sed 's/library *( *mbt_top_slow *)/library (mbt_top_shift_slow)/' $(HANDOFF)/mbt_top/mbt_top_slow.lib > $(VIEWS_BAD)/top_mode/mbt_top/mbt_top_shift_slow.lib
 	@failed=; number=0; \
 	for case in \
 	  "check-views-gds PART_JUDGED_GDS=$(VIEWS_BAD)/part_changed.gds" \
 	  "check-views-lef HANDOFF=$(VIEWS_BAD)/lef" \
 	  "check-views-sdc HANDOFF=$(VIEWS_BAD)/source VIEW_CORNERS=slow" \
 	  "check-views-sdc HANDOFF=$(VIEWS_BAD)/unmatched VIEW_CORNERS=slow" \
-	  "check-views-liberty HANDOFF=$(VIEWS_BAD)/corner VIEWS_LIBERTY_MODES=func VIEW_CORNERS=fast" ; do \
+	  "check-views-liberty HANDOFF=$(VIEWS_BAD)/corner VIEWS_LIBERTY_MODES=func VIEW_CORNERS=fast" \
+	  "check-views-top-model HANDOFF=$(VIEWS_BAD)/top_corner VIEWS_TOP_MODEL_MODES=func VIEW_CORNERS=slow" \
+	  "check-views-top-model HANDOFF=$(VIEWS_BAD)/top_mode VIEWS_TOP_MODEL_MODES=shift VIEW_CORNERS=slow" ; do \
 	  number=$$((number + 1)); out=$(VIEWS_BAD)/case_$$number; \
 	  if $(MAKE) --no-print-directory $$case CHECKS_OUT=$$out > $$out.log 2>&1; then got=PASS; else got=FAIL; fi; \
 	  echo "bad views: case $$number, FAIL expected, $$got from $$case"; grep '^CHECK' $$out.log | sed 's/^/bad views:   /' | cut -c1-300; \
