@@ -439,7 +439,7 @@ check-views-liberty:
 # the same setup and hold slack within the limits above. top_model.tcl gives the changes that both sessions make to
 # the constraints. A functional model timed in shift mode leaves the scan outputs without a path.
 VIEWS_TOP_MODEL_MODES ?= func shift
-VIEWS_TOP_MODEL_DRIVERS ?= 0
+VIEWS_TOP_MODEL_INTEGRATOR ?= 0
 TOP_MODEL_OUT = $(CHECKS_OUT)/views_top_model
 extraction_corner_slow = slow_1p08V_125C
 extraction_corner_fast = fast_1p32V_m40C
@@ -449,7 +449,7 @@ top_model_lib_shift = $(HANDOFF)/mbt_top/mbt_top_shift_$(1).lib
 views_top_model_runs = $(foreach mode,$(VIEWS_TOP_MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 define views_top_model_session
 	TIMING_VIEW=$(1) TIMING_CORNER=$(3) TIMING_MODE=$(2) DUMP=$(TOP_MODEL_OUT)/$(2)_$(3)_$(1).txt \
-	  TIMING_SDC=$(HANDOFF)/mbt_top/mbt_top_$(2).sdc TOP_MODEL_DRIVERS=$(VIEWS_TOP_MODEL_DRIVERS) THREADS=$(CHECK_THREADS) \
+	  TIMING_SDC=$(HANDOFF)/mbt_top/mbt_top_$(2).sdc TOP_MODEL_INTEGRATOR=$(VIEWS_TOP_MODEL_INTEGRATOR) THREADS=$(CHECK_THREADS) \
 	  timeout $(CHECK_TIMEOUT) $(LAYOUT) checks/views/top_model.tcl > $(TOP_MODEL_OUT)/$(2)_$(3)_$(1).log 2>&1; \
 	  grep '^views_top_model:' $(TOP_MODEL_OUT)/$(2)_$(3)_$(1).log || true
 endef

@@ -64,10 +64,11 @@ puts "views_top_model: $label linked $::env(TIMING_TOP) with [llength $partition
 # would read the model optimistic by that latency, and both sessions time the plain max_delay instead.
 # The model was written without the ports' driving cells, which are dropped too. A driver sees the model's input as
 # one lumped load, while flat it sees the routed wire behind the port, which on a long port net makes the driver
-# later through the model. TOP_MODEL_DRIVERS=1 keeps the driving cells to measure that.
+# later through the model. TOP_MODEL_INTEGRATOR=1 keeps both, as an integrator would read the hand-off file, to
+# measure what they cost.
 # The model holds the block's case analysis on inner pins already, so those lines are dropped in its session, and
 # any other constraint on an inner object stops the check there, because the model cannot honour it.
-set drivers [expr {[info exists ::env(TOP_MODEL_DRIVERS)] && $::env(TOP_MODEL_DRIVERS) eq "1"}]
+set integrator [expr {[info exists ::env(TOP_MODEL_INTEGRATOR)] && $::env(TOP_MODEL_INTEGRATOR) eq "1"}]
 set channel [open $::env(TIMING_SDC)]
 set text [string map [list "\\\n" " "] [read $channel]]
 close $channel
@@ -78,8 +79,10 @@ set driving_cells 0
 set inner_cases 0
 foreach line [split $text \n] {
     incr references [regsub -all -- {-reference_pin \[get_pins \{[^\}]*\}\] } $line {} line]
-    incr latencies [regsub -all -- { -ignore_clock_latency\M} $line {} line]
-    if {!$drivers && [regexp {^\s*set_driving_cell\M} $line]} {
+    if {!$integrator} {
+        incr latencies [regsub -all -- { -ignore_clock_latency\M} $line {} line]
+    }
+    if {!$integrator && [regexp {^\s*set_driving_cell\M} $line]} {
         incr driving_cells
     } elseif {$view eq "flat"} {
         lappend kept $line
