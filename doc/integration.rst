@@ -316,8 +316,10 @@ File                              Contents                                     M
                                   partitions                                   ``mbt_top/6_eco.gds``
 ``<level>.lef``                   abstract                                     ``write_abstract_lef`` on the judged
                                                                                database
-``<level>_slow.lib``,             timing model at one corner                   ``write_timing_model``, one session per
-``_fast.lib``, ``_typical.lib``                                                corner with only that corner loaded
+``<level>_slow.lib``,             timing model at one corner, at the top that  ``write_timing_model``, one session per
+``_fast.lib``, ``_typical.lib``   of functional mode                           corner with only that corner loaded
+``mbt_top_shift_slow.lib``,       the top's timing model of shift mode at one  the same, with the shift constraints
+``_fast.lib``, ``_typical.lib``   corner
 ``<level>.v``                     routed netlist with the scan flops and       ``write_verilog`` of the judged database
                                   chains, without fill and decap
 ``<level>_<corner>.spef``         parasitics at ``slow_1p08V_125C`` (max RC),  the sign-off command's own extraction
@@ -338,6 +340,30 @@ parasitics and models lie in the partition's folder. Read each partition's
 SPEF under its instance (``read_spef -path u_part0``) when you time the block
 flat.
 
+The top has one timing model for each mode and corner, and each names its cell
+``mbt_top``. Load the model of the mode that a scenario times, together with
+that mode's constraints.
+
+====== ================================ ============================ =======================
+Mode   File                             Library                      Constraints
+====== ================================ ============================ =======================
+func   ``mbt_top_<corner>.lib``         ``mbt_top_<corner>``         ``mbt_top_func.sdc``
+shift  ``mbt_top_shift_<corner>.lib``   ``mbt_top_shift_<corner>``   ``mbt_top_shift.sdc``
+====== ================================ ============================ =======================
+
+The corners are ``slow``, ``fast`` and ``typical``. A separate model per mode is
+kept because a Liberty cell holds one set of arcs, while the two modes set the
+test pins to opposite values and so time different paths through the scan
+multiplexers and reset bypasses. A single model written with the test pins free
+would hold the union of both modes, pessimistic in each, and would still miss
+the paths that the test pins switch inside the block, as the partition's model
+does in shift mode. BIST mode has no model.
+
+The model has no register inside, so the port budgets of the SDC, which count
+from a register's clock pin (``-reference_pin``), cannot be applied to it as
+written. Without the reference pin they count from the clock at the block's
+clock pins, and the model's arcs carry the clock latency inside the block.
+
 Every hand-off SDC holds plain commands: the clocks with their uncertainty and
 propagation, the port budgets, case analysis, derates, loads, driving cells
 and exceptions. It sources no script. Each port budget counts from the clock
@@ -350,7 +376,7 @@ that name is dropped, so that the file reads at every corner.
 Checks
 ~~~~~~
 
-``make check-views`` runs four checks on the folders, and
+``make check-views`` runs five checks on the folders, and
 ``make check-views-bad`` shows that each fails on a damaged copy. The last
 run (views-1, on the layouts in the build folder at commit 31c2f51) gave these
 results.
@@ -370,6 +396,9 @@ Target                    Compares                                             R
                           with the partition's models, on the extraction of    shift fails (see below)
                           ``check-flat-timing``: setup and hold slack at every
                           port and every top pin into a partition
+``check-views-top-model`` the block timed flat over both netlists and as the   func and shift pass at every
+                          top's model of the same mode: setup and hold slack   corner (views-2, see below)
+                          at every port
 ========================= ==================================================== ===================================
 
 In the Liberty check a model may read a pin at most 40 ps more optimistic and
@@ -378,6 +407,47 @@ In the Liberty check a model may read a pin at most 40 ps more optimistic and
 fails by hundreds of picoseconds (the damaged case read 2.2 ns of hold
 optimism), but an error as small as a driving cell counted into the arcs
 (about 25 ps) stays inside the limit.
+
+The top's model check holds each model to the same limits. The flat session
+links the top's and the partition's netlists, with the top's extraction that
+the models were written from (``build/mbt_top/6_eco.spef``) and the
+partition's hand-off SPEF of the corner under each instance. The model
+session instantiates the model in a wrapper that brings every port out under
+its own name. Both read the mode's hand-off SDC, with these changes:
+
+* ``-reference_pin`` is dropped from every budget, as given above.
+* ``-ignore_clock_latency`` is dropped from the exceptions, because the model
+  folds the clock latency inside the block into its check arcs.
+* The driving cells are dropped, because the models are written without them.
+* The model session drops the case analysis on the partitions' scan outputs,
+  which its model already holds, and the check stops on any other constraint
+  that names a pin inside the block.
+* Paths that end at an internal path endpoint are passed over. These are the
+  data inputs of test-mode reset multiplexers that case analysis cuts, where a
+  reset port's ``set_max_delay`` stops (9 paths in func, 4 in shift), and a
+  model has no such endpoint.
+
+Run views-2 (build of commit 54aa00a) gave these differences, model minus
+flat, over the ports with a path in both sessions. The clock ports are left
+out.
+
+====== ======= ================== ====== ================== =====
+Mode   Corner  Setup (ns)         Ports  Hold (ns)          Ports
+====== ======= ================== ====== ================== =====
+func   slow    -0.005 to +0.035   394    -0.038 to +0.000   391
+func   fast    -0.003 to +0.013   394    -0.015 to +0.000   391
+func   typical -0.004 to +0.022   394    -0.024 to +0.000   391
+shift  slow    -0.046 to +0.035   414    -0.038 to +0.033   411
+shift  fast    -0.018 to +0.013   414    -0.015 to +0.013   411
+shift  typical -0.028 to +0.022   414    -0.024 to +0.021   411
+====== ======= ================== ====== ================== =====
+
+The largest optimism is at ports that lead into a partition (``scan_in[6]``
+and the sample ports), where the top's model inherits the partition's. In
+``make check-views-bad`` the fast model put in place of the slow one read
+2,390 ps of setup optimism at ``nav_ready``, and the functional model used for
+shift left the 20 scan outputs without a path and read ``rst_n`` 5,177 ps
+optimistic.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -392,9 +462,24 @@ What the views leave out
   fast). Against flat timing on the corner extraction, single pins read up
   to 119 ps of setup optimism at the slow corner and 94 ps of hold optimism
   at the fast corner. The worst slacks of the block were the same either way.
-* The top's models are written in func mode, so they hold no scan arcs, and
-  they leave out the exceptions that name ``-through`` or ``-to`` points. No
-  check compares the top's own models with flat timing.
+* The top's models leave out the exceptions that name ``-through`` or ``-to``
+  points, and they cannot honour ``-ignore_clock_latency``. With the hand-off
+  SDC applied as it stands (``VIEWS_TOP_MODEL_INTEGRATOR=1``, views-2), the
+  reset budgets read optimistic by the clock latency at the reset
+  registers: ``rst_n`` by 2.53 ns, ``aresetn`` by 2.20 ns and ``trst_n`` by
+  0.73 ns at the slow corner, and about half that at the fast corner.
+* The model shows each input as one lumped capacitance, while the ``clk`` port
+  and several scan ports of the top carry a long routed wire (the slow model
+  gives ``clk`` 0.26 pF). A driving cell on such a pin is timed later through
+  the model than flat. In the same run this read up to 94 ps of setup
+  optimism at the sample inputs and 93 ps of hold optimism at the scan outputs
+  (slow corner), against at most 35 ps without the driving cells.
+* The top's models are written on the flow's extraction of the ECO layout.
+  Against flat timing on the top's hand-off SPEF of the corner (views-2 with
+  ``VIEWS_LIBERTY_SPEF_TOP`` set to it, slow and fast only), single ports read
+  up to 157 ps of setup optimism (``scan_out[13]``, shift, slow) and 347 ps of
+  hold optimism (``scan_out[13]``, shift, fast). The check itself compares on
+  the extraction that the models were written from.
 * The models carry no noise, power or variation tables, and the abstract no
   antenna values.
 
