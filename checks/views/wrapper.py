@@ -5,8 +5,11 @@ import sys
 
 
 def read_ports(path, module):
-    with open(path) as channel:
-        text = channel.read()
+    try:
+        with open(path) as channel:
+            text = channel.read()
+    except OSError:
+        sys.exit(f"wrapper: {path} missing")
     header = re.search(rf"^\s*module\s+{re.escape(module)}\s*\((.*?)\);(.*?)^\s*endmodule", text, re.S | re.M)
     if not header:
         sys.exit(f"wrapper: no module {module} in {path}")
