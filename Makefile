@@ -213,20 +213,38 @@ $(TOP)/fill.json: flow/fill_rules.py
 $(TOP)/final.gds.inputs: | $(PART)/final.gds
 $(eval $(call merge_gds,$(TOP),mbt_top,$(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(PART)/mbt_part.lef,$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(TOP_SRAM).gds $(PART)/final.gds))
 
+# Sign-off extraction of the top's ECO layout at each corner
+# The top's models are timed on it, as the partition's are on its own, because the flow's single nominal extraction
+# read single ports of the models up to 0.35 ns optimistic against the corner extraction.
+TOP_ECO_EXTRACTION = $(BUILD)/signoff/mbt_top_eco_extraction
+TOP_CORNER_SPEFS := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C,$(TOP_ECO_EXTRACTION)/parasitics/$(corner).spef)
+
+$(TOP)/eco_extraction.inputs: FORCE
+	@test -s $(TOP)/6_eco.def -a -s $(TOP)/6_eco.gds || { echo "views: no sign-off ECO layout in $(TOP), run make eco first"; exit 1; }
+	$(call record_inputs,$(TOP)/6_eco.def $(TOP)/6_eco.gds $(PART)/final.gds signoff/mbt_top.toml,)
+
+$(TOP)/eco_extraction.done: $(TOP)/eco_extraction.inputs
+	signoff run signoff/mbt_top.toml -j $(THREADS) --only parasitics -D build=$(BUILD) -D layout=6_eco --out $(TOP_ECO_EXTRACTION) \
+	  > $(TOP)/eco_extraction.log 2>&1 || { tail -n 30 $(TOP)/eco_extraction.log; exit 1; }
+	for spef in $(TOP_CORNER_SPEFS); do test -s $$spef || { echo "no sign-off extraction $$spef"; exit 1; }; done
+	for spef in $(TOP_CORNER_SPEFS); do sed '/^\*DATE/d' $$spef | sha256sum | sed "s|-|$$(basename $$spef)|"; done > $@
+
 # Top views for the chip, one session for each mode and corner, from the sign-off ECO layout
 # The ECO layout is read as it stands. This rule never reruns the ECO, whose inputs include the sign-off
 # extraction: make eco or make signoff writes it.
-$(TOP)/views.inputs: FORCE
-	@test -s $(TOP)/6_eco.odb -a -s $(TOP)/6_eco.spef || { echo "views: no sign-off ECO layout in $(TOP), run make eco first"; exit 1; }
-	$(call record_inputs,$(TOP)/6_eco.odb $(TOP)/6_eco.spef $(TOP_SDC) constraints/mbt_top_shift.sdc $(TOP_VIEWS) $(TOP_FLOW) flow/closing.tcl flow/mbt_top/views.tcl,)
+$(TOP)/views.inputs: FORCE | $(TOP)/eco_extraction.done
+	@test -s $(TOP)/6_eco.odb || { echo "views: no sign-off ECO layout in $(TOP), run make eco first"; exit 1; }
+	$(call record_inputs,$(TOP)/6_eco.odb $(TOP)/eco_extraction.done $(TOP_SDC) constraints/mbt_top_shift.sdc $(TOP_VIEWS) $(TOP_FLOW) flow/closing.tcl flow/mbt_top/views.tcl,)
+
+top_view = $(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_$(1)_$(2).log,MODE=$(1) CORNER=$(2) BUILD_DIR=$(TOP) PARTITION_DIR=$(PART) VIEW_SPEF=$(3))
 
 $(TOP)/mbt_top.lef: $(TOP)/views.inputs
-	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_slow.log,MODE=func CORNER=slow BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
-	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_fast.log,MODE=func CORNER=fast BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
-	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_typical.log,MODE=func CORNER=typical BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
-	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_shift_slow.log,MODE=shift CORNER=slow BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
-	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_shift_fast.log,MODE=shift CORNER=fast BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
-	$(call run_layout,flow/mbt_top/views.tcl,$(TOP)/views_shift_typical.log,MODE=shift CORNER=typical BUILD_DIR=$(TOP) PARTITION_DIR=$(PART))
+	$(call top_view,func,slow,$(word 1,$(TOP_CORNER_SPEFS)))
+	$(call top_view,func,fast,$(word 2,$(TOP_CORNER_SPEFS)))
+	$(call top_view,func,typical,$(word 3,$(TOP_CORNER_SPEFS)))
+	$(call top_view,shift,slow,$(word 1,$(TOP_CORNER_SPEFS)))
+	$(call top_view,shift,fast,$(word 2,$(TOP_CORNER_SPEFS)))
+	$(call top_view,shift,typical,$(word 3,$(TOP_CORNER_SPEFS)))
 
 # Sign-off ECO of the top, on the parasitics of the last sign-off run
 # It reads the routed layout before metal fill, buffers ports and repairs timing and capacitance, routes the touched

@@ -342,14 +342,16 @@ HANDOFF ?= $(BUILD)/views
 VIEW_CORNERS := slow fast typical
 PART_JUDGED_GDS ?= $(BUILD)/mbt_part/final.gds
 TOP_JUDGED_GDS ?= $(BUILD)/mbt_top/6_eco.gds
-VIEWS_LIBERTY_SPEF_PART ?= $(BUILD)/mbt_part/final.spef
-VIEWS_LIBERTY_SPEF_TOP ?= $(BUILD)/mbt_top/6_eco.spef
+rc_corner_slow = slow_1p08V_125C
+rc_corner_fast = fast_1p32V_m40C
+rc_corner_typical = typ_1p20V_25C
 kit_lib_slow = $(CELL_LIB_SLOW)
 kit_lib_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 kit_lib_typical = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram_corner_slow = slow_1p08V_125C
 sram_corner_fast = fast_1p32V_m55C
 sram_corner_typical = typ_1p20V_25C
+view_spef = $(HANDOFF)/$(1)/$(1)_$(rc_corner_$(2)).spef
 view_libs_mbt_part = $(kit_lib_$(1)) $(PLATFORM_DIR)/lib/$(PART_SRAM)_$(sram_corner_$(1)).lib
 view_libs_mbt_top = $(kit_lib_$(1)) $(PLATFORM_DIR)/lib/$(TOP_SRAM)_$(sram_corner_$(1)).lib $(HANDOFF)/mbt_part/mbt_part_$(1).lib
 view_clocks_mbt_part_func = clk=7.518
@@ -401,7 +403,8 @@ check-views-sdc:
 
 # The partition's timing models in the top against flat timing
 # Each corner times the top twice with the hand-off constraints: flat over the partition's routed netlist, and with
-# the partition's model, both on the flow's extraction that check-flat-timing reads. Every port and every top pin on
+# the partition's model, both on the hand-off extraction of that corner, from which the model was written. Reading
+# the flow's nominal extraction in the flat session instead put the two up to 150 ps apart. Every port and every top pin on
 # a net into a partition must read the same setup and hold slack within the limits below. The model and the flat
 # netlist differ in the slews at the partition's pins and in where the derates apply, which moved single pins by up
 # to 41 ps on the signed-off layouts, while a view of the wrong corner moves clock-to-output by hundreds.
@@ -418,10 +421,10 @@ endef
 define views_liberty_run
 	rm -f $(CHECKS_OUT)/views_liberty/$(1)_$(2)_*.txt $(CHECKS_OUT)/views_liberty/$(1)_$(2).result; \
 	TIMING_LIBS="$(call view_libs_mbt_part,$(2)) $(PLATFORM_DIR)/lib/$(TOP_SRAM)_$(sram_corner_$(2)).lib" \
-	  TIMING_NETLISTS="$(HANDOFF)/mbt_part/mbt_part.v $(HANDOFF)/mbt_top/mbt_top.v" TIMING_SPEFS=$(VIEWS_LIBERTY_SPEF_TOP) \
-	  PART_SPEF=$(VIEWS_LIBERTY_SPEF_PART) $(call views_liberty_session,flat,$(1),$(2)); \
+	  TIMING_NETLISTS="$(HANDOFF)/mbt_part/mbt_part.v $(HANDOFF)/mbt_top/mbt_top.v" TIMING_SPEFS=$(call view_spef,mbt_top,$(2)) \
+	  PART_SPEF=$(call view_spef,mbt_part,$(2)) $(call views_liberty_session,flat,$(1),$(2)); \
 	TIMING_LIBS="$(call view_libs_mbt_top,$(2))" TIMING_NETLISTS=$(HANDOFF)/mbt_top/mbt_top.v \
-	  TIMING_SPEFS=$(VIEWS_LIBERTY_SPEF_TOP) PART_SPEF= $(call views_liberty_session,partition_model,$(1),$(2)); \
+	  TIMING_SPEFS=$(call view_spef,mbt_top,$(2)) PART_SPEF= $(call views_liberty_session,partition_model,$(1),$(2)); \
 	python3 checks/views/compare_slack.py $(CHECKS_OUT)/views_liberty/$(1)_$(2).result "partition $(1) $(2)" \
 	  $(CHECKS_OUT)/views_liberty/$(1)_$(2)_flat.txt $(CHECKS_OUT)/views_liberty/$(1)_$(2)_partition_model.txt \
 	  $(VIEWS_OPTIMISM) $(VIEWS_PESSIMISM) || true
@@ -434,16 +437,13 @@ check-views-liberty:
 
 # The top's timing models against flat timing
 # Each mode and corner times the block twice with its hand-off constraints: flat over the top's and the partition's
-# netlists, on the top's extraction that the models were written from and the partition's extraction of that corner,
+# netlists, on both levels' hand-off extraction of that corner, from which the models were written,
 # and as the top's model alone, inside a wrapper that brings every port out under its own name. Every port must read
 # the same setup and hold slack within the limits above. top_model.tcl gives the changes that both sessions make to
 # the constraints. A functional model timed in shift mode leaves the scan outputs without a path.
 VIEWS_TOP_MODEL_MODES ?= func shift
 VIEWS_TOP_MODEL_INTEGRATOR ?= 0
 TOP_MODEL_OUT = $(CHECKS_OUT)/views_top_model
-extraction_corner_slow = slow_1p08V_125C
-extraction_corner_fast = fast_1p32V_m40C
-extraction_corner_typical = typ_1p20V_25C
 top_model_lib_func = $(HANDOFF)/mbt_top/mbt_top_$(1).lib
 top_model_lib_shift = $(HANDOFF)/mbt_top/mbt_top_shift_$(1).lib
 views_top_model_runs = $(foreach mode,$(VIEWS_TOP_MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
@@ -456,8 +456,8 @@ endef
 define views_top_model_run
 	rm -f $(TOP_MODEL_OUT)/$(1)_$(2)_*.txt $(TOP_MODEL_OUT)/$(1)_$(2).result; \
 	TIMING_TOP=mbt_top TIMING_LIBS="$(call view_libs_mbt_part,$(2)) $(PLATFORM_DIR)/lib/$(TOP_SRAM)_$(sram_corner_$(2)).lib" \
-	  TIMING_NETLISTS="$(HANDOFF)/mbt_part/mbt_part.v $(HANDOFF)/mbt_top/mbt_top.v" TOP_SPEF=$(VIEWS_LIBERTY_SPEF_TOP) \
-	  PART_SPEF=$(HANDOFF)/mbt_part/mbt_part_$(extraction_corner_$(2)).spef $(call views_top_model_session,flat,$(1),$(2)); \
+	  TIMING_NETLISTS="$(HANDOFF)/mbt_part/mbt_part.v $(HANDOFF)/mbt_top/mbt_top.v" TOP_SPEF=$(call view_spef,mbt_top,$(2)) \
+	  PART_SPEF=$(call view_spef,mbt_part,$(2)) $(call views_top_model_session,flat,$(1),$(2)); \
 	TIMING_TOP=mbt_top_wrapper TIMING_LIBS="$(kit_lib_$(2)) $(call top_model_lib_$(1),$(2))" \
 	  TIMING_NETLISTS=$(TOP_MODEL_OUT)/wrapper.v TOP_SPEF= PART_SPEF= $(call views_top_model_session,top_model,$(1),$(2)); \
 	python3 checks/views/compare_slack.py $(TOP_MODEL_OUT)/$(1)_$(2).result "top model $(1) $(2)" \

@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/closing.tcl
 source flow/mbt_top/setup.tcl
 
-# Read the sign-off ECO layout and its extracted wires at one corner
+# Read the sign-off ECO layout and its sign-off extraction of one corner
 # Each session writes one mode at one corner, because a model holds the arcs of a single set of case analysis and
 # a session with several corners loaded gives the fast model slow delays.
 set corner $::env(CORNER)
@@ -12,7 +12,7 @@ set mode $::env(MODE)
 read_timing $corner
 read_db $build/6_eco.odb
 set_wire_model
-read_spef $build/6_eco.spef
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 
 # Read the constraints without the ports' driving cell
