@@ -5,12 +5,12 @@ SIGNOFF_JOBS ?= 6
 # Options of both whole runs, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-part signoff-top top-eco-stage signoff-top-whole handoff
+.PHONY: signoff signoff-part signoff-top top-eco-stage signoff-top-whole handoff release
 
 # Build every level to GDS, then run the sign-off command and the own checks.
 # The partition's whole run and the top's layout, extraction and ECO go side by side; the top's whole run follows the
 # partition's, since it takes the partition as a black box only on that run's passing drc and lvs of the same GDS.
-# The hand-off views read the ECO layout, so they are written beside the top's whole run.
+# The hand-off views read the ECO layout, so they are written and checked beside the top's whole run.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-part top-eco-stage || status=1; \
@@ -36,8 +36,15 @@ signoff-top-whole:
 signoff-top: top-eco-stage
 	$(MAKE) --no-print-directory signoff-top-whole
 
-# Hand-off views of both levels
-# Their checks stay a target of their own (make check-views), because the Liberty check's shift-mode miss of the
-# partition's model is listed open and would hold every sign-off run's status at a failure.
+# Hand-off views of both levels and their checks
 handoff:
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory check-views
+
+# Release runs of both levels, on the layouts that make signoff built
+# The record in runs/signoff.csv must come from --record runs on the same layouts and be committed first. The
+# partition goes first, because the top takes it as a black box only on its passing run of the same GDS.
+release:
+	test -s $(PART)/final.gds -a -s $(TOP)/6_eco.gds || { echo "release: no layouts in $(BUILD), run make signoff first"; exit 1; }
+	signoff run signoff/mbt_part.toml -j $(SIGNOFF_JOBS) --release
+	signoff run signoff/mbt_top.toml -j $(SIGNOFF_JOBS) -D layout=6_eco --release
