@@ -296,7 +296,44 @@ the word afresh a few ``tck`` cycles after its reset.
 Scan
 ----
 
-============= ===========================================================
+============= ==================================================================
+Pin           Use
+============= ==================================================================
+``test_mode`` 1 in scan test. The clock gates are transparent, the three resets
+              come straight from their pins and ``scan_out`` follows the chains.
+``scan_en``   1 while the chains shift. It also opens the clock gates.
+``scan_in``   chain inputs, 20 bits
+``scan_out``  chain outputs, 20 bits, held at 0 while ``test_mode`` is 0
+============= ==================================================================
+
+Hold ``test_mode`` and ``scan_en`` at 0 in functional use and in BIST. In scan
+test, shift at 40 ns with ``clk`` and ``aclk`` in phase, and keep ``tck``
+idle. Scan flops replace every register of the ``clk`` and ``aclk`` domains.
+The 78 registers of the TAP (``tck`` domain) and the spare flops (268 at the
+top and 104 in each partition) are on no chain. The layout stitches the chains
+by location after its first global placement, so their order is the one in the
+routed netlist, which your pattern generator must read.
+
+The chain lengths below were counted on the routed netlists of the top and of
+the partition in the build of run top-route-18, by following each chain from its ``scan_in`` port through
+buffers and inverters to its ``scan_out`` port. They agree with the stitching
+lines in the flow's logs. Every chain passes through an even number of
+inverters, so each shifts its data uninverted.
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+=============== ========= ============================== ===========
+Chains          Clock     Registers                      Flops
+=============== ========= ============================== ===========
+``4k`` to       ``clk``   chain ``j`` of ``u_partk`` in  900 each
+``4k + 3``                chain ``4k + j``
+16, 17 and 18   ``clk``   the top's ``clk`` registers    2,012 each
+19              ``aclk``  the top's ``aclk`` registers   96
+=============== ========= ============================== ===========
+
+The 20 chains hold 20,532 flops. The longest, at 2,012 flops, sets the shift
+time at about 80 us per load at 40 ns.
+
 Hand-off views
 --------------
 
@@ -402,11 +439,20 @@ Target                    Compares                                             R
 ========================= ==================================================== ===================================
 
 In the Liberty check a model may read a pin at most 40 ps more optimistic and
-100 ps more pessimistic than flat timing. In func mode the models stood within
-41 ps of flat timing either way at 2,318 pins. A view of the wrong corner
-fails by hundreds of picoseconds (the damaged case read 2.2 ns of hold
-optimism), but an error as small as a driving cell counted into the arcs
-(about 25 ps) stays inside the limit.
+100 ps more pessimistic than flat timing. Both sessions read the hand-off
+extraction of the corner, from which the models were written. A view of the
+wrong corner fails by hundreds of picoseconds, but an error as small as a
+driving cell counted into the arcs (about 25 ps) stays inside the limit.
+
+In scan shift, ``rst_n`` passes the test mux straight to the registers, the
+partitions' included, and the shift constraints budget it like the other
+tester inputs, setup and hold. The functional bound on the resets ignores
+clock latency, which a model cannot follow, because its arcs count from its
+clock pin: under that bound the partition's model read the reset path into
+each partition up to 1.38 ns optimistic at the slow corner, the partition's
+clock insertion delay. Earlier runs of the check also read the flat netlist
+on the flow's nominal extraction, which put single output pins up to
+150 ps from the model.
 
 The top's model check holds each model to the same limits. The flat session
 links the top's and the partition's netlists, with the top's extraction that
@@ -452,16 +498,6 @@ optimistic.
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-* In shift mode the partition's model reads the reset path into the
-  partition up to 1.36 ns more optimistic than flat timing (``_25703_``, the
-  test-mode reset mux ahead of ``u_part3/rst_n``, with 34 ns of slack at the
-  slow corner). The model cannot show the paths that the test pins switch
-  inside the partition. Time shift mode flat, with the partition's netlist.
-* The partition's models were written on the flow's extraction, while the
-  hand-off SPEF and sign-off use the corner extraction (max RC slow, min RC
-  fast). Against flat timing on the corner extraction, single pins read up
-  to 119 ps of setup optimism at the slow corner and 94 ps of hold optimism
-  at the fast corner. The worst slacks of the block were the same either way.
 * The top's models leave out the exceptions that name ``-through`` or ``-to``
   points, and they cannot honour ``-ignore_clock_latency``. With the hand-off
   SDC applied as it stands (``VIEWS_TOP_MODEL_INTEGRATOR=1``, views-2), the
