@@ -176,26 +176,36 @@ check-flat-timing-dry:
 	$(call flat_timing,1,$(DRY_PART_NETLIST),$(DRY_TOP_NETLIST))
 
 # Flat static IR drop from the ten taps
-# The partition's run hands its power and own drop to the top's run, which gives each copy that power and adds
-# the drop at its worst placement. check-flat-ir-dry runs the same steps on the placed levels, with the activity
-# of the synthesized netlists and without parasitics.
+# The partition is solved once for each copy, with that copy's activity from the dump. Each run hands its power and
+# own drop to the top's run, which gives every copy its power and adds its drop at that copy's node.
+# check-flat-ir-dry runs the same steps on the placed levels, with the activity of the synthesized netlists and
+# without parasitics.
 IR_OUT = $(CHECKS_OUT)/flat_ir
 IR_ACTIVITY ?= $(IR_OUT)/workload_peak.vcd
+IR_COPIES ?= u_part0 u_part1 u_part2 u_part3
 TOP_TAPS ?= $(BUILD)/mbt_top/taps.txt
 ir_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(PART_SRAM)_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib
+ir_copy_levels = $(foreach copy,$(IR_COPIES),mbt_part_$(copy))
+
+define ir_copy
+	$(call check_level,flat_ir,mbt_part_$(2),rm -f $(IR_OUT)/mbt_part_$(2).ir; \
+	  THREADS=$(CHECK_THREADS) IR_LEVEL=mbt_part IR_COPY=$(2) \
+	  RESULT=$(IR_OUT)/mbt_part_$(2).result PART_IR_OUT=$(IR_OUT)/mbt_part_$(2).ir DRY_RUN=$(1) IR_LAYOUT=$(3) \
+	  IR_LEFS="$(PART_LEFS)" IR_LIBS="$(ir_libs)" IR_SPEF=$(PART_SPEF) IR_ACTIVITY=$(IR_ACTIVITY) \
+	  IR_SCOPE=mbt_tb/dut/$(2) timeout $(CHECK_TIMEOUT) $(OPENROAD_TCL) checks/flat_ir/flat_ir.tcl)
+
+endef
 
 define flat_ir
 	$(call check_level,flat_ir,activity,SIM="$(SIM)" CHECK_TIMEOUT=$(CHECK_TIMEOUT) \
 	  checks/flat_ir/peak_activity.sh $(IR_OUT) $(CELL_MODELS) $(4) $(5) $(IR_ACTIVITY))
-	$(call check_level,flat_ir,mbt_part,THREADS=$(CHECK_THREADS) IR_LEVEL=mbt_part RESULT=$(IR_OUT)/mbt_part.result \
-	  PART_IR_OUT=$(IR_OUT)/mbt_part.ir DRY_RUN=$(1) IR_LAYOUT=$(2) IR_LEFS="$(PART_LEFS)" IR_LIBS="$(ir_libs)" \
-	  IR_SPEF=$(PART_SPEF) IR_ACTIVITY=$(IR_ACTIVITY) IR_SCOPE=mbt_tb/dut/u_part0 timeout $(CHECK_TIMEOUT) $(OPENROAD_TCL) checks/flat_ir/flat_ir.tcl)
+	$(foreach copy,$(IR_COPIES),$(call ir_copy,$(1),$(copy),$(2)))
 	$(call check_level,flat_ir,mbt_top,THREADS=$(CHECK_THREADS) IR_LEVEL=mbt_top RESULT=$(IR_OUT)/mbt_top.result \
-	  PART_IR=$(IR_OUT)/mbt_part.ir DRY_RUN=$(1) IR_LAYOUT=$(3) IR_LEFS="$(TOP_LEFS)" \
+	  PART_IRS="$(foreach level,$(ir_copy_levels),$(IR_OUT)/$(level).ir)" DRY_RUN=$(1) IR_LAYOUT=$(3) IR_LEFS="$(TOP_LEFS)" \
 	  IR_LIBS="$(ir_libs) $(BUILD)/mbt_part/mbt_part_typical.lib" IR_SPEF=$(TOP_SPEF) IR_ACTIVITY=$(IR_ACTIVITY) \
 	  IR_TAPS=$(TOP_TAPS) IR_SCOPE=mbt_tb/dut timeout $(CHECK_TIMEOUT) $(OPENROAD_TCL) checks/flat_ir/flat_ir.tcl)
-	$(call check_verdict,flat_ir,activity mbt_part mbt_top)
+	$(call check_verdict,flat_ir,activity $(ir_copy_levels) mbt_top)
 endef
 check-flat-ir: check-cells
 	$(call flat_ir,0,$(BUILD)/mbt_part/final.def,$(BUILD)/mbt_top/$(TOP_FINAL_STAGE).def,$(PART_FINAL_NETLIST),$(TOP_FINAL_NETLIST))

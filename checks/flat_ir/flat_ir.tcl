@@ -2,6 +2,12 @@
 
 set level $::env(IR_LEVEL)
 set result $::env(RESULT)
+set label $level
+set stem $level
+if {$level eq "mbt_part"} {
+    set label "mbt_part $::env(IR_COPY)"
+    set stem mbt_part_$::env(IR_COPY)
+}
 set dry_run [expr {[info exists ::env(DRY_RUN)] && $::env(DRY_RUN) eq "1"}]
 set supply 1.2
 set peak_scale 1.25
@@ -10,7 +16,7 @@ set rails {VDD VSS}
 
 # Write the verdict and stop
 proc finish {verdict figure} {
-    puts "flat_ir: $::level $verdict $figure"
+    puts "flat_ir: $::label $verdict $figure"
     set channel [open $::result w]
     puts $channel "$verdict $figure"
     close $channel
@@ -23,7 +29,7 @@ if {!$dry_run} {
     lappend inputs $::env(IR_SPEF)
 }
 if {$level eq "mbt_top"} {
-    lappend inputs $::env(PART_IR)
+    lappend inputs {*}$::env(PART_IRS)
 }
 foreach name $inputs {
     if {![file isfile $name]} {
@@ -70,7 +76,7 @@ if {$level eq "mbt_top"} {
         if {!$dry_run} {
             finish FAIL $tap_problem
         }
-        puts "flat_ir: $level $tap_problem, dry run goes on from the supply pins"
+        puts "flat_ir: $label $tap_problem, dry run goes on from the supply pins"
     }
 }
 set_thread_count $::env(THREADS)
@@ -89,7 +95,7 @@ set block [ord::get_db_block]
 # Take the activity of the workload's peak window
 # Static drop is linear in current, so the run takes the workload as it is and scales the drop by 1.25 at the end.
 if {$dry_run} {
-    puts "flat_ir: $level dry run without parasitics"
+    puts "flat_ir: $label dry run without parasitics"
 } else {
     read_spef $::env(IR_SPEF)
 }
@@ -110,25 +116,52 @@ foreach line [split [string trim $annotation] \n] {
 }
 set from_dump [expr {[dict exists $counts vcd] ? [dict get $counts vcd] : 0}]
 set unannotated [expr {[dict exists $counts unannotated] ? [dict get $counts unannotated] : 0}]
-puts "flat_ir: $level activity of $from_dump pins from the dump, $unannotated without"
+puts "flat_ir: $label activity of $from_dump pins from the dump, $unannotated without"
 if {$from_dump == 0 || (!$dry_run && $unannotated > 0)} {
     finish FAIL "$unannotated pins without activity from $::env(IR_ACTIVITY) in scope $::env(IR_SCOPE), $from_dump with"
 }
 
-# Read the partition's own figures and give each copy its power
+# Read the copies' figures
 if {$level eq "mbt_top"} {
-    set channel [open $::env(PART_IR)]
-    set part_figures [read $channel]
-    close $channel
+    set part_figures {}
+    foreach file $::env(PART_IRS) {
+        set channel [open $file]
+        set handoff [string trim [read $channel]]
+        close $channel
+        if {[catch {dict get $handoff copy} copy] || [dict exists $part_figures $copy]
+            || [llength $handoff] != 8 || [dict size $handoff] != 4} {
+            finish FAIL "unparsed partition figures in $file: $handoff"
+        }
+        foreach key {power VDD VSS} {
+            if {![dict exists $handoff $key] || ![string is double -strict [dict get $handoff $key]]} {
+                finish FAIL "unparsed partition figures in $file: $handoff"
+            }
+        }
+        dict set part_figures $copy $handoff
+    }
+
+    # Give each copy its power
     set copies {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq "mbt_part"} {
             lappend copies [$inst getName]
-            set_pdnsim_inst_power -inst [$inst getName] -power [dict get $part_figures power]
         }
     }
     if {[llength $copies] != 4} {
         finish FAIL "[llength $copies] partitions in the top, 4 expected"
+    }
+    foreach copy $copies {
+        if {![dict exists $part_figures $copy]} {
+            finish FAIL "no partition figures for $copy in $::env(PART_IRS)"
+        }
+        set power [dict get $part_figures $copy power]
+        set_pdnsim_inst_power -inst $copy -power $power
+        puts [format "flat_ir: mbt_top %s given %.2f mW" $copy [expr {$power * 1e3}]]
+    }
+    foreach copy [dict keys $part_figures] {
+        if {$copy ni $copies} {
+            finish FAIL "partition figures for $copy, which is not in the top"
+        }
     }
 }
 
@@ -165,27 +198,36 @@ foreach rail $rails {
     if {$level eq "mbt_top" && $tap_problem eq ""} {
         set sources [list -vsrc $out/${rail}_taps.csv]
     }
-    analyze_power_grid -net $rail -voltage_file $out/${level}_$rail.csv {*}$sources
-    dict set figures $rail [worst_drop $out/${level}_$rail.csv $rail]
+    analyze_power_grid -net $rail -voltage_file $out/${stem}_$rail.csv {*}$sources
+    dict set figures $rail [worst_drop $out/${stem}_$rail.csv $rail]
 }
 
-# Hand the partition's figures on
+# Hand the copy's figures on
 if {$level eq "mbt_part"} {
     set power [lindex [sta::design_power [sta::cmd_scene]] 3]
     set channel [open $::env(PART_IR_OUT) w]
-    puts $channel [list power $power VDD [dict get $figures VDD] VSS [dict get $figures VSS]]
+    puts $channel [list copy $::env(IR_COPY) power $power VDD [dict get $figures VDD] VSS [dict get $figures VSS]]
     close $channel
-    finish PASS [format "mbt_part %.1f mW, own drop VDD %.2f mV, VSS %.2f mV at 1 x peak%s" \
+    finish PASS [format "%s %.2f mW, own drop VDD %.2f mV, VSS %.2f mV at 1 x peak%s" $label \
         [expr {$power * 1e3}] [expr {[dict get $figures VDD] * 1e3}] [expr {[dict get $figures VSS] * 1e3}] \
         [expr {$dry_run ? " (dry run)" : ""}]]
 }
 
-# Add the partition's own drop at its worst placement in the column
+# Add each copy's drop at its node
 set verdict PASS
 set summary {}
 foreach rail $rails {
-    set at_partition [worst_drop $out/${level}_$rail.csv $rail $copies]
-    set total [expr {$peak_scale * max([dict get $figures $rail], $at_partition + [dict get $part_figures $rail])}]
+    set worst [dict get $figures $rail]
+    puts [format "flat_ir: mbt_top %s worst of the top %.2f mV, %.2f mV at 1.25 x peak" $rail \
+        [expr {$worst * 1e3}] [expr {$peak_scale * $worst * 1e3}]]
+    foreach copy $copies {
+        set node [worst_drop $out/${level}_$rail.csv $rail [list $copy]]
+        set own [dict get $part_figures $copy $rail]
+        puts [format "flat_ir: mbt_top %s %s node %.2f mV plus own %.2f mV, %.2f mV at 1.25 x peak" $rail $copy \
+            [expr {$node * 1e3}] [expr {$own * 1e3}] [expr {$peak_scale * ($node + $own) * 1e3}]]
+        set worst [expr {max($worst, $node + $own)}]
+    }
+    set total [expr {$peak_scale * $worst}]
     if {$total > $limit} {
         set verdict FAIL
     }
