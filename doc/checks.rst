@@ -217,19 +217,26 @@ solving the merged layout, in three steps:
    Both runs must exit cleanly with ``BENCH PASS``, the second must find the
    same window, and the dump must count in picoseconds and end with its
    ``$dumpoff``, since the shift and the cut rely on both.
-#. ``checks/flat_ir/flat_ir.tcl`` reads the routed partition, its parasitics
-   and the activity of ``u_part0``, solves both rails from the partition's
-   TopMetal1 pins, and hands its power and worst drop to the top's run.
+#. ``checks/flat_ir/flat_ir.tcl`` solves the routed partition with its
+   parasitics once for each copy, ``u_part0`` to ``u_part3``. The dump covers
+   the whole block, so each run reads the activity under that copy's scope
+   (``mbt_tb/dut/u_part2`` for ``u_part2``) and finds that copy's power. It
+   solves both rails from the partition's TopMetal1 pins and writes the copy's
+   power and worst drop to ``mbt_part_<copy>.ir``, beside its result
+   ``mbt_part_<copy>.result``. ``IR_COPIES`` names the copies, all four by
+   default.
 #. The same script then checks the tap list that the flow writes beside the
    top (``build/mbt_top/taps.txt``) before it reads anything else. Each rail
    must have three taps on the north edge and two on the south, all on
    TopMetal2. It then reads the routed top, gives each partition instance the
-   partition's power, solves both rails from the taps, and takes the worst of
-   its own drop and of the drop at each partition instance plus the
-   partition's own drop. The partition's drop therefore counts at its worst
-   placement in the column.
+   power of its copy, and solves both rails from the taps. For each copy it
+   adds the copy's own drop to the top's drop at that instance, and the figure
+   of a rail is the worst of these four sums and the top's own drop. The run
+   fails unless the top holds exactly four partition instances and every one
+   of them has figures from its run, and it fails on figures of a copy that
+   the top does not hold.
 
-In both runs, every pin of the layout must take its activity from the dump. A
+In every run, every pin of the layout must take its activity from the dump. A
 pin that the dump misses would take the timer's default activity, and a scope
 that matches nothing would leave the power a guess, so either fails the run.
 
@@ -248,6 +255,49 @@ parasitics, with the activity of the synthesized netlists. The repair buffers
 of the placed layout are not in that dump, so the dry run needs only some pins
 from it. Where the tap list is missing it goes on from the top's own supply
 pins and fails.
+
+Results of flat-ir-2
+~~~~~~~~~~~~~~~~~~~~
+
+Run flat-ir-2 (build of commit 54aa00a) ran ``check-flat-ir`` with the
+options that ``make signoff`` gives the own checks, on the partition's
+``final`` layout and the top's ``6_eco`` layout, with the workload's peak
+window from 130,217 ns to 131,742 ns. It passed. The drops below are in mV,
+the own drop at 1 times the peak and the sum at 1.25 times the peak:
+
+=========== ========== ============ ============ ============ ============ ============ ============
+Copy        Power (mW) Own drop VDD Own drop VSS Node VDD     Node VSS     Sum VDD      Sum VSS
+=========== ========== ============ ============ ============ ============ ============ ============
+``u_part0`` 30.54      1.49         1.09         3.16         2.88         5.81         4.96
+``u_part1`` 30.34      1.51         0.89         8.80         9.82         12.88        13.38
+``u_part2`` 30.38      1.50         1.03         9.06         9.68         13.19        13.39
+``u_part3`` 30.26      1.48         0.95         4.05         4.30         6.91         6.56
+=========== ========== ============ ============ ============ ============ ============ ============
+
+The top's own worst drop was 11.76 mV on VDD and 12.60 mV on VSS at 1.25
+times the peak. The worst sum on both rails is at ``u_part2``, so the check's
+figure is 13.19 mV on VDD and 13.39 mV on VSS against the limit of 24 mV. The
+solver took 159 mW for the whole block, of which the four copies draw
+121.5 mW. These figures are estimates, because they rest on the typical
+corner and on zero-delay activity.
+
+The four copies draw within 1% of each other. The bench's workload marks
+every sample valid on all four ports in every slot, so the copies correlate in
+the same cycles. Their data come from the same source with the same
+statistics: hashed noise and chip signs for each port, and amplitudes that
+grow by 100 per partition on some 3,000. The clock tree and the flops, some
+two thirds of each copy's power, hardly change with the data (15.8 mW to
+16.0 mW in the flops). The cell reload writes the phase tables one partition after another
+from ``u_part0``, and in this window only the table SRAMs of ``u_part0`` and
+``u_part1`` draw access power (13 uW and 6 uW). The drops at the nodes differ
+far more than the powers, because the copies stand in one column from north to
+south and ``u_part1`` and ``u_part2`` lie in its middle, furthest from the taps
+on both edges.
+
+Run with ``IR_COPIES`` naming ``u_part9`` in place of ``u_part3``, the check
+failed as it must. The copy's run found 0 pins in its scope and 92,609
+without activity, and the top's run stopped on the missing
+``mbt_part_u_part9.ir``.
 
 Bench on the netlists
 ---------------------
