@@ -248,7 +248,12 @@ check does not cover dynamic drop or electromigration.
 
 ``make peak-window`` shows what the bench's peak window holds, and
 ``make ir-maps`` draws both rails of each level from a run of this check.
-Both are described with the power grid in the physical design document.
+Both are described with the power grid in the physical design document. The
+drawing still reads the single partition result of the earlier check
+(``mbt_part.result``, ``mbt_part.ir`` and the partition's voltage files),
+which the check no longer writes, so ``make ir-maps`` and
+``make ir-maps-bad`` fail on a run of this check until the drawing reads the
+copies' files.
 
 ``make check-flat-ir-dry`` runs the same steps on the placed levels without
 parasitics, with the activity of the synthesized netlists. The repair buffers
