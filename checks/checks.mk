@@ -244,11 +244,11 @@ IR_MAP_BAD = $(IR_MAP_OUT)/bad
 ir-maps-bad:
 	rm -rf $(IR_MAP_BAD)
 	mkdir -p $(IR_MAP_BAD)/missing $(IR_MAP_BAD)/garbled $(IR_MAP_BAD)/moved
-	cp $(IR_MAP_OUT)/flat_ir/*.csv $(IR_MAP_OUT)/flat_ir/*.result $(IR_MAP_OUT)/flat_ir/mbt_part.ir $(IR_MAP_BAD)/missing
+	cp $(IR_MAP_OUT)/flat_ir/*.csv $(IR_MAP_OUT)/flat_ir/*.result $(IR_MAP_OUT)/flat_ir/*.ir $(IR_MAP_BAD)/missing
 	cp $(IR_MAP_BAD)/missing/* $(IR_MAP_BAD)/garbled
 	cp $(IR_MAP_BAD)/missing/* $(IR_MAP_BAD)/moved
 	rm $(IR_MAP_BAD)/missing/mbt_top_VSS.csv
-	sed -i '2000s/,[^,]*$$/,n\/a/' $(IR_MAP_BAD)/garbled/mbt_part_VDD.csv
+	sed -i '2000s/,[^,]*$$/,n\/a/' $(IR_MAP_BAD)/garbled/mbt_part_u_part0_VDD.csv
 	sed -i 's/VSS [0-9.]* mV/VSS 9.99 mV/' $(IR_MAP_BAD)/moved/mbt_top.result
 	@for case in missing garbled moved; do \
 	  if $(PYTHON_EXE) checks/flat_ir/ir_map.py $(IR_MAP_BAD)/$$case $(BUILD)/mbt_top/$(IR_MAP_STAGE).def \

@@ -227,29 +227,44 @@ def main(argv):
     out, top_def, part_lef, run, part_png, top_png = Path(argv[1]), Path(argv[2]), Path(argv[3]), argv[4], argv[5], argv[6]
 
     # Read the check's own results
-    window = read_result(out / "activity.result", r"activity window (\d+) ns to (\d+) ns$")
-    part_result = read_result(out / "mbt_part.result", r"mbt_part ([\d.]+) mW, own drop VDD ([\d.]+) mV, VSS ([\d.]+) mV")
-    top_result = read_result(out / "mbt_top.result", r"VDD ([\d.]+) mV, VSS ([\d.]+) mV at 1.25 x peak")
-    print(f"ir_map: peak window {window.group(2)} ns to {window.group(3)} ns, partition {part_result.group(2)} mW, "
-          f"verdicts {part_result.group(1)} and {top_result.group(1)}")
-    handoff = read_text(out / "mbt_part.ir").split()
-    try:
-        part_power = float(dict(zip(handoff[0::2], handoff[1::2]))["power"])
-    except (KeyError, ValueError):
-        fail(f"unparsed {out / 'mbt_part.ir'}: {' '.join(handoff)}")
-
     (part_width, part_height), stripes = read_abstract(Path(part_lef))
     die, copies = read_top_layout(Path(top_def))
+    window = read_result(out / "activity.result", r"activity window (\d+) ns to (\d+) ns$")
+    top_result = read_result(out / "mbt_top.result", r"VDD ([\d.]+) mV, VSS ([\d.]+) mV at 1.25 x peak")
+    print(f"ir_map: peak window {window.group(2)} ns to {window.group(3)} ns, top verdict {top_result.group(1)}")
 
-    # Partition: its own drop from its TopMetal1 pins
-    part_points = {}
+    # Each copy's own drop from its TopMetal1 pins, with its own power
+    copy_points = {}
+    copy_power = {}
+    copy_worst = {}
+    for name in copies:
+        result = read_result(out / f"mbt_part_{name}.result",
+                             rf"mbt_part {re.escape(name)} ([\d.]+) mW, own drop VDD ([\d.]+) mV, VSS ([\d.]+) mV")
+        handoff = read_text(out / f"mbt_part_{name}.ir").split()
+        try:
+            figures = dict(zip(handoff[0::2], handoff[1::2]))
+            if figures["copy"] != name:
+                raise KeyError("copy")
+            copy_power[name] = float(figures["power"])
+        except (KeyError, ValueError):
+            fail(f"unparsed {out / f'mbt_part_{name}.ir'}: {' '.join(handoff)}")
+        copy_points[name] = {}
+        for rail in RAILS:
+            _, points = read_voltages(out / f"mbt_part_{name}_{rail}.csv", rail)
+            copy_points[name][rail] = [(x, y, PEAK_SCALE * drop) for x, y, drop in points]
+        copy_worst[name] = max(drop for rail in RAILS for _, _, drop in copy_points[name][rail])
+        print(f"ir_map: {name} {copy_power[name] * 1e3:.2f} mW, verdict {result.group(1)}, own worst "
+              f"{copy_worst[name] * 1e3:.2f} mV at 1.25 x peak")
+
+    # Partition: the copy with the largest own drop
+    shown = max(copy_worst, key=copy_worst.get)
+    part_points = copy_points[shown]
+    part_power = copy_power[shown]
     part_worst = {}
     for rail in RAILS:
-        _, points = read_voltages(out / f"mbt_part_{rail}.csv", rail)
-        part_points[rail] = [(x, y, PEAK_SCALE * drop) for x, y, drop in points]
         part_worst[rail] = max(drop for _, _, drop in part_points[rail])
-        print(f"ir_map: mbt_part {rail} worst {part_worst[rail] * 1e3:.2f} mV ({part_worst[rail] / SUPPLY * 100:.3f}%) "
-              f"at 1.25 x peak, fed from {len(stripes[rail])} TopMetal1 pins")
+        print(f"ir_map: mbt_part ({shown}) {rail} worst {part_worst[rail] * 1e3:.2f} mV "
+              f"({part_worst[rail] / SUPPLY * 100:.3f}%) at 1.25 x peak, fed from {len(stripes[rail])} TopMetal1 pins")
     part_tile = 8.0
     part_scale = max(part_worst.values()) * 1e3
 
@@ -260,7 +275,7 @@ def main(argv):
             middle = (left + right) / 2
             ticks[rail] += [(middle - 3.0, top + 6.0, middle + 3.0, top + 30.0),
                             (middle - 3.0, bottom - 30.0, middle + 3.0, bottom - 6.0)]
-    draw(part_png, f"mbt_part static drop at 1.25 x peak, {part_power * 1e3:.1f} mW, run {run}",
+    draw(part_png, f"mbt_part ({shown}) static drop at 1.25 x peak, {part_power * 1e3:.1f} mW, run {run}",
          [(rail, tiles(part_points[rail], part_tile), ticks[rail], []) for rail in RAILS],
          (0.0, 0.0, part_width, part_height), part_scale, part_tile, (1400, 560))
 
@@ -279,7 +294,7 @@ def main(argv):
                              for copy_x, copy_y in copies.values()))]
         for name, (copy_x, copy_y) in copies.items():
             node = PEAK_SCALE * worst[name]
-            cells += [(copy_x + x, copy_y + y, node + drop) for x, y, drop in part_points[rail]]
+            cells += [(copy_x + x, copy_y + y, node + drop) for x, y, drop in copy_points[name][rail]]
             print(f"ir_map: mbt_top {rail} {name} node {node * 1e3:.2f} mV at 1.25 x peak")
         block_points[rail] = cells
         block_worst[rail] = max(drop for _, _, drop in cells)
@@ -291,7 +306,8 @@ def main(argv):
     tap_size = 30.0
     block_tile = 12.0
     partitions = [(x, y, x + part_width, y + part_height) for x, y in copies.values()]
-    draw(top_png, f"mbt_top static drop at 1.25 x peak, partitions at {part_power * 1e3:.1f} mW, run {run}",
+    powers = ", ".join(f"{copy_power[name] * 1e3:.1f}" for name in sorted(copies))
+    draw(top_png, f"mbt_top static drop at 1.25 x peak, partitions at {powers} mW, run {run}",
          [(rail, tiles(block_points[rail], block_tile),
            [(x - tap_size, y - tap_size, x + tap_size, y + tap_size) for x, y in taps[rail]], partitions)
           for rail in RAILS],
