@@ -249,11 +249,10 @@ check does not cover dynamic drop or electromigration.
 ``make peak-window`` shows what the bench's peak window holds, and
 ``make ir-maps`` draws both rails of each level from a run of this check.
 Both are described with the power grid in the physical design document. The
-drawing still reads the single partition result of the earlier check
-(``mbt_part.result``, ``mbt_part.ir`` and the partition's voltage files),
-which the check no longer writes, so ``make ir-maps`` and
-``make ir-maps-bad`` fail on a run of this check until the drawing reads the
-copies' files.
+partition's map shows the copy with the largest own drop, and the block's map
+adds each copy's own map to the top's drop at that copy's node. The drawing
+fails unless its worst point equals the check's sum, and ``make ir-maps-bad``
+shows it failing on a missing, a garbled and a changed result.
 
 ``make check-flat-ir-dry`` runs the same steps on the placed levels without
 parasitics, with the activity of the synthesized netlists. The repair buffers
@@ -514,8 +513,10 @@ glitches, and on the bench's peak window, which overlaps a cell reload with the
 update of dwell 2. In that window of checks-final-1 the phase table SRAM of
 ``u_part0`` was enabled in 2% of the cycles and never read, and the history
 SRAM was idle, so the SRAMs' read power is not in the figure. Each partition
-instance is attached at one node, and each copy takes the power of
-``u_part0``. Dynamic drop and electromigration are not checked.
+instance is attached at one node, and each copy's worst own drop is added to
+its node's drop, though the two need not lie at the same point. The window is
+the block's peak, which need not be each copy's own. Dynamic drop and
+electromigration are not checked.
 
 The spares check passes on the final layouts of both levels in closing-1
 (reach 102.5 um at the partition and 104.3 um at the top). It reads the
