@@ -218,8 +218,14 @@ Partition   0.625%                0.5%                  from its TopMetal1 pins 
                                                         cells
 =========== ===================== ===================== ===============================
 
-A flat IR run fed from the ten taps checks that the two drops add up within 2%
-(``make check-flat-ir``, described with the project's checks).
+Each level's limit holds at 1 x peak, the power that the sign-off command
+reads in the bench's peak window. A static drop scales with the current, so at
+1.25 x peak the shares become 0.625% and 1.375%, and where the drops add at a
+partition's cells they reach 1.25 x (0.5% + 1.1%) = 2%. The closing runs read
+0.12% at the partition (part-signoff-6) and 0.82% at the top (top-signoff-6),
+which add to 1.25 x 0.94% = 1.18% at 1.25 x peak. A flat IR run fed from the
+ten taps checks the sum directly (``make check-flat-ir``, described with the
+project's checks).
 
 Peak power window
 ~~~~~~~~~~~~~~~~~
@@ -235,26 +241,14 @@ end. In this run that is from the start of the reload to the end of the
 update. In the tables below, cycle n is the ``clk``
 rising edge at about n x 7.518 ns from the start of the run.
 
-The sign-off command and the flat IR check read that run over different
-spans:
-
-================== ================= ======================================== ======================================
-Check              Bench run         Span                                     Activity
-================== ================= ======================================== ======================================
-sign-off command   ``test=workload`` whole run, 0 to 238,205 ns, because      the command's own simulation of the
-                                     ``[power]`` in ``signoff/mbt_part.toml`` final netlist, for power and IR
-                                     and ``signoff/mbt_top.toml`` sets no
-                                     ``workload``, ``from_ns`` or ``to_ns``
-``check-flat-ir``  ``test=workload`` 130,217 ns to 131,742 ns, cycles         a dump of that span from the final
-                                     17,321 to 17,523 (203 cycles)            netlists of both levels
-                                     (``checks/flat_ir/peak_activity.sh``)
-================== ================= ======================================== ======================================
-
-The command therefore judges IR at the workload's mean power, which takes in
-the bring-up, the table loading and the idle time before tracking. It read
-134.3 mW for the block (top-signoff-5) and 26.13 mW for each partition
-(part-signoff-5). In the peak window the flat check reads 156 mW for the block
-and 30.5 mW for ``u_part0`` (ir-map-2).
+The sign-off command and the flat IR check count power over the same window.
+``[power]`` in ``signoff/mbt_part.toml`` and ``signoff/mbt_top.toml`` sets
+``from_ns`` and ``to_ns`` to the bench's ``peak_start_ns`` and
+``peak_end_ns``, and ``checks/flat_ir/peak_activity.sh`` dumps that span from
+the final netlists of both levels. In the closing runs the window ran from
+130,217 ns to 131,742 ns (cycles 17,321 to 17,523, 203 cycles). The command
+read 29.64 mW for the partition (part-signoff-6) and 156.4 mW for the block,
+118.5 mW of it in the four partitions (top-signoff-6).
 
 ``make peak-window`` runs the workload on the RTL, takes the window from its
 figures, and probes that window in a second run with
