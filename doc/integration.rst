@@ -455,9 +455,9 @@ on the flow's nominal extraction, which put single output pins up to
 150 ps from the model.
 
 The top's model check holds each model to the same limits. The flat session
-links the top's and the partition's netlists, with the top's extraction that
-the models were written from (``build/mbt_top/6_eco.spef``) and the
-partition's hand-off SPEF of the corner under each instance. The model
+links the top's and the partition's netlists, with both levels' hand-off SPEF
+of the corner, the partition's under each instance. The top's models were
+written on the same extraction of the ECO layout. The model
 session instantiates the model in a wrapper that brings every port out under
 its own name. Both read the mode's hand-off SDC, with these changes:
 
@@ -510,12 +510,6 @@ What the views leave out
   the model than flat. In the same run this read up to 94 ps of setup
   optimism at the sample inputs and 93 ps of hold optimism at the scan outputs
   (slow corner), against at most 35 ps without the driving cells.
-* The top's models are written on the flow's extraction of the ECO layout.
-  Against flat timing on the top's hand-off SPEF of the corner (views-2 with
-  ``VIEWS_LIBERTY_SPEF_TOP`` set to it, slow and fast only), single ports read
-  up to 157 ps of setup optimism (``scan_out[13]``, shift, slow) and 347 ps of
-  hold optimism (``scan_out[13]``, shift, fast). The check itself compares on
-  the extraction that the models were written from.
 * The models carry no noise, power or variation tables, and the abstract no
   antenna values.
 
