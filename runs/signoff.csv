@@ -32,5 +32,5 @@ mbt_top,period_ns,7.518
 mbt_top,power_mw,156.398
 mbt_top,setup_slack_ns,0.29759
 mbt_top,synth_cells,30763
-mbt_top,timed_endpoints,48948
+mbt_top,timed_endpoints,48944
 mbt_top,wire_length_um,5.46425e+06
