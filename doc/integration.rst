@@ -414,12 +414,12 @@ Checks
 ~~~~~~
 
 ``make check-views`` runs five checks on the folders, and
-``make check-views-bad`` shows that each fails on a damaged copy. The last
-run (views-1, on the layouts in the build folder at commit 31c2f51) gave these
-results.
+``make check-views-bad`` shows that each fails on a damaged copy.
+``make signoff`` runs them where it writes the views, so a failing view fails
+it. Run views-3, inside closing-2 on commit e5b7982, gave these results.
 
 ========================= ==================================================== ===================================
-Target                    Compares                                             Result
+Target                    Compares                                             Result (views-3)
 ========================= ==================================================== ===================================
 ``check-views-gds``       checksum of each GDS with the file that DRC and      equal at both levels
                           LVS judged
@@ -429,13 +429,12 @@ Target                    Compares                                             R
                           netlist and Liberty, at every corner: no sourced
                           script, no error, no query that matches nothing, the
                           mode's clocks, and a budget on every port
-``check-views-liberty``   the top timed flat over the partition's netlist and  func passes at every corner;
-                          with the partition's models, on the extraction of    shift fails (see below)
-                          ``check-flat-timing``: setup and hold slack at every
-                          port and every top pin into a partition
+``check-views-liberty``   the top timed flat over the partition's netlist and  func and shift pass at every
+                          with the partition's models: setup and hold slack    corner, within -0.042 to +0.040 ns
+                          at every port and every top pin into a partition     at up to 2,355 pins
 ``check-views-top-model`` the block timed flat over both netlists and as the   func and shift pass at every
-                          top's model of the same mode: setup and hold slack   corner (views-2, see below)
-                          at every port
+                          top's model of the same mode: setup and hold slack   corner, within -0.046 to +0.035 ns
+                          at every port                                        at up to 414 ports
 ========================= ==================================================== ===================================
 
 In the Liberty check a model may read a pin at most 40 ps more optimistic and
@@ -473,42 +472,44 @@ its own name. Both read the mode's hand-off SDC, with these changes:
   reset port's ``set_max_delay`` stops (9 paths in func, 4 in shift), and a
   model has no such endpoint.
 
-Run views-2 (build of commit 54aa00a) gave these differences, model minus
-flat, over the ports with a path in both sessions. The clock ports are left
-out.
+Run views-3 gave these differences, model minus flat, over the ports with a
+path in both sessions. The clock ports are left out.
 
 ====== ======= ================== ====== ================== =====
 Mode   Corner  Setup (ns)         Ports  Hold (ns)          Ports
 ====== ======= ================== ====== ================== =====
-func   slow    -0.005 to +0.035   394    -0.038 to +0.000   391
-func   fast    -0.003 to +0.013   394    -0.015 to +0.000   391
-func   typical -0.004 to +0.022   394    -0.024 to +0.000   391
-shift  slow    -0.046 to +0.035   414    -0.038 to +0.033   411
-shift  fast    -0.018 to +0.013   414    -0.015 to +0.013   411
-shift  typical -0.028 to +0.022   414    -0.024 to +0.021   411
+func   slow    -0.005 to +0.035   394    -0.039 to +0.000   391
+func   fast    -0.003 to +0.012   394    -0.014 to +0.000   391
+func   typical -0.004 to +0.021   394    -0.024 to +0.000   391
+shift  slow    -0.046 to +0.035   414    -0.039 to +0.034   412
+shift  fast    -0.016 to +0.012   414    -0.014 to +0.012   412
+shift  typical -0.028 to +0.021   414    -0.024 to +0.021   412
 ====== ======= ================== ====== ================== =====
 
 The largest optimism is at ports that lead into a partition (``scan_in[6]``
 and the sample ports), where the top's model inherits the partition's. In
-``make check-views-bad`` the fast model put in place of the slow one read
-2,390 ps of setup optimism at ``nav_ready``, and the functional model used for
-shift left the 20 scan outputs without a path and read ``rst_n`` 5,177 ps
-optimistic.
+``make check-views-bad`` (run views-bad-3, on the same layouts as views-3)
+the fast model put in place of the slow one read 2,562 ps of setup optimism
+at ``nav_ready``, and the functional model used for shift left the 20 scan
+outputs without a path and read ``rst_n`` 5,248 ps optimistic.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The top's models leave out the exceptions that name ``-through`` or ``-to``
   points, and they cannot honour ``-ignore_clock_latency``. With the hand-off
-  SDC applied as it stands (``VIEWS_TOP_MODEL_INTEGRATOR=1``, views-2), the
-  reset budgets read optimistic by the clock latency at the reset
-  registers: ``rst_n`` by 2.53 ns, ``aresetn`` by 2.20 ns and ``trst_n`` by
-  0.73 ns at the slow corner, and about half that at the fast corner.
+  SDC applied as it stands (``VIEWS_TOP_MODEL_INTEGRATOR=1``, run
+  integrator-3 on the views of views-3), the reset budgets read optimistic by
+  the clock latency at the reset registers: ``rst_n`` by 2.57 ns in func
+  mode, ``aresetn`` by 2.19 ns and ``trst_n`` by 0.74 ns at the slow corner,
+  and about 40% of that at the fast corner. In shift mode ``rst_n`` is a
+  budgeted input and reads within 62 ps. Time the reset ports flat, with the
+  block's netlist and SPEF.
 * The model shows each input as one lumped capacitance, while the ``clk`` port
   and several scan ports of the top carry a long routed wire (the slow model
   gives ``clk`` 0.26 pF). A driving cell on such a pin is timed later through
-  the model than flat. In the same run this read up to 94 ps of setup
-  optimism at the sample inputs and 93 ps of hold optimism at the scan outputs
+  the model than flat. In the same run this read up to 99 ps of setup
+  optimism at the sample inputs and 98 ps of hold optimism at the scan outputs
   (slow corner), against at most 35 ps without the driving cells.
 * The models carry no noise, power or variation tables, and the abstract no
   antenna values.
