@@ -253,8 +253,15 @@ ECO_PARASITICS ?= $(SIGNOFF_OUT)/mbt_top/parasitics
 ECO_FLOW := flow/closing.tcl flow/mbt_top/closing.tcl flow/signoff_eco.tcl flow/mbt_top/signoff_eco.tcl
 eco: $(TOP)/6_eco.gds
 
+# The extraction is recorded without its date line, so that a repeated extraction of the same layout keeps the ECO.
 $(TOP)/6_eco.inputs: FORCE | $(TOP)/final.odb
-	$(call record_inputs,$(TOP)/5_2_eco.odb $(TOP)/fill.json $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) $(ECO_FLOW),)
+	@for spef in $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef; do \
+	  test -s $$spef || { echo "eco: no extraction $$spef"; exit 1; }; \
+	  sed '/^\*DATE/d' $$spef | sha256sum | sed "s|-|$$(basename $$spef)|"; \
+	done > $(TOP)/6_eco.parasitics.new
+	@if cmp -s $(TOP)/6_eco.parasitics.new $(TOP)/6_eco.parasitics; then rm $(TOP)/6_eco.parasitics.new; \
+	  else mv $(TOP)/6_eco.parasitics.new $(TOP)/6_eco.parasitics; fi
+	$(call record_inputs,$(TOP)/5_2_eco.odb $(TOP)/fill.json $(TOP)/6_eco.parasitics $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) $(ECO_FLOW),)
 
 $(TOP)/6_eco.odb: $(TOP)/6_eco.inputs
 	$(call run_layout,flow/signoff_eco.tcl,$(TOP)/6_eco.log,LEVEL=mbt_top BUILD_DIR=$(TOP) PARTITION_DIR=$(PART) ECO_PARASITICS=$(ECO_PARASITICS))
