@@ -114,3 +114,15 @@ part-signoff-6,mbt_part,sign-off,0.990,0.00,0.138,,0,444780,20733,"whole run at 
 ci-1,both,ci,,,,,,,,env -u HOME bash .ci/run in a fresh clone of 851cab4: 7 of 7 steps pass in 1163 s
 top-signoff-6,mbt_top,sign-off,0.298,0.00,0.101,,0,761164,30763,"whole run at 851cab4 on the 6_eco layout of closing-1 with --record (-j 14, 59 min): SIGNOFF PASS, 30 passed; IR 0.82%; power 156.4 mW; mutants 28/30 and 18/20; drc with density, extra rules left out"
 part-release-1,mbt_part,sign-off,0.990,0.00,0.138,,0,444780,20733,"signoff run --release at 7d7991e on the partition of closing-1 (-j 14, 10 min): SIGNOFF PASS, 30 passed, record 19 of 19; extra DRC rules left out at a release over 10,000 cells"
+views-2,mbt_top,views,,,,,,,,"top models of func and shift mode on the flow's extraction, checked against flat timing on the build of 54aa00a: pass within -0.046/+0.035 ns; on the corner extraction single ports read up to 347 ps optimistic, so the models moved to it"
+flat-ir-2,both,own check,,,,,,,,"flat IR with each partition copy at its own power on the build of 54aa00a: 13.19 mV VDD, 13.39 mV VSS at 1.25 x peak (estimate); copies 30.26 to 30.54 mW"
+views-bad-3,both,views,,,,,,,,"make check-views-bad on the layouts of 54aa00a with the view scripts of e5b7982: all 7 damaged cases fail"
+integrator-3,mbt_top,views,,,,,,,,"make check-views-top-model VIEWS_TOP_MODEL_INTEGRATOR=1 on the same views: resets read optimistic by the clock latency (rst_n 2.57 ns func slow, aresetn 2.19 ns, trst_n 0.74 ns); sample inputs up to 99 ps with driving cells"
+ci-2,both,ci,,,,,,,,env -u HOME bash .ci/run in a fresh clone of 5705315 (CI_JOBS=6): 7 of 7 steps pass in 779 s
+closing-2,both,sign-off,0.322,0.00,0.116,,,761164,,"make signoff THREADS=6 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record from a clean clone of e5b7982: layouts equal closing-1's; views-3 (5 view checks) and own checks pass; exit 0 in 53 min"
+part-signoff-7,mbt_part,sign-off,0.990,0.00,0.138,,0,444780,20733,"whole run with --record inside closing-2 (-j 8): SIGNOFF PASS, 29 passed, extra DRC rules run; record unchanged"
+top-signoff-7,mbt_top,sign-off,0.298,0.00,0.101,,0,761164,30763,"whole run with --record inside closing-2 (-j 8, 29.5 min): SIGNOFF PASS, 30 passed; record: 48,944 timed endpoints (4 fewer)"
+views-3,both,views,,,,,,,,"make check-views inside closing-2: gds, lef, 18 sdc, partition models -0.042/+0.040 ns, top models -0.046/+0.035 ns of flat timing; all pass"
+part-release-2,mbt_part,sign-off,0.990,0.00,0.138,,0,444780,20733,"make release at eddbb3a on closing-2's build (-j 11, 6.7 min): SIGNOFF PASS, 30 passed, record 19 of 19; extra DRC rules left out at a release"
+top-release-1,mbt_top,sign-off,0.298,0.00,0.101,,0,761164,30763,"make release at eddbb3a on closing-2's build (-j 11, 27.5 min): SIGNOFF PASS, 31 passed, record 20 of 20; extra DRC rules left out at a release"
+release-1,both,own check,0.322,0.00,0.116,,,,,"make own-checks and make check-views at eddbb3a on closing-2's build: all pass; flat IR 13.19/13.39 mV (estimate)"
