@@ -321,14 +321,16 @@ their own timing checks, which warn about hold on the zero-delay netlist some
 two thousand times in a BIST run. The warnings are left out of the progress
 lines, and the runs pass with them.
 
-Results of the closing run
---------------------------
+Results of the release runs
+---------------------------
 
-The own checks ran as the last step of ``make signoff`` in run closing-1
-(commit 851cab4, from a clean clone), on the partition's ``final`` layout
-and the top's ``6_eco`` layout, the same layouts that the sign-off runs
-part-signoff-6 and top-signoff-6 judged. All ten passed
-(``runs/closing-1-own-checks.txt``):
+The own checks ran at the end of ``make signoff`` in run closing-2 (commit
+e5b7982, from a clean clone), and again in run release-1 at commit eddbb3a,
+whose flat IR check gives each partition copy its own power. Both ran on the
+partition's ``final`` layout and the top's ``6_eco`` layout, the layouts
+that the release runs part-release-2 and top-release-1 judged. All ten
+passed in both; the figures below are release-1's
+(``runs/release-1-own-checks.txt``):
 
 =========================== ======= ======================================================
 Check                       Result  Figure
@@ -346,16 +348,17 @@ scan_shift                  PASS    partition 4 chains of 900 flops; top 20 chai
 reset_state                 PASS    0 of 6 partition and 0 of 9 top outputs unknown
 flat_timing                 PASS    setup +0.322 ns (func and bist, slow), hold +0.116 ns
                                     (fast, every mode), flow extraction
-flat_ir                     PASS    VDD 13.24 mV, VSS 13.69 mV at 1.25 x peak (limit
-                                    24 mV), estimate; partition 30.5 mW
+flat_ir                     PASS    VDD 13.19 mV, VSS 13.39 mV at 1.25 x peak (limit
+                                    24 mV), estimate; copies at 30.26 to 30.54 mW
 gate_bench                  PASS    BIST status 00000001; latency 9, interval 4, update
                                     417 cycles
 sync_reset                  PASS    84 crossing registers, none with an asynchronous reset
 =========================== ======= ======================================================
 
 The flat IR figure rests on the typical Liberty and zero-delay activity in
-the window 130,217 to 131,742 ns of the workload run, with each partition
-copy given the power of ``u_part0``; it is an estimate.
+the window 130,217 to 131,742 ns of the workload run; it is an estimate. In
+closing-2 the earlier form of the check, with every copy at ``u_part0``'s
+power, read 13.24 mV and 13.69 mV.
 
 Earlier runs
 ------------
@@ -518,7 +521,7 @@ its node's drop, though the two need not lie at the same point. The window is
 the block's peak, which need not be each copy's own. Dynamic drop and
 electromigration are not checked.
 
-The spares check passes on the final layouts of both levels in closing-1
+The spares check passes on the final layouts of both levels in release-1
 (reach 102.5 um at the partition and 104.3 um at the top). It reads the
 distance from each logic cell to the nearest spare of each kind, not the
 routing room around the spares, so it does not show that an ECO can reach

@@ -221,8 +221,8 @@ Partition   0.625%                0.5%                  from its TopMetal1 pins 
 Each level's limit holds at 1 x peak, the power that the sign-off command
 reads in the bench's peak window. A static drop scales with the current, so at
 1.25 x peak the shares become 0.625% and 1.375%, and where the drops add at a
-partition's cells they reach 1.25 x (0.5% + 1.1%) = 2%. The closing runs read
-0.12% at the partition (part-signoff-6) and 0.82% at the top (top-signoff-6),
+partition's cells they reach 1.25 x (0.5% + 1.1%) = 2%. The release runs read
+0.12% at the partition (part-release-2) and 0.82% at the top (top-release-1),
 which add to 1.25 x 0.94% = 1.18% at 1.25 x peak. A flat IR run fed from the
 ten taps checks the sum directly (``make check-flat-ir``, described with the
 project's checks).
@@ -245,10 +245,10 @@ The sign-off command and the flat IR check count power over the same window.
 ``[power]`` in ``signoff/mbt_part.toml`` and ``signoff/mbt_top.toml`` sets
 ``from_ns`` and ``to_ns`` to the bench's ``peak_start_ns`` and
 ``peak_end_ns``, and ``checks/flat_ir/peak_activity.sh`` dumps that span from
-the final netlists of both levels. In the closing runs the window ran from
+the final netlists of both levels. In the release runs the window ran from
 130,217 ns to 131,742 ns (cycles 17,321 to 17,523, 203 cycles). The command
-read 29.64 mW for the partition (part-signoff-6) and 156.4 mW for the block,
-118.5 mW of it in the four partitions (top-signoff-6).
+read 29.64 mW for the partition (part-release-2) and 156.4 mW for the block,
+118.5 mW of it in the four partitions (top-release-1).
 
 ``make peak-window`` runs the workload on the RTL, takes the window from its
 figures, and probes that window in a second run with
