@@ -3,6 +3,7 @@
 include tools/tools.mk
 -include tests/tests.mk
 -include checks/checks.mk
+-include eco/eco.mk
 include ci.mk
 .DEFAULT_GOAL := all
 
