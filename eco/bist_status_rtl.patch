@@ -23,8 +23,8 @@
    assign start_taken = (state == IDLE) && start_pending && !publish_fresh && (publish_wait == 5'd0);
  
 +  // Follow the TAP's last capture
-+  // status_seen is the toggle level at the TAP's last capture. The toggle moves only once that matches it, and
-+  // an update made while a capture is owed moves it afterwards, so no two moves can cancel while tck is stopped.
++  // status_seen is the toggle level at the TAP's last capture. Each update is owed until the toggle moves, and the
++  // toggle moves only once the TAP has taken its last move, so no two moves can cancel while tck is stopped.
 +  mbt_sync #(
 +    .WIDTH       (1),
 +    .RESET_VALUE (1'b0)
@@ -35,8 +35,10 @@
 +    .q     (seen_level)
 +  );
 +
-+  assign status_flip = (status_toggle == seen_level) && (publish || status_owed);
++  assign status_flip = status_owed && (status_toggle == seen_level);
 +
++  // A flip restarts the gap too, so that the word stays put while the TAP takes it. A flip always follows a
++  // publish, so publish_fresh is already clear by then, and the two share one strobe.
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        publish_wait <= PUBLISH_GAP;
@@ -47,18 +49,15 @@
 -      if (publish) begin
 +      if (publish || status_flip) begin
          publish_wait <= PUBLISH_GAP;
--        publish_fresh <= 1'b0;
+         publish_fresh <= 1'b0;
 -        status_toggle <= !status_toggle;
        end else if (publish_wait != 5'd0) begin
          publish_wait <= publish_wait - 5'd1;
        end
-+      if (publish) begin
-+        publish_fresh <= 1'b0;
-+      end
 +      if (status_flip) begin
 +        status_toggle <= !status_toggle;
 +      end
-+      status_owed <= !status_flip && (publish || status_owed);
++      status_owed <= (publish || status_owed) && !status_flip;
      end
    end
  
