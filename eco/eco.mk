@@ -47,3 +47,46 @@ eco-bench: eco-tree
 	@echo "eco: every run on the patched RTL"
 	@$(call ECO_SIM,$(ECO_TREE),) || { echo "eco: FAIL, a run failed on the patched RTL"; exit 1; }
 	@echo "eco: PASS, the release RTL fails $(ECO_STEP) and the patched RTL passes every run"
+
+# Patched RTL, synthesized as the reference of the ECO's equivalence checks
+# It is synthesized like the release top, around the released partition's views, and is never laid out.
+ECO_TOP_RTL = $(wildcard $(ECO_TREE)/rtl/common/*.sv) $(wildcard $(ECO_TREE)/rtl/top/*.sv) $(wildcard $(ECO_TREE)/rtl/part/*.sv)
+ECO_TOP = $(ECO_BUILD)/mbt_top
+ECO_CHANGE := eco/bist_status_change.tcl
+
+.PHONY: eco-synth eco-layout eco-signoff eco
+
+eco-synth: eco-tree
+	SYNTH_TOP=mbt_top SYNTH_OUT=$(ECO_BUILD)/synth.v SYNTH_SOURCES="$(ECO_TOP_RTL)" SYNTH_SDC=constraints/mbt_top_func.sdc \
+	SYNTH_PARAMETERS="" SYNTH_BLACKBOXES=mbt_part SIGNOFF_SDC_DIR=/opt/signoff SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_LIBS="$(CELL_LIB_SLOW) $(PLATFORM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(PART)/mbt_part_slow.lib" \
+	TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEF) $(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(PART)/mbt_part.lef" \
+	$(SYNTHESIZE) > $(ECO_BUILD)/synth.log 2>&1 || { tail -n 30 $(ECO_BUILD)/synth.log; exit 1; }
+	@grep -E '^(synthesis|wns|tns)' $(ECO_BUILD)/synth.log
+
+# The change on the released top's 6_eco layout, in spare cells and metal
+# The released layout must exist (make signoff); this stage only reads it, and writes the patched layout under the
+# same stage name into its own folder.
+$(ECO_TOP)/6_eco.inputs: FORCE
+	@test -s $(TOP)/6_eco.odb || { echo "eco: no released layout in $(TOP), run make signoff first"; exit 1; }
+	$(call record_inputs,$(TOP)/6_eco.odb $(TOP)/fill.json flow/functional_eco.tcl $(ECO_CHANGE) $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/closing.tcl,)
+
+$(ECO_TOP)/6_eco.odb: $(ECO_TOP)/6_eco.inputs
+	$(call run_layout,flow/functional_eco.tcl,$(ECO_TOP)/eco.log,LEVEL=mbt_top BUILD_DIR=$(ECO_TOP) PARTITION_DIR=$(PART) \
+	  RELEASE_DIR=$(TOP) ECO_CHANGE=$(ECO_CHANGE))
+
+$(ECO_TOP)/6_eco.gds: $(ECO_TOP)/6_eco.odb $(PART)/final.gds
+	GDS_DESIGN=mbt_top GDS_DEF=$(ECO_TOP)/6_eco.def GDS_OUT=$@ \
+	GDS_LEFS="$(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(PART)/mbt_part.lef" \
+	GDS_FILES="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(TOP_SRAM).gds $(PART)/final.gds" \
+	$(PYTHON_EXE) flow/gds.py > $(ECO_TOP)/6_eco.gds.log 2>&1 || { tail -n 30 $(ECO_TOP)/6_eco.gds.log; exit 1; }
+	@cat $(ECO_TOP)/6_eco.gds.log
+
+eco-layout: $(ECO_TOP)/6_eco.gds
+
+# The ECO's own sign-off, with the partition as a black box on its release run
+eco-signoff: eco-synth eco-layout
+	test -s $(SIGNOFF_OUT)/mbt_part/report.json || { echo "eco: no partition run in $(SIGNOFF_OUT)/mbt_part, run make release first"; exit 1; }
+	signoff run signoff/mbt_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+eco: eco-bench eco-signoff
