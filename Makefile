@@ -3,7 +3,6 @@
 include tools/tools.mk
 -include tests/tests.mk
 -include checks/checks.mk
--include eco/eco.mk
 include ci.mk
 .DEFAULT_GOAL := all
 
@@ -395,5 +394,8 @@ pictures: $(PART)/2_place.odb $(TOP)/2_place.odb $(PART)/5_2_eco.odb $(TOP)/5_2_
 
 # Sign-off targets, after the level folders that their rules name
 include signoff.mk
+
+# ECO targets on the released layouts
+-include eco/eco.mk
 
 FORCE:

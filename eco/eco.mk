@@ -27,8 +27,15 @@ endef
 # Run bench entries in a copied tree
 ECO_SIM = $(MAKE) --no-print-directory -C $(1) -f tests/tests.mk TB_THREADS=$(THREADS) $(2) sim-verilator
 
-eco-tree:
+# The tree is made again only when a patch or a committed source changes
+$(ECO_BUILD)/tree.inputs: FORCE
+	$(call record_inputs,$(ECO_RTL_PATCH) $(ECO_BENCH_PATCH),$(foreach dir,$(ECO_SOURCES),$(shell git rev-parse HEAD:$(dir))))
+
+$(ECO_TREE)/applied: $(ECO_BUILD)/tree.inputs
 	$(call eco_copy,$(ECO_TREE),$(ECO_RTL_PATCH) $(ECO_BENCH_PATCH))
+	touch $@
+
+eco-tree: $(ECO_TREE)/applied
 
 # Show the fault on the release RTL, then pass the new step and every run on the patched RTL
 eco-bench: eco-tree
@@ -56,7 +63,9 @@ ECO_CHANGE := eco/bist_status_change.tcl
 
 .PHONY: eco-synth eco-layout eco-signoff eco
 
-eco-synth: eco-tree
+eco-synth: $(ECO_BUILD)/synth.v
+
+$(ECO_BUILD)/synth.v: $(ECO_TREE)/applied $(PART)/mbt_part.lef tools/synth.tcl
 	SYNTH_TOP=mbt_top SYNTH_OUT=$(ECO_BUILD)/synth.v SYNTH_SOURCES="$(ECO_TOP_RTL)" SYNTH_SDC=constraints/mbt_top_func.sdc \
 	SYNTH_PARAMETERS="" SYNTH_BLACKBOXES=mbt_part SIGNOFF_SDC_DIR=/opt/signoff SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_LIBS="$(CELL_LIB_SLOW) $(PLATFORM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(PART)/mbt_part_slow.lib" \
