@@ -19,7 +19,7 @@
    always @(posedge clk) cycle <= cycle + 1;
  
    // Failure reporting
-@@ -2303,6 +2309,67 @@
+@@ -2303,6 +2309,91 @@
      expect_errors(4'b0000);
    endtask
  
@@ -82,12 +82,36 @@
 +    tap_idle(20);
 +    tap_bist_status(status);
 +    expect_equal("BIST_STATUS read again", status, expected);
++
++    // Park tck with BIST_STATUS selected during a passing run
++    // The data scan that follows the restart takes its Capture-DR on the fourth rising edge, the earliest at
++    // which the finished run's word is promised.
++    tap_bist_start();
++    tap_instruction(IR_BIST_STATUS);
++    tck_stopped = 1'b1;
++    $display("[%0t] tck stopped in Run-Test/Idle with BIST_STATUS selected", $time);
++    polls = 0;
++    do begin
++      repeat (50) @(posedge clk);
++      axi_read(A_STATUS, value);
++      if (++polls > 400) fail("second BIST run did not finish with tck stopped");
++    end while (value[2]);
++    repeat (500) @(posedge clk);
++    rises = tck_rises;
++    tck_stopped = 1'b0;
++    tap_shift_dr(32, 32'h0, status);
++
++    // Count back from the scan's last edge, which is the 35th after its Capture-DR edge
++    #1.0;
++    $display("[%0t] BIST status %08h from a Capture-DR on rising edge %0d after the restart", $time, status,
++             tck_rises - rises - 34);
++    expect_equal("BIST_STATUS on the fourth tck edge after a restart", status, 32'h1);
 +  endtask
 +
    // Steering backpressure and inertial bursts
    task automatic run_steer();
      logic [31:0] value;
-@@ -2598,6 +2665,7 @@
+@@ -2598,6 +2689,7 @@
        "axi": run_axi();
        "bist_tracking": run_bist_tracking();
        "bist_stopped": run_bist_stopped();
