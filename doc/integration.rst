@@ -293,6 +293,12 @@ whole run, the two changes cancel, and the TAP keeps the word that it held
 before the start. Should that happen, pulse ``trst_n``, because the TAP takes
 the word afresh a few ``tck`` cycles after its reset.
 
+The status-capture ECO removes this need, and the interface description
+(Memory BIST, Status capture) gives the number of ``tck`` cycles after a
+restart at which the finished run can be read. No release contains the ECO
+yet, so the note above holds. Once a release with the ECO exists, the note
+applies to Release 1.0 only.
+
 Scan
 ----
 

@@ -765,6 +765,55 @@ and its address is the first address at which that SRAM's march failed. A
 start while a run is in progress is ignored. ``done`` stays set until the
 next start.
 
+Status capture
+~~~~~~~~~~~~~~
+
+The TAP holds its own copy of the status word and loads it into the data
+register at Capture-DR. The core announces each change of the word (a start,
+the end of a run, the cleared word after ``rst_n``) by moving a status toggle,
+and the TAP takes the word two to three ``tck`` cycles after its synchronizer
+shows the move. In Release 1.0 two moves made while ``tck`` is stopped cancel,
+so a run that starts and ends with ``tck`` stopped leaves the word from before
+the start (see Integration notes, Memory BIST).
+
+The status-capture ECO, which is not yet in a release, adds an acknowledge.
+The TAP returns the toggle level at its last capture to the core, through a
+two-stage synchronizer in ``clk``. The core moves the toggle only when that
+level matches it, and a change made while a capture is still owed is
+announced as soon as the acknowledge arrives. At most one move is therefore
+outstanding, and the last move always follows the last change of the word.
+The ECO adds three flip-flops and, by an estimate from the RTL, ten to twelve
+two-input gates, all in the ``clk`` domain.
+
+=================== ===========================================================
+Case                Word in the TAP with the ECO
+=================== ===========================================================
+``tck`` running     taken two to three ``tck`` cycles after each change, as in Release 1.0
+``tck`` stopped     the latest word, taken on the third rising edge after the restart
+``trst_n`` pulsed   the current word, taken on the third rising edge after the TAP leaves reset, as in Release 1.0
+``rst_n`` pulsed    the cleared word, announced 32 ``clk`` cycles after the core leaves reset
+start during a run  no change, because the core ignores the start
+=================== ===========================================================
+
+With the ECO, a Capture-DR of BIST_STATUS returns the finished run's word when
+its capturing edge (the rising edge that leaves Capture-DR) is the fourth
+rising edge of ``tck`` after ``tck`` restarts, or later. The first three edges
+carry the toggle through the synchronizer and into the TAP's copy. If you walk
+straight from Run-Test/Idle to Capture-DR, the capture falls on the third edge
+and returns the word from before the stop, so spend one more cycle in
+Run-Test/Idle first. After a start the instruction must be changed to
+BIST_STATUS, and that scan alone is longer than four cycles. The fourth-edge
+read is checked by the ECO run ``bist_tck_stopped`` of the testbench, and the
+third-edge result was read from the RTL and seen once in a simulation outside
+the testbench.
+
+One case can take a word while the core changes it. If ``tck`` stops within
+three cycles of a toggle move, before the TAP has acted on it, and restarts
+within a few ``clk`` cycles of the end of a run, the first capture can fall on
+the change. The core then announces the word again, and a Capture-DR from the
+sixth rising edge after the restart returns it. This figure is read from the
+RTL for ``tck`` at up to 25 MHz and has not been simulated.
+
 Meeting requests
 ----------------
 
