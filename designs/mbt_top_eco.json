@@ -89,8 +89,7 @@
       "+test=steer",
       "+test=errors",
       "+test=long_dwell",
-      "+test=hold",
-      "+test=bist_tck_stopped"
+      "+test=hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -111,9 +111,16 @@
    // Steering backpressure and inertial bursts
    task automatic run_steer();
      logic [31:0] value;
-@@ -2598,6 +2689,7 @@
+@@ -2596,8 +2687,13 @@
+       "reset_axi": run_reset_axi();
+       "reset_tap": run_reset_tap();
        "axi": run_axi();
-       "bist_tracking": run_bist_tracking();
+-      "bist_tracking": run_bist_tracking();
++      "bist_tracking": begin
++        // The parked-tck check rides on this run, so that the sign-off bench keeps its twelve runs
++        run_bist_tracking();
++        run_bist_tck_stopped();
++      end
        "bist_stopped": run_bist_stopped();
 +      "bist_tck_stopped": run_bist_tck_stopped();
        "steer": run_steer();
