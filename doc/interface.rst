@@ -778,12 +778,14 @@ the start (see Integration notes, Memory BIST).
 
 The status-capture ECO, which is not yet in a release, adds an acknowledge.
 The TAP returns the toggle level at its last capture to the core, through a
-two-stage synchronizer in ``clk``. The core moves the toggle only when that
-level matches it, and a change made while a capture is still owed is
-announced as soon as the acknowledge arrives. At most one move is therefore
-outstanding, and the last move always follows the last change of the word.
-The ECO adds three flip-flops and, by an estimate from the RTL, ten to twelve
-two-input gates, all in the ``clk`` domain.
+two-stage synchronizer in ``clk``. The core owes each change of the word
+until it can move the toggle, and moves it, one ``clk`` cycle after the
+change at the earliest, only when that level matches it. At most one move is
+therefore outstanding, and the last move always follows the last change of
+the word. Each move also restarts the 32-cycle gap, so the word stays put
+while the TAP takes it. The ECO adds three flip-flops and nine two-input
+gates (four NAND, five NOR), all in the ``clk`` domain and all spare cells of
+the released layout.
 
 =================== ===========================================================
 Case                Word in the TAP with the ECO

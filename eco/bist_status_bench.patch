@@ -111,17 +111,16 @@
    // Steering backpressure and inertial bursts
    task automatic run_steer();
      logic [31:0] value;
-@@ -2596,8 +2687,13 @@
-       "reset_axi": run_reset_axi();
+@@ -2597,7 +2688,12 @@
        "reset_tap": run_reset_tap();
        "axi": run_axi();
--      "bist_tracking": run_bist_tracking();
-+      "bist_tracking": begin
-+        // The parked-tck check rides on this run, so that the sign-off bench keeps its twelve runs
-+        run_bist_tracking();
+       "bist_tracking": run_bist_tracking();
+-      "bist_stopped": run_bist_stopped();
++      "bist_stopped": begin
++        // The parked-tck check follows this run, so that the sign-off bench keeps its twelve runs
++        run_bist_stopped();
 +        run_bist_tck_stopped();
 +      end
-       "bist_stopped": run_bist_stopped();
 +      "bist_tck_stopped": run_bist_tck_stopped();
        "steer": run_steer();
        "errors": run_errors();
