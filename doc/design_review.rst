@@ -138,3 +138,81 @@ Second review
      - medium
      - A BIST start abandons the dwell at once.
      - ``test=bist_stopped``
+
+Review of the status-capture ECO
+--------------------------------
+
+The ECO's RTL patch was read by a reviewer who had only the specification, the
+interface description and the patch, hunting crossing and reset hazards. The
+reviewer ran nothing. Rows E1 to E12 give each finding and its answer. A test
+named as "not written" is listed and open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Answer
+     - Covered by
+   * - E1
+     - ``tck`` stops before the TAP takes the start's move and restarts as the run ends, so the first capture falls on the change of the word and takes a mix of old and new fields; a read on the fourth edge returns it.
+     - hazard
+     - The interface now gives the eighth rising edge after the restart as the read rule; the owed move makes the TAP take the word again on the sixth or seventh edge.
+     - not written (needs a model of a capture inside the setup window); the untorn case is ``test=bist_tck_stopped`` and the end of ``test=bist_stopped``
+   * - E2
+     - The interface's sixth-edge figure for the torn case is one edge short.
+     - documentation
+     - Replaced by the eighth-edge rule.
+     - reading alone
+   * - E3
+     - The word changes at a publish, not at the move, so a capture that is pending at a publish can take a torn word: a restart near the end of a run, the warm-up capture after ``trst_n`` landing on a publish, or ``tck`` below about 17 MHz with a new start soon after a restart.
+     - hazard
+     - Left as a weakness. The owed move makes the TAP take the word again about four ``tck`` cycles later, before any read that follows an instruction scan. Loading a TAP-facing copy of the word at the move would remove it, but needs 24 more flip-flops than the spare cells near the TAP offer.
+     - not written (an assertion that the word is stable while the TAP's level differs from ``status_seen``)
+   * - E4
+     - The handshake relies on every change of the word coming with a publish; a field written during the run would set no owed update.
+     - check
+     - The core holds the word between publishes, as Release 1.0 already relied on.
+     - not written (an assertion that the word changes only with a publish)
+   * - E5
+     - ``trst_n`` could reset ``bist_start_toggle`` while it is 1 and start a run.
+     - hazard
+     - Not a fault: the start request is a level whose rising edge starts a run, and a TAP reset only lowers it. A start within about three ``clk`` cycles of a ``trst_n`` can be lost, and the host then sees no run.
+     - ``test=reset_tap`` (TAP reset with ``clk`` running); the lost start is not tested
+   * - E6
+     - A start during a run would be kept pending and run again 32 cycles after the first ends.
+     - check
+     - Not a fault: a start is only taken as pending in the idle state.
+     - ``test=bist_stopped`` (start during tracking), not a start during a run
+   * - E7
+     - The interface's row for ``rst_n`` left out the word seen during the reset and gave 32 cycles where about 34 apply.
+     - documentation
+     - Row corrected.
+     - reading alone
+   * - E8
+     - The interface argued that a read after a start is late enough by comparing the instruction scan with four cycles, where the start's own move is what matters.
+     - documentation
+     - The interface now compares the move's worst case (about 11 edges) with the scan's Capture-DR (about the 16th edge).
+     - reading alone
+   * - E9
+     - A ``trst_n`` pulse can acknowledge a move that the TAP never took, so two moves can briefly be outstanding.
+     - documentation
+     - The interface says so; the warm-up capture after the TAP reset takes the current word, so nothing is lost.
+     - ``test=reset_tap`` (warm-up capture); the case with a move pending is not written
+   * - E10
+     - Loose timing phrases: two to three cycles after the synchronizer rather than after the move, "on" the third edge rather than "by", no ``tck`` range.
+     - documentation
+     - Corrected, with the range of ``tck`` up to 25 MHz at ``clk`` 133 MHz.
+     - reading alone
+   * - E11
+     - A cross-reference in the interface named no document.
+     - documentation
+     - Cites the integration notes by title and section.
+     - reading alone
+   * - E12
+     - The new ``tck`` to ``clk`` crossing needs its constraint, a crossing entry and scan handling.
+     - check
+     - Timed by the existing one-period bound between the two clocks; listed as a synchronizer in the ECO's sign-off configuration; the three new flip-flops are spare cells on no chain, and no chain ends on them.
+     - the ECO's sign-off (crossings, slack); scan through the patched layout is not run

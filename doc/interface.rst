@@ -559,17 +559,17 @@ Registers are 32 bits wide at word addresses from ``0x0000``. Reserved bits
 read 0 and ignore writes. An access to an address that is neither a register
 nor an SRAM window is answered with SLVERR and read data 0.
 
-======= ================ ==== ========== ==========================================
-Address Name             Type Reset      Description
-======= ================ ==== ========== ==========================================
-0x000   ID               RO   0x4D425401 block identifier
-0x004   CTRL             RW   0          [0] TRACK, [1] HOLD
-0x008   STATUS           RO   0          [0] TRACKING, [1] HOLD_ACTIVE, [2] BIST_ACTIVE, [3] PENDING (a pointing waits for its swap)
-0x00C   ERRORS           W1C  0          sticky: [0] combiner drop, [1] dwell incomplete, [2] index error (any partition), [3] steering batch replaced before release
-0x010   DWELL_LEN        RW   1024       [14:0] periods per dwell, 1,024 to 16,384
-0x014   SETTLE           RW   16         [15:0] periods blanked after a batch is accepted
-0x018   HIST_SHIFT       RW   16         [4:0] history scaling shift
-0x01C   SIGMA_FLOOR      RW   1          [31:0] unsigned floor of the normalized sum power
+======= ================ ==== =========== ==========================================
+Address Name             Type Reset       Description
+======= ================ ==== =========== ==========================================
+0x000   ID               RO   0x4D425401  block identifier
+0x004   CTRL             RW   0           [0] TRACK, [1] HOLD
+0x008   STATUS           RO   0           [0] TRACKING, [1] HOLD_ACTIVE, [2] BIST_ACTIVE, [3] PENDING (a pointing waits for its swap)
+0x00C   ERRORS           W1C  0           sticky: [0] combiner drop, [1] dwell incomplete, [2] index error (any partition), [3] steering batch replaced before release
+0x010   DWELL_LEN        RW   1024        [14:0] periods per dwell, 1,024 to 16,384
+0x014   SETTLE           RW   16          [15:0] periods blanked after a batch is accepted
+0x018   HIST_SHIFT       RW   16          [4:0] history scaling shift
+0x01C   SIGMA_FLOOR      RW   1           [31:0] unsigned floor of the normalized sum power
 0x020   DT               RW   0x0000_0100 Q16.16
 0x024   Q_THETA          RW   0x0000_0010 Q16.16
 0x028   Q_OMEGA          RW   0x0000_0010 Q16.16
@@ -578,22 +578,22 @@ Address Name             Type Reset      Description
 0x034   R_RATE           RW   0x0001_0000 Q16.16
 0x038   SLOPE_AZ         RW   0x0001_0000 Q16.16
 0x03C   SLOPE_EL         RW   0x0001_0000 Q16.16
-0x040   CELL_SHIFT       RW   16         [4:0], 1 to 31
-0x044   INIT_CELL        RW   36         [5:0]
+0x040   CELL_SHIFT       RW   16          [4:0], 1 to 31
+0x044   INIT_CELL        RW   36          [5:0]
 0x048   P0_THETA         RW   0x0001_0000 Q16.16
 0x04C   P0_OMEGA         RW   0x0001_0000 Q16.16
 0x050   P0_BIAS          RW   0x0001_0000 Q16.16
-0x060   THETA_AZ         RO   0          filter state, Q16.16
+0x060   THETA_AZ         RO   0           filter state, Q16.16
 0x064   OMEGA_AZ         RO   0
 0x068   BIAS_AZ          RO   0
 0x06C   THETA_EL         RO   0
 0x070   OMEGA_EL         RO   0
 0x074   BIAS_EL          RO   0
-0x078   DWELL_NUM        RO   0          [7:0] number of the last dwell whose update finished
-0x07C   SKIP_COUNT       RO   0          [15:0] skipped angle updates, saturating
-0x080   CELL             RO   0          [5:0] cell of the active weights
-0x084   UPDATE_CYCLES    RO   0          [15:0] cycles of the last filter update, from the dwell's last sample
-======= ================ ==== ========== ==========================================
+0x078   DWELL_NUM        RO   0           [7:0] number of the last dwell whose update finished
+0x07C   SKIP_COUNT       RO   0           [15:0] skipped angle updates, saturating
+0x080   CELL             RO   0           [5:0] cell of the active weights
+0x084   UPDATE_CYCLES    RO   0           [15:0] cycles of the last filter update, from the dwell's last sample
+======= ================ ==== =========== ==========================================
 
 Writing ``DWELL_LEN`` with a value outside 1,024 to 16,384 stores the nearest
 limit. ``CELL_SHIFT`` of 0 stores 1. The state registers read the filter state
@@ -771,10 +771,12 @@ Status capture
 The TAP holds its own copy of the status word and loads it into the data
 register at Capture-DR. The core announces each change of the word (a start,
 the end of a run, the cleared word after ``rst_n``) by moving a status toggle,
-and the TAP takes the word two to three ``tck`` cycles after its synchronizer
-shows the move. In Release 1.0 two moves made while ``tck`` is stopped cancel,
-so a run that starts and ends with ``tck`` stopped leaves the word from before
-the start (see Integration notes, Memory BIST).
+and the TAP takes the word two to three ``tck`` cycles after the move, or four
+when the move meets the first synchronizer stage's setup window. In Release
+1.0 two moves made while ``tck`` is stopped cancel, so a run that starts and
+ends with ``tck`` stopped leaves the word from before the start (Brooklime-MBT
+integration notes, Memory BIST). The figures below hold for ``tck`` up to
+25 MHz with ``clk`` at 133 MHz.
 
 The status-capture ECO, which is not yet in a release, adds an acknowledge.
 The TAP returns the toggle level at its last capture to the core, through a
@@ -790,31 +792,36 @@ the released layout.
 =================== ===========================================================
 Case                Word in the TAP with the ECO
 =================== ===========================================================
-``tck`` running     taken two to three ``tck`` cycles after each change, as in Release 1.0
-``tck`` stopped     the latest word, taken on the third rising edge after the restart
+``tck`` running     taken two to four ``tck`` cycles after each move, as in Release 1.0
+``tck`` stopped     the latest word, taken by the third rising edge after the restart, and again after the owed move
 ``trst_n`` pulsed   the current word, taken on the third rising edge after the TAP leaves reset, as in Release 1.0
-``rst_n`` pulsed    the cleared word, announced 32 ``clk`` cycles after the core leaves reset
-start during a run  no change, because the core ignores the start
+``rst_n`` pulsed    while ``rst_n`` is low, the word from before the reset can stay; the cleared word is announced about 34 ``clk`` cycles after release, once the TAP has taken the previous move
+start during a run  no change, because the core ignores a start outside its idle state
 =================== ===========================================================
 
 With the ECO, a Capture-DR of BIST_STATUS returns the finished run's word when
-its capturing edge (the rising edge that leaves Capture-DR) is the fourth
-rising edge of ``tck`` after ``tck`` restarts, or later. The first three edges
-carry the toggle through the synchronizer and into the TAP's copy. If you walk
-straight from Run-Test/Idle to Capture-DR, the capture falls on the third edge
-and returns the word from before the stop, so spend one more cycle in
-Run-Test/Idle first. After a start the instruction must be changed to
-BIST_STATUS, and that scan alone is longer than four cycles. The fourth-edge
-read is checked by the ECO run ``bist_tck_stopped`` of the testbench, and the
-third-edge result was read from the RTL and seen once in a simulation outside
-the testbench.
+its capturing edge (the rising edge that leaves Capture-DR) is the eighth
+rising edge of ``tck`` after ``tck`` restarts, or later. Spend five cycles in
+Run-Test/Idle after the restart before you walk to Capture-DR. In the common
+case the word is there by the fourth edge: the first three edges carry the
+toggle through the synchronizer and into the TAP's copy, and the ECO run of
+the testbench (``test=bist_tck_stopped``, and the same step at the end of
+``test=bist_stopped``) reads it on the fourth. The eighth edge covers the one
+case in which the first capture can fall on a change of the word. If ``tck``
+stops before the TAP has acted on a move and restarts within a few ``clk``
+cycles of the end of a run, that capture can take a mix of the old and new
+words. The TAP's acknowledge then lets the owed move through, and the copy is
+taken again on the sixth or seventh edge. This case was found by reading the
+RTL and has not been simulated.
 
-One case can take a word while the core changes it. If ``tck`` stops within
-three cycles of a toggle move, before the TAP has acted on it, and restarts
-within a few ``clk`` cycles of the end of a run, the first capture can fall on
-the change. The core then announces the word again, and a Capture-DR from the
-sixth rising edge after the restart returns it. This figure is read from the
-RTL for ``tck`` at up to 25 MHz and has not been simulated.
+After a start, the start's move reaches the TAP's copy about 11 edges after
+the Update-DR at worst (an owed move released just before it restarts the
+32-cycle gap), while changing the instruction to BIST_STATUS puts the next
+Capture-DR on about the 16th edge. The margin is about four edges at 25 MHz.
+
+A ``trst_n`` pulse resets the TAP's returned level to 0, which the core can
+take as an acknowledge of a move the TAP never took. Nothing is lost, because
+the TAP takes the current word three edges after it leaves reset.
 
 Meeting requests
 ----------------
@@ -826,7 +833,7 @@ AXI read and write on one address at once    The write goes first; the read retu
 Phase-table write during a prefetch, no hold Each prefetch read returns the word whole, as it was either before or after the write. The order is free, so the cell can be a mix of old and new words, and firmware must use the hold bit to avoid it.
 Phase-table write during a prefetch, hold    The prefetch that had started finishes before ``HOLD_ACTIVE`` rises. The cell is fetched again after the hold is cleared, so the swap uses only the new words.
 Firmware history read at a dwell end         The four history writes go first; the read waits at most 8 cycles and returns the word as written by the dwell end if it addresses that word.
-Steering batch under backpressure, next update The new pointing replaces the pending one. The swap waits until the previous batch has been accepted, and ``ERRORS[3]`` is set if a pending pointing was replaced.
+Steering batch held back, next update        The new pointing replaces the pending one. The swap waits until the previous batch has been accepted, and ``ERRORS[3]`` is set if a pending pointing was replaced.
 New inertial sample during an update         The update uses the sample captured at the dwell's end. The new one is captured at the next dwell start with its flag set.
 BIST start during a dwell                    The dwell is abandoned with no report, see Memory BIST.
 Core reset in mid-traffic                    See Resets. Accepted transfers end in SLVERR.
