@@ -180,7 +180,7 @@ named as "not written" is listed and open.
      - ``trst_n`` could reset ``bist_start_toggle`` while it is 1 and start a run.
      - hazard
      - Not a fault: the start request is a level whose rising edge starts a run, and a TAP reset only lowers it. A start within about three ``clk`` cycles of a ``trst_n`` can be lost, and the host then sees no run.
-     - ``test=reset_tap`` (TAP reset with ``clk`` running); the lost start is not tested
+     - not written (a TAP reset after a finished run, checking that no run starts)
    * - E6
      - A start during a run would be kept pending and run again 32 cycles after the first ends.
      - check
