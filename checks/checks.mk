@@ -261,14 +261,15 @@ ir-maps-bad:
 # The project's bench on the whole block's netlists
 # The bench holds the latency to its limit but not the update time, so the workload's figures are judged here too.
 GATE_OUT = $(CHECKS_OUT)/gate_bench
-GATE_RUNS := bist_tracking workload
+GATE_RUNS ?= bist_tracking workload
+GATE_FILES ?= checks/gate_bench/files.f
 check-gate-bench: check-cells
 	@mkdir -p $(GATE_OUT)
 	@for run in $(GATE_RUNS); do \
 	  rm -f $(GATE_OUT)/$$run.result; \
 	  echo "gate_bench: $$run started"; \
 	  if [ ! -f $(PART_GATES) ] || [ ! -f $(TOP_GATES) ]; then echo "FAIL $$run netlists missing" > $(GATE_OUT)/$$run.result; continue; fi; \
-	  printf '%s\n' $(CELL_MODELS) $(PART_GATES) $(TOP_GATES) '-f checks/gate_bench/files.f' +test=$$run +period_ns=7.518 > $(GATE_OUT)/$$run.f; \
+	  printf '%s\n' $(CELL_MODELS) $(PART_GATES) $(TOP_GATES) '-f $(GATE_FILES)' +test=$$run +period_ns=7.518 > $(GATE_OUT)/$$run.f; \
 	  $(call simulate,gate_bench,$${run},$(GATE_OUT)/$${run}.f,mbt_tb,BENCH PASS,$$(grep -h '^FIGURE\|BIST status' $(GATE_OUT)/$${run}_sim.log | sed 's/^FIGURE //; s/^\[[0-9]*\] //' | tr '\n' ' ')); \
 	done; \
 	latency=$$(awk '$$1 == "FIGURE" && $$2 == "latency_cycles" {print $$3}' $(GATE_OUT)/workload_sim.log 2>/dev/null); \

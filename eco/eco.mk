@@ -99,3 +99,24 @@ eco-signoff: eco-synth eco-layout
 	signoff run signoff/mbt_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 eco: eco-bench eco-signoff
+
+# The project's checks on the patched layout
+# Scan shift through every chain, the reset state, the synchronous reset of the crossing registers, and the gate-level
+# bench of the patched copy: its bist_stopped run ends with the parked-tck step, bist_tracking reads every SRAM's
+# failure through the TAP.
+ECO_CHECKS = $(ECO_BUILD)/checks
+ECO_CHECK_OPTIONS = CHECKS_OUT=$(ECO_CHECKS) CHECK_STAGE=final TOP_LAYOUT=$(ECO_TOP)/6_eco.def TOP_GATES=$(ECO_TOP)/6_eco.v \
+  TOP_FINAL_GATES=$(ECO_TOP)/6_eco.v PART_GATES=$(PART)/final.v
+
+$(ECO_BUILD)/gate_bench.f: $(ECO_TREE)/applied checks/gate_bench/files.f
+	sed 's|^\(model\|tb\)/|$(ECO_TREE)/\1/|' checks/gate_bench/files.f > $@
+
+eco-checks: eco-layout $(ECO_BUILD)/gate_bench.f
+	@failed=; \
+	for check in check-scan-shift check-reset-state check-sync-reset; do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_OPTIONS) || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory check-gate-bench $(ECO_CHECK_OPTIONS) GATE_FILES=$(ECO_BUILD)/gate_bench.f \
+	  GATE_RUNS="bist_stopped bist_tracking workload" || failed="$$failed check-gate-bench"; \
+	echo "eco checks failed:$${failed:- none}"; \
+	test -z "$$failed"
