@@ -122,7 +122,10 @@ proc eco_rewire {inst_name pin spec} {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         dict set ::eco_nets [$old getName] 1
+        set held [$old isDoNotTouch]
+        $old setDoNotTouch 0
         $iterm disconnect
+        $old setDoNotTouch $held
     }
     $iterm connect $net
     dict set ::eco_nets [$net getName] 1

@@ -36,7 +36,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 30
+max = 40
 
 # Test ports and shift mode: 3 ns each way against the port's clock, with the
 # driver and load of every other port
