@@ -120,3 +120,31 @@ eco-checks: eco-layout $(ECO_BUILD)/gate_bench.f
 	  GATE_RUNS="bist_stopped bist_tracking workload" || failed="$$failed check-gate-bench"; \
 	echo "eco checks failed:$${failed:- none}"; \
 	test -z "$$failed"
+
+# Hand-off views of the patched top
+# The sign-off extraction of the patched layout, the timing models of func and shift mode at each corner written as
+# for the release, and the abstract, GDS, netlist and parasitics beside them. The partition's views are unchanged.
+ECO_VIEWS = $(BUILD)/views_eco/mbt_top
+ECO_EXTRACTION = $(SIGNOFF_OUT)/mbt_top_eco_extraction
+ECO_SPEFS := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C,$(ECO_EXTRACTION)/parasitics/$(corner).spef)
+eco_view = $(call run_layout,flow/mbt_top/views.tcl,$(ECO_TOP)/views_$(1)_$(2).log,MODE=$(1) CORNER=$(2) BUILD_DIR=$(ECO_TOP) \
+  PARTITION_DIR=$(PART) VIEW_SPEF=$(3))
+
+eco-views: eco-synth eco-layout
+	signoff run signoff/mbt_top_eco.toml -j $(THREADS) --only parasitics --out $(ECO_EXTRACTION) > $(ECO_TOP)/extraction.log 2>&1 || \
+	  { tail -n 30 $(ECO_TOP)/extraction.log; exit 1; }
+	for spef in $(ECO_SPEFS); do test -s $$spef || { echo "eco: no sign-off extraction $$spef"; exit 1; }; done
+	$(call eco_view,func,slow,$(word 1,$(ECO_SPEFS)))
+	$(call eco_view,func,fast,$(word 2,$(ECO_SPEFS)))
+	$(call eco_view,func,typical,$(word 3,$(ECO_SPEFS)))
+	$(call eco_view,shift,slow,$(word 1,$(ECO_SPEFS)))
+	$(call eco_view,shift,fast,$(word 2,$(ECO_SPEFS)))
+	$(call eco_view,shift,typical,$(word 3,$(ECO_SPEFS)))
+	rm -rf $(ECO_VIEWS) && mkdir -p $(ECO_VIEWS)
+	cp $(ECO_TOP)/6_eco.gds $(ECO_VIEWS)/mbt_top.gds
+	cp $(ECO_TOP)/6_eco.v $(ECO_VIEWS)/mbt_top.v
+	cp $(ECO_TOP)/mbt_top.lef $(ECO_TOP)/mbt_top_*.lib $(ECO_VIEWS)/
+	for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
+	  cp $(ECO_EXTRACTION)/parasitics/$$corner.spef $(ECO_VIEWS)/mbt_top_$$corner.spef; done
+	cd $(ECO_VIEWS) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
+	@echo "eco: wrote $(ECO_VIEWS)"
