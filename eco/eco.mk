@@ -98,7 +98,7 @@ eco-signoff: eco-synth eco-layout
 	test -s $(SIGNOFF_OUT)/mbt_part/report.json || { echo "eco: no partition run in $(SIGNOFF_OUT)/mbt_part, run make release first"; exit 1; }
 	signoff run signoff/mbt_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-eco: eco-bench eco-signoff
+eco: eco-bench eco-signoff eco-checks eco-views
 
 # The project's checks on the patched layout
 # Scan shift through every chain, the reset state, the synchronous reset of the crossing registers, and the gate-level
