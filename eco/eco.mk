@@ -102,14 +102,15 @@ eco: eco-bench eco-signoff eco-checks eco-views
 
 # The project's checks on the patched layout
 # Scan shift through every chain, the reset state, the synchronous reset of the crossing registers, and the gate-level
-# bench of the patched copy: its bist_stopped run ends with the parked-tck step, bist_tracking reads every SRAM's
-# failure through the TAP.
+# bench of the patched copy: bist_tck_stopped and the end of bist_stopped park tck across a failing run. A planted
+# stuck cell needs the project's SRAM models, which make sram-model holds to the kit's, in place of the kit's own.
 ECO_CHECKS = $(ECO_BUILD)/checks
 ECO_CHECK_OPTIONS = CHECKS_OUT=$(ECO_CHECKS) CHECK_STAGE=final TOP_LAYOUT=$(ECO_TOP)/6_eco.def TOP_GATES=$(ECO_TOP)/6_eco.v \
   TOP_FINAL_GATES=$(ECO_TOP)/6_eco.v PART_GATES=$(PART)/final.v
 
 $(ECO_BUILD)/gate_bench.f: $(ECO_TREE)/applied checks/gate_bench/files.f
-	sed 's|^\(model\|tb\)/|$(ECO_TREE)/\1/|' checks/gate_bench/files.f > $@
+	sed -e 's#^model/#$(ECO_TREE)/model/#' -e 's#^tb/#$(ECO_TREE)/tb/#' -e '/sg13g2_sram\/verilog/d' checks/gate_bench/files.f > $@
+	echo $(ECO_TREE)/tb/sram/mbt_sram_models.sv >> $@
 
 eco-checks: eco-layout $(ECO_BUILD)/gate_bench.f
 	@failed=; \
@@ -117,7 +118,7 @@ eco-checks: eco-layout $(ECO_BUILD)/gate_bench.f
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_OPTIONS) || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory check-gate-bench $(ECO_CHECK_OPTIONS) GATE_FILES=$(ECO_BUILD)/gate_bench.f \
-	  GATE_RUNS="bist_stopped bist_tracking workload" || failed="$$failed check-gate-bench"; \
+	  GATE_RUNS="bist_tck_stopped bist_stopped bist_tracking workload" || failed="$$failed check-gate-bench"; \
 	echo "eco checks failed:$${failed:- none}"; \
 	test -z "$$failed"
 
