@@ -785,8 +785,8 @@ until it can move the toggle, and moves it, one ``clk`` cycle after the
 change at the earliest, only when that level matches it. At most one move is
 therefore outstanding, and the last move always follows the last change of
 the word. Each move also restarts the 32-cycle gap, so the word stays put
-while the TAP takes it. The ECO adds three flip-flops and nine two-input
-gates (four NAND, five NOR), all in the ``clk`` domain and all spare cells of
+while the TAP takes it. The ECO adds three flip-flops and eleven two-input
+gates (four NAND, seven NOR), all in the ``clk`` domain and all spare cells of
 the released layout.
 
 =================== ===========================================================

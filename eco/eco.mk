@@ -108,7 +108,7 @@ ECO_CHECKS = $(ECO_BUILD)/checks
 ECO_CHECK_OPTIONS = CHECKS_OUT=$(ECO_CHECKS) CHECK_STAGE=final TOP_LAYOUT=$(ECO_TOP)/6_eco.def TOP_GATES=$(ECO_TOP)/6_eco.v \
   TOP_FINAL_GATES=$(ECO_TOP)/6_eco.v PART_GATES=$(PART)/final.v
 
-$(ECO_BUILD)/gate_bench.f: $(ECO_TREE)/applied checks/gate_bench/files.f
+$(ECO_BUILD)/gate_bench.f: $(ECO_TREE)/applied checks/gate_bench/files.f eco/eco.mk
 	sed -e 's#^model/#$(ECO_TREE)/model/#' -e 's#^tb/#$(ECO_TREE)/tb/#' -e '/sg13g2_sram\/verilog/d' checks/gate_bench/files.f > $@
 	echo $(ECO_TREE)/tb/sram/mbt_sram_models.sv >> $@
 
