@@ -286,18 +286,18 @@ exit. That figure is read from the RTL and has not been measured. A start
 while a run is in progress is ignored, and a TAP reset during a run lets it
 finish.
 
-Keep ``tck`` running from the Update-DR until ``done`` reads 1. The TAP takes
-the status word when it sees the core's status toggle change, and the core
-changes it at the start and at the end of a run. If ``tck`` stops for the
-whole run, the two changes cancel, and the TAP keeps the word that it held
-before the start. Should that happen, pulse ``trst_n``, because the TAP takes
-the word afresh a few ``tck`` cycles after its reset.
+With Release 1.1 (the status-capture ECO) you may park ``tck`` in
+Run-Test/Idle while BIST runs. After ``tck`` restarts, spend five cycles in
+Run-Test/Idle before you walk to Capture-DR of BIST_STATUS, so that the
+capture falls on the eighth rising edge or later (Brooklime-MBT interface
+description, Memory BIST, Status capture).
 
-The status-capture ECO removes this need, and the interface description
-(Memory BIST, Status capture) gives the number of ``tck`` cycles after a
-restart at which the finished run can be read. No release contains the ECO
-yet, so the note above holds. Once a release with the ECO exists, the note
-applies to Release 1.0 only.
+With Release 1.0, keep ``tck`` running from the Update-DR until ``done`` reads
+1. Its TAP takes the status word when it sees the core's status toggle change,
+and the core changes it at the start and at the end of a run. If ``tck`` stops
+for the whole run, the two changes cancel, and the TAP keeps the word that it
+held before the start. Should that happen, pulse ``trst_n``, because the TAP
+takes the word afresh a few ``tck`` cycles after its reset.
 
 Scan
 ----
