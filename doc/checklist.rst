@@ -154,3 +154,39 @@ mbt_part    SIGNOFF PASS with the release bars, 30 checks, record 19 of  part-re
 mbt_top     SIGNOFF PASS with the release bars, 31 checks, record 20 of  top-release-1    PASS
             20
 =========== ============================================================ ================ ========
+
+ECO 1, not signed off
+---------------------
+
+The status-capture ECO on the released top (``runs/eco-1.rst``), judged by
+its own configuration, ``signoff/mbt_top_eco.toml``, with the same locked
+limits, the release layout as the frozen start and the partition as a black
+box on part-release-2. It is not signed off, because its own target on
+rerouted nets fails, so no Release 1.1 exists.
+
+=============================================== ========================= ============================================ ================ ========
+Item                                            Limit                     Measured                                     Run              Result
+=============================================== ========================= ============================================ ================ ========
+New step fails on the Release 1.0 RTL           fails                     ``0x0000_0001`` read where ``0x009e_5081``   eco-bench-1      PASS
+                                                                          is due
+New step and every run pass on the patched RTL  pass                      13 of 13 runs                                eco-bench-1      PASS
+Frozen: ports, pins, pin order, outline, base   unchanged                 5 of 5                                       eco-1            PASS      
+layers (frozen)
+Cells added, removed, moved (goals)             0 each                    0, 0, 0 (and 0 resized)                      eco-1            PASS
+Nets rerouted (goals)                           at most 40                146: the 30 touched and 116 neighbours that  eco-1            FAIL
+                                                                          the router rerouted
+Spare cells used                                listed                    14: 3 scan flops, 4 nand2, 7 nor2            eco-1            PASS
+Setup and hold, every mode and corner (slack)   0 ns or better            +0.285 ns and +0.101 ns                      eco-1            PASS
+Equivalence to the patched RTL (equiv, rtl)     proved                    6,213 registers; rtl: 359 of 19,749 points   eco-1            PASS
+                                                                          rest on 20,000 random cycles
+Crossings with the returned level (crossings)   all listed                10 of 10 items                               eco-1            PASS
+Gate-level runs with the parked-tck step        every run passes          24 of 24 (gatesim); bist_tck_stopped,        eco-1            PASS
+(gatesim, own)                                                            bist_stopped, bist_tracking, workload        eco-1
+                                                                          (own gate bench)
+Scan shift through every chain (own)            every bit                 20 chains, 20,532 flops, 0 wrong; the new    eco-1            PASS
+                                                                          flops on no chain
+Whole sign-off of the ECO                       SIGNOFF PASS              SIGNOFF FAIL: 30 checks pass, goals fail     eco-1            FAIL
+                                                                          (nets rerouted)
+Hand-off views of the ECO (make eco-views)      written                   GDS, LEF, six models, netlist, SPEF; not     eco-1            not run
+                                                                          checked by make check-views
+=============================================== ========================= ============================================ ================ ========

@@ -286,11 +286,12 @@ exit. That figure is read from the RTL and has not been measured. A start
 while a run is in progress is ignored, and a TAP reset during a run lets it
 finish.
 
-With Release 1.1 (the status-capture ECO) you may park ``tck`` in
-Run-Test/Idle while BIST runs. After ``tck`` restarts, spend five cycles in
-Run-Test/Idle before you walk to Capture-DR of BIST_STATUS, so that the
-capture falls on the eighth rising edge or later (Brooklime-MBT interface
-description, Memory BIST, Status capture).
+The status-capture ECO (ECO 1) lets the tester park ``tck`` in Run-Test/Idle
+while BIST runs. After ``tck`` restarts, spend five cycles in Run-Test/Idle
+before you walk to Capture-DR of BIST_STATUS, so that the capture falls on the
+eighth rising edge or later (Brooklime-MBT interface description, Memory BIST,
+Status capture). ECO 1 is not signed off yet, so no release carries it, and
+the note below holds for every layout released so far.
 
 With Release 1.0, keep ``tck`` running from the Update-DR until ``done`` reads
 1. Its TAP takes the status word when it sees the core's status toggle change,

@@ -126,3 +126,6 @@ views-3,both,views,,,,,,,,"make check-views inside closing-2: gds, lef, 18 sdc, 
 part-release-2,mbt_part,sign-off,0.990,0.00,0.138,,0,444780,20733,"make release at eddbb3a on closing-2's build (-j 11, 6.7 min): SIGNOFF PASS, 30 passed, record 19 of 19; extra DRC rules left out at a release"
 top-release-1,mbt_top,sign-off,0.298,0.00,0.101,,0,761164,30763,"make release at eddbb3a on closing-2's build (-j 11, 27.5 min): SIGNOFF PASS, 31 passed, record 20 of 20; extra DRC rules left out at a release"
 release-1,both,own check,0.322,0.00,0.116,,,,,"make own-checks and make check-views at eddbb3a on closing-2's build: all pass; flat IR 13.19/13.39 mV (estimate)"
+eco-bench-1,mbt_top,bench,,,,,,,,"make eco-bench at c73a9e0: test=bist_tck_stopped fails on the Release 1.0 RTL (reads 0x1 where 0x9e5081 is due) and passes with every run on the patched RTL"
+eco-1,mbt_top,sign-off,0.285,0.00,0.101,,0,761164,30529,"ECO 1 on the released 6_eco layout at eef5ba7: 14 spare cells, 0 cells added/removed/moved; signoff run signoff/mbt_top_eco.toml -j 11 --record (31 min): SIGNOFF FAIL, 30 passed, goals fail on nets_rerouted 146 (at most 40)"
+eco-1-checks,mbt_top,own check,,,,,,,,"make eco-checks at d3759a9 on the eco-1 layout: scan shift 20 chains 0 wrong, reset state, sync reset 84, gate bench bist_tck_stopped/bist_stopped/bist_tracking/workload pass"

@@ -13,6 +13,19 @@ BIST. The block holds ten SRAMs.
 
 ## Status
 
+**Release 1.1 is not made.** ECO 1 fixes the BIST status capture for a
+tester that parks `tck` during a run. It is a metal-only change of the
+released top: 14 spare cells (3 scan flops, 4 NAND, 7 NOR) near the BIST
+controller, no cell added, moved, resized or removed, and the partitions
+untouched. Its own configuration (`signoff/mbt_top_eco.toml`: the same locked
+limits, the release layout as the frozen start, the partition as a black box
+on its release run) gives **SIGNOFF FAIL** in run eco-1 on commit eef5ba7:
+30 checks pass, equivalence with the patched RTL, slack (+0.285/+0.101 ns),
+the gate-level runs with the parked-`tck` step, DRC and LVS among them, but
+the ECO's own target on rerouted nets fails, 146 against at most 40, because
+the router also rerouted 116 neighbours of the 30 touched nets. The
+project's checks pass on the patched layout (`runs/eco-1.rst`).
+
 **Release 1.0** is commit eddbb3a. Both levels have **SIGNOFF PASS**
 from the sign-off command's `--release` runs (part-release-2 and
 top-release-1, run release-1), on the layouts of closing-2: one
@@ -20,7 +33,8 @@ top-release-1, run release-1), on the layouts of closing-2: one
 `--record` runs (part-signoff-7, top-signoff-7) also passed and whose record
 `runs/signoff.csv` is committed. The hand-off views and their checks, and
 the project's own checks, pass on the same layouts. `signoff/pending` is
-empty. RTL is frozen at commit d0b4705.
+empty. RTL is frozen at commit d0b4705; ECO 1's RTL change is a patch in
+`eco/`.
 
 Closed:
 
@@ -51,8 +65,17 @@ Open, with their figures and causes:
   (top-signoff-3);
 - the partition's mutants stand at 26 of 30 (bar 85%), with four survivors
   argued in `doc/verification.rst`; the top's at 28 of 30;
-- if `tck` stops for a whole BIST run, the TAP keeps the old status word
-  (`doc/verification.rst`); the integration notes ask for `tck` to run;
+- if `tck` stops for a whole BIST run, the Release 1.0 TAP keeps the old
+  status word (`doc/verification.rst`); ECO 1 fixes it but is not signed off;
+- ECO 1: its target of at most 40 rerouted nets (146 measured); holding the
+  other nets as fixed special wires while the touched nets are routed is the
+  next step;
+- ECO 1: the review's hazards E1 and E3 (`doc/design_review.rst`): a capture
+  that falls on a change of the word can take a mix, which the owed move
+  corrects on the sixth or seventh `tck` edge, so the interface asks for the
+  eighth; this case was found by reading and is not simulated. The three new
+  flip-flops are on no scan chain, and the ECO's hand-off views
+  (`make eco-views`) are written but not held to `make check-views`;
 - the timing models cannot hold a bound that ignores clock latency: with
   the hand-off constraints as they stand, the top's models read the reset
   ports optimistic by the clock latency (`rst_n` by 2.57 ns at the slow
@@ -174,3 +197,23 @@ line, so a second `make signoff` would have redone the ECO. The ECO now
 records the extraction without it, and a repeated extraction of the same
 layout was seen to leave the ECO in place; the one-command release was not
 run.
+
+## ECO 1
+
+ECO 1 is built beside the release, on its layouts:
+
+    make signoff SIGNOFF_FLAGS=--record && make release
+    make eco SIGNOFF_FLAGS=--record
+
+`make eco` copies the committed sources into `build/eco/tree` and applies the
+patches of `eco/` (`make eco-tree`), shows the new bench step failing on the
+Release 1.0 RTL and passing with every other run on the patched RTL
+(`make eco-bench`), synthesizes the patched RTL as the reference of the
+equivalence checks, makes the change on the released `6_eco` database in spare
+cells and metal (`make eco-layout`), runs the ECO's own sign-off
+(`make eco-signoff`), the project's checks on the patched layout
+(`make eco-checks`) and writes its hand-off views (`make eco-views`). The ECO's
+sign-off takes the partition as a black box on the partition's run in the same
+build folder, so `make release` comes first. In eco-1 the sign-off ran as
+`signoff run signoff/mbt_top_eco.toml -j 11 --record`, the command that
+`make eco-signoff SIGNOFF_FLAGS=--record` gives.
