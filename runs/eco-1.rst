@@ -111,7 +111,11 @@ pass also rerouted the wires of 116 neighbouring nets, clock nets among them
 (a comparison of the two DEF files counts 131 changed and 14 new nets). A trial
 with a single repair pass of the router changed 119 nets, which does not reach
 the target either. Holding every other net as a fixed special wire while the
-touched nets are routed, and splicing their wires back, is the next step. The
+touched nets are routed, and splicing their wires back, is the next step. A
+first trial of it in this session's working build did not route: with every
+other net held, four spare outputs had no access point (the held wires cover
+them), and freeing the nets whose wires pass within 0.5 um of the touched pins
+freed 384 nets and left 22 spacing markers. That script was not kept. The
 target stays at 40, and the ECO is not signed off.
 
 ============================= ======================= ============

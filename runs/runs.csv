@@ -129,3 +129,4 @@ release-1,both,own check,0.322,0.00,0.116,,,,,"make own-checks and make check-vi
 eco-bench-1,mbt_top,bench,,,,,,,,"make eco-bench at c73a9e0: test=bist_tck_stopped fails on the Release 1.0 RTL (reads 0x1 where 0x9e5081 is due) and passes with every run on the patched RTL"
 eco-1,mbt_top,sign-off,0.285,0.00,0.101,,0,761164,30529,"ECO 1 on the released 6_eco layout at eef5ba7: 14 spare cells, 0 cells added/removed/moved; signoff run signoff/mbt_top_eco.toml -j 11 --record (31 min): SIGNOFF FAIL, 30 passed, goals fail on nets_rerouted 146 (at most 40)"
 eco-1-checks,mbt_top,own check,,,,,,,,"make eco-checks at d3759a9 on the eco-1 layout: scan shift 20 chains 0 wrong, reset state, sync reset 84, gate bench bist_tck_stopped/bist_stopped/bist_tracking/workload pass"
+ci-3,both,ci,,,,,,,,"env -u HOME CI_JOBS=3 bash .ci/run in a fresh clone of d6b368c, beside the ECO sign-off: 7 of 7 steps pass"

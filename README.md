@@ -53,7 +53,7 @@ Closed:
   reset of the crossing registers, flat timing, flat IR with each partition
   copy at its own power, and the bench on the final netlists with BIST of
   all ten SRAMs from the TAP;
-- CI in a fresh clone with no home folder (ci-2, 7 of 7 steps).
+- CI in a fresh clone with no home folder (ci-3 at d6b368c, 7 of 7 steps).
 
 Open, with their figures and causes:
 
@@ -154,9 +154,9 @@ and KLayout are used for the testbench builds and pictures.
 
     make ci
 
-`.ci/run` installs what the checks need and runs `make ci`. Run ci-2, in a
-fresh clone of commit 5705315 with no home folder set, passed all seven
-steps in 13 min. The first step, `make sram-model`, holds the project's
+`.ci/run` installs what the checks need and runs `make ci`. Run ci-3, in a
+fresh clone of commit d6b368c with no home folder set, passed all seven
+steps in 24 min (beside the ECO's sign-off run). The first step, `make sram-model`, holds the project's
 SRAM models to the kit's behavioural model and fails on a damaged copy.
 `make` builds both levels from the committed files into `build/`; the runs
 table is in `runs/runs.csv`.
