@@ -156,7 +156,8 @@ and KLayout are used for the testbench builds and pictures.
 
 `.ci/run` installs what the checks need and runs `make ci`. Run ci-3, in a
 fresh clone of commit d6b368c with no home folder set, passed all seven
-steps in 24 min (beside the ECO's sign-off run). The first step, `make sram-model`, holds the project's
+steps in 20 min, beside the ECO's sign-off run. The first step,
+`make sram-model`, holds the project's
 SRAM models to the kit's behavioural model and fails on a damaged copy.
 `make` builds both levels from the committed files into `build/`; the runs
 table is in `runs/runs.csv`.
