@@ -115,8 +115,11 @@ touched nets are routed, and splicing their wires back, is the next step. A
 first trial of it in this session's working build did not route: with every
 other net held, four spare outputs had no access point (the held wires cover
 them), and freeing the nets whose wires pass within 0.5 um of the touched pins
-freed 384 nets and left 22 spacing markers. That script was not kept. The
-target stays at 40, and the ECO is not signed off.
+freed 384 nets and left 22 spacing markers. Freeing only the 84 nets whose
+wires cross the taken spares' pins routed without a marker, but 93 nets
+changed, and the detours of the new nets left the owed register's input at
+-0.92 ns (flow extraction). Those scripts were not kept. The target stays at
+40, and the ECO is not signed off.
 
 ============================= ======================= ============
 Figure                        Release (top-release-1) ECO (eco-1)

@@ -67,9 +67,9 @@ Open, with their figures and causes:
   argued in `doc/verification.rst`; the top's at 28 of 30;
 - if `tck` stops for a whole BIST run, the Release 1.0 TAP keeps the old
   status word (`doc/verification.rst`); ECO 1 fixes it but is not signed off;
-- ECO 1: its target of at most 40 rerouted nets (146 measured); holding the
-  other nets as fixed special wires while the touched nets are routed is the
-  next step;
+- ECO 1: its target of at most 40 rerouted nets (146 measured); routing the
+  touched nets with the others held was tried twice in the working build and
+  did not meet it (93 nets changed, setup -0.92 ns), see `runs/eco-1.rst`;
 - ECO 1: the review's hazards E1 and E3 (`doc/design_review.rst`): a capture
   that falls on a change of the word can take a mix, which the owed move
   corrects on the sixth or seventh `tck` edge, so the interface asks for the
