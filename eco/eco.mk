@@ -75,14 +75,27 @@ $(ECO_BUILD)/synth.v: $(ECO_TREE)/applied $(PART)/mbt_part.lef tools/synth.tcl
 
 # The change on the released top's 6_eco layout, in spare cells and metal
 # The released layout must exist (make signoff); this stage only reads it, and writes the patched layout under the
-# same stage name into its own folder.
+# same stage name into its own folder. The change opens the touched nets, the router's session routes them with
+# every other wire held, their wires go back into the opened layout, and the last session fills the metal again.
+ECO_LAYOUT_ENV = LEVEL=mbt_top BUILD_DIR=$(ECO_TOP) PARTITION_DIR=$(PART) RELEASE_DIR=$(TOP)
+
 $(ECO_TOP)/6_eco.inputs: FORCE
 	@test -s $(TOP)/6_eco.odb || { echo "eco: no released layout in $(TOP), run make signoff first"; exit 1; }
-	$(call record_inputs,$(TOP)/6_eco.odb $(TOP)/fill.json flow/functional_eco.tcl $(ECO_CHANGE) $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/closing.tcl,)
+	$(call record_inputs,$(TOP)/6_eco.odb $(TOP)/fill.json flow/functional_eco.tcl flow/eco_route.tcl flow/eco_splice.py \
+	  flow/eco_finish.tcl $(ECO_CHANGE) $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/closing.tcl,)
 
-$(ECO_TOP)/6_eco.odb: $(ECO_TOP)/6_eco.inputs
-	$(call run_layout,flow/functional_eco.tcl,$(ECO_TOP)/eco.log,LEVEL=mbt_top BUILD_DIR=$(ECO_TOP) PARTITION_DIR=$(PART) \
-	  RELEASE_DIR=$(TOP) ECO_CHANGE=$(ECO_CHANGE))
+$(ECO_TOP)/eco_open.def: $(ECO_TOP)/6_eco.inputs
+	$(call run_layout,flow/functional_eco.tcl,$(ECO_TOP)/eco.log,$(ECO_LAYOUT_ENV) ECO_CHANGE=$(ECO_CHANGE))
+
+$(ECO_TOP)/eco_routed.def: $(ECO_TOP)/eco_open.def
+	$(call run_layout,flow/eco_route.tcl,$(ECO_TOP)/eco_route.log,$(ECO_LAYOUT_ENV))
+
+$(ECO_TOP)/eco_spliced.def: $(ECO_TOP)/eco_routed.def
+	ECO_OPEN=$(ECO_TOP)/eco_open.def ECO_ROUTED=$< ECO_TOUCHED=$(ECO_TOP)/eco_touched.txt ECO_SPLICED=$@ \
+	  $(PYTHON_EXE) flow/eco_splice.py
+
+$(ECO_TOP)/6_eco.odb: $(ECO_TOP)/eco_spliced.def
+	$(call run_layout,flow/eco_finish.tcl,$(ECO_TOP)/eco_finish.log,$(ECO_LAYOUT_ENV))
 
 $(ECO_TOP)/6_eco.gds: $(ECO_TOP)/6_eco.odb $(PART)/final.gds
 	GDS_DESIGN=mbt_top GDS_DEF=$(ECO_TOP)/6_eco.def GDS_OUT=$@ \

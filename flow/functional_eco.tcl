@@ -53,7 +53,124 @@ proc spare_free {inst} {
     return 1
 }
 
-# The free spare of one kind nearest a cell of the design
+# Other nets' Metal1 and Metal2 shapes over the spare cells' outputs, in bins
+# The wires of every net that the change does not touch stay as they are, so a spare output that they cover can
+# only be reached by moving them. Each spare's own tie net is left out, since it is rerouted once the spare is used.
+set via_clearance 0.35
+set reach_bin 5000
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    error "ECO: [$inst getName] has no output"
+}
+
+proc output_boxes {inst} {
+    set boxes {}
+    set transform [$inst getTransform]
+    foreach pin [[[output_pin $inst] getMTerm] getMPins] {
+        foreach box [$pin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "Metal1"} continue
+            set rect [odb::Rect]
+            $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            $transform apply $rect
+            lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
+    return $boxes
+}
+
+proc index_spare_outputs {} {
+    global reach_bin
+    set block [ord::get_db_block]
+    set margin [expr {int($::via_clearance * [$block getDbUnitsPerMicron]) + $reach_bin}]
+    set wanted [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        foreach box [output_boxes $inst] {
+            lassign $box x0 y0 x1 y1
+            for {set bx [expr {($x0 - $margin) / $reach_bin}]} {$bx <= ($x1 + $margin) / $reach_bin} {incr bx} {
+                for {set by [expr {($y0 - $margin) / $reach_bin}]} {$by <= ($y1 + $margin) / $reach_bin} {incr by} {
+                    dict set wanted $bx,$by 1
+                }
+            }
+        }
+    }
+    set ::reach_index [dict create]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set name [$net getName]
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "Metal1"} continue
+            } elseif {[[$shape getTechLayer] getName] ni {Metal1 Metal2}} {
+                continue
+            }
+            set x0 [$shape xMin]
+            set y0 [$shape yMin]
+            set x1 [$shape xMax]
+            set y1 [$shape yMax]
+            for {set bx [expr {$x0 / $reach_bin}]} {$bx <= $x1 / $reach_bin} {incr bx} {
+                for {set by [expr {$y0 / $reach_bin}]} {$by <= $y1 / $reach_bin} {incr by} {
+                    if {[dict exists $wanted $bx,$by]} {
+                        dict lappend ::reach_index $bx,$by [list $x0 $y0 $x1 $y1 $name]
+                    }
+                }
+            }
+        }
+    }
+}
+
+# Spots on a spare's output where a via lands clear of other nets, on a 0.05 um grid
+proc free_output_spots {inst} {
+    global reach_bin
+    if {![info exists ::reach_index]} {
+        index_spare_outputs
+    }
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set clearance [expr {int($::via_clearance * $unit)}]
+    set step [expr {int(0.05 * $unit)}]
+    set tie [regsub {_[^_]+_[0-9]+$} [$inst getName] {}]_low
+    set free 0
+    foreach box [output_boxes $inst] {
+        lassign $box x0 y0 x1 y1
+        set near {}
+        for {set bx [expr {($x0 - $clearance) / $reach_bin}]} {$bx <= ($x1 + $clearance) / $reach_bin} {incr bx} {
+            for {set by [expr {($y0 - $clearance) / $reach_bin}]} {$by <= ($y1 + $clearance) / $reach_bin} {incr by} {
+                if {![dict exists $::reach_index $bx,$by]} continue
+                foreach shape [dict get $::reach_index $bx,$by] {
+                    if {[lindex $shape 4] ne $tie} {
+                        lappend near $shape
+                    }
+                }
+            }
+        }
+        for {set x [expr {$x0 + $step}]} {$x < $x1} {incr x $step} {
+            for {set y [expr {$y0 + $step}]} {$y < $y1} {incr y $step} {
+                set clear 1
+                foreach shape $near {
+                    lassign $shape sx0 sy0 sx1 sy1
+                    if {$sx1 > $x - $clearance && $sx0 < $x + $clearance && $sy1 > $y - $clearance && $sy0 < $y + $clearance} {
+                        set clear 0
+                        break
+                    }
+                }
+                incr free $clear
+            }
+        }
+    }
+    return $free
+}
+
+# The free spare of one kind nearest a cell of the design, with room for a via on its output
 proc take_spare {kind near} {
     set block [ord::get_db_block]
     set anchor [$block findInst $near]
@@ -61,30 +178,31 @@ proc take_spare {kind near} {
         error "ECO: no cell $near to place a spare by"
     }
     lassign [$anchor getLocation] x0 y0
-    set best ""
-    set best_distance 0
+    set candidates {}
     foreach inst [$block getInsts] {
         if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $kind} continue
         if {[dict exists $::eco_taken [$inst getName]] || ![spare_free $inst]} continue
         lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
+        lappend candidates [list [expr {abs($x - $x0) + abs($y - $y0)}] $inst]
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance inst
+        set spots [free_output_spots $inst]
+        if {$spots == 0} {
+            puts "flow: passed over [$inst getName], whose output other wires cover"
+            continue
         }
+        dict set ::eco_taken [$inst getName] 1
+        return [list $inst [expr {double($distance) / [$block getDbUnitsPerMicron]}] $spots]
     }
-    if {$best eq ""} {
-        error "ECO: no free $kind spare left"
-    }
-    dict set ::eco_taken [$best getName] 1
-    return [list $best [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    error "ECO: no free $kind spare left with a reachable output"
 }
 
 # Use a spare cell for one cell of the change
 # Pins not named keep their tie. The output's open stub net of the spare is dropped.
 # Spares and their tie nets are held dont_touch against repair, which an ECO lifts for the cells it takes.
 proc eco_cell {kind label near pins} {
-    lassign [take_spare $kind $near] inst distance
+    lassign [take_spare $kind $near] inst distance spots
     $inst setDoNotTouch 0
     foreach {pin spec} $pins {
         set iterm [$inst findITerm $pin]
@@ -107,7 +225,7 @@ proc eco_cell {kind label near pins} {
         dict set ::eco_nets [$net getName] 1
     }
     dict set ::eco_cells $label [$inst getName]
-    puts "flow: $label is spare [$inst getName] ($kind), [format %.1f $distance] um from $near"
+    puts "flow: $label is spare [$inst getName] ($kind), [format %.1f $distance] um from $near, $spots free via spots on its output"
 }
 
 # Move an existing pin to another net
@@ -132,14 +250,9 @@ proc eco_rewire {inst_name pin spec} {
     puts "flow: $inst_name/$pin moved to [$net getName]"
 }
 
-# Read the released layout and its timing
-read_corners
+# Read the released layout
 set release $::env(RELEASE_DIR)
 read_db $release/6_eco.odb
-set_wire_model
-set ::clock_tree_built 1
-read_constraints $sdc
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 set placements [dict create]
@@ -159,7 +272,6 @@ puts "flow: removed $fills metal fill shapes"
 set eco_taken [dict create]
 set eco_nets [dict create]
 set eco_cells [dict create]
-global_route -start_incremental
 source $::env(ECO_CHANGE)
 
 # Hold the base layers
@@ -176,41 +288,24 @@ if {$moved || [llength [$block getInsts]] != $cells_before} {
     error "ECO: $moved cells new, moved or changed, and [expr {[llength [$block getInsts]] - $cells_before}] added; a metal-only change keeps them"
 }
 
-# Route only the touched nets
-set touched {}
-foreach name [dict keys $eco_nets] {
+# Take the wires off the touched nets and write the layout for the router's session
+set channel [open $build/eco_touched.txt w]
+set touched 0
+foreach name [lsort [dict keys $eco_nets]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    lappend touched $net
+    puts $channel $name
+    incr touched
 }
-puts "flow: rerouting [llength $touched] touched nets with [dict size $eco_cells] spare cells"
-global_route -end_incremental
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-check_antennas
-set violations [count_route_violations $build/eco_drc.rpt]
-puts "flow: eco router_violations $violations"
-if {$violations} {
-    error "the router left $violations markers"
-}
-
-# Fill the metal layers again and save under the release's stage name, so that its view and check scripts read it
-density_fill -rules $release/fill.json
-check_supplies
-save_stage 6_eco
-write_verilog $build/6_eco.v
+close $channel
+puts "flow: $touched touched nets with [dict size $eco_cells] spare cells"
+write_def $build/eco_open.def
 set channel [open $build/eco_spares.txt w]
 dict for {label name} $eco_cells {
     puts $channel "$label $name"
 }
 close $channel
-
-# Time the extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_eco.spef
-read_spef $build/6_eco.spef
-report_hold
-check_clocked_constraints
-report_stage eco
+puts "flow: wrote $build/eco_open.def"
