@@ -64,34 +64,38 @@ proc core_reset_branch {spare_name} {
     }
     return net:[$best getName]
 }
-set near [$publish_gate getName]
 puts "flow: publish is [lindex [split $publish :] 1] from [$publish_gate getName], its decode inverted on [lindex [split $decode_n :] 1]"
 
-# Synchronize the TAP's last capture into the core
-eco_cell sg13g2_sdfrbpq_1 seen_stage1 $near [list D pin:[$seen getName]/Q Q new:eco_seen_stage1]
-eco_cell sg13g2_sdfrbpq_1 seen_stage2 $near [list D new:eco_seen_stage1 Q new:eco_seen_level]
+# Take the cells in the order of the longest path
+# The path runs from the toggle through the comparison, the flip and the widened decode into the owed register,
+# so the owed register and the gates next to the publish strobe take the nearest spares, and the synchronizer's
+# second stage takes its first stage beside it.
+set near [$publish_gate getName]
 eco_cell sg13g2_sdfrbpq_1 status_owed $near [list D new:eco_owed_next Q new:eco_owed]
+eco_cell sg13g2_sdfrbpq_1 seen_stage2 $near [list D new:eco_seen_stage1 Q new:eco_seen_level]
+eco_cell sg13g2_sdfrbpq_1 seen_stage1 [dict get $::eco_cells seen_stage2] [list D pin:[$seen getName]/Q Q new:eco_seen_stage1]
 foreach label {seen_stage1 seen_stage2 status_owed} {
     set spare [dict get $::eco_cells $label]
     eco_rewire $spare RESET_B [core_reset_branch $spare]
 }
 
+# Flip the toggle once an update is owed and the TAP has taken the last move
+eco_cell sg13g2_nor2_1 flip [$toggle_xor getName] [list A new:eco_differ B new:eco_owed_n Y new:eco_flip]
+eco_rewire [$toggle_xor getName] B new:eco_flip
+eco_cell sg13g2_nand2_1 differ [dict get $::eco_cells flip] [list A new:eco_differ_b B new:eco_differ_c Y new:eco_differ]
+eco_cell sg13g2_nand2_1 differ_a $near [list A $toggle_q B new:eco_seen_level Y new:eco_differ_a]
+eco_cell sg13g2_nand2_1 differ_b $near [list A $toggle_q B new:eco_differ_a Y new:eco_differ_b]
+eco_cell sg13g2_nand2_1 differ_c $near [list A new:eco_seen_level B new:eco_differ_a Y new:eco_differ_c]
+
 # Widen publish by the flip, which the state decode carries into the OAI gate
 eco_cell sg13g2_nor2_1 decode_flip $near [list A $decode_n B new:eco_flip Y new:eco_decode]
 eco_rewire [$publish_gate getName] B1 new:eco_decode
 
-# Flip the toggle once an update is owed and the TAP has taken the last move
-eco_cell sg13g2_nand2_1 differ_a $near [list A $toggle_q B new:eco_seen_level Y new:eco_differ_a]
-eco_cell sg13g2_nand2_1 differ_b $near [list A $toggle_q B new:eco_differ_a Y new:eco_differ_b]
-eco_cell sg13g2_nand2_1 differ_c $near [list A new:eco_seen_level B new:eco_differ_a Y new:eco_differ_c]
-eco_cell sg13g2_nand2_1 differ $near [list A new:eco_differ_b B new:eco_differ_c Y new:eco_differ]
-eco_cell sg13g2_nor2_1 owed_n $near [list A new:eco_owed B new:eco_owed Y new:eco_owed_n]
-eco_cell sg13g2_nor2_1 flip $near [list A new:eco_differ B new:eco_owed_n Y new:eco_flip]
-eco_rewire [$toggle_xor getName] B new:eco_flip
-
 # Owe each publish until its flip
+set owed [dict get $::eco_cells status_owed]
 eco_cell sg13g2_nor2_1 idle $near [list A $publish B new:eco_owed Y new:eco_idle]
-eco_cell sg13g2_nor2_1 owed_next $near [list A new:eco_flip B new:eco_idle Y new:eco_owed_next]
+eco_cell sg13g2_nor2_1 owed_next $owed [list A new:eco_flip B new:eco_idle Y new:eco_owed_next]
+eco_cell sg13g2_nor2_1 owed_n $owed [list A new:eco_owed B new:eco_owed Y new:eco_owed_n]
 
 # Reload the gap on a flip in every bit of publish_wait
 # Synthesis left a bit that toggles its register on publish, which loads the gap only because publish comes with
