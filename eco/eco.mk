@@ -61,7 +61,7 @@ ECO_TOP_RTL = $(wildcard $(ECO_TREE)/rtl/common/*.sv) $(wildcard $(ECO_TREE)/rtl
 ECO_TOP = $(ECO_BUILD)/mbt_top
 ECO_CHANGE := eco/bist_status_change.tcl
 
-.PHONY: eco-synth eco-layout eco-signoff eco
+.PHONY: eco-synth eco-layout eco-signoff eco eco-check-views
 
 eco-synth: $(ECO_BUILD)/synth.v
 
@@ -111,7 +111,7 @@ eco-signoff: eco-synth eco-layout
 	test -s $(SIGNOFF_OUT)/mbt_part/report.json || { echo "eco: no partition run in $(SIGNOFF_OUT)/mbt_part, run make release first"; exit 1; }
 	signoff run signoff/mbt_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-eco: eco-bench eco-signoff eco-checks eco-views
+eco: eco-bench eco-signoff eco-checks eco-views eco-check-views
 
 # The project's checks on the patched layout
 # Scan shift through every chain, the reset state, the synchronous reset of the crossing registers, and the gate-level
@@ -155,6 +155,11 @@ eco-views: eco-synth eco-layout
 	$(call eco_view,shift,fast,$(word 2,$(ECO_SPEFS)))
 	$(call eco_view,shift,typical,$(word 3,$(ECO_SPEFS)))
 	rm -rf $(ECO_VIEWS) && mkdir -p $(ECO_VIEWS)
+	for mode in $(VIEW_MODES); do \
+	  LEVEL=mbt_top BUILD_DIR=$(ECO_TOP) PARTITION_DIR=$(PART) LAYOUT_NAME=6_eco MODE=$$mode SDC_OUT=$(ECO_VIEWS)/mbt_top_$$mode.sdc \
+	    $(LAYOUT) flow/views_sdc.tcl > $(ECO_TOP)/views_$$mode.sdc.log 2>&1 || { tail -n 30 $(ECO_TOP)/views_$$mode.sdc.log; exit 1; }; \
+	  grep '^flow: wrote' $(ECO_TOP)/views_$$mode.sdc.log; \
+	done
 	cp $(ECO_TOP)/6_eco.gds $(ECO_VIEWS)/mbt_top.gds
 	cp $(ECO_TOP)/6_eco.v $(ECO_VIEWS)/mbt_top.v
 	cp $(ECO_TOP)/mbt_top.lef $(ECO_TOP)/mbt_top_*.lib $(ECO_VIEWS)/
@@ -162,3 +167,13 @@ eco-views: eco-synth eco-layout
 	  cp $(ECO_EXTRACTION)/parasitics/$$corner.spef $(ECO_VIEWS)/mbt_top_$$corner.spef; done
 	cd $(ECO_VIEWS) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
 	@echo "eco: wrote $(ECO_VIEWS)"
+
+# The ECO's hand-off views held to the view checks, beside the partition's release views
+ECO_HANDOFF = $(ECO_BUILD)/handoff
+
+eco-check-views:
+	@test -s $(ECO_VIEWS)/SHA256SUMS -a -s $(VIEWS)/mbt_part/SHA256SUMS || { echo "eco: run make views and make eco-views first"; exit 1; }
+	rm -rf $(ECO_HANDOFF) && mkdir -p $(ECO_HANDOFF)
+	ln -s $(abspath $(VIEWS)/mbt_part) $(ECO_HANDOFF)/mbt_part
+	ln -s $(abspath $(ECO_VIEWS)) $(ECO_HANDOFF)/mbt_top
+	$(MAKE) --no-print-directory check-views HANDOFF=$(ECO_HANDOFF) TOP_JUDGED_GDS=$(ECO_TOP)/6_eco.gds CHECKS_OUT=$(ECO_CHECKS)/views
