@@ -61,7 +61,7 @@ ECO1_TOP_RTL = $(wildcard $(ECO1_TREE)/rtl/common/*.sv) $(wildcard $(ECO1_TREE)/
 ECO1_TOP = $(ECO1_BUILD)/mbt_top
 ECO1_CHANGE := eco/bist_status_change.tcl
 
-.PHONY: eco-synth eco-layout eco-signoff eco-all eco-check-views
+.PHONY: eco-synth eco-layout eco-signoff eco-all eco-check-views eco-release
 
 eco-synth: $(ECO1_BUILD)/synth.v
 
@@ -110,6 +110,12 @@ eco-layout: $(ECO1_TOP)/6_eco.gds
 eco-signoff: eco-synth eco-layout
 	test -s $(SIGNOFF_OUT)/mbt_part/report.json || { echo "eco: no partition run in $(SIGNOFF_OUT)/mbt_part, run make release first"; exit 1; }
 	signoff run signoff/mbt_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The ECO's release run, on the layout of the last eco-signoff, whose --record run must be committed first
+eco-release:
+	test -s $(ECO1_TOP)/6_eco.gds || { echo "eco: no ECO layout in $(ECO1_TOP), run make eco-all first"; exit 1; }
+	test -s $(SIGNOFF_OUT)/mbt_part/report.json || { echo "eco: no partition run in $(SIGNOFF_OUT)/mbt_part, run make release first"; exit 1; }
+	signoff run signoff/mbt_top_eco.toml -j $(SIGNOFF_JOBS) --release
 
 eco-all: eco-bench eco-signoff eco-checks eco-views eco-check-views
 
