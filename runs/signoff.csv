@@ -44,11 +44,11 @@ mbt_top_eco,core_area_um2,6.68892e+06
 mbt_top_eco,die_area_um2,6.73089e+06
 mbt_top_eco,excepted_endpoints,6478
 mbt_top_eco,exceptions,18
-mbt_top_eco,hold_slack_ns,0.101428
+mbt_top_eco,hold_slack_ns,0.101467
 mbt_top_eco,max_delays_ns,62.554
 mbt_top_eco,period_ns,7.518
 mbt_top_eco,power_mw,156.401
-mbt_top_eco,setup_slack_ns,0.284626
+mbt_top_eco,setup_slack_ns,0.295454
 mbt_top_eco,synth_cells,30529
 mbt_top_eco,timed_endpoints,48962
-mbt_top_eco,wire_length_um,5.46776e+06
+mbt_top_eco,wire_length_um,5.46876e+06
