@@ -5,7 +5,7 @@ source flow/closing.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
 # Read the opened layout
-# The layout comes from DEF, since a session that reads the database stops when nets are made special.
+# This is a scratch session: the held nets are made special here only, and the routed nets go back as DEF text.
 read_layouts
 read_def $build/eco_open.def
 set_wire_model
