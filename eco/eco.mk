@@ -120,12 +120,13 @@ eco-release:
 eco-all: eco-bench eco-signoff eco-checks eco-views eco-check-views
 
 # The project's checks on the patched layout
-# Scan shift through every chain, the reset state, the synchronous reset of the crossing registers, and the gate-level
-# bench of the patched copy: bist_tck_stopped and the end of bist_stopped park tck across a failing run. A planted
-# stuck cell needs the project's SRAM models, which make sram-model holds to the kit's, in place of the kit's own.
+# Scan shift through every chain, the reset state, the synchronous reset of the crossing registers, flat timing of
+# both levels with the flow's extraction of the patched top, and the gate-level bench of the patched copy:
+# bist_tck_stopped and the end of bist_stopped park tck across a failing run. A planted stuck cell needs the
+# project's SRAM models, which make sram-model holds to the kit's, in place of the kit's own.
 ECO1_CHECKS = $(ECO1_BUILD)/checks
 ECO1_CHECK_OPTIONS = CHECKS_OUT=$(ECO1_CHECKS) CHECK_STAGE=final TOP_LAYOUT=$(ECO1_TOP)/6_eco.def TOP_GATES=$(ECO1_TOP)/6_eco.v \
-  TOP_FINAL_GATES=$(ECO1_TOP)/6_eco.v PART_GATES=$(PART)/final.v
+  TOP_FINAL_GATES=$(ECO1_TOP)/6_eco.v PART_GATES=$(PART)/final.v TOP_FINAL_NETLIST=$(ECO1_TOP)/6_eco.v TOP_SPEF=$(ECO1_TOP)/6_eco.spef
 
 $(ECO1_BUILD)/gate_bench.f: $(ECO1_TREE)/applied checks/gate_bench/files.f eco/eco.mk
 	sed -e 's#^model/#$(ECO1_TREE)/model/#' -e 's#^tb/#$(ECO1_TREE)/tb/#' -e '/sg13g2_sram\/verilog/d' checks/gate_bench/files.f > $@
@@ -133,7 +134,7 @@ $(ECO1_BUILD)/gate_bench.f: $(ECO1_TREE)/applied checks/gate_bench/files.f eco/e
 
 eco-checks: eco-layout $(ECO1_BUILD)/gate_bench.f
 	@failed=; \
-	for check in check-scan-shift check-reset-state check-sync-reset; do \
+	for check in check-scan-shift check-reset-state check-sync-reset check-flat-timing; do \
 	  $(MAKE) --no-print-directory $$check $(ECO1_CHECK_OPTIONS) || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory check-gate-bench $(ECO1_CHECK_OPTIONS) GATE_FILES=$(ECO1_BUILD)/gate_bench.f \
