@@ -85,7 +85,7 @@ $(ECO1_TOP)/6_eco.inputs: FORCE
 	  flow/eco_finish.tcl $(ECO1_CHANGE) $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/closing.tcl,)
 
 $(ECO1_TOP)/eco_open.def: $(ECO1_TOP)/6_eco.inputs
-	$(call run_layout,flow/functional_eco.tcl,$(ECO1_TOP)/eco.log,$(ECO1_LAYOUT_ENV) ECO1_CHANGE=$(ECO1_CHANGE))
+	$(call run_layout,flow/functional_eco.tcl,$(ECO1_TOP)/eco.log,$(ECO1_LAYOUT_ENV) ECO_CHANGE=$(ECO1_CHANGE))
 
 $(ECO1_TOP)/eco_routed.def: $(ECO1_TOP)/eco_open.def
 	$(call run_layout,flow/eco_route.tcl,$(ECO1_TOP)/eco_route.log,$(ECO1_LAYOUT_ENV))
