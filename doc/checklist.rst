@@ -155,14 +155,15 @@ mbt_top     SIGNOFF PASS with the release bars, 31 checks, record 20 of  top-rel
             20
 =========== ============================================================ ================ ========
 
-ECO 1, not signed off
----------------------
+ECO 1, Release 1.1
+------------------
 
-The status-capture ECO on the released top (``runs/eco-1.rst``), judged by
+The status-capture ECO on the released top (``runs/eco-2.rst``), judged by
 its own configuration, ``signoff/mbt_top_eco.toml``, with the same locked
 limits, the release layout as the frozen start and the partition as a black
-box on part-release-2. It is not signed off, because its own target on
-rerouted nets fails, so no Release 1.1 exists.
+box on part-release-2. eco-1 (``runs/eco-1.rst``) had failed the target on
+rerouted nets with 146; eco-2 routes the touched nets with every other wire
+held.
 
 =============================================== ========================= ============================================ ================ ========
 Item                                            Limit                     Measured                                     Run              Result
@@ -170,23 +171,27 @@ Item                                            Limit                     Measur
 New step fails on the Release 1.0 RTL           fails                     ``0x0000_0001`` read where ``0x009e_5081``   eco-bench-1      PASS
                                                                           is due
 New step and every run pass on the patched RTL  pass                      13 of 13 runs                                eco-bench-1      PASS
-Frozen: ports, pins, pin order, outline, base   unchanged                 5 of 5                                       eco-1            PASS      
+Frozen: ports, pins, pin order, outline, base   unchanged                 5 of 5                                       eco-2            PASS
 layers (frozen)
-Cells added, removed, moved (goals)             0 each                    0, 0, 0 (and 0 resized)                      eco-1            PASS
-Nets rerouted (goals)                           at most 40                146: the 30 touched and 116 neighbours that  eco-1            FAIL
-                                                                          the router rerouted
-Spare cells used                                listed                    14: 3 scan flops, 4 nand2, 7 nor2            eco-1            PASS
-Setup and hold, every mode and corner (slack)   0 ns or better            +0.285 ns and +0.101 ns                      eco-1            PASS
-Equivalence to the patched RTL (equiv, rtl)     proved                    6,213 registers; rtl: 359 of 19,749 points   eco-1            PASS
+Cells added, removed, moved (goals)             0 each                    0, 0, 0 (and 0 resized)                      eco-2            PASS
+Nets rerouted (goals)                           at most 40                33 (the project's DEF comparison: the 32     eco-2            PASS
+                                                                          touched nets)
+Spare cells used                                listed                    14: 3 scan flops, 4 nand2, 7 nor2            eco-2            PASS
+New wires reach every pin (flow)                every pin                 32 touched nets, 0 pins unreached            eco-2            PASS
+Setup and hold, every mode and corner (slack)   0 ns or better            +0.295 ns and +0.101 ns                      eco-2            PASS
+Equivalence to the patched RTL (equiv, rtl)     proved                    6 and 7 items; rtl: 359 of 19,749 points     eco-2            PASS
                                                                           rest on 20,000 random cycles
-Crossings with the returned level (crossings)   all listed                10 of 10 items                               eco-1            PASS
-Gate-level runs with the parked-tck step        every run passes          24 of 24 (gatesim); bist_tck_stopped,        eco-1            PASS
-(gatesim, own)                                                            bist_stopped, bist_tracking, workload        eco-1
+Crossings with the returned level (crossings)   all listed                10 of 10 items                               eco-2            PASS
+Gate-level runs with the parked-tck step        every run passes          24 of 24 (gatesim); bist_tck_stopped,        eco-2            PASS
+(gatesim, own)                                                            bist_stopped, bist_tracking, workload        eco-2-checks
                                                                           (own gate bench)
-Scan shift through every chain (own)            every bit                 20 chains, 20,532 flops, 0 wrong; the new    eco-1            PASS
+Scan shift through every chain (own)            every bit                 20 chains, 20,532 flops, 0 wrong; the new    eco-2-checks     PASS
                                                                           flops on no chain
-Whole sign-off of the ECO                       SIGNOFF PASS              SIGNOFF FAIL: 30 checks pass, goals fail     eco-1            FAIL
-                                                                          (nets rerouted)
-Hand-off views of the ECO (make eco-views)      written                   GDS, LEF, six models, netlist, SPEF; not     eco-1            not run
-                                                                          checked by make check-views
+IR, worst rail (ir)                             1.1%                      0.82%                                        eco-2            PASS
+DRC with density, antenna, LVS                  clean                     clean; the kit's extra rules not run, as     eco-2            PASS
+                                                                          at the release
+Whole sign-off of the ECO, record               SIGNOFF PASS              31 checks pass, record written               eco-2            PASS
+Release run of the ECO                          SIGNOFF PASS              32 checks pass, record 20 of 20              eco-release-1    PASS
+Hand-off views of the ECO (make eco-views       five checks pass          GDS, LEF, constraints at 18 mode corners,    eco-views-2      PASS
+eco-check-views)                                                          models within -0.046/+0.040 ns of flat
 =============================================== ========================= ============================================ ================ ========

@@ -525,4 +525,6 @@ The spares check passes on the final layouts of both levels in release-1
 (reach 102.5 um at the partition and 104.3 um at the top). It reads the
 distance from each logic cell to the nearest spare of each kind, not the
 routing room around the spares, so it does not show that an ECO can reach
-them within the routing.
+them within the routing. ECO 1 met that weakness: with every other wire held, nine of the
+spares nearest the BIST logic were passed over, because other nets' wires
+cover their outputs (eco-2).

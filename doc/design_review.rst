@@ -215,4 +215,4 @@ named as "not written" is listed and open.
      - The new ``tck`` to ``clk`` crossing needs its constraint, a crossing entry and scan handling.
      - check
      - Timed by the existing one-period bound between the two clocks; listed as a synchronizer in the ECO's sign-off configuration; the three new flip-flops are spare cells on no chain, and no chain ends on them.
-     - the ECO's sign-off (crossings, slack); scan through the patched layout is not run
+     - the ECO's sign-off (crossings, slack) and the scan shift check through every chain of the patched layout (eco-2-checks)

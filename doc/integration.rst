@@ -286,19 +286,12 @@ exit. That figure is read from the RTL and has not been measured. A start
 while a run is in progress is ignored, and a TAP reset during a run lets it
 finish.
 
-The status-capture ECO (ECO 1) lets the tester park ``tck`` in Run-Test/Idle
-while BIST runs. After ``tck`` restarts, spend five cycles in Run-Test/Idle
-before you walk to Capture-DR of BIST_STATUS, so that the capture falls on the
-eighth rising edge or later (Brooklime-MBT interface description, Memory BIST,
-Status capture). ECO 1 is not signed off yet, so no release carries it, and
-the note below holds for every layout released so far.
-
-With Release 1.0, keep ``tck`` running from the Update-DR until ``done`` reads
-1. Its TAP takes the status word when it sees the core's status toggle change,
-and the core changes it at the start and at the end of a run. If ``tck`` stops
-for the whole run, the two changes cancel, and the TAP keeps the word that it
-held before the start. Should that happen, pulse ``trst_n``, because the TAP
-takes the word afresh a few ``tck`` cycles after its reset.
+With Release 1.1 you can park ``tck`` in Run-Test/Idle while BIST runs.
+After ``tck`` restarts, spend five cycles in Run-Test/Idle before you walk
+to Capture-DR of BIST_STATUS, so that the capture falls on the eighth rising
+edge or later (Brooklime-MBT interface description, Memory BIST, Status
+capture). Release 1.0 lacks this change, and its own integration notes
+(commit eddbb3a) give the rule that holds for its layout.
 
 Scan
 ----
@@ -351,6 +344,11 @@ target reads the ECO layout as it stands and never reruns the ECO, so you run
 ``make eco`` or ``make signoff`` first. ``make signoff`` builds the views
 beside the top's whole sign-off run, and ``make check-views`` checks them. Each folder also holds
 ``SHA256SUMS`` of its files.
+
+Release 1.1 hands off the patched top from ``build/views_eco/mbt_top``,
+which ``make eco-views`` writes with the same files from the ECO layout
+(``build/eco/mbt_top/6_eco``) and ``make eco-check-views`` checks beside the
+partition's views, which are unchanged.
 
 ================================= ============================================ ==========================================
 File                              Contents                                     Made from

@@ -778,7 +778,7 @@ ends with ``tck`` stopped leaves the word from before the start (Brooklime-MBT
 integration notes, Memory BIST). The figures below hold for ``tck`` up to
 25 MHz with ``clk`` at 133 MHz.
 
-The status-capture ECO, which is not yet in a release, adds an acknowledge.
+Release 1.1 carries the status-capture ECO, which adds an acknowledge.
 The TAP returns the toggle level at its last capture to the core, through a
 two-stage synchronizer in ``clk``. The core owes each change of the word
 until it can move the toggle, and moves it, one ``clk`` cycle after the

@@ -728,13 +728,13 @@ What is not checked
   specification leaves free. Two survivors of the mutant check change only
   these (see Survivors).
 * Scan shift is not simulated here.
-* If ``tck`` stops for a whole BIST run, the TAP keeps the status word that
-  it held before the start, because the core's status toggle changes at the
-  start and at the end and the two changes cancel. This was found by reading
-  ``mbt_tap`` and ``mbt_mbist_ctrl`` and was not simulated in the Release 1.0
-  testbench. The integration notes tell you to keep ``tck`` running until
-  ``done`` reads 1, or to pulse ``trst_n`` afterwards. The status-capture ECO
-  adds the run ``bist_tck_stopped`` to a patched copy of the testbench, and
-  ``make eco-bench`` shows that run failing on the Release 1.0 RTL (the TAP
-  reads ``0x0000_0001`` where a failure of SRAM 5 is expected) and passing
-  with the ECO, together with every other run.
+* In Release 1.0, if ``tck`` stops for a whole BIST run, the TAP keeps the
+  status word that it held before the start, because the core's status
+  toggle changes at the start and at the end and the two changes cancel.
+  This was found by reading ``mbt_tap`` and ``mbt_mbist_ctrl`` and was not
+  simulated in the Release 1.0 testbench. Release 1.1 carries the
+  status-capture ECO, which adds the run ``bist_tck_stopped`` to a patched
+  copy of the testbench. ``make eco-bench`` shows that run failing on the
+  Release 1.0 RTL (the TAP reads ``0x0000_0001`` where a failure of SRAM 5
+  is expected) and passing with the ECO, together with every other run, and
+  the gate-level bench passes it on the patched layout.

@@ -152,3 +152,7 @@ netlist, which is how the models were found to matter.
 
 ``make eco-views`` wrote the patched top's hand-off views in
 ``build/views_eco/mbt_top``. They were not held to ``make check-views``.
+
+eco-2 (``runs/eco-2.rst``) routes the touched nets with every other wire held
+as special wiring, takes only spares whose outputs other wires leave free,
+and passes with 33 rerouted nets.

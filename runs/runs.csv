@@ -130,3 +130,8 @@ eco-bench-1,mbt_top,bench,,,,,,,,"make eco-bench at c73a9e0: test=bist_tck_stopp
 eco-1,mbt_top,sign-off,0.285,0.00,0.101,,0,761164,30529,"ECO 1 on the released 6_eco layout at eef5ba7: 14 spare cells, 0 cells added/removed/moved; signoff run signoff/mbt_top_eco.toml -j 11 --record (31 min): SIGNOFF FAIL, 30 passed, goals fail on nets_rerouted 146 (at most 40)"
 eco-1-checks,mbt_top,own check,,,,,,,,"make eco-checks at d3759a9 on the eco-1 layout: scan shift 20 chains 0 wrong, reset state, sync reset 84, gate bench bist_tck_stopped/bist_stopped/bist_tracking/workload pass"
 ci-3,both,ci,,,,,,,,"env -u HOME CI_JOBS=3 bash .ci/run in a fresh clone of d6b368c, beside the ECO sign-off: 7 of 7 steps pass"
+eco-2,mbt_top,sign-off,0.295,0.00,0.101,,0,761164,30529,"ECO 1 with held routing at 9b4b48a on release-1's build: 32 touched nets, 14 spare cells, 0 cells added/removed/moved; make eco-signoff SIGNOFF_FLAGS=--record (-j 11, 28 min): SIGNOFF PASS, 31 passed, nets_rerouted 33 (at most 40)"
+eco-2-checks,mbt_top,own check,,,,,,,,"make eco-checks at 9b4b48a on the eco-2 layout: scan shift 20 chains 0 wrong, reset state, sync reset 84, gate bench bist_tck_stopped/bist_stopped/bist_tracking/workload pass"
+eco-views-2,mbt_top,views,,,,,,,,"make eco-views eco-check-views at 463e7a2 on the eco-2 layout: gds, lef, 18 sdc, partition models -0.042/+0.040 ns, top models -0.046/+0.035 ns of flat timing; all pass"
+eco-release-1,mbt_top,sign-off,0.295,0.00,0.101,,0,761164,30529,"make eco-release at a88075b on the eco-2 layout (-j 11, 28 min): SIGNOFF PASS, 32 passed, record 20 of 20; extra DRC rules left out"
+ci-4,both,ci,,,,,,,,"env -u HOME CI_JOBS=3 bash .ci/run in a fresh clone of a88075b, beside the ECO's release run: 7 of 7 steps pass in 1,057 s"

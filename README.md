@@ -9,22 +9,26 @@ partition `mbt_part`, hardened once and placed four times, and the top
 `mbt_top` with the combiner, filter, steering, AXI4-Lite slave and memory
 BIST. The block holds ten SRAMs.
 
-![Routed block of closing-2 (commit e5b7982), the layout of Release 1.0: the four partitions in the west column behind the port buffer rows, the top's logic and its two SRAMs to the east](doc/mbt_top_routed.png)
+![Routed block of closing-2 (commit e5b7982), the layout of Release 1.0, whose wiring Release 1.1 changes in 32 nets: the four partitions in the west column behind the port buffer rows, the top's logic and its two SRAMs to the east](doc/mbt_top_routed.png)
 
 ## Status
 
-**Release 1.1 is not made.** ECO 1 fixes the BIST status capture for a
-tester that parks `tck` during a run. It is a metal-only change of the
-released top: 14 spare cells (3 scan flops, 4 NAND, 7 NOR) near the BIST
-controller, no cell added, moved, resized or removed, and the partitions
-untouched. Its own configuration (`signoff/mbt_top_eco.toml`: the same locked
-limits, the release layout as the frozen start, the partition as a black box
-on its release run) gives **SIGNOFF FAIL** in run eco-1 on commit eef5ba7:
-30 checks pass, equivalence with the patched RTL, slack (+0.285/+0.101 ns),
-the gate-level runs with the parked-`tck` step, DRC and LVS among them, but
-the ECO's own target on rerouted nets fails, 146 against at most 40, because
-the router also rerouted 116 neighbours of the 30 touched nets. The
-project's checks pass on the patched layout (`runs/eco-1.rst`).
+**Release 1.1** is commit a88075b. It is Release 1.0 with ECO 1,
+which fixes the BIST status capture for a tester that parks `tck` while BIST
+runs: the core now owes each status update until the TAP has taken the last
+one, so updates can no longer cancel. ECO 1 is a metal-only change of the
+released top, made by script on its `6_eco` database: 14 spare cells (3 scan
+flops, 4 NAND, 7 NOR) near the BIST controller, no cell added, moved,
+resized or removed, the partitions untouched, and only the 32 touched nets
+routed while every other wire is held. Its own configuration
+(`signoff/mbt_top_eco.toml`: the same locked limits, the release layout as
+the frozen start, the partition as a black box on its release run) gives
+**SIGNOFF PASS** in run eco-2 (`--record`, 31 checks, 33 nets rerouted
+against at most 40, setup +0.295 ns, hold +0.101 ns) and in run
+eco-release-1 (`--release`, 32 checks, record 20 of 20). The project's checks and the view checks pass
+on the patched layout (`runs/eco-2.rst`). The RTL and bench changes are the
+patches in `eco/`; the committed RTL, bench, constraints and flow scripts of
+Release 1.0 are unchanged.
 
 **Release 1.0** is commit eddbb3a. Both levels have **SIGNOFF PASS**
 from the sign-off command's `--release` runs (part-release-2 and
@@ -33,8 +37,7 @@ top-release-1, run release-1), on the layouts of closing-2: one
 `--record` runs (part-signoff-7, top-signoff-7) also passed and whose record
 `runs/signoff.csv` is committed. The hand-off views and their checks, and
 the project's own checks, pass on the same layouts. `signoff/pending` is
-empty. RTL is frozen at commit d0b4705; ECO 1's RTL change is a patch in
-`eco/`.
+empty. RTL is frozen at commit d0b4705.
 
 Closed:
 
@@ -44,38 +47,45 @@ Closed:
   the merged block, antenna, LVS, equivalence, crossings, IR, power,
   coverage, mutants, the bench and gate-level runs, outlines, cell counts
   and the record;
+- sign-off of ECO 1 on the patched top with the same bars (eco-2 and
+  eco-release-1), with the frozen ports, pins, pin order, outline and base
+  layers of the release and the ECO's own targets on cells and nets;
 - the hand-off views of both levels and their five checks, inside
-  `make signoff` (views-3): GDS, abstract pins, constraints read back, the
-  partition's models and the top's models of func and shift mode against
-  flat timing (`doc/integration.rst`);
+  `make signoff` (views-3), and of the patched top (eco-views-2): GDS,
+  abstract pins, constraints read back, the partition's models and the
+  top's models of func and shift mode against flat timing
+  (`doc/integration.rst`);
 - the project's own checks (closing-2, release-1): utilization, spares,
   decap, layers, scan shift through all 24 chains, reset state, synchronous
   reset of the crossing registers, flat timing, flat IR with each partition
   copy at its own power, and the bench on the final netlists with BIST of
   all ten SRAMs from the TAP;
-- CI in a fresh clone with no home folder (ci-3 at d6b368c, 7 of 7 steps).
+- the project's checks on the patched top (eco-2-checks): scan shift, reset
+  state, synchronous reset, and the gate-level bench with `tck` parked
+  across a failing BIST run;
+- CI in a fresh clone with no home folder (ci-4 at a88075b, 7 of 7 steps).
 
 Open, with their figures and causes:
 
 - the kit's extra DRC rules: the command leaves them out of a release of
-  more than 10,000 cells, so neither release run ran them; the partition's
+  more than 10,000 cells, so no release run ran them; the partition's
   record run (part-signoff-7) ran them and passed, and the top's
-  configuration leaves them out in every run, because their front-end deck
+  configurations leave them out in every run, because their front-end deck
   ended without a report after more than three hours on the flat top
   (top-signoff-3);
 - the partition's mutants stand at 26 of 30 (bar 85%), with four survivors
   argued in `doc/verification.rst`; the top's at 28 of 30;
-- if `tck` stops for a whole BIST run, the Release 1.0 TAP keeps the old
-  status word (`doc/verification.rst`); ECO 1 fixes it but is not signed off;
-- ECO 1: its target of at most 40 rerouted nets (146 measured); routing the
-  touched nets with the others held was tried twice in the working build and
-  did not meet it (93 nets changed, setup -0.92 ns), see `runs/eco-1.rst`;
+- Release 1.0 keeps the stopped-`tck` fault: if `tck` stops for a whole
+  BIST run, its TAP keeps the old status word (`doc/verification.rst`).
+  Release 1.1 fixes it;
 - ECO 1: the review's hazards E1 and E3 (`doc/design_review.rst`): a capture
   that falls on a change of the word can take a mix, which the owed move
   corrects on the sixth or seventh `tck` edge, so the interface asks for the
   eighth; this case was found by reading and is not simulated. The three new
-  flip-flops are on no scan chain, and the ECO's hand-off views
-  (`make eco-views`) are written but not held to `make check-views`;
+  flip-flops are on no scan chain;
+- ECO 1: the sign-off command counts 33 rerouted nets where the project's
+  comparison of the DEF files counts the 32 that the stage touched; the
+  extra net was not identified;
 - the timing models cannot hold a bound that ignores clock latency: with
   the hand-off constraints as they stand, the top's models read the reset
   ports optimistic by the clock latency (`rst_n` by 2.57 ns at the slow
@@ -87,7 +97,7 @@ Open, with their figures and causes:
 
 ## Targets and results
 
-All figures come from the Release 1.0 runs (`runs/release-1.rst`):
+The table's figures come from the Release 1.0 runs (`runs/release-1.rst`):
 part-release-2 and top-release-1 (the sign-off command's `--release` runs
 at commit eddbb3a), release-1 (the project's own checks and view checks at
 that commit), on the layouts of closing-2 (`make signoff --record` from a
@@ -122,6 +132,23 @@ every row in full.
 | Top outline | at most 6,734,000 um2 | 6,730,894 um2 (2,211.68 x 3,043.34 um) | top-release-1 |
 | Top cells, own logic | at most 45,000 | 29,148 logic (30,763 synthesized) | top-release-1 |
 
+Release 1.1 changes only the top. Its figures come from eco-2 and
+eco-release-1 (`runs/eco-2.rst`); every other row above holds for it, since
+the partition and the top's cells are those of Release 1.0.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Top setup, every mode and corner | 0 ns or better | +0.295 ns (slow) | eco-2 |
+| Top hold, every mode and corner | 0 ns or better | +0.101 ns (fast) | eco-2 |
+| Top static IR, 1 x peak (same window) | 1.1% | 0.82%, 156.4 mW | eco-2 |
+| Top DRC with density, antenna, LVS | clean | clean (extra rules not run) | eco-2 |
+| Ports, pins, pin order, outline, base layers against Release 1.0 | unchanged | unchanged | eco-2 |
+| Cells added, removed, moved | 0 each | 0, 0, 0 | eco-2 |
+| Nets rerouted | at most 40 | 33 | eco-2 |
+| New bench step on the Release 1.0 RTL | fails | reads 0x1 where 0x9e5081 is due | eco-bench-1 |
+| Gate-level BIST with `tck` parked across a failing run | pass | status 0x9e5081 after `tck` restarts | eco-2, eco-2-checks |
+| Scan shift through every chain of the patched top | every bit | 20 chains, 20,532 flops, 0 wrong | eco-2-checks |
+
 The two IR rows are each level's own share of the specification's 2% at
 1.25 times peak power. The command reads both at 1 x peak in the same
 window, and static drop scales with current, so the shares 0.5% and 1.1%
@@ -154,9 +181,9 @@ and KLayout are used for the testbench builds and pictures.
 
     make ci
 
-`.ci/run` installs what the checks need and runs `make ci`. Run ci-3, in a
-fresh clone of commit d6b368c with no home folder set, passed all seven
-steps in 20 min, beside the ECO's sign-off run. The first step,
+`.ci/run` installs what the checks need and runs `make ci`. Run ci-4, in a
+fresh clone of commit a88075b with no home folder set, passed all seven
+steps in 18 min, beside the ECO's release run. The first step,
 `make sram-model`, holds the project's
 SRAM models to the kit's behavioural model and fails on a damaged copy.
 `make` builds both levels from the committed files into `build/`; the runs
@@ -201,20 +228,28 @@ run.
 
 ## ECO 1
 
-ECO 1 is built beside the release, on its layouts:
+ECO 1 is built beside the release, on its layouts, and its record is
+committed before its release run, as for Release 1.0:
 
-    make signoff SIGNOFF_FLAGS=--record && make release
-    make eco SIGNOFF_FLAGS=--record
+    make signoff THREADS=6 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record && make release
+    make eco-all SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record
+    git commit runs/signoff.csv
+    make eco-release SIGNOFF_JOBS=11
 
-`make eco` copies the committed sources into `build/eco/tree` and applies the
-patches of `eco/` (`make eco-tree`), shows the new bench step failing on the
-Release 1.0 RTL and passing with every other run on the patched RTL
-(`make eco-bench`), synthesizes the patched RTL as the reference of the
-equivalence checks, makes the change on the released `6_eco` database in spare
-cells and metal (`make eco-layout`), runs the ECO's own sign-off
-(`make eco-signoff`), the project's checks on the patched layout
-(`make eco-checks`) and writes its hand-off views (`make eco-views`). The ECO's
-sign-off takes the partition as a black box on the partition's run in the same
-build folder, so `make release` comes first. In eco-1 the sign-off ran as
-`signoff run signoff/mbt_top_eco.toml -j 11 --record`, the command that
-`make eco-signoff SIGNOFF_FLAGS=--record` gives.
+`make eco-all` copies the committed sources into `build/eco/tree` and
+applies the patches of `eco/` (`make eco-tree`), shows the new bench step
+failing on the Release 1.0 RTL and passing with every other run on the
+patched RTL (`make eco-bench`), synthesizes the patched RTL as the reference
+of the equivalence checks, makes the change on the released `6_eco`
+database in spare cells and metal (`make eco-layout`), runs the ECO's own
+sign-off (`make eco-signoff`), the project's checks on the patched layout
+(`make eco-checks`), and writes and checks its hand-off views
+(`make eco-views eco-check-views`, in `build/views_eco/mbt_top`). The ECO's
+sign-off takes the partition as a black box on the partition's run in the
+same build folder, so `make release` comes first. `make eco` is the
+release's own sign-off ECO stage, which `make signoff` runs.
+
+The layout change runs in three sessions, so that the router moves no other
+wire: the change script opens the touched nets, the router routes them with
+every other net held as special wiring, and their wires are spliced back
+before the metal is filled again (`runs/eco-2.rst`).
