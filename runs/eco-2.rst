@@ -164,6 +164,12 @@ reset of the 84 crossing registers; and the gate-level bench of the patched
 copy with ``bist_tck_stopped``, ``bist_stopped``, ``bist_tracking`` and
 ``workload``, the first two with the parked-``tck`` step.
 
+Flat timing of both levels, with the flow's extraction of the patched top
+and the partition's own, was run at 434d1ed on the same layout (eco-2-flat,
+``make check-flat-timing`` with the ECO's netlist and parasitics, which
+``make eco-checks`` now includes): setup +0.329 ns and hold +0.116 ns, against
++0.322 and +0.116 ns for the release in release-1.
+
 ``make eco-views eco-check-views`` at 463e7a2 (eco-views-2) wrote the
 patched top's hand-off views, now with the constraints of each mode, and
 held them with the partition's release views to the five view checks. All

@@ -135,3 +135,4 @@ eco-2-checks,mbt_top,own check,,,,,,,,"make eco-checks at 9b4b48a on the eco-2 l
 eco-views-2,mbt_top,views,,,,,,,,"make eco-views eco-check-views at 463e7a2 on the eco-2 layout: gds, lef, 18 sdc, partition models -0.042/+0.040 ns, top models -0.046/+0.035 ns of flat timing; all pass"
 eco-release-1,mbt_top,sign-off,0.295,0.00,0.101,,0,761164,30529,"make eco-release at a88075b on the eco-2 layout (-j 11, 28 min): SIGNOFF PASS, 32 passed, record 20 of 20; extra DRC rules left out"
 ci-4,both,ci,,,,,,,,"env -u HOME CI_JOBS=3 bash .ci/run in a fresh clone of a88075b, beside the ECO's release run: 7 of 7 steps pass in 1,057 s"
+eco-2-flat,both,own check,0.329,0.00,0.116,,,,,"make check-flat-timing at 434d1ed on the eco-2 layout with its flow extraction: every mode at both corners passes"
