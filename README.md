@@ -132,9 +132,10 @@ every row in full.
 | Top outline | at most 6,734,000 um2 | 6,730,894 um2 (2,211.68 x 3,043.34 um) | top-release-1 |
 | Top cells, own logic | at most 45,000 | 29,148 logic (30,763 synthesized) | top-release-1 |
 
-Release 1.1 changes only the top. Its figures come from eco-2 and
-eco-release-1 (`runs/eco-2.rst`); every other row above holds for it, since
-the partition and the top's cells are those of Release 1.0.
+Release 1.1 changes only the top's wiring. Its figures come from eco-2,
+eco-release-1, eco-2-checks and eco-2-flat (`runs/eco-2.rst`). The rows of
+the first table that this one leaves out were not measured again on the
+patched top, whose cells, places and supplies are those of Release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -148,6 +149,7 @@ the partition and the top's cells are those of Release 1.0.
 | New bench step on the Release 1.0 RTL | fails | reads 0x1 where 0x9e5081 is due | eco-bench-1 |
 | Gate-level BIST with `tck` parked across a failing run | pass | status 0x9e5081 after `tck` restarts | eco-2, eco-2-checks |
 | Scan shift through every chain of the patched top | every bit | 20 chains, 20,532 flops, 0 wrong | eco-2-checks |
+| Flat timing, both levels (flow extraction) | 0 ns or better | setup +0.329 ns, hold +0.116 ns | eco-2-flat |
 
 The two IR rows are each level's own share of the specification's 2% at
 1.25 times peak power. The command reads both at 1 x peak in the same
