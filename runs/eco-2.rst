@@ -194,6 +194,26 @@ in 28 minutes::
 
 Its figures equal eco-2's. Release 1.1 is commit a88075b.
 
+eco-clean-1: from a clean clone
+-------------------------------
+
+A fresh clone of 434d1ed with an empty build folder ran, one after the
+other::
+
+    make signoff THREADS=6 SIGNOFF_JOBS=8       58 min, exit 0
+    make release THREADS=6 SIGNOFF_JOBS=11      39 min, exit 0
+    make eco-all THREADS=6 SIGNOFF_JOBS=11      37 min, exit 0
+
+``make signoff`` passed both levels' whole runs and the own checks, which
+also shows that the release's ECO stage no longer pulls in ECO 1's steps.
+``make release`` passed both ``--release`` runs. ``make eco-all`` showed the
+new step failing on the Release 1.0 RTL, passed the ECO's sign-off with the
+committed record (``SIGNOFF PASS mbt_top_eco: 32 passed``, record 20 of 20),
+the ECO's checks with flat timing (+0.329/+0.116 ns), and the five view
+checks. The released top's and the ECO's DEF files and the ECO's netlist are
+byte for byte those of release-1's build and eco-2. The GDS files differ
+from eco-2's in their hashes, and which bytes differ was not looked into.
+
 Not done
 --------
 
