@@ -256,7 +256,7 @@ wire: the change script opens the touched nets, the router routes them with
 every other net held as special wiring, and their wires are spliced back
 before the metal is filled again (`runs/eco-2.rst`).
 
-Run eco-clean-1 ran the first two lines above and `make eco-all`, without
-`--record`, in a fresh clone of 434d1ed with an empty build folder: all
-three passed (58, 39 and 37 min), and the ECO layout came out byte for byte
-the same as eco-2's.
+Run eco-clean-1 ran `make signoff`, `make release` and `make eco-all`,
+without `--record`, in a fresh clone of 434d1ed with an empty build folder:
+all three passed (58, 39 and 37 min), and the ECO layout came out byte for
+byte the same DEF as eco-2's.
