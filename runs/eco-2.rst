@@ -10,9 +10,10 @@ they reach.
 Cause and fix
 -------------
 
-The router moves the neighbours of an incremental change even where their
-wires are marked fixed, but never moves special wiring. The ECO stage now
-runs in three sessions (``make eco-layout``):
+In eco-1 the router's incremental pass moved the wires of neighbouring
+nets. It leaves special wiring alone, so the ECO stage now runs in three
+sessions (``make eco-layout``) and hands the router every other net as
+special wiring:
 
 1. ``flow/functional_eco.tcl`` reads the released ``6_eco`` database, takes
    the metal fill off, makes the change, refuses any new, moved or resized
@@ -29,8 +30,10 @@ runs in three sessions (``make eco-layout``):
 
 With every other net held, a spare whose output is covered by other wires
 can't be reached. The first trial in the working build with eco-1's choice
-of spares found four such outputs, the same four that a query of the
-released layout now finds. The change script therefore passes over a spare
+of spares found four outputs without an access point, and a query of the
+released layout finds four of eco-1's spares whose outputs have no free
+spot (``spare_104_sdfrbpq_1``, ``spare_105_sdfrbpq_1``, ``spare_135_nor2_1``
+and ``spare_73_nand2_1``). The change script therefore passes over a spare
 whose output has no spot where a via lands at least 0.35 um (a Metal2 via
 pad's half width and Metal2 spacing) from every other net's Metal1 and
 Metal2 shapes. The spare's own tie net doesn't count, because it is rerouted
@@ -62,19 +65,21 @@ ECO 1's bench, sign-off and views from inside the release's ECO stage, and
 ``make eco-views`` extracted the ECO 1 layout into the folder of the
 release's top extraction. ECO 1's variables now carry the prefix ``ECO1_``,
 its extraction goes to ``build/signoff/eco1_extraction``, and its aggregate
-target is ``make eco-all``. The rename first also changed the variable
-that passes the change script to the layout session, which stopped the
-stage at its first run; 434d1ed restores it. In the build of release-1, the release's top
-extraction was made again and read the same as before (the same three
-hashes, without the date line), so its views and models were not redone.
+target is ``make eco-all``. The rename first also changed the variable that
+passes the change script to the layout session, which stopped the stage on
+its next run in the build of release-1, before it wrote a layout; 434d1ed
+restores it. In the build of release-1, the release's top extraction was
+made again and read the same as before (the same three hashes, without the
+date line), so its views and models were not redone.
 
 Spare cells
 -----------
 
-From ``build/eco/mbt_top/eco.log`` of eco-2. Distances are Manhattan, from
-the cell that the script names as the spare's anchor: the OAI gate that
-makes ``publish`` (``_49540_``), the toggle's XOR (``_50144_``), the owed
-register's spare, or the ``publish_wait[1]`` register.
+From the change's log (``build/eco/mbt_top/eco.log``) of eco-2, which
+eco-clean-1 repeats. Distances are Manhattan, from the cell that the script
+names as the spare's anchor: the OAI gate that makes ``publish``
+(``_49540_``), the toggle's XOR (``_50144_``), the ``publish_wait[1]``
+register, or the spare of another cell of the change.
 
 ============== ======================= ============================== ========== ==========
 Role           Spare cell              Function                       Distance   Free spots
