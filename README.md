@@ -233,10 +233,15 @@ run.
 ECO 1 is built beside the release, on its layouts, and its record is
 committed before its release run, as for Release 1.0:
 
-    make signoff THREADS=6 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record && make release
-    make eco-all SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record
+    make signoff THREADS=6 SIGNOFF_JOBS=8 && make release THREADS=6 SIGNOFF_JOBS=11
+    make eco-all THREADS=6 SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record
     git commit runs/signoff.csv
     make eco-release SIGNOFF_JOBS=11
+
+Release 1.1 was made in the build of release-1, whose layouts and partition
+run were already there: eco-2 is `make eco-signoff SIGNOFF_FLAGS=--record`,
+its record was committed as a88075b, and eco-release-1 is `make eco-release`
+at that commit.
 
 `make eco-all` copies the committed sources into `build/eco/tree` and
 applies the patches of `eco/` (`make eco-tree`), shows the new bench step
