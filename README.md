@@ -63,7 +63,8 @@ Closed:
 - the project's checks on the patched top (eco-2-checks): scan shift, reset
   state, synchronous reset, and the gate-level bench with `tck` parked
   across a failing BIST run;
-- CI in a fresh clone with no home folder (ci-4 at a88075b, 7 of 7 steps).
+- CI in a fresh clone with no home folder (ci-4 at a88075b and ci-5 at
+  c56e27b, 7 of 7 steps each).
 
 Open, with their figures and causes:
 
@@ -183,9 +184,9 @@ and KLayout are used for the testbench builds and pictures.
 
     make ci
 
-`.ci/run` installs what the checks need and runs `make ci`. Run ci-4, in a
-fresh clone of commit a88075b with no home folder set, passed all seven
-steps in 18 min, beside the ECO's release run. The first step,
+`.ci/run` installs what the checks need and runs `make ci`. Run ci-5, in a
+fresh clone of commit c56e27b with no home folder set, passed all seven
+steps in 18 min; ci-4 at a88075b, the Release 1.1 commit, passed too. The first step,
 `make sram-model`, holds the project's
 SRAM models to the kit's behavioural model and fails on a damaged copy.
 `make` builds both levels from the committed files into `build/`; the runs
