@@ -137,3 +137,4 @@ eco-release-1,mbt_top,sign-off,0.295,0.00,0.101,,0,761164,30529,"make eco-releas
 ci-4,both,ci,,,,,,,,"env -u HOME CI_JOBS=3 bash .ci/run in a fresh clone of a88075b, beside the ECO's release run: 7 of 7 steps pass in 1,057 s"
 eco-2-flat,both,own check,0.329,0.00,0.116,,,,,"make check-flat-timing at 434d1ed on the eco-2 layout with its flow extraction: every mode at both corners passes"
 eco-clean-1,both,sign-off,0.295,0.00,0.101,,0,761164,30529,"fresh clone of 434d1ed, empty build: make signoff (58 min), make release (39 min), make eco-all (37 min) all exit 0; ECO sign-off SIGNOFF PASS 32, record 20 of 20; DEF and netlists equal to release-1's build and eco-2"
+ci-5,both,ci,,,,,,,,"env -u HOME CI_JOBS=4 bash .ci/run in a fresh clone of c56e27b: 7 of 7 steps pass in 976 s"
