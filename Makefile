@@ -399,3 +399,6 @@ include signoff.mk
 -include eco/eco.mk
 
 FORCE:
+
+# The compact derivative of the top
+include compact.mk

@@ -184,6 +184,7 @@ IR_OUT = $(CHECKS_OUT)/flat_ir
 IR_ACTIVITY ?= $(IR_OUT)/workload_peak.vcd
 IR_COPIES ?= u_part0 u_part1 u_part2 u_part3
 TOP_TAPS ?= $(BUILD)/mbt_top/taps.txt
+TOP_IR_LAYOUT ?= $(BUILD)/mbt_top/$(TOP_FINAL_STAGE).def
 ir_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(PART_SRAM)_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib
 ir_copy_levels = $(foreach copy,$(IR_COPIES),mbt_part_$(copy))
@@ -208,7 +209,7 @@ define flat_ir
 	$(call check_verdict,flat_ir,activity $(ir_copy_levels) mbt_top)
 endef
 check-flat-ir: check-cells
-	$(call flat_ir,0,$(BUILD)/mbt_part/final.def,$(BUILD)/mbt_top/$(TOP_FINAL_STAGE).def,$(PART_FINAL_NETLIST),$(TOP_FINAL_NETLIST))
+	$(call flat_ir,0,$(BUILD)/mbt_part/final.def,$(TOP_IR_LAYOUT),$(PART_FINAL_NETLIST),$(TOP_FINAL_NETLIST))
 check-flat-ir-dry: check-cells
 	$(call flat_ir,1,$(PART_LAYOUT),$(TOP_LAYOUT),$(PART_GATES),$(TOP_GATES))
 

@@ -10,7 +10,15 @@ read_constraints $sdc
 set_wire_model
 
 # Place globally
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
+
+# Drop the placement regions, which guide global placement only
+foreach group [[ord::get_db_block] getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 # Stitch the scan chains
 stitch_scan_chains $scan_plan

@@ -41,3 +41,9 @@ set scan_plan {
 
 # Placement
 set place_density 0.50
+set place_options {}
+
+# Settings of a derivative's floorplan, read last
+if {[info exists ::env(TOP_PLAN)] && $::env(TOP_PLAN) ne ""} {
+    source $::env(TOP_PLAN)
+}
