@@ -32,6 +32,7 @@ ci-eq: eq-part
 
 ci-early: signoff-early
 
-ci-floorplan: check-floorplan
+# The release's placed levels and the compact derivative's placed top
+ci-floorplan: check-floorplan compact-check-floorplan
 
 ci-sram-model: sram-model

@@ -47,9 +47,9 @@ proc microns {value} {
 }
 
 # Read the specification's layers
-set channel [open signoff/$level.limits.toml]
-set limits [read $channel]
-close $channel
+set limits_file [open signoff/$level.limits.toml]
+set limits [read $limits_file]
+close $limits_file
 regexp {top_layer = "(\w+)"} $limits -> top_layer
 regexp {top_supply_layer = "(\w+)"} $limits -> supply_layer
 

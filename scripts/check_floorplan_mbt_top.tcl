@@ -54,4 +54,24 @@ proc check_level_targets {} {
     judge [expr {[$inertial xMax] == [$core xMax] && [$inertial yMax] == [$core yMax]}] "inertial SRAM in the north-east corner"
     set middle [expr {([$core yMin] + [$core yMax]) / 2}]
     judge [expr {[$beam_state xMax] == [$core xMax] && [$beam_state yMax] < $middle}] "beam state SRAM against the east edge below the middle"
+
+    # A derivative's plan: the strip's width, the SRAMs at its ends and the edge ports west of them
+    if {[info exists ::strip_width]} {
+        set column_east [[[macro u_part0] getBBox] xMax]
+        set strip [expr {[microns [expr {[$core xMax] - $column_east}]] - $::channel}]
+        judge [expr {$strip >= $::strip_width && $strip < $::strip_width + 7.5}] "strip [format %.2f $strip] um wide for a plan of $::strip_width um"
+    }
+    if {[info exists ::sram_plan] && $::sram_plan eq "ends"} {
+        judge [expr {[$beam_state xMax] == [$core xMax] && [$beam_state yMin] == [$core yMin]}] "beam state SRAM in the south-east corner"
+        set reach [expr {min([$inertial xMin], [$beam_state xMin]) - round($::halo * $::units)}]
+        set beyond {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND} || [port_edge $bterm] ni {north south}} continue
+            set pin [[lindex [$bterm getBPins] 0] getBBox]
+            if {([$pin xMin] + [$pin xMax]) / 2 > $reach} {
+                lappend beyond [string map {\\ {}} [$bterm getName]]
+            }
+        }
+        judge [expr {[llength $beyond] == 0}] "north and south ports west of the SRAMs' halos [lrange $beyond 0 4]"
+    }
 }

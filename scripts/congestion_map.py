@@ -2,9 +2,9 @@
 # Congestion picture of a global route
 
 import re
-import struct
 import sys
-import zlib
+
+from picture import write_png
 
 ORIENTED = {"N": False, "S": False, "FN": False, "FS": False, "E": True, "W": True, "FE": True, "FW": True}
 
@@ -12,20 +12,6 @@ ORIENTED = {"N": False, "S": False, "FN": False, "FS": False, "E": True, "W": Tr
 def fail(message):
     print(f"congestion_map: FAIL {message}")
     sys.exit(1)
-
-
-# Write an RGB image as PNG
-def write_png(path, width, height, pixels):
-    raw = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-    with open(path, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n")
-        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        out.write(chunk(b"IEND", b""))
 
 
 # Map a usage ratio to a colour: blue under 90%, then yellow to red up to 200% and more
