@@ -200,3 +200,13 @@ compact-cuts-bad:
 	@if python3 scripts/cut_count.py $(COMPACT)/cuts_bad.def $(COMPACT)/cuts_bad.rst $(COMPACT_CUT_LEFS); then \
 	  echo "cut_count: a layout of three partitions was counted, a failure was expected"; exit 1; fi
 	@echo "cut_count: the layout of three partitions fails as it must"
+
+# Pictures: both placements coloured by unit, the derivative's congestion at global route and its routed layout
+.PHONY: compact-pictures
+compact-pictures: $(COMPACT)/2_place.odb $(COMPACT)/4_1_grt.odb $(COMPACT)/5_2_eco.odb $(TOP)/2_place.odb
+	python3 scripts/unit_map.py $(TOP)/2_place.def doc/release_units_placed.png 300 $(COMPACT_CUT_LEFS)
+	python3 scripts/unit_map.py $(COMPACT)/2_place.def doc/compact_units_placed.png 300 $(COMPACT_CUT_LEFS)
+	python3 scripts/congestion_map.py $(COMPACT)/4_1_grt_congestion.rpt $(COMPACT)/3_2_repair.def doc/compact_congestion.png 300 \
+	  $(COMPACT_CUT_LEFS)
+	IMAGE_LEFS="$(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(PART)/mbt_part.lef" IMAGE_DEF=$(COMPACT)/5_2_eco.def IMAGE_WIDTH=500 \
+	  IMAGE_PNG=doc/compact_routed.png $(IMAGE)

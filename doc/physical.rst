@@ -885,6 +885,168 @@ check) and 37.2% of the top's rows. The sign-off command read setup +0.990 ns
 and hold +0.138 ns at the partition (part-signoff-6), and the top's figures
 of top-signoff-6 stand in ``runs/closing-1.rst`` and the tapeout checklist.
 
+Compact top (Release 2.0)
+-------------------------
+
+The compact derivative places Release 1.1's top (the frozen RTL with ECO 1's
+patches, synthesized again) beside the same column of four Release 1.0
+partitions, in a narrower strip. The column sets the height, 3,043.3 um, as in
+the release, so the die area follows the strip's width. You build it with
+``make compact`` into ``build/compact``. Its settings are in
+``flow/compact/plan.tcl``, which the top's setup reads last, and its floorplan
+script is ``flow/compact/floorplan.tcl``; every later stage is the release's.
+
+Width from the wiring
+~~~~~~~~~~~~~~~~~~~~~
+
+The width comes from the nets that cross the strip at the three channels
+between the partitions (``runs/compact-cuts.rst``, ``make compact-cuts``). In
+the signed-off release the worst cut, at mid-height, has 1,726 nets against
+3,203 free vertical tracks, 4.48 per um of strip east of the column:
+
+======================= ====== ====== ====== ====== ====== ====== ====== ======
+Cut (y um)              psum   corr   dwell  cfg    bist   scan   top    total
+======================= ====== ====== ====== ====== ====== ====== ====== ======
+part0 / part1 (2,291)   10     153    73     281    26     63     1,046  1,652
+part1 / part2 (1,527)   42     336    50     228    42     38     990    1,726
+part2 / part3 (763)     51     214    32     181    35     34     1,091  1,638
+======================= ====== ====== ====== ====== ====== ====== ====== ======
+
+The tracks are counted from the column's east edge to the die's, over the
+20 um channel, the strip and the 4 um margin, 714.3 um in the release. Each
+crossing net takes one track. Global route passed in the trials where the
+worst cut's nets took at most 67% of the free tracks (h560e, at 67.1%) and
+failed at 67.8% (h540e) and above. The width east of the column must then be
+1,726 / (0.67 x 4.48) = 575 um, which is a strip of 551 um beyond the channel
+and the margin, and the derivative takes 560 um. Its own placed layout has
+1,756 nets across its worst cut, between ``u_part0`` and ``u_part1``, 67.1% of
+its 2,616 free tracks, so the count leaves no margin beyond the trial that
+routed (``runs/compact-cuts.rst``). The goal of 6,050,000 um2 allows a strip
+of at most 466.5 um (a die of 1,987.5 um); there 67% of the tracks carry
+1,472 nets, 254 fewer than the release's worst cut and 284 fewer than the
+derivative's. The plans below were judged at 462 um, the width at which the
+core, widened to the next TopMetal1 stripe, stays inside the goal. TopMetal1 over the column has 639 free
+tracks at each cut but carries under ten wires, since the partitions' abstract
+blocks Metal1 to Metal5 and only the 22 um channels reach it.
+
+Plans
+~~~~~
+
+Four plans were judged at global route with a strip of 462 um, each ending in
+the router's congestion error (``runs/compact-plans.rst``):
+
+===== ================================================ ======== ========= =========
+Trial Plan                                             Wire     Die over  Worst
+===== ================================================ ======== ========= =========
+p1    SRAMs at the strip's ends, soft blockages over   8.20 m   15.4%     491%
+      the port rows and channels, density above the
+      rows' use
+p2    p1, every unit in a region by query              9.57 m   25.5%     1,096%
+p3    p1, the results' delay lines beside their sum    8.40 m   19.4%     490%
+p4    p1, the dwell control unit in a band at          8.94 m   22.7%     894%
+      mid-height
+===== ================================================ ======== ========= =========
+
+p1 with mirrored northern partitions (p1m) gave 17.4%. The regions hold logic
+away from its other loads and lengthen the wires, so the derivative has none.
+p1's plan passes global route from a strip of 560 um on (h560e), with 43.3%
+of the rows used, and routes with no violation. The miss of the area goal stands
+in ``signoff/pending``, and ``runs/compact-cuts.rst`` names the RTL changes that
+would bring the demand within the goal's strip.
+
+Floorplan
+~~~~~~~~~
+
+.. figure:: compact_units_placed.png
+   :width: 300
+
+   The placed derivative, cells coloured by unit (``make compact-pictures``).
+
+=================================== ======================= ==========================
+Quantity                            Value                   Source
+=================================== ======================= ==========================
+Partition column, port rows,        as Release 1.0          1,457.0 um wide, 36 um of
+channel                                                     rows, 20 um channel
+Strip width                         560.0 um                derived above
+Core                                4,319 sites x 803 rows  2,073.1 x 3,035.3 um
+Die                                 2,081.1 x 3,043.3 um    4 um margin
+Die area                            6,333,556 um2           5.9% under Release 1.0,
+                                                            4.7% over the goal
+Rows used after repair              43.3%                   against 32.8% in the release
+Placement density target            0.60                    above the rows' use
+=================================== ======================= ==========================
+
+- The partitions stand as in the release, all in R0, each with its sample pins
+  beside it on the west edge.
+- Both top SRAMs stand upright (R270, pins facing west) in the strip's
+  corners, the inertial SRAM in the north-east corner and the beam state SRAM
+  in the south-east corner, each east of its port group. An upright SRAM
+  blocks Metal1 to Metal4 over 139 um of the strip with its halo, which costs
+  least at the ends, where the fewest nets cross. With the beam state SRAM
+  below the east ports as in the release, a 520 um strip had more overflow
+  (11.6% against 9.8%).
+- The placer sets the units' places. In the placed derivative the combiner's
+  registers lie around mid-height (median y 1,641 um, a tenth of them below
+  1,346 um and a tenth above 2,412 um, toward ``u_part0``), the dwell control
+  unit south of mid-height (median 915 um) and the Kalman filter north of it,
+  as in the release (``doc/compact_units_placed.png``).
+- The north and south port groups stay west of the SRAMs; the east ports keep
+  the middle 200 um of the east edge.
+- Soft blockages keep global placement out of the port buffer rows west of the
+  column and out of the channels, so that no strip cell lands where its nets
+  would cross a partition.
+- The power grid, taps and their shares are the release's, on the new edges.
+
+Taps and supply
+~~~~~~~~~~~~~~~
+
+The grid is the release's: TopMetal1 stripes 10 um wide on the partitions'
+centre lines every 75.6 um per rail, over the column and the strip, and
+TopMetal2 straps every 75.6 um per rail. Each rail keeps five taps on
+TopMetal2, three on its northernmost strap at a sixth, a half and five sixths
+of the die's width and two on its southernmost at a quarter and three
+quarters, which ``signoff/mbt_top_compact_base.toml`` lists as its power
+sources:
+
+===== ====== ========== =========== ==========
+Rail  Edge   Layer      x (um)      y (um)
+===== ====== ========== =========== ==========
+VDD   north  TopMetal2  349.91      3,007.36
+VDD   north  TopMetal2  1,040.88    3,007.36
+VDD   north  TopMetal2  1,731.85    3,007.36
+VDD   south  TopMetal2  522.60      58.96
+VDD   south  TopMetal2  1,559.16    58.96
+VSS   north  TopMetal2  349.91      2,969.56
+VSS   north  TopMetal2  1,040.88    2,969.56
+VSS   north  TopMetal2  1,731.85    2,969.56
+VSS   south  TopMetal2  522.60      21.16
+VSS   south  TopMetal2  1,559.16    21.16
+===== ====== ========== =========== ==========
+
+The edges are 131.5 um shorter than the release's, so the taps stand closer
+together, and the column's current still runs north and south over the same
+nineteen stripes per rail.
+
+Ports, SRAM pins and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The east ports (``beam_*``, ``steer_*``, ``clk``, ``rst_n``) keep the middle
+  200 um of the east edge, now 584 um from the column instead of 715 um. The
+  combiner's leg to ``beam_*`` is shorter than in the release, while the legs
+  from the partitions' result pins to the combiner are as long as before, in
+  the same number of cycles (9 of at most 10).
+- The north ports (``nav_*``, ``test_mode``, ``scan_*``, 92 pins) lie from the
+  strip's west edge (x 1,517.3 um) to the inertial SRAM's halo (x 1,948.7 um),
+  and the south ports (``s_axi_*``, ``aclk``, ``aresetn``, ``tck``,
+  ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, 122 pins) over the same
+  span west of the beam state SRAM's halo. The floorplan check holds every
+  north and south pin there.
+- Both SRAMs face west, their pins on Metal2 to Metal4 along their west side,
+  with a 10 um halo and the strip's logic beyond it.
+- Spare clusters (NAND2, NOR2 and a scan flop) stand on a grid of 98.7 by
+  97.9 um over every tile with rows, 205 clusters in h560e, and no cell is
+  farther than 103.6 um from a spare of each kind (reach 150 um).
+
 Open problems
 -------------
 

@@ -65,14 +65,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; functional mode holds the test pins at 0"
 
-# Supply taps on TopMetal2, three on the north edge and two on the south edge per rail, on the derivative's edges
+# Supply taps on TopMetal2, three on the north edge and two on the south edge per rail, on the derivative's edges,
+# copied from the flow's tap list (build/compact/taps.txt)
 # Power and IR are counted over the bench's peak window, a tracking dwell of all 16 subarrays that overlaps a Kalman
 # update and a phase-table reload, which the workload run prints as peak_start_ns and peak_end_ns.
 [power]
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-sources.VDD = []
-sources.VSS = []
+sources.VDD = [["TopMetal2", 349.91, 3007.36], ["TopMetal2", 1040.88, 3007.36], ["TopMetal2", 1731.85, 3007.36], ["TopMetal2", 522.60, 58.96], ["TopMetal2", 1559.16, 58.96]]
+sources.VSS = [["TopMetal2", 349.91, 2969.56], ["TopMetal2", 1040.88, 2969.56], ["TopMetal2", 1731.85, 2969.56], ["TopMetal2", 522.60, 21.16], ["TopMetal2", 1559.16, 21.16]]
 
 # Crossings between the TAP and the core
 [[crossing]]
