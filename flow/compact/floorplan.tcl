@@ -181,6 +181,26 @@ if {[llength $band_patterns] > 0} {
 }
 
 
+# Hold one unit, with the logic that its registers reach first, in a band across the strip at mid-height
+# The band's height gives the unit's cells the plan's density over the strip's width.
+if {[llength $hub_band] > 0} {
+    source flow/compact/bands.tcl
+    lassign $hub_band hub_name hub_density
+    set owner [assign_regions $unit_seeds]
+    set cells {}
+    set area 0.0
+    dict for {cell region} $owner {
+        if {$region ne $hub_name} continue
+        lappend cells $cell
+        set master [[$block findInst $cell] getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    }
+    set strip_east [expr {[$core xMax] / 1e3}]
+    set half [expr {$area / ($strip_east - $strip_west) / $hub_density / 2}]
+    make_region $hub_name [list [list $strip_west [expr {$middle - $half}] $strip_east [expr {$middle + $half}]]] $cells
+    puts "flow: band $hub_name of [format %.0f $area] um2 from [format %.1f [expr {$middle - $half}]] to [format %.1f [expr {$middle + $half}]] um"
+}
+
 # Hold registers in boxes around mid-height
 # Each entry gives a name, the box's west and east edges as shares of the strip's width, its south and north edges
 # in microns from mid-height, and the register patterns.

@@ -10,7 +10,7 @@ set sram_plan ends
 set macro_orientations [dict create u_records.u_inertial.u_macro R270 u_records.u_beam_state.u_macro R270 \
     u_part0 R0 u_part1 R0 u_part2 R0 u_part3 R0]
 
-# Trial regions, which the derivative leaves out (COMPACT_REGIONS=bands or middle sets them)
+# Trial regions, which the derivative leaves out (COMPACT_REGIONS=bands, middle or hub sets them)
 # Slabs beside the partitions hold their slices. Bands east of them hold the navigation and the filter at the north
 # end, the combiner and the units that read every partition at mid-height, and the records, the bus slave, the TAP
 # and the memory test at the south end.
@@ -32,6 +32,19 @@ set middle_regions {
     delay 0.0 0.7 -150.0 150.0 {u_dwell_ctrl.delay*}
 }
 
+# The unit that reads every partition's results, with its delay lines, sum and totals, in one band at mid-height
+set hub_band {dwell 0.55}
+set unit_seeds {
+    dwell {u_dwell_ctrl.*}
+    kalman {u_kalman.*}
+    regs {u_regs.*}
+    monopulse {u_monopulse.*}
+    combiner {u_combiner.*}
+    records {u_records.*}
+    slices {g_slice*}
+    others {u_nav.* u_steer.* u_axi_slave.* u_tap.* u_mbist_ctrl.*}
+}
+
 # Trial overrides
 foreach {variable name} {strip_width COMPACT_STRIP place_density COMPACT_DENSITY sram_plan COMPACT_SRAMS} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -42,8 +55,11 @@ set trial_regions none
 if {[info exists ::env(COMPACT_REGIONS)] && $::env(COMPACT_REGIONS) ne ""} {
     set trial_regions $::env(COMPACT_REGIONS)
 }
-if {$trial_regions ni {none bands middle}} {
-    error "COMPACT_REGIONS is none, bands or middle"
+if {$trial_regions ni {none bands middle hub}} {
+    error "COMPACT_REGIONS is none, bands, middle or hub"
+}
+if {$trial_regions ne "hub"} {
+    set hub_band {}
 }
 if {$trial_regions ne "bands"} {
     set band_patterns {}
