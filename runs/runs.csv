@@ -138,3 +138,20 @@ ci-4,both,ci,,,,,,,,"env -u HOME CI_JOBS=3 bash .ci/run in a fresh clone of a880
 eco-2-flat,both,own check,0.329,0.00,0.116,,,,,"make check-flat-timing at 434d1ed on the eco-2 layout with its flow extraction: every mode at both corners passes"
 eco-clean-1,both,sign-off,0.295,0.00,0.101,,0,761164,30529,"fresh clone of 434d1ed, empty build: make signoff (58 min), make release (39 min), make eco-all (37 min) all exit 0; ECO sign-off SIGNOFF PASS 32, record 20 of 20; DEF and netlists equal to release-1's build and eco-2"
 ci-5,both,ci,,,,,,,,"env -u HOME CI_JOBS=4 bash .ci/run in a fresh clone of c56e27b: 7 of 7 steps pass in 976 s"
+compact-a,mbt_top,global route,,,,,,,,"die 5,968,355 um2; COMPACT=build/trials/a: strip 440 um, partitions MX MX R0 R0, SRAMs at the strip's ends, density 0.50; stopped (two make calls raced on the ECO tree), repeated as c1"
+compact-b,mbt_top,global route,,,,33%,,,,"die 5,968,355 um2; strip 440 um, R0, density 0.50 under rows 56% full: cells spread into the port rows west of the column, 9.45 m of wire, GRT-0116"
+compact-c1,mbt_top,global route,0.276,,,22.4%,,,,"die 5,968,355 um2; strip 440 um, MX MX R0 R0, soft blockages, density 0.65: 8.43 m, worst 556%, GRT-0116"
+compact-c2,mbt_top,global route,0.250,,,20.6%,,,,"die 5,968,355 um2; as c1 with R0 partitions: 8.15 m, worst 570%, GRT-0116"
+compact-f1,mbt_top,global route,0.348,,,26.8%,,,,"die 5,968,355 um2; c1 with every unit in a region by query: 10.04 m, worst 815%, GRT-0116"
+compact-g1,mbt_top,global route,0.319,,,26.1%,,,,"die 5,968,355 um2; c2 with the delay lines held beside the sum at mid-height: 9.00 m, worst 869%, GRT-0116"
+compact-p1,mbt_top,global route,0.288,,,15.4%,,,,"die 6,035,552 um2; plan 1 at the goal (strip 462 um): SRAMs at the ends, soft blockages, density 0.65, R0: 8.20 m, worst 491%, GRT-0116"
+compact-p1m,mbt_top,global route,0.317,,,17.4%,,,,"die 6,035,552 um2; p1 with u_part0 and u_part1 mirrored: 8.41 m, worst 484%, GRT-0116"
+compact-p2,mbt_top,global route,0.390,,,25.5%,,,,"die 6,035,552 um2; plan 2: p1 with every unit in a region by query: 9.57 m, worst 1,096%, GRT-0116"
+compact-p3,mbt_top,global route,0.312,,,19.4%,,,,"die 6,035,552 um2; plan 3: p1 with the delay lines beside the sum at mid-height: 8.40 m, worst 490%, GRT-0116"
+compact-p4,mbt_top,global route,0.308,,,22.7%,,,,"die 6,035,552 um2; plan 4: p1 with the dwell control unit in a band at mid-height: 8.94 m, worst 894%, GRT-0116"
+compact-h520e,mbt_top,global route,0.341,,,9.8%,,,,"die 6,212,309 um2; p1's plan at 520 um: 7.52 m, worst 177%, GRT-0116; worst cut 1,887 nets of 2,438 tracks"
+compact-h520r,mbt_top,global route,0.337,,,11.6%,,,,"die 6,212,309 um2; 520 um with the release's SRAM places: 7.82 m, worst 377%, GRT-0116"
+compact-h540e,mbt_top,global route,0.240,,,7.9%,,,,"die 6,272,202 um2; 540 um: 7.42 m, worst 147%, GRT-0116; worst cut 1,713 of 2,528 (67.8%)"
+compact-h560e,mbt_top,final,0.060,0.00,0.117,6.9%,0,,,"die 6,333,556 um2; 560 um: global route passes (worst cut 1,756 of 2,616, 67.1%), detailed route with no violation, final setup +0.060 ns at 8 threads"
+compact-h580e,mbt_top,global route,0.267,,,5.9%,,,,"die 6,394,909 um2; 580 um: passes, worst cut 1,819 of 2,709 (67.1%)"
+compact-h600e,mbt_top,global route,0.358,,,4.3%,,,,"die 6,454,802 um2; 600 um: passes, worst cut 1,708 of 2,795 (61.1%)"
