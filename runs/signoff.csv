@@ -34,6 +34,24 @@ mbt_top,setup_slack_ns,0.29759
 mbt_top,synth_cells,30763
 mbt_top,timed_endpoints,48944
 mbt_top,wire_length_um,5.46425e+06
+mbt_top_compact,bench_beam_interval_cycles,4
+mbt_top_compact,bench_latency_cycles,9
+mbt_top_compact,bench_peak_end_ns,131742
+mbt_top_compact,bench_peak_start_ns,130217
+mbt_top_compact,bench_update_cycles,417
+mbt_top_compact,cell_area_um2,758515
+mbt_top_compact,core_area_um2,6.29262e+06
+mbt_top_compact,die_area_um2,6.33356e+06
+mbt_top_compact,excepted_endpoints,6482
+mbt_top_compact,exceptions,18
+mbt_top_compact,hold_slack_ns,0.114274
+mbt_top_compact,max_delays_ns,62.554
+mbt_top_compact,period_ns,7.518
+mbt_top_compact,power_mw,152.584
+mbt_top_compact,setup_slack_ns,0.116878
+mbt_top_compact,synth_cells,30529
+mbt_top_compact,timed_endpoints,48971
+mbt_top_compact,wire_length_um,5.71865e+06
 mbt_top_eco,bench_beam_interval_cycles,4
 mbt_top_eco,bench_latency_cycles,9
 mbt_top_eco,bench_peak_end_ns,131742
