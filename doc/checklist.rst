@@ -195,3 +195,48 @@ Release run of the ECO                          SIGNOFF PASS              32 che
 Hand-off views of the ECO (make eco-views       five checks pass          GDS, LEF, constraints at 18 mode corners,    eco-views-2      PASS
 eco-check-views)                                                          models within -0.046/+0.040 ns of flat
 =============================================== ========================= ============================================ ================ ========
+
+Compact derivative, Release 2.0
+-------------------------------
+
+The derivative laid out anew from the patched netlist on Release 1.0's
+partition (``runs/compact-plans.rst``, ``runs/compact-cuts.rst``), judged by
+its own configuration, ``signoff/mbt_top_compact.toml``, with the same locked
+limits, its own goal on the die area, and the partition as a black box on
+part-release-2. compact-signoff-1 is its ``--record`` run on the compact-1
+layout, and compact-1-checks the project's checks on the same layout.
+
+=============================================== ========================= ============================================ ================== ========
+Item                                            Limit                     Measured                                     Run                Result
+=============================================== ========================= ============================================ ================== ========
+Die area (goals)                                at most 6,050,000 um²     6,333,556 um² (2,081.12 x 3,043.34 um),      compact-signoff-1  OPEN
+                                                                          listed in ``signoff/pending``
+Strip width from the nets across it             derived                   560 um; worst cut 1,756 nets on 2,616 free   compact-cuts       PASS
+                                                                          tracks (67.1%); four plans at the goal's
+                                                                          outline overflowed
+Setup, every mode and corner (slack)            0 ns or better            +0.117 ns (func and bist, slow corner)       compact-signoff-1  PASS
+Hold, every mode and corner (slack)             0 ns or better            +0.114 ns (fast corner, every mode)          compact-signoff-1  PASS
+Port budgets, slew, capacitance, fanout, port   as Release 1.0            28 of 28 items                               compact-signoff-1  PASS
+buffers (electrical)
+Static IR, peak window, taps on the new edges   1.1% at 1 x peak          0.869% (10.43 mV), 152.6 mW                  compact-signoff-1  PASS
+(ir, power)
+Static IR, 1.25 x peak, flat with each copy     2% (24 mV), estimate      14.16 mV on VSS, 13.59 mV on VDD             compact-1-checks   PASS
+(own)
+DRC with density, antenna, LVS                  clean                     clean; the kit's extra rules in a run of     compact-signoff-1  PASS
+                                                                          their own
+Equivalence to the patched RTL (equiv, rtl)     proved                    6 and 7 items                                compact-signoff-1  PASS
+Crossings (crossings)                           all listed                10 of 10 items                               compact-signoff-1  PASS
+Bench, gate-level runs (bench, gatesim)         every run passes          17 of 17 and 24 of 24 items                  compact-signoff-1  PASS
+Latency, interval, update (goals)               10, 4, 1,000 cycles       9, 4, 417                                    compact-signoff-1  PASS
+Mutants, coverage (mutants, coverage)           85% and 70%; 90%          28 of 30, 18 of 20; 98.4% lines, 95.2%       compact-signoff-1  PASS
+                                                                          branches
+Scan shift through every chain (own)            every bit                 24 chains, 0 wrong                           compact-1-checks   PASS
+Reset state, synchronous reset (own)            known, synchronous        0 of 9 outputs unknown; 84 registers         compact-1-checks   PASS
+Flat timing, both levels (own)                  0 ns or better            setup +0.112 ns, hold +0.117 ns              compact-1-checks   PASS
+Gate-level bench with BIST of ten SRAMs and     pass                      status 00000001; 009e5081 after ``tck``      compact-1-checks   PASS
+``tck`` parked (own)                                                      restarts
+Spares, decap, layers (own)                     150 um, 80%, layers       105.3 um, 94.5%, pass                        compact-1-checks   PASS
+Floorplan targets (own)                         keep-outs, pin sides,     all met                                      compact-1-checks   PASS
+                                                SRAM corners, strip
+Whole sign-off, record                          SIGNOFF PASS              SIGNOFF OPEN: 29 pass, the area goal open    compact-signoff-1  OPEN
+=============================================== ========================= ============================================ ================== ========

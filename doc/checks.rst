@@ -321,6 +321,25 @@ their own timing checks, which warn about hold on the zero-delay netlist some
 two thousand times in a BIST run. The warnings are left out of the progress
 lines, and the runs pass with them.
 
+Compact derivative
+------------------
+
+``make compact-checks`` runs the same checks on the compact derivative's
+layout (``build/compact/6_eco``) with its taps and netlist, into
+``build/checks_compact``, and adds ``make compact-check-floorplan``. With the
+derivative's plan loaded, the floorplan check also holds the strip's width to
+the plan within one TopMetal1 stripe, the beam state SRAM in the south-east
+corner, and every north and south pin west of the SRAMs' halos. The same
+check on a placement of another width (the plan at 520 um against the 560 um
+layout) and on the release's SRAM places (trial h520r) fails those targets.
+
+``make compact-cuts`` counts the nets across the strip's cuts
+(``scripts/cut_count.py``). It fails when the layout has not four partitions,
+or lacks its units, tracks, components or nets; ``make compact-cuts-bad``
+counts a copy of the derivative with ``u_part2`` taken out, which fails as
+it must. The congestion and placement pictures (``scripts/congestion_map.py``,
+``scripts/unit_map.py``) fail on a DEF with no die area or no blocks.
+
 Results of the release runs
 ---------------------------
 

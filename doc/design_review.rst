@@ -216,3 +216,54 @@ named as "not written" is listed and open.
      - check
      - Timed by the existing one-period bound between the two clocks; listed as a synchronizer in the ECO's sign-off configuration; the three new flip-flops are spare cells on no chain, and no chain ends on them.
      - the ECO's sign-off (crossings, slack) and the scan shift check through every chain of the patched layout (eco-2-checks)
+
+Compact floorplan review
+------------------------
+
+The compact derivative's floorplan (the physical design document, Compact top
+(Release 2.0)) was read by one reviewer who had only the requirements, the
+specification, the interface document and that section. The reviewer worked
+each case with the section's figures and reported the findings below. The
+cases that raised nothing were the cut table's sums, the free tracks over the
+column, the core and die sizes, the channels, the latency budget, the tap
+positions, the spare reach, the ports' edges and the SRAMs' access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The width rests on the release's cut count. At 560 um the derivative's own worst cut sits at the 67% that the trials allowed, so it keeps no margin beyond the trial that routed, and the beam state SRAM's move to the south-east corner could add its interface to the lowest cut.
+     - medium
+     - The section now gives the derivative's own count (1,756 nets at its worst cut, 67.1% of 2,616 tracks, between ``u_part0`` and ``u_part1``; 1,685 at the lowest cut) and the widths that bound the rule (67.1% passed, 67.8% failed). The width is taken from the trial that routed, not from the rule alone.
+     - ``make compact-cuts`` on compact-1; compact-1 routed with no violation, and compact-signoff-1 (drc, routing, antenna)
+   * - C2
+     - The tracks per um and the widths were counted on different bases, and the goal allows a strip of about 467 um rather than the 462 um of the trials.
+     - low
+     - One base throughout (east of the column, channel and margin included). The goal allows at most 466.5 um with whole sites, where 67% of the tracks carry 1,472 nets, 254 fewer than the release's worst cut; the plans were judged at 462 um, the width whose core, widened to the next TopMetal1 stripe, stays inside the goal.
+     - reading alone
+   * - C3
+     - The supply argument covers the column's stripes but not the strip, whose current is 1.23 to 1.32 times denser on fewer stripes, with its farthest point only 1% nearer a tap.
+     - medium
+     - Measured rather than argued: the sign-off IR run reads the top's drop with the derivative's taps, and the flat IR check solves both levels with each partition copy at its own power.
+     - compact-signoff-1 (ir) and compact-1-checks (flat IR, 1.25 x peak)
+   * - C4
+     - The text put the corner SRAMs below and above their port groups, gave no x limits for the north and south pins, and named Metal2 to Metal4 as the SRAMs' blockage.
+     - low
+     - Reworded: each SRAM stands east of its port group; the groups span x 1,517.3 to 1,948.7 um; the blockage is Metal1 to Metal4. The floorplan check now holds every north and south pin west of the SRAMs' halos.
+     - ``make compact-check-floorplan`` (in CI)
+   * - C5
+     - The section did not say where the combiner landed, while the specification places it at mid-height, and the legs from ``u_part0`` and ``u_part3`` to the combiner are as long as in the release.
+     - low
+     - The section gives the placed combiner's registers (median y 1,641 um) and says that the placer sets the units' places; the latency stays 9 cycles.
+     - compact-1-checks (flat timing, and the workload run on the final netlists: latency 9 cycles)
+   * - C6
+     - The specification's outlines did not cover the derivative or its area goal.
+     - documentation
+     - The specification's outlines now name the derivative's goal, its die and the miss.
+     - reading alone

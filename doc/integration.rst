@@ -522,3 +522,78 @@ What the views leave out
 The views hold the block alone. The GDS of run top-route-18 has no pad ring,
 seal ring or passivation opening, so the supply connection at the taps is the
 chip's to draw.
+
+Compact derivative (Release 2.0)
+--------------------------------
+
+Release 2.0 is the same block, with Release 1.1's function, in a narrower
+outline for a smaller slot. Its partitions are Release 1.0's, and its ports,
+pin layers, pin widths, supplies, clocks, constraints and registers are those
+of Release 1.1. What changes for you is the outline, the pin positions along
+the north, south and east edges, the taps and the views' folder.
+
+Outline
+~~~~~~~
+
+The die of run compact-1 is 2,081.12 x 3,043.34 um (6,333,556 um²), 131.5 um
+narrower than Release 1.0's, at the same height. In the block's frame the die
+runs from (0.32, 3.56) to (2,081.44, 3,046.90) um. The west part, with the
+port buffer rows and the partition column, is Release 1.0's; the strip east
+of the column is 560 um wide in place of 691.6 um.
+
+Pins
+~~~~
+
+Each edge keeps its ports, and the pin centres of compact-1 lie as follows
+(x on the north and south edges, y on the west and east edges):
+
+============ ================================================ ======================
+Edge         Ports                                            Centres (um)
+============ ================================================ ======================
+West         ``smp0_*``                                       2,680.22 to 2,807.90
+West         ``smp1_*``                                       1,916.66 to 2,044.34
+West         ``smp2_*``                                       1,153.10 to 1,280.78
+West         ``smp3_*``                                       389.54 to 517.22
+East         ``beam_*``, ``steer_*``, ``clk``, ``rst_n``      1,425.26 to 1,625.18
+North        ``nav_*``, ``test_mode``, ``scan_*``             1,517.60 to 1,948.64
+South        ``s_axi_*``, ``aclk``, ``aresetn``, ``tck``,     1,517.60 to 1,948.64
+             ``trst_n``, ``tms``, ``tdi``, ``tdo``,
+             ``tdo_en``
+============ ================================================ ======================
+
+The north and south pins stay west of the two SRAMs, which stand in the
+north-east and south-east corners. Take each pin's exact place from the
+abstract that you receive.
+
+Supply taps
+~~~~~~~~~~~
+
+Each rail has five taps on TopMetal2, as in Release 1.0, at the same shares of
+the die's width: three on the northernmost strap and two on the southernmost.
+
+===== ====== ========== =========== ==========
+Rail  Edge   Layer      x (um)      y (um)
+===== ====== ========== =========== ==========
+VDD   north  TopMetal2  349.91      3,007.36
+VDD   north  TopMetal2  1,040.88    3,007.36
+VDD   north  TopMetal2  1,731.85    3,007.36
+VDD   south  TopMetal2  522.60      58.96
+VDD   south  TopMetal2  1,559.16    58.96
+VSS   north  TopMetal2  349.91      2,969.56
+VSS   north  TopMetal2  1,040.88    2,969.56
+VSS   north  TopMetal2  1,731.85    2,969.56
+VSS   south  TopMetal2  522.60      21.16
+VSS   south  TopMetal2  1,559.16    21.16
+===== ====== ========== =========== ==========
+
+Views
+~~~~~
+
+``make compact-views`` writes the derivative's top views into
+``build/views_compact/mbt_top``, with the same files as Release 1.0's top
+(GDS, abstract, netlist, the timing models of func and shift mode at three
+corners, the sign-off extraction at three corners and the constraints of
+every mode), from the layout that its sign-off judged
+(``build/compact/6_eco``). The partition's views are Release 1.0's, in
+``build/views/mbt_part``. ``make compact-check-views`` holds both to the five
+view checks above.

@@ -13,6 +13,48 @@ BIST. The block holds ten SRAMs.
 
 ## Status
 
+**Release 2.0** is commit 61f9547, the compact derivative: Release 1.1's
+function (the frozen RTL with ECO 1's patches, synthesized again) on
+Release 1.0's partition, laid out anew in a narrower strip. Its die is
+2,081.12 x 3,043.34 um, 6,333,556 um2, 5.9% under Release 1.0's
+6,730,894 um2. Its own configuration (`signoff/mbt_top_compact.toml`: the
+locked limits, a goal of at most 6,050,000 um2, the partition as a black box
+on its release run) gives **SIGNOFF OPEN** in run compact-signoff-1
+(`--record`, 29 checks pass): the only open item is that goal, 4.7% over,
+which stands in `signoff/pending`. Four floorplan plans at the goal's outline
+overflowed at global route, and the narrowest strip that routes is 560 um
+instead of 691.6 um, where the nets across the worst cut take 67% of the free
+vertical tracks (`runs/compact-cuts.rst`, `runs/compact-plans.rst`). Meeting
+the goal needs about 254 fewer nets across that cut, which only an RTL
+change gives, and this release changes no RTL.
+
+![Routed compact derivative, compact-1, before fill: the partitions in the west column, the strip of 560 um with both SRAMs at its ends](doc/compact_routed.png)
+
+Closed on Release 2.0 (compact-1 layout, compact-signoff-1 and
+compact-1-checks unless named):
+
+- every sign-off check but the area goal: setup +0.117 ns, hold +0.114 ns in
+  every mode and corner, port budgets, slew, capacitance, fanout, DRC with
+  density over the merged block, antenna, LVS, equivalence, crossings, IR
+  0.87% with five taps per rail on the new edges, power 152.6 mW, coverage,
+  mutants, the bench and gate-level runs, latency 9, interval 4, update 417
+  cycles;
+- the project's checks on its layout: scan shift through all 24 chains,
+  reset state, synchronous reset, flat timing (+0.112 ns, +0.117 ns), flat
+  IR at 1.25 x peak with each partition copy at its own power (14.16 mV on
+  VSS, an estimate), the bench on the final netlists with BIST of all ten
+  SRAMs from the TAP and `tck` parked across a failing run, spares within
+  105.3 um, decap 94.5%, layers, and the floorplan targets (keep-outs, pin
+  sides and layers, SRAM corners, strip width);
+- the fresh review of the new floorplan, C1 to C6 in `doc/design_review.rst`.
+
+Open on Release 2.0:
+
+- the area goal, as above;
+- its release run, hand-off views and view checks, the kit's extra DRC rules
+  on its layout, and its rebuild from a clean clone are listed below with
+  their runs once they end.
+
 **Release 1.1** is commit a88075b. It is Release 1.0 with ECO 1,
 which fixes the BIST status capture for a tester that parks `tck` while BIST
 runs: the core now owes each status update until the TAP has taken the last
@@ -152,6 +194,29 @@ patched top, whose cells, places and supplies are those of Release 1.0.
 | Scan shift through every chain of the patched top | every bit | 20 chains, 20,532 flops, 0 wrong | eco-2-checks |
 | Flat timing, both levels (flow extraction) | 0 ns or better | setup +0.329 ns, hold +0.116 ns | eco-2-flat |
 
+Release 2.0 is laid out anew, so every row is measured again on its layout:
+compact-signoff-1 (the sign-off command's `--record` run on the compact-1
+layout, recorded in commit 61f9547), compact-1-checks (the project's checks
+on the same layout) and the cut count (`make compact-cuts`).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Die area (the derivative's goal) | at most 6,050,000 um2 | 6,333,556 um2 (2,081.12 x 3,043.34 um), open | compact-signoff-1 |
+| Strip east of the column | derived from the nets across it | 560 um; worst cut 1,756 nets on 2,616 free tracks (67.1%) | compact-cuts |
+| Rows of the strip in use | (figure) | 43.3% after repair, 45.9% routed (32.8% and 37.2% in Release 1.0) | compact-1 |
+| Top setup, every mode and corner | 0 ns or better | +0.117 ns (slow) | compact-signoff-1 |
+| Top hold, every mode and corner | 0 ns or better | +0.114 ns (fast) | compact-signoff-1 |
+| Top static IR, ten TopMetal2 taps on the new edges, 1 x peak | 1.1% | 0.87% (10.43 mV), 152.6 mW | compact-signoff-1 |
+| Top DRC with density over the whole die, antenna, LVS | clean | clean (extra rules in a run of their own, below) | compact-signoff-1 |
+| Flat IR, 1.25 x peak, each copy at its own power (estimate, typical corner) | 2% (24 mV) | 14.16 mV on VSS, 13.59 mV on VDD | compact-1-checks |
+| Flat timing, both levels (flow extraction) | 0 ns or better | setup +0.112 ns, hold +0.117 ns | compact-1-checks |
+| Latency, interval, update | 10, 4, 1,000 cycles | 9, 4, 417 | compact-signoff-1, compact-1-checks |
+| BIST of ten SRAMs from the TAP, final netlist, `tck` parked too | pass | status 00000001, 009e5081 after `tck` restarts | compact-1-checks |
+| Scan shift through every chain | every bit | 24 chains (20 at the top, 20,535 flops), 0 wrong | compact-1-checks |
+| Spares, reach | 150 um | 105.3 um (top), 102.5 um (partition) | compact-1-checks |
+| Decap in free sites | 80% | 94.5% | compact-1-checks |
+| Wire length (sign-off) | (figure) | 5.72 m (5.46 m in Release 1.0) | compact-signoff-1 |
+
 The two IR rows are each level's own share of the specification's 2% at
 1.25 times peak power. The command reads both at 1 x peak in the same
 window, and static drop scales with current, so the shares 0.5% and 1.1%
@@ -266,3 +331,39 @@ Run eco-clean-1 ran `make signoff`, `make release` and `make eco-all`,
 without `--record`, in a fresh clone of 434d1ed with an empty build folder:
 all three passed (58, 39 and 37 min), and the ECO layout came out byte for
 byte the same DEF as eco-2's.
+
+## Compact derivative (Release 2.0)
+
+The derivative is built beside the releases, in its own folder
+`build/compact`, from the patched netlist that `make eco-synth` makes, on the
+partition of `make signoff`. Its record is committed before its release run:
+
+    make signoff THREADS=4 SIGNOFF_JOBS=6 && make release SIGNOFF_JOBS=8
+    make compact-all SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8
+    git commit runs/signoff.csv
+    make compact-release SIGNOFF_JOBS=8
+
+| Target | What it does |
+|---|---|
+| `make compact` | floorplan, placement, clock tree, repair, routing, ECO and fill of the derivative, to `build/compact/final.gds` |
+| `make compact-eco` | the sign-off extraction of the routed layout and the sign-off ECO stage on it, to `build/compact/6_eco.gds` |
+| `make compact-signoff` | the whole sign-off run of `signoff/mbt_top_compact.toml`, with `SIGNOFF_FLAGS` |
+| `make compact-release` | its `--release` run, on the layout of the last `compact-signoff` |
+| `make compact-checks` | the project's checks on its layout: scan shift, reset state, synchronous reset, flat timing, flat IR, spares, decap, layers, the gate-level bench with BIST, and the floorplan targets |
+| `make compact-views`, `make compact-check-views` | its hand-off views in `build/views_compact/mbt_top`, and the five view checks beside the partition's views |
+| `make compact-all` | `compact-signoff`, `compact-checks`, `compact-views` and `compact-check-views` |
+| `make compact-cuts`, `make compact-cuts-bad` | the nets across the strip's cuts in the release and the derivative, and the count on a damaged copy, which must fail |
+| `make compact-grt COMPACT=build/trials/NAME ...` | a floorplan trial to global route, with `COMPACT_STRIP`, `COMPACT_DENSITY`, `COMPACT_ORIENTATIONS`, `COMPACT_REGIONS` and `COMPACT_SRAMS` |
+| `make compact-pictures` | the placement pictures coloured by unit, the derivative's congestion and its routed layout |
+| `make compact-drc-extra` | the kit's extra DRC rules on its layout, in a run of its own (`signoff/mbt_top_compact_drc.toml`) |
+
+The derivative's settings are `flow/compact/plan.tcl`, which the top's
+setup reads last when `TOP_PLAN` names it, and its floorplan script is
+`flow/compact/floorplan.tcl`; every later stage is the release's own script.
+`make signoff`, `make release` and `make eco-all` do not read them.
+
+Release 2.0 was made in a copy of eco-clean-1's build folder, whose release
+layouts and partition run were already there: compact-1 is `make compact`
+and `make compact-eco`, compact-signoff-1 is `make compact-signoff
+SIGNOFF_FLAGS=--record`, its record was committed as 61f9547, and
+compact-release-1 is `make compact-release` at that commit.
