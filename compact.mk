@@ -156,7 +156,7 @@ compact-check-views:
 	rm -rf $(COMPACT_HANDOFF) && mkdir -p $(COMPACT_HANDOFF)
 	ln -s $(abspath $(VIEWS)/mbt_part) $(COMPACT_HANDOFF)/mbt_part
 	ln -s $(abspath $(COMPACT_VIEWS)) $(COMPACT_HANDOFF)/mbt_top
-	$(MAKE) --no-print-directory check-views HANDOFF=$(COMPACT_HANDOFF) TOP_JUDGED_GDS=$(COMPACT)/6_eco.gds CHECKS_OUT=$(COMPACT_CHECKS)/views
+	$(MAKE) --no-print-directory -k check-views HANDOFF=$(COMPACT_HANDOFF) TOP_JUDGED_GDS=$(COMPACT)/6_eco.gds CHECKS_OUT=$(COMPACT_CHECKS)/views
 
 # The project's checks on the derivative's layout
 # Scan shift through every chain, the reset state, the synchronous reset of the crossing registers, flat timing and

@@ -1047,6 +1047,26 @@ Ports, SRAM pins and spares
   97.9 um over every tile with rows, 205 clusters in h560e, and no cell is
   farther than 103.6 um from a spare of each kind (reach 150 um).
 
+Results
+~~~~~~~
+
+The flow's figures of compact-1 and the sign-off command's of
+compact-signoff-1 (``runs/compact-1.rst``):
+
+============ ============ ========== ========== ======== ==========================
+Stage        Setup        Hold       Router     Rows     Source
+============ ============ ========== ========== ======== ==========================
+final        +0.060 ns    +0.117 ns  0          45.9%    compact-1, flow extraction
+6_eco        +0.112 ns    +0.117 ns  0          45.9%    compact-1, flow extraction
+sign-off     +0.117 ns    +0.114 ns  0          -        compact-signoff-1
+============ ============ ========== ========== ======== ==========================
+
+The sign-off run read the top's own IR drop at 0.869% of the supply at 1 x
+peak (limit 1.1%), 152.6 mW in the peak window, and a clean DRC with density
+over the merged block, antenna and LVS. The flat IR check read 14.16 mV on
+VSS and 13.59 mV on VDD at 1.25 x peak (limit 24 mV), an estimate at the
+typical corner (compact-1-checks).
+
 Open problems
 -------------
 

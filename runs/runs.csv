@@ -155,3 +155,9 @@ compact-h540e,mbt_top,global route,0.240,,,7.9%,,,,"die 6,272,202 um2; 540 um: 7
 compact-h560e,mbt_top,final,0.060,0.00,0.117,6.9%,0,,,"die 6,333,556 um2; 560 um: global route passes (worst cut 1,756 of 2,616, 67.1%), detailed route with no violation, final setup +0.060 ns at 8 threads"
 compact-h580e,mbt_top,global route,0.267,,,5.9%,,,,"die 6,394,909 um2; 580 um: passes, worst cut 1,819 of 2,709 (67.1%)"
 compact-h600e,mbt_top,global route,0.358,,,4.3%,,,,"die 6,454,802 um2; 600 um: passes, worst cut 1,708 of 2,795 (61.1%)"
+compact-1,mbt_top,6_eco,0.112,0.00,0.117,,0,758515,131649,"make compact and make compact-eco with the plan's defaults (strip 560 um), 4 threads, in a copy of eco-clean-1's build: the same layout as trial h560e; die 6,333,556 um2, rows 45.9% routed"
+compact-signoff-1,mbt_top,sign-off,0.117,0.00,0.114,,0,758515,30529,"make compact-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on compact-1 (33 min): SIGNOFF OPEN, 29 passed, open: goals (die area 6,333,556 um2 against 6,050,000); IR 0.869%, 152.6 mW; record committed as 61f9547"
+compact-1-checks,both,own check,0.112,0.00,0.117,,,,,"make compact-checks THREADS=2 on compact-1: scan shift, reset state, sync reset, flat timing, flat IR (14.16 mV on VSS at 1.25 x peak), spares 105.3 um, decap 94.5%, layers, gate bench with BIST and parked tck, floorplan targets: all pass"
+compact-drc-1,mbt_top,sign-off,,,,,0,,,"make compact-drc-extra SIGNOFF_JOBS=2 on compact-1 (signoff/mbt_top_compact_drc.toml, extra rules on, patience 12): --only drc PASS, 862 rules with density, 0 markers, 60 min"
+compact-views-1,mbt_top,views,,,,,,,,"make compact-views and make compact-check-views THREADS=2 on compact-1: views_gds, views_lef, views_sdc, views_top_model pass; views_liberty fails at the slow corner, one hold path 43 ps optimistic (bound 40 ps) at u_part0/corr_i[32]"
+compact-release-1,mbt_top,sign-off,0.117,0.00,0.114,,0,758515,30529,"make compact-release SIGNOFF_JOBS=8 at 61f9547 on compact-1 (36 min): SIGNOFF FAIL, 30 passed, failed: goals (the die area, open in the record run); record 20 of 20"

@@ -21,7 +21,10 @@ Release 1.0's partition, laid out anew in a narrower strip. Its die is
 locked limits, a goal of at most 6,050,000 um2, the partition as a black box
 on its release run) gives **SIGNOFF OPEN** in run compact-signoff-1
 (`--record`, 29 checks pass): the only open item is that goal, 4.7% over,
-which stands in `signoff/pending`. Four floorplan plans at the goal's outline
+which stands in `signoff/pending`. Its release run at that commit,
+compact-release-1 (`--release`), gives **SIGNOFF FAIL** on the same goal
+alone, since a release allows nothing open: 30 checks pass and the record
+matches in 20 of 20 figures. Four floorplan plans at the goal's outline
 overflowed at global route, and the narrowest strip that routes is 560 um
 instead of 691.6 um, where the nets across the worst cut take 67% of the free
 vertical tracks (`runs/compact-cuts.rst`, `runs/compact-plans.rst`). Meeting
@@ -46,14 +49,31 @@ compact-1-checks unless named):
   SRAMs from the TAP and `tck` parked across a failing run, spares within
   105.3 um, decap 94.5%, layers, and the floorplan targets (keep-outs, pin
   sides and layers, SRAM corners, strip width);
+- the kit's extra DRC rules on the top for the first time: run
+  compact-drc-1 (`make compact-drc-extra`, its own configuration with
+  the extra rules on and a patience of 12) ran 862 rules with density on the
+  derivative's merged GDS in 60 min, beside the record run, with no marker
+  (`runs/compact-drc-1.txt`);
+- its hand-off views in `build/views_compact/mbt_top`, and four of the five
+  view checks (GDS, abstract pins, constraints at 18 mode corners, the top's
+  models against flat timing within -0.050/+0.039 ns);
 - the fresh review of the new floorplan, C1 to C6 in `doc/design_review.rst`.
 
 Open on Release 2.0:
 
 - the area goal, as above;
-- its release run, hand-off views and view checks, the kit's extra DRC rules
-  on its layout, and its rebuild from a clean clone are listed below with
-  their runs once they end.
+- the view check of the partition's models inside the derivative
+  (views_liberty) fails at the slow corner on hold at one path, 43 ps
+  optimistic against its bound of 40 ps, with 2.2 ns of hold slack: the
+  output `corr_i[32]` of `u_part0` drives 600 um of wire to its first
+  buffer, because the placer took part of `u_part0`'s slice south toward the
+  dwell control unit, and the model's lumped output reads that wire's slew
+  differently from flat timing (`runs/compact-views-1.txt`). A region that
+  holds each slice beside its partition, or a buffer at each partition
+  output, would shorten it; neither was laid out;
+- as in Release 1.1, the partition's mutants stand at 26 of 30, the review's
+  hazards E1 and E3 rest on reading, and the timing models cannot hold the
+  reset bounds that ignore clock latency.
 
 **Release 1.1** is commit a88075b. It is Release 1.0 with ECO 1,
 which fixes the BIST status capture for a tester that parks `tck` while BIST
