@@ -960,7 +960,15 @@ Floorplan
 .. figure:: compact_units_placed.png
    :width: 300
 
-   The placed derivative, cells coloured by unit (``make compact-pictures``).
+   The placed derivative, cells coloured by unit (``make compact-pictures``):
+   slices light blue, dwell control red, Kalman filter green, register file
+   yellow, monopulse purple, combiner white, records orange, steering blue,
+   other units in their own colours, and cells that reach no unit grey.
+
+.. figure:: release_units_placed.png
+   :width: 300
+
+   Release 1.0's placed top in the same colours, for comparison.
 
 =================================== ======================= ==========================
 Quantity                            Value                   Source
