@@ -1,7 +1,8 @@
 # Compact top settings
 
 # Floorplan
-# The strip width comes from the nets that cross it at the partitions' channels (doc/physical.rst, compact top).
+# The strip width comes from the nets that cross it at the partitions' channels (the physical design document,
+# Compact top).
 # The strip's rows are fuller than the release's, so the placement density is set above their utilization.
 set strip_width 560.0
 set place_density 0.6
