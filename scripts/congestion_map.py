@@ -4,7 +4,7 @@
 import re
 import sys
 
-from picture import write_png
+from picture import Canvas, macro_sizes
 
 ORIENTED = {"N": False, "S": False, "FN": False, "FS": False, "E": True, "W": True, "FE": True, "FW": True}
 
@@ -28,15 +28,7 @@ def main():
     if len(sys.argv) < 5:
         fail("usage: congestion_map.py REPORT DEF OUT.png WIDTH LEF...")
     report_path, def_path, out_path, width = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4])
-    sizes = {}
-    macro = None
-    for lef_path in sys.argv[5:]:
-        for line in open(lef_path):
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                macro = words[1]
-            elif words[:1] == ["SIZE"] and macro:
-                sizes[macro] = (float(words[1]), float(words[3]))
+    sizes = macro_sizes(sys.argv[5:])
 
     # Read the die and the blocks' outlines
     die = None
@@ -81,25 +73,12 @@ def main():
         fail("no gcell could be read from the report")
 
     # Draw gcells, then block outlines
-    scale = width / (die[2] - die[0])
-    height = int((die[3] - die[1]) * scale) + 1
-    pixels = bytearray([20, 20, 30] * width * height)
-
-    def fill(x0, y0, x1, y1, rgb):
-        for row in range(max(0, int((die[3] - y1) * scale)), min(height, int((die[3] - y0) * scale) + 1)):
-            for column in range(max(0, int((x0 - die[0]) * scale)), min(width, int((x1 - die[0]) * scale) + 1)):
-                offset = (row * width + column) * 3
-                pixels[offset:offset + 3] = bytes(rgb)
-
+    canvas = Canvas(die, width)
     for box, ratio in worst.items():
-        fill(*box, colour(ratio))
-    for x0, y0, x1, y1 in blocks:
-        line_width = 1.5 / scale
-        fill(x0, y0, x1, y0 + line_width, (230, 230, 230))
-        fill(x0, y1 - line_width, x1, y1, (230, 230, 230))
-        fill(x0, y0, x0 + line_width, y1, (230, 230, 230))
-        fill(x1 - line_width, y0, x1, y1, (230, 230, 230))
-    write_png(out_path, width, height, pixels)
+        canvas.fill(*box, colour(ratio))
+    for box in blocks:
+        canvas.outline(*box)
+    canvas.save(out_path)
     over = sum(1 for ratio in worst.values() if ratio > 1.0)
     print(f"congestion_map: {len(worst)} crowded gcells, {over} over capacity, worst {max(worst.values(), default=0):.2f}, wrote {out_path}")
 

@@ -5,7 +5,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from picture import write_png
+from picture import Canvas, macro_sizes
 
 COLOURS = {
     "slice": (80, 200, 255), "dwell_ctrl": (255, 90, 90), "kalman": (120, 220, 80), "regs": (255, 200, 40),
@@ -34,15 +34,7 @@ def main():
     if len(sys.argv) < 4:
         fail("usage: unit_map.py DEF OUT.png WIDTH LEF...")
     def_path, out_path, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
-    sizes = {}
-    macro = None
-    for lef_path in sys.argv[4:]:
-        for line in open(lef_path):
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                macro = words[1]
-            elif words[:1] == ["SIZE"] and macro:
-                sizes[macro] = (float(words[1]), float(words[3]))
+    sizes = macro_sizes(sys.argv[4:])
 
     # Read the die, the cells and the nets' pins
     units = die = None
@@ -89,33 +81,20 @@ def main():
         unit.update(found)
 
     # Draw cells, then blocks
-    scale = width / (die[2] - die[0])
-    height = int((die[3] - die[1]) * scale) + 1
-    pixels = bytearray([20, 20, 30] * width * height)
-
-    def fill(x0, y0, x1, y1, rgb):
-        for row in range(max(0, int((die[3] - y1) * scale)), min(height, int((die[3] - y0) * scale) + 1)):
-            for column in range(max(0, int((x0 - die[0]) * scale)), min(width, int((x1 - die[0]) * scale) + 1)):
-                offset = (row * width + column) * 3
-                pixels[offset:offset + 3] = bytes(rgb)
-
+    canvas = Canvas(die, width)
     counts = Counter()
     for name, (master, x, y, orient) in cells.items():
         if master in sizes or master.startswith(("sg13g2_fill", "sg13g2_decap")):
             continue
-        fill(x, y, x + 1.0 / scale, y + 1.0 / scale, COLOURS.get(unit[name], OTHER))
+        canvas.fill(x, y, x + 1.0 / canvas.scale, y + 1.0 / canvas.scale, COLOURS.get(unit[name], OTHER))
         counts[unit[name] if unit[name] in COLOURS else "other"] += 1
     for name, (master, x, y, orient) in cells.items():
         if master in sizes:
             block_width, block_height = sizes[master]
             if ORIENTED[orient]:
                 block_width, block_height = block_height, block_width
-            line_width = 1.5 / scale
-            fill(x, y, x + block_width, y + line_width, (230, 230, 230))
-            fill(x, y + block_height - line_width, x + block_width, y + block_height, (230, 230, 230))
-            fill(x, y, x + line_width, y + block_height, (230, 230, 230))
-            fill(x + block_width - line_width, y, x + block_width, y + block_height, (230, 230, 230))
-    write_png(out_path, width, height, pixels)
+            canvas.outline(x, y, x + block_width, y + block_height)
+    canvas.save(out_path)
     print(f"unit_map: {sum(counts.values())} cells drawn, " + ", ".join(f"{key} {value}" for key, value in counts.most_common()))
     print("unit_map: colours " + ", ".join(f"{key} {value}" for key, value in COLOURS.items()))
 
