@@ -93,3 +93,9 @@ derivative's plan (``flow/compact/plan.tcl``). Its picture beside h540e's and th
    :width: 160
 .. image:: compact/congestion-release.png
    :width: 160
+
+After the view checks of compact-1 (``runs/compact-views-1.txt``) found a partition output of ``u_part0`` with 600 um
+of wire to its first buffer, trial s1 fenced each partition's slice in a slab beside it (``COMPACT_REGIONS=slices``)
+at 560 um. The slices then stayed beside their partitions, but 17.4% of the die was over (worst 450%) and global
+route failed, against h560e's 6.9%, so the derivative keeps no region and the view check's miss stands.
+

@@ -181,6 +181,27 @@ if {[llength $band_patterns] > 0} {
 }
 
 
+# Hold each partition's slice beside it, in a slab at the strip's west edge
+# Every unit seeds the assignment, so that each slab takes only the logic that its slice's registers reach first.
+if {$slices_only} {
+    source flow/compact/bands.tcl
+    set owner [assign_regions [concat $slab_patterns [dict remove $unit_seeds slices]]]
+    set strip_east [expr {[$core xMax] / 1e3}]
+    set slab_east [expr {$strip_west + $slab_share * ($strip_east - $strip_west)}]
+    foreach {region globs} $slab_patterns {
+        set cells {}
+        dict for {cell owner_region} $owner {
+            if {$owner_region eq $region} {
+                lappend cells $cell
+            }
+        }
+        set box [[$block findInst [string map {slab u_part} $region]] getBBox]
+        set y0 [expr {max($bottom_edge, [$box yMin] / 1e3 - $channel / 2)}]
+        set y1 [expr {min($top_edge, [$box yMax] / 1e3 + $channel / 2)}]
+        make_region $region [list [list $strip_west $y0 $slab_east $y1]] $cells
+    }
+}
+
 # Hold one unit, with the logic that its registers reach first, in a band across the strip at mid-height
 # The band's height gives the unit's cells the plan's density over the strip's width.
 if {[llength $hub_band] > 0} {

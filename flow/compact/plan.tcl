@@ -11,7 +11,7 @@ set sram_plan ends
 set macro_orientations [dict create u_records.u_inertial.u_macro R270 u_records.u_beam_state.u_macro R270 \
     u_part0 R0 u_part1 R0 u_part2 R0 u_part3 R0]
 
-# Trial regions, which the derivative leaves out (COMPACT_REGIONS=bands, middle or hub sets them)
+# Trial regions, which the derivative leaves out (COMPACT_REGIONS=bands, middle, hub or slices sets them)
 # Slabs beside the partitions hold their slices. Bands east of them hold the navigation and the filter at the north
 # end, the combiner and the units that read every partition at mid-height, and the records, the bus slave, the TAP
 # and the memory test at the south end.
@@ -56,9 +56,10 @@ set trial_regions none
 if {[info exists ::env(COMPACT_REGIONS)] && $::env(COMPACT_REGIONS) ne ""} {
     set trial_regions $::env(COMPACT_REGIONS)
 }
-if {$trial_regions ni {none bands middle hub}} {
-    error "COMPACT_REGIONS is none, bands, middle or hub"
+if {$trial_regions ni {none bands middle hub slices}} {
+    error "COMPACT_REGIONS is none, bands, middle, hub or slices"
 }
+set slices_only [expr {$trial_regions eq "slices"}]
 if {$trial_regions ne "hub"} {
     set hub_band {}
 }
