@@ -68,9 +68,9 @@ Open on Release 2.0:
   output `corr_i[32]` of `u_part0` drives 600 um of wire to its first
   buffer, because the placer took part of `u_part0`'s slice south toward the
   dwell control unit, and the model's lumped output reads that wire's slew
-  differently from flat timing (`runs/compact-views-1.txt`). A region that
-  holds each slice beside its partition, or a buffer at each partition
-  output, would shorten it; neither was laid out;
+  differently from flat timing (`runs/compact-views-1.txt`). Fencing each
+  slice beside its partition (trial s1) kept the wire short but overflowed
+  global route; a buffer at each partition output was not tried;
 - as in Release 1.1, the partition's mutants stand at 26 of 30, the review's
   hazards E1 and E3 rest on reading, and the timing models cannot hold the
   reset bounds that ignore clock latency.
