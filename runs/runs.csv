@@ -163,3 +163,4 @@ compact-views-1,mbt_top,views,,,,,,,,"make compact-views and make compact-check-
 compact-release-1,mbt_top,sign-off,0.117,0.00,0.114,,0,758515,30529,"make compact-release SIGNOFF_JOBS=8 at 61f9547 on compact-1 (36 min): SIGNOFF FAIL, 30 passed, failed: goals (the die area, open in the record run); record 20 of 20"
 compact-s1,mbt_top,global route,0.328,,,17.4%,,,,"die 6,333,556 um2; the derivative's plan with each slice fenced beside its partition (COMPACT_REGIONS=slices), tried against compact-views-1's long partition output: worst 450%, GRT-0116, against h560e's 6.9%"
 ci-6,both,ci,,,,,,,,"env -u HOME CI_JOBS=3 bash .ci/run in a fresh clone of 02692bd, beside clean-2: 7 of 7 steps pass in 1,063 s, the floorplan step with the compact derivative's placed top"
+ci-7,both,ci,,,,,,,,"env -u HOME CI_JOBS=3 bash .ci/run in a fresh clone of 8c612f5, beside clean-2: 7 of 7 steps pass in 1,013 s"

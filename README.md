@@ -269,11 +269,11 @@ and KLayout are used for the testbench builds and pictures.
 
     make ci
 
-`.ci/run` installs what the checks need and runs `make ci`. Run ci-6, in a
-fresh clone of commit 02692bd with no home folder set, passed all seven
-steps in 18 min, its floorplan step now holding the compact derivative's
-placed top as well as the release's; ci-5 at c56e27b and ci-4 at a88075b,
-the Release 1.1 commit, passed too. The first step,
+`.ci/run` installs what the checks need and runs `make ci`. Run ci-7, in a
+fresh clone of commit 8c612f5 with no home folder set, passed all seven
+steps in 17 min, its floorplan step now holding the compact derivative's
+placed top as well as the release's; ci-6 at 02692bd, ci-5 at c56e27b and
+ci-4 at a88075b, the Release 1.1 commit, passed too. The first step,
 `make sram-model`, holds the project's
 SRAM models to the kit's behavioural model and fails on a damaged copy.
 `make` builds both levels from the committed files into `build/`; the runs
