@@ -58,6 +58,11 @@ compact-1-checks unless named):
   view checks (GDS, abstract pins, constraints at 18 mode corners, the top's
   models against flat timing within -0.050/+0.039 ns);
 - the fresh review of the new floorplan, C1 to C6 in `doc/design_review.rst`.
+- a clean build of 61f9547 (clean-2, `runs/clean-2.rst`): in a fresh clone with
+  an empty build folder, `make signoff` and `make eco-all` rebuilt Release 1.0
+  and Release 1.1 with every DEF and netlist equal by SHA-256 to the
+  releases' builds, and `make compact-all` rebuilt compact-1 the same way,
+  with the sign-off, checks and view results above.
 
 Open on Release 2.0:
 
