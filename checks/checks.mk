@@ -423,10 +423,12 @@ check-views-sdc:
 VIEWS_OPTIMISM ?= 0.04
 VIEWS_PESSIMISM ?= 0.1
 VIEWS_LIBERTY_MODES ?= func shift
+# Pins whose hold paths the sessions' logs report in full, flat and through the model, to explain a comparison
+VIEWS_REPORT_PINS ?=
 views_liberty_runs = $(foreach mode,$(VIEWS_LIBERTY_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 define views_liberty_session
 	TIMING_VIEW=$(1) TIMING_CORNER=$(3) TIMING_MODE=$(2) DUMP=$(CHECKS_OUT)/views_liberty/$(2)_$(3)_$(1).txt \
-	  TIMING_SDC=$(HANDOFF)/mbt_top/mbt_top_$(2).sdc TIMING_TOP=mbt_top THREADS=$(CHECK_THREADS) \
+	  TIMING_SDC=$(HANDOFF)/mbt_top/mbt_top_$(2).sdc TIMING_TOP=mbt_top THREADS=$(CHECK_THREADS) VIEWS_REPORT_PINS='$(VIEWS_REPORT_PINS)' \
 	  timeout $(CHECK_TIMEOUT) $(LAYOUT) checks/views/liberty.tcl > $(CHECKS_OUT)/views_liberty/$(2)_$(3)_$(1).log 2>&1; \
 	  grep '^views_liberty:' $(CHECKS_OUT)/views_liberty/$(2)_$(3)_$(1).log || true
 endef

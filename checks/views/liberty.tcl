@@ -116,3 +116,13 @@ foreach name [concat $pins [dict keys $edge_pins]] {
 close $channel
 file rename -force $dump.new $dump
 puts "views_liberty: $label wrote [expr {[llength $pins] + [dict size $edge_pins]}] pins, $timed with a setup path, worst setup [format %+.3f [worst_slack -max]] ns, hold [format %+.3f [worst_slack -min]] ns"
+
+# Report the hold paths through named pins in full, clock paths included, when VIEWS_REPORT_PINS lists them
+# This explains a comparison's worst pin; it does not enter the dump or the verdict.
+if {[info exists ::env(VIEWS_REPORT_PINS)] && $::env(VIEWS_REPORT_PINS) ne ""} {
+    foreach name $::env(VIEWS_REPORT_PINS) {
+        puts "views_liberty: $label hold path through $name"
+        report_checks -path_delay min -through [get_pins $name] -format full_clock_expanded \
+            -fields {slew cap input_pins fanout} -digits 3
+    }
+}
