@@ -242,7 +242,8 @@ Whole sign-off, record                          SIGNOFF PASS              SIGNOF
 The kit's extra DRC rules, with density (drc)   clean                     862 rules, 0 markers, in 60 min              compact-drc-1      PASS
 Hand-off views: GDS, abstract pins,             five checks pass          four pass; the top's models within           compact-views-1    PASS
 constraints, the top's models (views checks)                              -0.050/+0.039 ns of flat
-Hand-off views: the partition's models inside   40 ps optimism, 100 ps    one hold path 43 ps optimistic at the slow   compact-views-1    OPEN
-the top (views_liberty)                         pessimism                 corner (u_part0/corr_i[32], 600 um to its
-                                                                          first buffer), 2.2 ns of slack
+Hand-off views: the partition's models inside   40 ps optimism, 100 ps    hold 43 ps optimistic at the slow corner,    compact-views-2    OPEN
+the top (views_liberty)                         pessimism                 2.2 ns of slack: the partition's clock pin
+                                                                          load is lumped in the model, so each copy's
+                                                                          clock arrives 40 to 46 ps late through it
 =============================================== ========================= ============================================ ================== ========

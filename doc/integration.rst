@@ -448,6 +448,21 @@ extraction of the corner, from which the models were written. A view of the
 wrong corner fails by hundreds of picoseconds, but an error as small as a
 driving cell counted into the arcs (about 25 ps) stays inside the limit.
 
+The partition's model holds its clock pin's load as one lumped capacitance,
+about 0.23 pF, most of it the partition's own wire from the pin to its first
+clock buffer. Flat, that wire's resistance shields the capacitance from the
+top's driver. A top that times the partition through its model therefore sees
+the driver of each copy's clock pin 38 to 46 ps slower than flat timing does
+at the slow corner, and every output of the copy that much later: hold at the
+partition's outputs reads up to 39.8 ps optimistic in Release 1.0 and 43 ps
+in the compact derivative, and hold into the partition up to 44 ps
+pessimistic (``runs/compact-views-2.rst``). An integrator who times hold
+with the models leaves 45 ps at the slow corner on paths that a partition
+launches, or times them flat. ``make check-views-liberty
+VIEWS_REPORT_PINS='...'`` reports the hold paths through the named pins in
+full in both sessions' logs, which is how these terms were read; it does not
+change the check's verdict.
+
 In scan shift, ``rst_n`` passes the test mux straight to the registers, the
 partitions' included, and the shift constraints budget it like the other
 tester inputs, setup and hold. The functional bound on the resets ignores

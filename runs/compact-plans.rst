@@ -97,5 +97,7 @@ derivative's plan (``flow/compact/plan.tcl``). Its picture beside h540e's and th
 After the view checks of compact-1 (``runs/compact-views-1.txt``) found a partition output of ``u_part0`` with 600 um
 of wire to its first buffer, trial s1 fenced each partition's slice in a slab beside it (``COMPACT_REGIONS=slices``)
 at 560 um. The slices then stayed beside their partitions, but 17.4% of the die was over (worst 450%) and global
-route failed, against h560e's 6.9%, so the derivative keeps no region and the view check's miss stands.
+route failed, against h560e's 6.9%, so the derivative keeps no region and the view check's miss stands. The path
+analysis of compact-views-2 (``runs/compact-views-2.rst``) later showed that the wire was not the miss's cause: the
+partitions' clock pins are, so this trial could not have cured it.
 

@@ -165,3 +165,4 @@ compact-s1,mbt_top,global route,0.328,,,17.4%,,,,"die 6,333,556 um2; the derivat
 ci-6,both,ci,,,,,,,,"env -u HOME CI_JOBS=3 bash .ci/run in a fresh clone of 02692bd, beside clean-2: 7 of 7 steps pass in 1,063 s, the floorplan step with the compact derivative's placed top"
 ci-7,both,ci,,,,,,,,"env -u HOME CI_JOBS=3 bash .ci/run in a fresh clone of 8c612f5, beside clean-2: 7 of 7 steps pass in 1,013 s"
 clean-2,both,clean build,,,,,,,,"fresh clone of 61f9547, empty build folder, THREADS=4 SIGNOFF_JOBS=6: make signoff exit 0 (63 min, top SIGNOFF PASS), make eco-all exit 0 (39 min, SIGNOFF PASS), make compact-all exit 2 (58 min: SIGNOFF OPEN on the area goal alone, checks pass, views_liberty fails as compact-views-1); every DEF and netlist equal by SHA-256 to the earlier builds (runs/clean-2.rst)"
+compact-views-2,mbt_top,views,,,,,,,,"fresh build at cff8d8c, make compact-views and compact-check-views THREADS=8: layouts equal compact-1 by SHA-256, same five results (views_liberty fails, 43 ps at the slow corner); VIEWS_REPORT_PINS paths at func slow: each partition copy's clock arrives 40 to 46 ps later through the model at its top leaf inverter, the lumped clock pin load (runs/compact-views-2.rst)"

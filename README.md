@@ -68,14 +68,20 @@ Open on Release 2.0:
 
 - the area goal, as above;
 - the view check of the partition's models inside the derivative
-  (views_liberty) fails at the slow corner on hold at one path, 43 ps
-  optimistic against its bound of 40 ps, with 2.2 ns of hold slack: the
-  output `corr_i[32]` of `u_part0` drives 600 um of wire to its first
-  buffer, because the placer took part of `u_part0`'s slice south toward the
-  dwell control unit, and the model's lumped output reads that wire's slew
-  differently from flat timing (`runs/compact-views-1.txt`). Fencing each
-  slice beside its partition (trial s1) kept the wire short but overflowed
-  global route; a buffer at each partition output was not tried;
+  (views_liberty) fails at the slow corner on hold, 43 ps optimistic
+  against its bound of 40 ps, at pins with 2.2 ns of hold slack. The path
+  analysis of compact-views-2 (`runs/compact-views-2.rst`) found the cause
+  in the partition's clock pin: the top's leaf inverter sees the 0.23 pF of
+  the partition's internal clock wire lumped at the pin through the model,
+  but behind that wire's resistance flat, so through the model each copy's
+  clock, and every output it launches, arrives 40 to 46 ps later. Every
+  copy reads 36 to 42 ps of optimism on its outputs (1,000 pins above
+  30 ps), `u_part0` the most; Release 1.0 passed the same check at 39.8 ps
+  on the same term.
+  The cure is a first clock buffer at the partition's clock pin, which
+  changes the hardened partition that this release holds. The 600 um wire
+  from `corr_i[32]` that the README named before is not the cause, and the
+  slice fences of trial s1 were tried on that wrong account;
 - as in Release 1.1, the partition's mutants stand at 26 of 30, the review's
   hazards E1 and E3 rest on reading, and the timing models cannot hold the
   reset bounds that ignore clock latency.
@@ -160,6 +166,12 @@ Open, with their figures and causes:
   corner, integrator-3), and the long routed port nets show as one lumped
   load (up to 99 ps with a driving cell); `doc/integration.rst` asks for
   the resets to be timed flat;
+- the partition's timing model reads hold up to 39.8 ps optimistic at the
+  slow corner inside the top, 0.2 ps inside the check's bound of 40 ps: the
+  top's leaf inverter sees the partition's clock pin load lumped through
+  the model, so each copy's clock arrives about 40 ps later than flat
+  (`runs/compact-views-2.rst`, found after the release); a first clock
+  buffer at the partition's clock pin would cure it;
 - the flat IR figure is an estimate: typical-corner power from a zero-delay
   run in the bench's peak window.
 
