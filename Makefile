@@ -402,3 +402,4 @@ FORCE:
 
 # The compact derivative of the top
 include compact.mk
+include trials.mk
