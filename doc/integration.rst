@@ -456,7 +456,9 @@ the driver of each copy's clock pin 38 to 46 ps slower than flat timing does
 at the slow corner, and every output of the copy that much later: hold at the
 partition's outputs reads up to 39.8 ps optimistic in Release 1.0 and 43 ps
 in the compact derivative, and hold into the partition up to 44 ps
-pessimistic (``runs/compact-views-2.rst``). An integrator who times hold
+pessimistic (``runs/compact-views-2.rst``). A partition with its first clock
+buffer at the clock pin reads within 5 ps of flat (trial clock-entry-1), but
+the released partition has none. An integrator who times hold
 with the models leaves 45 ps at the slow corner on paths that a partition
 launches, or times them flat. ``make check-views-liberty
 VIEWS_REPORT_PINS='...'`` reports the hold paths through the named pins in

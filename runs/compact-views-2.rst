@@ -69,11 +69,35 @@ against 4.068 ns), of which 38 ps is the leaf inverter's delay at
 What would cure it
 ------------------
 
-The term lies in the partition's own layout: its clock port feeds a long internal wire before the first buffer. A
-partition whose first clock buffer stands at its clock pin would present a gate's capacitance there, and the model's
-lumped load and the flat distributed one would agree. That changes the hardened partition, which Release 2.0 holds
-as Release 1.0's, so the miss stands. The top's leaf inverters that drive the four pins are the kit's largest
-inverter already. ``u_part0``'s reads the largest delta, +46 against +40 to +42, and has the slowest input slew
+The term lies in the partition's own layout: its clock port feeds a long internal wire before the first buffers of
+its tree. Trial clock-entry-1 (``make trial-clock-entry THREADS=4``, ``flow/trials/clock_entry.tcl``, at the
+commit that adds it) tested the cure on a copy of the release's routed partition: one ``sg13g2_buf_16``
+(``clock_entry7473``) in the row nearest the clock pin, at 1,441.0, 412.0 um against the pin at 1,456.2, 411.3 um,
+driving the old clock net, whose four loads it takes over; the two nets routed again with no marker, then fill, the
+sign-off command's extraction of all three corners and the three views, each in a session of its own. The Liberty
+view check then timed the derivative's hand-off top over this partition, flat and through its new model:
+
+======================= =============================== ===============================
+Mode and corner         Release's partition             With the clock entry buffer
+                        (compact-views-2), hold         (clock-entry-1), hold
+======================= =============================== ===============================
+func slow               -0.044 to +0.043 ns, FAIL       -0.002 to +0.004 ns, PASS
+func fast               -0.022 to +0.019 ns             -0.003 to +0.002 ns
+func typical            -0.029 to +0.028 ns             -0.003 to +0.003 ns
+shift slow              up to +0.043 ns, FAIL           -0.002 to +0.005 ns, PASS
+shift fast              -0.022 to +0.019 ns             -0.003 to +0.002 ns
+shift typical           -0.029 to +0.028 ns             -0.003 to +0.003 ns
+======================= =============================== ===============================
+
+Setup moved the same way, to within -0.003 to +0.001 ns in every mode and corner. The trial partition's own final
+report read setup +0.901 ns and hold +0.136 ns at the fast corner, against +0.901 and +0.135 ns for the release's
+(the flow's timing on its own extraction). It was not signed off, and the top was not laid out again around it:
+the buffer adds insertion delay to every partition clock, which the top's tree would have to take in.
+
+So the cure is a first clock buffer at the partition's clock pin. It changes the hardened partition, which Release
+2.0 holds as Release 1.0's, so the miss stands in the derivative.
+
+At the top, the leaf inverters that drive the four pins are the kit's largest inverter already. ``u_part0``'s reads the largest delta, +46 against +40 to +42, and has the slowest input slew
 (0.287 ns against 0.188 ns at ``u_part1``'s leaf); a change to the top's tree could take the 3 ps over the bound off
 that copy, but the other three would still read 36 ps, 4 ps inside the bound, on the same cause. No such change was
 made: it would leave the cause in place and hide it behind the bound. The timing sign-off reads the layout flat and is not touched by the model's

@@ -78,8 +78,11 @@ Open on Release 2.0:
   copy reads 36 to 42 ps of optimism on its outputs (1,000 pins above
   30 ps), `u_part0` the most; Release 1.0 passed the same check at 39.8 ps
   on the same term.
-  The cure is a first clock buffer at the partition's clock pin, which
-  changes the hardened partition that this release holds. The 600 um wire
+  The cure is a first clock buffer at the partition's clock pin: trial
+  clock-entry-1 (`make trial-clock-entry`) put one on a copy of the routed
+  partition, and the check then read the model within -3 to +5 ps of flat
+  in every mode and corner. It changes the hardened partition, which this
+  release holds, so the trial partition is not signed off or used. The 600 um wire
   from `corr_i[32]` that the README named before is not the cause, and the
   slice fences of trial s1 were tried on that wrong account;
 - as in Release 1.1, the partition's mutants stand at 26 of 30, the review's
@@ -171,7 +174,7 @@ Open, with their figures and causes:
   top's leaf inverter sees the partition's clock pin load lumped through
   the model, so each copy's clock arrives about 40 ps later than flat
   (`runs/compact-views-2.rst`, found after the release); a first clock
-  buffer at the partition's clock pin would cure it;
+  buffer at the partition's clock pin cured it in trial clock-entry-1;
 - the flat IR figure is an estimate: typical-corner power from a zero-delay
   run in the bench's peak window.
 
@@ -395,6 +398,7 @@ partition of `make signoff`. Its record is committed before its release run:
 | `make compact-grt COMPACT=build/trials/NAME ...` | a floorplan trial to global route, with `COMPACT_STRIP`, `COMPACT_DENSITY`, `COMPACT_ORIENTATIONS`, `COMPACT_REGIONS` and `COMPACT_SRAMS` |
 | `make compact-pictures` | the placement pictures coloured by unit, the derivative's congestion and its routed layout |
 | `make compact-drc-extra` | the kit's extra DRC rules on its layout, in a run of its own (`signoff/mbt_top_compact_drc.toml`) |
+| `make trial-clock-entry` | a trial beside the releases: a copy of the routed partition with a clock entry buffer at its clock pin, its views, and the Liberty view check of the derivative's hand-off top over it (`trials.mk`, `runs/compact-views-2.rst`) |
 
 The derivative's settings are `flow/compact/plan.tcl`, which the top's
 setup reads last when `TOP_PLAN` names it, and its floorplan script is
