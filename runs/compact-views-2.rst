@@ -70,8 +70,8 @@ What would cure it
 ------------------
 
 The term lies in the partition's own layout: its clock port feeds a long internal wire before the first buffers of
-its tree. Trial clock-entry-1 (``make trial-clock-entry THREADS=4``, ``flow/trials/clock_entry.tcl``, at the
-commit that adds it) tested the cure on a copy of the release's routed partition: one ``sg13g2_buf_16``
+its tree. Trial clock-entry-1 (``make trial-clock-entry THREADS=4``, ``flow/trials/clock_entry.tcl``, at commit
+a3884e0, in the build folder of compact-views-2) tested the cure on a copy of the release's routed partition: one ``sg13g2_buf_16``
 (``clock_entry7473``) in the row nearest the clock pin, at 1,441.0, 412.0 um against the pin at 1,456.2, 411.3 um,
 driving the old clock net, whose four loads it takes over; the two nets routed again with no marker, then fill, the
 sign-off command's extraction of all three corners and the three views, each in a session of its own. The Liberty
