@@ -250,7 +250,7 @@ $(TOP)/mbt_top.lef: $(TOP)/views.inputs
 # It reads the routed layout before metal fill, buffers ports and repairs timing and capacitance, routes the touched
 # nets, fills again and merges its own GDS beside the final one.
 ECO_PARASITICS ?= $(SIGNOFF_OUT)/mbt_top/parasitics
-ECO_FLOW := flow/closing.tcl flow/mbt_top/closing.tcl flow/signoff_eco.tcl flow/mbt_top/signoff_eco.tcl
+ECO_FLOW := flow/closing.tcl flow/mbt_top/closing.tcl flow/signoff_eco.tcl flow/mbt_top/signoff_eco.tcl flow/eco_cells.tcl
 eco: $(TOP)/6_eco.gds
 
 # The extraction is recorded without its date line, so that a repeated extraction of the same layout keeps the ECO.

@@ -5,45 +5,7 @@ source flow/closing.tcl
 source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/closing.tcl
 source flow/$::env(LEVEL)/signoff_eco.tcl
-
-# Record each cell's master, place and nets
-proc cell_states {} {
-    set states [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set nets {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
-        }
-        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets [$inst getPlacementStatus]]
-    }
-    return $states
-}
-
-# Nets of the cells that are new or whose master, place or nets changed
-proc changed_nets {before} {
-    set nets [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name]} {
-            lassign [dict get $before $name] master location old_nets
-            set current {}
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                lappend current [expr {$net eq "NULL" ? "" : [$net getName]}]
-            }
-            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $old_nets eq $current} continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND}} continue
-            set net [$iterm getNet]
-            if {$net ne "NULL"} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    dict values $nets
-}
+source flow/eco_cells.tcl
 
 # Place of a new cell in microns, in the row nearest a port or pin
 proc row_place_near {box width} {
@@ -147,30 +109,10 @@ repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_m
 report_check_types -max_capacitance -violators
 
 # Legalize only new and changed cells
-# Cells that the ECO left alone are locked while the placer runs, so that their wires stay, and get their status back.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [[$inst getMaster] isBlock]} continue
-    lassign [dict get $before $name] master location nets status
-    if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_changed_cells $before
 
 # Take the wires off the touched nets and route them again
-set touched [changed_nets $before]
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+set touched [unroute_changed_nets $before]
 puts "flow: rerouting [llength $touched] touched nets"
 global_route -end_incremental
 fill_rows

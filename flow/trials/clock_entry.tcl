@@ -8,6 +8,7 @@
 source flow/common.tcl
 source flow/closing.tcl
 source flow/$::env(LEVEL)/setup.tcl
+source flow/eco_cells.tcl
 
 set entry_cell sg13g2_buf_16
 
@@ -27,10 +28,7 @@ set loads [llength [$net getITerms]]
 puts "flow: clock net [$net getName] has $loads loads before the trial"
 
 # Record each cell, so that only the new buffer and its nets move
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
+set before [cell_states]
 remove_row_fill
 global_route -start_incremental
 
@@ -52,33 +50,9 @@ if {[llength $new] != 1} {
 set entry [lindex $new 0]
 puts "flow: clock entry buffer [$entry getName] ($entry_cell) at [format {%.1f %.1f} {*}$place] um, pin at [format {%.1f %.1f} [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]] um"
 
-# Legalize the new buffer alone
-set locked {}
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]] || [[$inst getMaster] isBlock]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Route the port's net and the buffer's net again
-set touched {}
-foreach iterm [$entry getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    set touched_net [$iterm getNet]
-    if {$touched_net ne "NULL"} {
-        lappend touched $touched_net
-        if {[$touched_net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$touched_net getWire]
-        }
-    }
-}
+# Legalize the new buffer alone, and take the wires off its nets
+legalize_changed_cells $before
+set touched [unroute_changed_nets $before]
 puts "flow: rerouting [llength $touched] nets: [join [lmap item $touched { $item getName }]]"
 global_route -end_incremental
 fill_rows
