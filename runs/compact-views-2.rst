@@ -71,9 +71,11 @@ What would cure it
 
 The term lies in the partition's own layout: its clock port feeds a long internal wire before the first buffers of
 its tree. Trial clock-entry-1 (``make trial-clock-entry THREADS=4``, ``flow/trials/clock_entry.tcl``, at commit
-a3884e0, in the build folder of compact-views-2) tested the cure on a copy of the release's routed partition: one ``sg13g2_buf_16``
+2e377e1, in the build folder of compact-views-2; first made at a3884e0, where it routed only the port's and the
+buffer's nets, with the same check figures) tested the cure on a copy of the release's routed partition: one ``sg13g2_buf_16``
 (``clock_entry7473``) in the row nearest the clock pin, at 1,441.0, 412.0 um against the pin at 1,456.2, 411.3 um,
-driving the old clock net, whose four loads it takes over; the two nets routed again with no marker, then fill, the
+driving the old clock net, whose four loads it takes over; the nets of the new and changed cells (the port's, the
+buffer's and three that its loads drive) routed again with no marker, then fill, the
 sign-off command's extraction of all three corners and the three views, each in a session of its own. The Liberty
 view check then timed the derivative's hand-off top over this partition, flat and through its new model:
 
