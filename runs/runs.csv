@@ -168,4 +168,4 @@ clean-2,both,clean build,,,,,,,,"fresh clone of 61f9547, empty build folder, THR
 compact-views-2,mbt_top,views,,,,,,,,"fresh build at cff8d8c, make compact-views and compact-check-views THREADS=8: layouts equal compact-1 by SHA-256, same five results (views_liberty fails, 43 ps at the slow corner); VIEWS_REPORT_PINS paths at func slow: each partition copy's clock arrives 40 to 46 ps later through the model at its top leaf inverter, the lumped clock pin load (runs/compact-views-2.rst)"
 clock-entry-1,mbt_part,trial,0.901,0.00,0.136,,0,,68032,"make trial-clock-entry THREADS=4 at 2e377e1 (first at a3884e0, same figures): a copy of the routed partition with one sg13g2_buf_16 at its clock pin, filled, extracted by the sign-off command, views per corner; views_liberty on the compact hand-off top over it: PASS, hold within -0.003 to +0.005 ns and setup within -0.003 to +0.001 ns in every mode and corner (against up to +0.043 ns without the buffer); not signed off (runs/compact-views-2.rst)"
 ci-8,both,ci,,,,,,,,"env -u HOME CI_JOBS=3 bash .ci/run in a fresh clone of a3884e0: 7 of 7 steps pass in about 17 min"
-ci-9,both,ci,,,,,,,,"env -u HOME CI_JOBS=3 bash .ci/run in a fresh clone of c1dd159: 7 of 7 steps pass in about 19 min"
+ci-9,both,ci,,,,,,,,"env -u HOME CI_JOBS=3 bash .ci/run in a fresh clone of c1dd159: 7 of 7 steps pass in about 17 min"

@@ -65,7 +65,7 @@ compact-1-checks unless named):
   with the sign-off, checks and view results above.
 - CI in a fresh clone with no home folder, its floorplan step holding the
   derivative's placed top: ci-7 at 8c612f5, ci-8 at a3884e0 and ci-9 at
-  c1dd159, 7 of 7 steps each in 17 to 19 min.
+  c1dd159, 7 of 7 steps each in about 17 min.
 
 Open on Release 2.0:
 
@@ -294,7 +294,7 @@ and KLayout are used for the testbench builds and pictures.
 
 `.ci/run` installs what the checks need and runs `make ci`. Run ci-9, in a
 fresh clone of commit c1dd159 with no home folder set, passed all seven
-steps in 19 min, its floorplan step holding the compact derivative's
+steps in 17 min, its floorplan step holding the compact derivative's
 placed top as well as the release's; ci-8 at a3884e0, ci-7 at 8c612f5, ci-6 at 02692bd,
 ci-5 at c56e27b and ci-4 at a88075b, the Release 1.1 commit, passed too. The first step,
 `make sram-model`, holds the project's
