@@ -367,9 +367,16 @@ package mbt_model_pkg;
     end
 
     // Rate updates
+    // A rate update skipped for a bad s counts in SKIP_COUNT and sets the skip flag, as an angle update does.
     if (nav_new) begin
-      void'(rate_update(az, nav_to_q16(nav_az), cfg));
-      void'(rate_update(el, nav_to_q16(nav_el), cfg));
+      if (!rate_update(az, nav_to_q16(nav_az), cfg)) begin
+        result.skips++;
+        result.skipped = 1'b1;
+      end
+      if (!rate_update(el, nav_to_q16(nav_el), cfg)) begin
+        result.skips++;
+        result.skipped = 1'b1;
+      end
       result.rate_applied = 1'b1;
     end
 
