@@ -15,7 +15,7 @@ set beam_state_macro u_records.u_beam_state.u_macro
 set macro_orientations [dict create $inertial_macro R270 $beam_state_macro R270 u_part* R0]
 
 # Floorplan
-# The strip east of the partition column is sized for its cells at 55% after an expected 8% growth in layout.
+# The strip east of the partition column is sized for its cells at 35% after an expected 8% growth in layout.
 set channel 20.0
 # Rows west of the partition column hold the buffers of the sample ports, which stand on the die's west edge.
 set west_strip 36.0
