@@ -25,6 +25,7 @@ TB_RUNS := \
   test=axi,aclk_phase=1 \
   test=bist_tracking \
   test=bist_stopped \
+  test=bist_tck_stopped \
   test=steer \
   test=errors \
   test=long_dwell \

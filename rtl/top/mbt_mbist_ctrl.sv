@@ -5,6 +5,7 @@ module mbt_mbist_ctrl (
   input  logic        bist_start_toggle,
   output logic [31:0] bist_status,
   output logic        status_toggle,
+  input  logic        status_seen,
   output logic        bist_active,
   output logic        track_clear,
   output logic        bist_req,
@@ -52,6 +53,9 @@ module mbt_mbist_ctrl (
   logic [4:0]       publish_wait;
   logic             publish_fresh;
   logic             publish;
+  logic             seen_level;
+  logic             status_owed;
+  logic             status_flip;
   logic             top_sram_bist;
   logic             beam_busy;
   logic             beam_done;
@@ -107,19 +111,40 @@ module mbt_mbist_ctrl (
                    || ((state == RELEASE) && (publish_wait == 5'd0));
   assign start_taken = (state == IDLE) && start_pending && !publish_fresh && (publish_wait == 5'd0);
 
+  // Follow the TAP's last capture
+  // status_seen is the toggle level at the TAP's last capture. Each update is owed until the toggle moves, and the
+  // toggle moves only once the TAP has taken its last move, so no two moves can cancel while tck is stopped.
+  mbt_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_seen_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (status_seen),
+    .q     (seen_level)
+  );
+
+  assign status_flip = status_owed && (status_toggle == seen_level);
+
+  // A flip restarts the gap too, so that the word stays put while the TAP takes it. A flip always follows a
+  // publish, so publish_fresh is already clear by then, and the two share one strobe.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       publish_wait <= PUBLISH_GAP;
       publish_fresh <= 1'b1;
       status_toggle <= 1'b0;
+      status_owed <= 1'b0;
     end else begin
-      if (publish) begin
+      if (publish || status_flip) begin
         publish_wait <= PUBLISH_GAP;
         publish_fresh <= 1'b0;
-        status_toggle <= !status_toggle;
       end else if (publish_wait != 5'd0) begin
         publish_wait <= publish_wait - 5'd1;
       end
+      if (status_flip) begin
+        status_toggle <= !status_toggle;
+      end
+      status_owed <= (publish || status_owed) && !status_flip;
     end
   end
 

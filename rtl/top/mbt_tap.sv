@@ -10,7 +10,8 @@ module mbt_tap (
   // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0] bist_status,
   // verilator lint_on UNUSEDSIGNAL
-  input  logic        status_toggle
+  input  logic        status_toggle,
+  output logic        status_seen
 );
 
   localparam logic [3:0] IDCODE = 4'b0001;
@@ -44,7 +45,6 @@ module mbt_tap (
   logic [31:0] dr_shift;
   logic        dr_wide;
   logic        status_level;
-  logic        status_seen;
   logic [1:0]  warmup;
   logic        status_capture;
   logic [23:0] status_word;
@@ -136,7 +136,8 @@ module mbt_tap (
 
   // Capture the BIST status
   // The core holds the word while status_toggle changes, so the word is taken once the synchronized toggle
-  // moves. After a TAP reset the word is taken once the synchronizer has filled, which recovers a finished run.
+  // moves. status_seen returns the level taken to the core, which moves the toggle again only after that. After
+  // a TAP reset the word is taken once the synchronizer has filled, which recovers a finished run.
   mbt_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)

@@ -174,6 +174,7 @@ module mbt_top (
   logic          bist_start_toggle;
   logic [31:0]   bist_status;
   logic          status_toggle;
+  logic          status_seen;
   logic          bist_active;
   logic          track_clear;
   logic          bist_req;
@@ -714,7 +715,8 @@ module mbt_top (
     .tdo_en            (tdo_en),
     .bist_start_toggle (bist_start_toggle),
     .bist_status       (bist_status),
-    .status_toggle     (status_toggle)
+    .status_toggle     (status_toggle),
+    .status_seen       (status_seen)
   );
 
   mbt_mbist_ctrl u_mbist_ctrl (
@@ -723,6 +725,7 @@ module mbt_top (
     .bist_start_toggle  (bist_start_toggle),
     .bist_status        (bist_status),
     .status_toggle      (status_toggle),
+    .status_seen        (status_seen),
     .bist_active        (bist_active),
     .track_clear        (track_clear),
     .bist_req           (bist_req),
