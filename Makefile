@@ -159,7 +159,11 @@ TOP := $(BUILD)/mbt_top
 TOP_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/part/*.sv)
 TOP_SDC := constraints/mbt_top_func.sdc constraints/mbt_top_ports.sdc
 TOP_SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
-TOP_FLOW := $(FLOW_COMMON) $(filter-out flow/mbt_top/closing.tcl flow/mbt_top/views.tcl flow/mbt_top/signoff_eco.tcl,$(wildcard flow/mbt_top/*.tcl))
+TOP_FLOW := $(FLOW_COMMON) $(filter-out flow/mbt_top/closing.tcl flow/mbt_top/views.tcl flow/mbt_top/signoff_eco.tcl,$(wildcard flow/mbt_top/*.tcl)) \
+  $(wildcard flow/compact/*.tcl)
+
+# The top's floorplan, a narrow strip east of the partition column, read by every script that reads the top's settings
+export TOP_PLAN := flow/compact/plan.tcl
 TOP_VIEWS := $(PART)/mbt_part.lef $(PART)/mbt_part_slow.lib $(PART)/mbt_part_fast.lib $(PART)/mbt_part_typical.lib
 
 top: $(TOP)/final.gds
@@ -181,7 +185,7 @@ $(TOP)/1_floorplan.inputs: FORCE | $(TOP)/synth.v
 	$(call record_inputs,$(TOP)/synth.v $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW),)
 
 $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.inputs
-	$(call run_layout,flow/mbt_top/floorplan.tcl,$(TOP)/1_floorplan.log,BUILD_DIR=$(TOP) PARTITION_DIR=$(PART) NETLIST=$(TOP)/synth.v)
+	$(call run_layout,flow/compact/floorplan.tcl,$(TOP)/1_floorplan.log,BUILD_DIR=$(TOP) PARTITION_DIR=$(PART) NETLIST=$(TOP)/synth.v)
 
 # Global placement and scan stitching
 $(TOP)/2_1_global.inputs: FORCE | $(TOP)/1_floorplan.odb
@@ -395,11 +399,4 @@ pictures: $(PART)/2_place.odb $(TOP)/2_place.odb $(PART)/5_2_eco.odb $(TOP)/5_2_
 # Sign-off targets, after the level folders that their rules name
 include signoff.mk
 
-# ECO targets on the released layouts
--include eco/eco.mk
-
 FORCE:
-
-# The compact derivative of the top
-include compact.mk
-include trials.mk

@@ -32,7 +32,7 @@ ci-eq: eq-part
 
 ci-early: signoff-early
 
-# The release's placed levels and the compact derivative's placed top
-ci-floorplan: check-floorplan compact-check-floorplan
+# Both placed levels held to their floorplan targets
+ci-floorplan: check-floorplan
 
 ci-sram-model: sram-model

@@ -70,14 +70,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; functional mode holds the test pins at 0"
 
-# Supply taps on TopMetal2, three on the north edge and two on the south edge per rail
+# Supply taps on TopMetal2, three on the north edge and two on the south edge per rail, copied from the flow's tap
+# list (build/mbt_top/taps.txt)
 # Power and IR are counted over the bench's peak window, a tracking dwell of all 16 subarrays that overlaps a Kalman
 # update and a phase-table reload, which the workload run prints as peak_start_ns and peak_end_ns.
 [power]
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-sources.VDD = [["TopMetal2", 371.67, 3007.36], ["TopMetal2", 1106.16, 3007.36], ["TopMetal2", 1840.65, 3007.36], ["TopMetal2", 555.24, 58.96], ["TopMetal2", 1657.08, 58.96]]
-sources.VSS = [["TopMetal2", 371.67, 2969.56], ["TopMetal2", 1106.16, 2969.56], ["TopMetal2", 1840.65, 2969.56], ["TopMetal2", 555.24, 21.16], ["TopMetal2", 1657.08, 21.16]]
+sources.VDD = [["TopMetal2", 349.91, 3007.36], ["TopMetal2", 1040.88, 3007.36], ["TopMetal2", 1731.85, 3007.36], ["TopMetal2", 522.60, 58.96], ["TopMetal2", 1559.16, 58.96]]
+sources.VSS = [["TopMetal2", 349.91, 2969.56], ["TopMetal2", 1040.88, 2969.56], ["TopMetal2", 1731.85, 2969.56], ["TopMetal2", 522.60, 21.16], ["TopMetal2", 1559.16, 21.16]]
 
 # Crossings between the TAP and the core
 [[crossing]]
@@ -88,12 +89,17 @@ reason = "BIST start from the tck domain, synchronized in u_mbist_ctrl.u_start_s
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist_ctrl.status_toggle"]
-reason = "BIST status toggle from the clk domain, synchronized in u_tap.u_status_sync"
+reason = "BIST status toggle from the clk domain, synchronized in u_tap.u_status_sync; it moves only once the TAP has returned the previous move"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.status_seen"]
+reason = "the toggle level that the TAP last captured, returned to the clk domain and synchronized in u_mbist_ctrl.u_seen_sync, so that the core never moves the toggle twice before the TAP has seen it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist_ctrl.status_address", "u_mbist_ctrl.status_done", "u_mbist_ctrl.status_fail", "u_mbist_ctrl.status_first", "u_mbist_ctrl.status_running"]
-reason = "BIST status word held stable by the clk domain and captured in tck when the synchronized status toggle changes"
+reason = "BIST status word held stable by the clk domain from before the toggle moves until the gap after it ends, and captured in tck when the synchronized status toggle changes"
 
 [[crossing]]
 scheme = "reset"
