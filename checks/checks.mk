@@ -332,21 +332,36 @@ own-checks-bad: check-cells
 	echo "CHECK own_checks_bad $${failed:+FAIL}$${failed:-PASS} $${failed:-every check failed on its damaged input}$${failed:+ unexpected verdict from$$failed}"; \
 	test -z "$$failed"
 
-# Crossing registers reset synchronously
+# Crossing and SRAM input registers reset synchronously
+# The top's run reads the partition's netlist for the ports of its four instances.
 SYNC_OUT = $(CHECKS_OUT)/sync_reset
 TOP_FINAL_GATES ?= $(TOP_GATES)
 
 check-sync-reset:
+	$(call check_level,sync_reset,mbt_part,test -f $(PART_GATES) || { echo "FAIL mbt_part netlist $(PART_GATES) missing" > $(SYNC_OUT)/mbt_part.result; exit 0; }; \
+	  python3 checks/sync_reset/check.py mbt_part $(PART_GATES) $(SYNC_OUT)/mbt_part.result)
 	$(call check_level,sync_reset,mbt_top,test -f $(TOP_FINAL_GATES) || { echo "FAIL mbt_top netlist $(TOP_FINAL_GATES) missing" > $(SYNC_OUT)/mbt_top.result; exit 0; }; \
-	  python3 checks/sync_reset/check.py $(TOP_FINAL_GATES) $(SYNC_OUT)/mbt_top.result)
-	$(call check_verdict,sync_reset,mbt_top)
+	  python3 checks/sync_reset/check.py mbt_top $(TOP_FINAL_GATES) $(SYNC_OUT)/mbt_top.result $(PART_GATES))
+	$(call check_verdict,sync_reset,mbt_part mbt_top)
 
-# Tie one crossing register's reset to the raw core reset, which the check must refuse
+# Hold every reset high, which must pass, then damage one thing at a time, which must fail
+# Each damaged copy starts from the held copy, so that it fails for its own damage alone.
 check-sync-reset-bad:
 	@mkdir -p $(BAD_OUT)
-	sed '/u_regs.core_ready\$$_DFF/,/);/ s/RESET_B([^)]*)/RESET_B(rst_n)/' $(TOP_GATES) > $(BAD_OUT)/top_async_crossing.v
-	! python3 checks/sync_reset/check.py $(BAD_OUT)/top_async_crossing.v $(BAD_OUT)/top_async_crossing.result
-	@echo "sync_reset: the damaged netlist fails as it must"
+	sed 's/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' $(PART_GATES) > $(BAD_OUT)/part_reset_held.v
+	sed 's/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' $(TOP_GATES) > $(BAD_OUT)/top_reset_held.v
+	sed '/u_cfg.table_men\$$_DFF/,/);/ s/RESET_B([^)]*)/RESET_B(rst_n)/' $(BAD_OUT)/part_reset_held.v > $(BAD_OUT)/part_async_table.v
+	sed 's/\.A_DLY([^)]*)/.A_DLY()/' $(BAD_OUT)/part_reset_held.v > $(BAD_OUT)/part_open_pin.v
+	sed '/u_regs.core_ready\$$_DFF/,/);/ s/RESET_B([^)]*)/RESET_B(rst_n)/' $(BAD_OUT)/top_reset_held.v > $(BAD_OUT)/top_async_crossing.v
+	python3 checks/sync_reset/check.py mbt_part $(BAD_OUT)/part_reset_held.v $(BAD_OUT)/part_reset_held.result
+	python3 checks/sync_reset/check.py mbt_top $(BAD_OUT)/top_reset_held.v $(BAD_OUT)/top_reset_held.result $(PART_GATES)
+	! python3 checks/sync_reset/check.py mbt_part $(BAD_OUT)/part_async_table.v $(BAD_OUT)/part_async_table.result
+	grep -q ' 1 with an asynchronous reset' $(BAD_OUT)/part_async_table.result
+	! python3 checks/sync_reset/check.py mbt_part $(BAD_OUT)/part_open_pin.v $(BAD_OUT)/part_open_pin.result
+	grep -q ' 0 with an asynchronous reset, 2 undriven' $(BAD_OUT)/part_open_pin.result
+	! python3 checks/sync_reset/check.py mbt_top $(BAD_OUT)/top_async_crossing.v $(BAD_OUT)/top_async_crossing.result $(PART_GATES)
+	grep -q '^FAIL [0-9]* crossing registers, 1 with' $(BAD_OUT)/top_async_crossing.result
+	@echo "sync_reset: the held netlists pass and the damaged ones fail as they must"
 
 # Hand-off views of both levels
 # The checks read the folders that make views writes, and compare them with the layouts that sign-off judged.

@@ -46,6 +46,8 @@ Target                      Measures                                          Le
 ``check-flat-timing``       setup and hold of the flat block, every mode      whole block
 ``check-flat-ir``           static drop from the ten TopMetal2 taps           whole block
 ``check-gate-bench``        BIST through the TAP and the workload             whole block
+``check-sync-reset``        no asynchronous reset before the crossing or an   both
+                            SRAM input
 =========================== ================================================= ===============
 
 The layout checks read a level's DEF with OpenROAD's database. By default they
@@ -510,19 +512,60 @@ sync_reset    top netlist with ``u_regs.core_ready`` reset from ``rst_n``      F
                                                                                           reset
 ============= ================================================================ ========== ==================================
 
-Synchronous reset of the crossing registers
--------------------------------------------
+Synchronous reset of the crossing and SRAM input registers
+----------------------------------------------------------
 
-``make check-sync-reset`` reads the top's netlist and finds every flip-flop
-whose output is one of the registers that drive the ``clk``/``aclk``
-crossing: ``req_toggle``, ``req_write``, ``req_addr``, ``req_wdata`` and
+``make check-sync-reset`` reads the netlist of each level (``PART_GATES``, and
+``TOP_FINAL_GATES``, which is ``TOP_GATES`` unless you name another) and holds
+two groups of registers to have no asynchronous reset. Each must have its
+``RESET_B`` pin, and ``SET_B`` where the cell has one, on a tie-high net,
+directly or through buffers and inverters.
+
+The first group drives the ``clk``/``aclk`` crossing of the top:
+``req_toggle``, ``req_write``, ``req_addr``, ``req_wdata`` and
 ``slave_ready`` of the AXI slave, and ``ack_toggle``, ``ack_error``,
-``ack_rdata`` and ``core_ready`` of ``mbt_regs``. Each must have its
-``RESET_B`` pin on a tie-high net, so that no reset can change it between
-clock edges. The timing check of the data paths into these registers then
-covers their reset, which the zero-delay simulation cannot show. On the
-synthesized top, 84 registers pass. ``make check-sync-reset-bad`` ties one
-of them to ``rst_n`` and sees the check fail.
+``ack_rdata`` and ``core_ready`` of ``mbt_regs``. No reset can then change
+them between clock edges, and the timing check of the data paths into these
+registers covers their reset, which the zero-delay simulation cannot show.
+
+The second group is every register that drives an input of an SRAM macro, at
+either level. The SRAM contents must be kept across a core reset, so every
+macro input must change only on clock edges when ``rst_n`` is asserted. A
+register with an asynchronous clear that drives an address, enable, data,
+mask or BIST pin changes between clock edges instead, and the macro can then
+write a wrong word. The check finds the macros by their cell name
+(``RM_IHPSG13_1P_*``) and traces every input pin except ``A_CLK`` and
+``A_BIST_CLK`` back through the combinational cells. It stops at these
+sources:
+
+================================================ ==========================================
+Source                                           Verdict
+================================================ ==========================================
+Flip-flop or latch, reset pins held high or none passes
+Flip-flop or latch with any other reset net      fails, listed with its output and reset
+                                                 nets and the SRAM pins that it reaches
+Tie cell or constant                             passes
+Input port, or an ``mbt_part`` output in the top passes, listed with the SRAM pins that it
+                                                 reaches
+SRAM output                                      passes, listed
+Net that resets a register elsewhere             fails
+Clock gate output, or a net without a driver     fails
+================================================ ==========================================
+
+The four ``mbt_part`` instances are black boxes in the top, so the top's run
+also reads the partition's netlist for their port directions. Every cell of
+the kit's standard cell library is known to the script by name and pin. A
+cell, pin or line that it cannot classify or parse fails the level, and so
+do a level without SRAM macros and an SRAM input that is left unconnected.
+Note that a latch is taken as a register, so the path through a transparent
+latch is not followed, and that a partition output which reaches a top SRAM
+is listed but judged at neither level.
+
+``make check-sync-reset-bad`` holds every ``RESET_B`` of both synthesized
+netlists high, and both copies must pass. From those copies it puts
+``u_cfg.table_men`` and ``u_regs.core_ready`` back on ``rst_n`` and leaves
+``A_DLY`` of both partition macros open, and each of these three copies must
+fail.
 
 What is not covered
 -------------------

@@ -15,8 +15,10 @@ set macro_orientations [dict create $table_macro R0 $history_macro MX]
 
 # Floorplan
 # The growth from the synthesized cell area with scan flops to the routed cells is the one measured in part-route-3
-# (391,323 to 440,128 um2): placement repair, the clock tree, spares and the port buffers.
-set utilization 0.52
+# (391,323 to 440,128 um2): placement repair, the clock tree, spares and the port buffers. The target utilization
+# sits 0.2 points above 52%, so that the outline stays within its goal of 1,074,400 um2 with the 1,014 um2 that the
+# synchronous SRAM port resets and the owed swap added to the synthesized cells.
+set utilization 0.522
 set growth 1.125
 set aspect 0.5
 set halo 10.0

@@ -5,6 +5,7 @@ module mbt_march #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  rst_sync_n,
   input  logic                  start,
   output logic                  busy,
   output logic                  done,
@@ -45,9 +46,10 @@ module mbt_march #(
   assign next_descending = next_element == 3'd3 || next_element == 3'd4;
 
   // Step through the operations, one a cycle
-  // The data register drives every data-in pin, and during a read it holds the value expected back.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The data register drives every data-in pin, and during a read it holds the value expected back. These registers
+  // drive the SRAM's BIST pins, so they reset only on a clock edge.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       element <= '0;
       second <= 1'b0;
       addr <= '0;

@@ -54,6 +54,8 @@ module mbt_part #(
   end
 
   logic                  test_enable;
+  logic                  reset_stage;
+  logic                  rst_sync_n;
   logic                  hold;
   logic                  bist_en;
   logic                  error_clear;
@@ -123,6 +125,15 @@ module mbt_part #(
 
   // Chains are stitched in after placement
   assign scan_out = '0;
+
+  // Copy the reset for the SRAM ports
+  // The registers that drive the SRAM pins reset synchronously from this copy, so that no macro input changes
+  // between clock edges when rst_n falls.
+  always_ff @(posedge clk) begin
+    reset_stage <= rst_n;
+  end
+
+  assign rst_sync_n = reset_stage;
 
   // Sample input and dwell control
   mbt_part_input u_input (
@@ -258,6 +269,7 @@ module mbt_part #(
   mbt_part_cfg u_cfg (
     .clk             (clk),
     .rst_n           (rst_n),
+    .rst_sync_n      (rst_sync_n),
     .test_enable     (test_enable),
     .cfg_req         (cfg_req),
     .cfg_write       (cfg_write),
@@ -296,6 +308,7 @@ module mbt_part #(
   mbt_part_mbist u_mbist (
     .clk               (clk),
     .rst_n             (rst_n),
+    .rst_sync_n        (rst_sync_n),
     .bist_req          (bist_req),
     .bist_start        (bist_start),
     .table_men         (table_men),

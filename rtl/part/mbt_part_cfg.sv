@@ -2,6 +2,7 @@
 module mbt_part_cfg (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_sync_n,
   input  logic        test_enable,
   input  logic        cfg_req,
   input  logic        cfg_write,
@@ -108,8 +109,10 @@ module mbt_part_cfg (
   end
 
   // Drive the table port, prefetch first
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The registers at the SRAM pins reset only on a clock edge, so that the macro never sees its enables and address
+  // change between edges and write a wrong word when rst_n falls.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       table_men <= 1'b0;
       table_wen <= 1'b0;
       table_ren <= 1'b0;
@@ -127,8 +130,8 @@ module mbt_part_cfg (
   end
 
   // Drive the history port, dwell-end writes first
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       history_men <= 1'b0;
       history_wen <= 1'b0;
       history_ren <= 1'b0;

@@ -50,6 +50,8 @@ module mbt_part_input (
   logic        start_pending;
   logic [7:0]  pending_num;
   logic        pending_swap;
+  logic        swap_owed;
+  logic        swap_due;
   logic [7:0]  current_dwell;
   logic        in_dwell;
   logic [14:0] period_count;
@@ -126,7 +128,12 @@ module mbt_part_input (
 
   // End the dwell at the first period completed after a start
   assign dwell_end = period_complete && (sample_start || start_pending) && !stop;
-  assign swap_request = dwell_end && (sample_start ? sample_swap : pending_swap);
+
+  // Keep a swap through a stop
+  // The top releases a steering batch with the dwell start that swaps to its cell, so a swap already on its way when
+  // tracking stops is still made at the next period end, though the dwell itself is abandoned.
+  assign swap_due = swap_owed || (sample_start && sample_swap) || (start_pending && pending_swap);
+  assign swap_request = (dwell_end && (sample_start ? sample_swap : pending_swap)) || (stop && period_complete && swap_due);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -146,6 +153,14 @@ module mbt_part_input (
       start_pending <= 1'b1;
       pending_num <= sample_num;
       pending_swap <= sample_swap;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_owed <= 1'b0;
+    end else begin
+      swap_owed <= stop && swap_due && !period_complete;
     end
   end
 

@@ -2,6 +2,7 @@
 module mbt_part_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_sync_n,
   input  logic        bist_req,
   input  logic        bist_start,
   input  logic        table_men,
@@ -47,8 +48,9 @@ module mbt_part_mbist (
   end
 
   // Hand the SRAMs over after a cycle with no access
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // bist_en drives A_BIST_EN, so it resets only on a clock edge.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       bist_en <= 1'b0;
     end else if (!bist_en && requested && hold && !table_men && !history_men) begin
       bist_en <= 1'b1;
@@ -66,38 +68,40 @@ module mbt_part_mbist (
     .DATA_WIDTH (64),
     .ADDR_WIDTH (8)
   ) u_table_march (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (start),
-    .busy      (table_busy),
-    .done      (table_done),
-    .fail      (bist_fail[0]),
-    .fail_addr (bist_fail_addr[7:0]),
-    .men       (table_bist_men),
-    .wen       (table_bist_wen),
-    .ren       (table_bist_ren),
-    .addr      (table_bist_addr),
-    .din       (table_bist_din),
-    .dout      (table_rdata)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_sync_n (rst_sync_n),
+    .start      (start),
+    .busy       (table_busy),
+    .done       (table_done),
+    .fail       (bist_fail[0]),
+    .fail_addr  (bist_fail_addr[7:0]),
+    .men        (table_bist_men),
+    .wen        (table_bist_wen),
+    .ren        (table_bist_ren),
+    .addr       (table_bist_addr),
+    .din        (table_bist_din),
+    .dout       (table_rdata)
   );
 
   mbt_march #(
     .DATA_WIDTH (64),
     .ADDR_WIDTH (8)
   ) u_history_march (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (start),
-    .busy      (history_busy),
-    .done      (history_done),
-    .fail      (bist_fail[1]),
-    .fail_addr (bist_fail_addr[15:8]),
-    .men       (history_bist_men),
-    .wen       (history_bist_wen),
-    .ren       (history_bist_ren),
-    .addr      (history_bist_addr),
-    .din       (history_bist_din),
-    .dout      (history_rdata)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_sync_n (rst_sync_n),
+    .start      (start),
+    .busy       (history_busy),
+    .done       (history_done),
+    .fail       (bist_fail[1]),
+    .fail_addr  (bist_fail_addr[15:8]),
+    .men        (history_bist_men),
+    .wen        (history_bist_wen),
+    .ren        (history_bist_ren),
+    .addr       (history_bist_addr),
+    .din        (history_bist_din),
+    .dout       (history_rdata)
   );
 
   // Report the run until the request falls

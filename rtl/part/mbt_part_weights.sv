@@ -99,12 +99,13 @@ module mbt_part_weights #(
   end
 
   // Mark a complete set
+  // A complete set outlasts a BIST hold, since a swap owed from before the hold is made during it.
   assign swap = swap_request && dwell_fetched;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dwell_fetched <= 1'b0;
-    end else if (hold || fetch_start || swap) begin
+    end else if (fetch_start || swap) begin
       dwell_fetched <= 1'b0;
     end else if (landing && landing_word == 2'd3) begin
       dwell_fetched <= 1'b1;

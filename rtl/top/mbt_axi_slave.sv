@@ -3,6 +3,7 @@ module mbt_axi_slave (
   input  logic        aclk,
   input  logic        arst_n,
   input  logic        arst_sync_n,
+  input  logic        core_rst_n,
   input  logic [15:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -45,6 +46,7 @@ module mbt_axi_slave (
   state_t state;
   logic   ack_seen;
   logic   open;
+  logic   ready_rst_n;
   logic   offering;
   logic   offer_write;
   logic   offer_read;
@@ -59,8 +61,13 @@ module mbt_axi_slave (
   assign offer_write = open && !offering && s_axi_awvalid && s_axi_wvalid;
   assign offer_read = open && !offering && s_axi_arvalid && !(s_axi_awvalid && s_axi_wvalid);
 
-  always_ff @(posedge aclk or negedge arst_n) begin
-    if (!arst_n) begin
+  // Clear the ready outputs with either reset
+  // core_ready follows the core reset only after its synchronizer, so the core reset also clears these registers
+  // directly, and no transfer is taken while rst_n is low.
+  assign ready_rst_n = arst_n && core_rst_n;
+
+  always_ff @(posedge aclk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;

@@ -41,6 +41,7 @@ module mbt_dwell_ctrl #(
   output logic         filter_start,
   input  logic         filter_done,
   input  logic [2:0]   filter_skips,
+  input  logic [1:0]   filter_angle_skipped,
   input  logic [31:0]  theta_az,
   input  logic [31:0]  omega_az,
   input  logic [31:0]  bias_az,
@@ -538,7 +539,9 @@ module mbt_dwell_ctrl #(
   assign record_write = finish || collect_fail;
   assign record_addr = ending_num;
   assign beam_record = {nav_age, finish && nav_new, collect_fail, finish && (mono_skip_az || mono_skip_el || filter_skips != '0),
-                        finish && mono_valid_el, finish && mono_valid_az, theta_az[27:8], theta_el[27:8]};
+                        finish && mono_valid_el && !filter_angle_skipped[1],
+                        finish && mono_valid_az && !filter_angle_skipped[0],
+                        theta_az[27:8], theta_el[27:8]};
   assign inertial_record = {nav_az, nav_el};
 
   // Report status

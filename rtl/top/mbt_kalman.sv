@@ -24,6 +24,7 @@ module mbt_kalman (
   output logic               busy,
   output logic               done,
   output logic [2:0]         skip_count,
+  output logic [1:0]         angle_skipped,
   output logic [31:0]        theta_az,
   output logic [31:0]        omega_az,
   output logic [31:0]        bias_az,
@@ -372,6 +373,7 @@ module mbt_kalman (
       angle_enable <= '0;
       rate_enable <= 1'b0;
       skip_count <= '0;
+      angle_skipped <= '0;
       busy <= 1'b0;
       done <= 1'b0;
     end else begin
@@ -389,6 +391,7 @@ module mbt_kalman (
               angle_enable <= {angle_el, angle_az};
               rate_enable <= rate;
               skip_count <= '0;
+              angle_skipped <= '0;
               busy <= 1'b1;
               sequence_state <= RUN;
             end
@@ -407,6 +410,9 @@ module mbt_kalman (
               end
               if (phase_enabled && step.divide) begin
                 skip_count <= skip_count + 3'd1;
+                if (phase == ANGLE) begin
+                  angle_skipped[axis_el] <= 1'b1;
+                end
               end
             end else if (phase_enabled && step.divide && !in_flight) begin
               sequence_state <= REQUEST;

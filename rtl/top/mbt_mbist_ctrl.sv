@@ -2,6 +2,7 @@
 module mbt_mbist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_sync_n,
   input  logic        bist_start_toggle,
   output logic [31:0] bist_status,
   output logic        status_toggle,
@@ -181,7 +182,6 @@ module mbt_mbist_ctrl (
       track_clear <= 1'b0;
       bist_req <= 1'b0;
       top_bist_req <= 1'b0;
-      top_sram_bist <= 1'b0;
       bist_start <= 1'b0;
       status_done <= 1'b0;
       status_running <= 1'b0;
@@ -218,7 +218,6 @@ module mbt_mbist_ctrl (
         // Switch the top SRAMs after one more idle cycle
         ENTER: begin
           state <= LAUNCH;
-          top_sram_bist <= 1'b1;
         end
 
         // Start the engines the cycle after the switch
@@ -236,7 +235,6 @@ module mbt_mbist_ctrl (
         // Hand the top SRAMs back after an idle cycle
         LEAVE: begin
           state <= RELEASE;
-          top_sram_bist <= 1'b0;
         end
 
         // Release the owners a cycle after the switch and publish the result
@@ -263,6 +261,18 @@ module mbt_mbist_ctrl (
 
   assign bist_status = {8'd0, status_address, status_first, status_fail, status_running, status_done};
 
+  // Switch the top SRAMs to BIST
+  // The switch drives A_BIST_EN, so it resets only on a clock edge.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      top_sram_bist <= 1'b0;
+    end else if (state == ENTER) begin
+      top_sram_bist <= 1'b1;
+    end else if (state == LEAVE) begin
+      top_sram_bist <= 1'b0;
+    end
+  end
+
   // Test the top SRAMs
   assign beam_bist_en = top_sram_bist;
   assign inertial_bist_en = top_sram_bist;
@@ -271,38 +281,40 @@ module mbt_mbist_ctrl (
     .DATA_WIDTH (48),
     .ADDR_WIDTH (8)
   ) u_beam_march (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (bist_start),
-    .busy      (beam_busy),
-    .done      (beam_done),
-    .fail      (beam_fail),
-    .fail_addr (beam_fail_addr),
-    .men       (beam_bist_men),
-    .wen       (beam_bist_wen),
-    .ren       (beam_bist_ren),
-    .addr      (beam_bist_addr),
-    .din       (beam_bist_din),
-    .dout      (beam_dout)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_sync_n (rst_sync_n),
+    .start      (bist_start),
+    .busy       (beam_busy),
+    .done       (beam_done),
+    .fail       (beam_fail),
+    .fail_addr  (beam_fail_addr),
+    .men        (beam_bist_men),
+    .wen        (beam_bist_wen),
+    .ren        (beam_bist_ren),
+    .addr       (beam_bist_addr),
+    .din        (beam_bist_din),
+    .dout       (beam_dout)
   );
 
   mbt_march #(
     .DATA_WIDTH (48),
     .ADDR_WIDTH (8)
   ) u_inertial_march (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (bist_start),
-    .busy      (inertial_busy),
-    .done      (inertial_done),
-    .fail      (inertial_fail),
-    .fail_addr (inertial_fail_addr),
-    .men       (inertial_bist_men),
-    .wen       (inertial_bist_wen),
-    .ren       (inertial_bist_ren),
-    .addr      (inertial_bist_addr),
-    .din       (inertial_bist_din),
-    .dout      (inertial_dout)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_sync_n (rst_sync_n),
+    .start      (bist_start),
+    .busy       (inertial_busy),
+    .done       (inertial_done),
+    .fail       (inertial_fail),
+    .fail_addr  (inertial_fail_addr),
+    .men        (inertial_bist_men),
+    .wen        (inertial_bist_wen),
+    .ren        (inertial_bist_ren),
+    .addr       (inertial_bist_addr),
+    .din        (inertial_bist_din),
+    .dout       (inertial_dout)
   );
 
 endmodule

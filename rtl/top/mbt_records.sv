@@ -2,6 +2,7 @@
 module mbt_records (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_sync_n,
   input  logic        test_enable,
   input  logic        record_write,
   input  logic [7:0]  record_addr,
@@ -76,8 +77,9 @@ module mbt_records (
   end
 
   // Drive the SRAM inputs from registers, record writes first
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The enables reset only on a clock edge, so that neither macro sees them change between edges when rst_n falls.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       beam_men <= 1'b0;
       beam_wen <= 1'b0;
       beam_ren <= 1'b0;
