@@ -172,7 +172,7 @@ Port               Dir   Width   Description
 ``corr_cell``      out   6       pointing cell of the weights used
 ``corr_error``     out   1       sticky index error, cleared by a register write
 ``dwell_run``      in    1       level: tracking runs; 0 abandons the dwell
-``dwell_start``    in    1       pulse: end the current dwell at the next period end
+``dwell_start``    in    1       pulse: end the current dwell at the next period end, which can be that of an index-3 sample in the same cycle
 ``dwell_num``      in    8       number of the dwell that starts
 ``dwell_swap``     in    1       with ``dwell_start``: load the shadow weights
 ``dwell_blank``    in    1       lanes ignore samples while 1
@@ -369,7 +369,12 @@ partitions do not accumulate. The top raises ``dwell_run`` with that first
 dwell start. Clearing ``CTRL.TRACK`` stops the dwell timer at once and drops
 ``dwell_run``, so the partitions abandon the dwell in progress with no report
 and no history write. A report already under way when the bit clears is
-still written to the history, and the top does not use it.
+still written to the history, and the top does not use it. An update that has
+not finished when ``TRACK`` clears or BIST starts is abandoned. It writes no
+record, releases no batch and changes no register. A batch released at a dwell
+start just before the stop is still sent in full, and each partition still
+makes that dwell start's swap at its next period end, so the combined beam and
+``CELL`` follow the batch's cell.
 
 Filter update
 ~~~~~~~~~~~~~
@@ -466,7 +471,7 @@ from Q8.16 to Q16.16::
     h0  = p01 + p02
     h1  = p11 + p12
     h2  = p12 + p22
-    s   = h1 + h2 + R_RATE
+    s   = (h1 + h2) + R_RATE
     inv = recip(s)
     k0  = fma(h0, inv, 0)
     k1  = fma(h1, inv, 0)
@@ -506,8 +511,10 @@ pending cell, and the batch is released at the dwell start that swaps to that
 cell, so the analog and digital pointing change at one boundary. The first
 command of a batch is presented within four cycles of that dwell start. From the
 release until ``SETTLE`` periods (``4 * SETTLE`` cycles) after the last command
-is accepted, ``dwell_blank`` is 1 and the lanes ignore the samples. The combine
-path is not blanked.
+is accepted, ``dwell_blank`` is 1 and the lanes ignore the samples. Each
+release starts a new window, which replaces one still running, and ``SETTLE``
+is read when the batch's last command is accepted. The combine path is not
+blanked.
 
 A new update while a pointing is pending replaces it, and its cell is fetched
 instead. The top swaps only at a dwell start at which no command of the previous
@@ -522,7 +529,8 @@ Inertial rate
 At each dwell start it captures the latest sample for the dwell that ends,
 together with a new flag (a sample arrived since the previous capture) and its
 age (dwell starts since that sample arrived, saturating at 7). A sample that
-arrived during the ending dwell has age 0. Before the first sample after a core
+arrived during the ending dwell has age 0. Dwell start 0 of a run captures
+nothing and is not counted in the age. Before the first sample after a core
 reset the age reads 7. The rate update
 of that dwell runs only when the flag is set, so each inertial sample enters at
 most one rate update. Before the first sample after a core reset the captured
@@ -543,9 +551,9 @@ Bits        Field
 [39:20]     ``theta_az[27:8]``
 [40]        azimuth angle updated
 [41]        elevation angle updated
-[42]        an angle update was skipped for low signal or a bad ``s``
+[42]        an angle update was skipped for low signal or a bad ``s``, or a rate update for a bad ``s``
 [43]        dwell incomplete, no update
-[44]        rate update applied (new inertial sample)
+[44]        new inertial sample for the dwell, so the rate updates ran ([42] shows a skip)
 [47:45]     inertial sample age in dwells
 =========== ===============================================
 
@@ -564,7 +572,7 @@ Address Name             Type Reset       Description
 ======= ================ ==== =========== ==========================================
 0x000   ID               RO   0x4D425401  block identifier
 0x004   CTRL             RW   0           [0] TRACK, [1] HOLD
-0x008   STATUS           RO   0           [0] TRACKING, [1] HOLD_ACTIVE, [2] BIST_ACTIVE, [3] PENDING (a pointing waits for its swap)
+0x008   STATUS           RO   0           [0] TRACKING (1 from the TRACK start until tracking stops, the INIT_CELL fetch included), [1] HOLD_ACTIVE, [2] BIST_ACTIVE, [3] PENDING (a pointing waits for its swap)
 0x00C   ERRORS           W1C  0           sticky: [0] combiner drop, [1] dwell incomplete, [2] index error (any partition), [3] steering batch replaced before release
 0x010   DWELL_LEN        RW   1024        [14:0] periods per dwell, 1,024 to 16,384
 0x014   SETTLE           RW   16          [15:0] periods blanked after a batch is accepted
@@ -590,13 +598,14 @@ Address Name             Type Reset       Description
 0x070   OMEGA_EL         RO   0
 0x074   BIAS_EL          RO   0
 0x078   DWELL_NUM        RO   0           [7:0] number of the last dwell whose update finished
-0x07C   SKIP_COUNT       RO   0           [15:0] skipped angle updates, saturating
+0x07C   SKIP_COUNT       RO   0           [15:0] skipped angle and rate updates, saturating
 0x080   CELL             RO   0           [5:0] cell of the active weights
 0x084   UPDATE_CYCLES    RO   0           [15:0] cycles of the last filter update, from the dwell's last sample
 ======= ================ ==== =========== ==========================================
 
-Writing ``DWELL_LEN`` with a value outside 1,024 to 16,384 stores the nearest
-limit. ``CELL_SHIFT`` of 0 stores 1. The state registers read the filter state
+A write of ``DWELL_LEN`` compares the whole 32-bit word, unsigned, and stores
+the nearest limit when it lies outside 1,024 to 16,384. ``CELL_SHIFT`` takes
+bits [4:0] of the write, and 0 there stores 1. The state registers read the filter state
 as left by the last finished update. Writes to read-only registers are ignored
 and answered OKAY.
 
@@ -639,8 +648,9 @@ together: ``s_axi_awready`` and ``s_axi_wready`` are raised in the same cycle
 once both valids are high. If a read and a write are both waiting when the slave
 is idle, the write is taken first, so a read and a write on one address in the
 same cycle return the written value. The response comes after the access is
-done in ``mbt_regs``: a register access takes 2 to 3 ``aclk`` cycles, an SRAM
-access a few more. A response waits for its ready, and no new transfer is taken
+done in ``mbt_regs``: a register access takes 2 to 3 ``aclk`` cycles, a write
+of ``HIST_SHIFT`` or of ``ERRORS`` with bit 2 set two more, because it goes on
+to the partitions, and an SRAM access a few more. A response waits for its ready, and no new transfer is taken
 until it has been accepted.
 
 Configuration bus
@@ -715,15 +725,21 @@ accepted as soon as the slave's ready outputs rise, and is handled normally.
 Memory BIST
 -----------
 
-BIST is started and read through the TAP. A start stops tracking within a
-few ``clk`` cycles of the TAP's Update-DR, the time its synchronizer takes, so
-a dwell start can still fall in between: the
+BIST is started and read through the TAP. A start stops tracking a few ``clk``
+cycles after the rising ``tck`` edge that leaves Update-DR, but no sooner than
+32 ``clk`` cycles after the status toggle last moved (after a core reset, the
+move that announces the cleared word), so a dwell start can still fall in
+between: the
 dwell in progress is abandoned with no report, the partitions stop accumulating,
 each SRAM's owner stops issuing requests and waits for those in flight, and
 each SRAM's ``A_BIST_EN`` rises only after a cycle with no access. BIST then runs
 March C- on all ten SRAMs at ``clk`` speed with a background of 0:
 
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+A report under way on ``corr_*`` when ``bist_req`` rises stops where it is,
+and its history words are not written. The combine path runs on with the
+active weights while BIST runs.
 
 After a passing run every word is 0. ``CTRL.TRACK`` is cleared, and tracking stays off
 until firmware reloads the phase tables and sets it again. The run does not
@@ -826,18 +842,20 @@ the TAP takes the current word three edges after it leaves reset.
 Meeting requests
 ----------------
 
-============================================ ===============================================
-Case                                         Outcome
-============================================ ===============================================
-AXI read and write on one address at once    The write goes first; the read returns the new value.
-Phase-table write during a prefetch, no hold Each prefetch read returns the word whole, as it was either before or after the write. The order is free, so the cell can be a mix of old and new words, and firmware must use the hold bit to avoid it.
-Phase-table write during a prefetch, hold    The prefetch that had started finishes before ``HOLD_ACTIVE`` rises. The cell is fetched again after the hold is cleared, so the swap uses only the new words.
-Firmware history read at a dwell end         The four history writes go first; the read waits at most 8 cycles and returns the word as written by the dwell end if it addresses that word.
-Steering batch held back, next update        The new pointing replaces the pending one. The swap waits until the previous batch has been accepted, and ``ERRORS[3]`` is set if a pending pointing was replaced.
-New inertial sample during an update         The update uses the sample captured at the dwell's end. The new one is captured at the next dwell start with its flag set.
-BIST start during a dwell                    The dwell is abandoned with no report, see Memory BIST.
-Core reset in mid-traffic                    See Resets. Accepted transfers end in SLVERR.
-AXI reset in mid-read                        The read is lost, its late answer dropped.
-TAP reset during BIST                        The run goes on.
-Access in the first cycle after a reset      Accepted when ready rises, handled normally.
-============================================ ===============================================
+================================================================================================== ===============================================
+Case                                                                                               Outcome
+================================================================================================== ===============================================
+AXI read and write on one address at once                                                          The write goes first; the read returns the new value.
+Phase-table write during a prefetch, no hold                                                       Each prefetch read returns the word whole, as it was either before or after the write. The order is free, so the cell can be a mix of old and new words, and firmware must use the hold bit to avoid it.
+Phase-table write during a prefetch, hold                                                          The prefetch that had started finishes before ``HOLD_ACTIVE`` rises. The cell is fetched again after the hold is cleared, so the swap uses only the new words.
+Firmware history read at a dwell end                                                               The four history writes go first; the read waits at most 8 cycles and returns the word as written by the dwell end if it addresses that word.
+Steering batch held back, next update                                                              The new pointing replaces the pending one. The swap waits until the previous batch has been accepted, and ``ERRORS[3]`` is set if a pending pointing was replaced.
+New inertial sample during an update                                                               The update uses the sample captured at the dwell's end. The new one is captured at the next dwell start with its flag set.
+BIST start during a dwell                                                                          The dwell is abandoned with no report, see Memory BIST.
+Core reset in mid-traffic                                                                          See Resets. Accepted transfers end in SLVERR.
+AXI reset in mid-read                                                                              The read is lost, its late answer dropped.
+TAP reset during BIST                                                                              The run goes on.
+Access in the first cycle after a reset                                                            Accepted when ready rises, handled normally.
+Error event and the W1C write that clears its ``ERRORS`` bit, or the partition's index-error clear The order is free: the bit can read set or clear afterwards.
+Parameter write during a filter update                                                             The filter, the ratio and the pointing read ``DT``, ``Q_*``, ``R_*``, ``SLOPE_*``, ``SIGMA_FLOOR`` and ``CELL_SHIFT`` as they run, and the partitions read ``HIST_SHIFT`` at each dwell end, so the write can take effect at any step. Write them between updates. ``INIT_CELL`` is read when the TRACK start is taken.
+================================================================================================== ===============================================
