@@ -348,7 +348,9 @@ the next ``dwell_fetch`` or the next swap. A dwell start with ``dwell_swap``
 copies the shadow into the active flops between the last sample of the ending
 dwell and the first sample of the new one, but only if ``dwell_fetched`` is high
 in that partition. The top asserts ``dwell_swap`` only when all four partitions
-have fetched the same cell.
+have fetched the same cell. If ``dwell_run`` falls or ``bist_req`` rises while
+such a start waits for its period end, the dwell is abandoned but the swap is
+still made at that period end.
 
 Firmware sets the table hold bit (``CTRL.HOLD``) before it rewrites a cell that
 may be in use. While the bit is set the top starts no prefetch and asserts no
@@ -788,47 +790,40 @@ The TAP holds its own copy of the status word and loads it into the data
 register at Capture-DR. The core announces each change of the word (a start,
 the end of a run, the cleared word after ``rst_n``) by moving a status toggle,
 and the TAP takes the word two to three ``tck`` cycles after the move, or four
-when the move meets the first synchronizer stage's setup window. In Release
-1.0 two moves made while ``tck`` is stopped cancel, so a run that starts and
-ends with ``tck`` stopped leaves the word from before the start (Brooklime-MBT
-integration notes, Memory BIST). The figures below hold for ``tck`` up to
-25 MHz with ``clk`` at 133 MHz.
+when the move meets the first synchronizer stage's setup window. The figures
+below hold for ``tck`` up to 25 MHz with ``clk`` at 133 MHz.
 
-Release 1.1 carries the status-capture ECO, which adds an acknowledge.
 The TAP returns the toggle level at its last capture to the core, through a
 two-stage synchronizer in ``clk``. The core owes each change of the word
 until it can move the toggle, and moves it, one ``clk`` cycle after the
 change at the earliest, only when that level matches it. At most one move is
 therefore outstanding, and the last move always follows the last change of
-the word. Each move also restarts the 32-cycle gap, so the word stays put
-while the TAP takes it. The ECO adds three flip-flops and eleven two-input
-gates (four NAND, seven NOR), all in the ``clk`` domain and all spare cells of
-the released layout.
+the word, also while ``tck`` is stopped. Each move also restarts the 32-cycle
+gap, so the word stays put while the TAP takes it.
 
 =================== ===========================================================
-Case                Word in the TAP with the ECO
+Case                Word in the TAP
 =================== ===========================================================
-``tck`` running     taken two to four ``tck`` cycles after each move, as in Release 1.0
+``tck`` running     taken two to four ``tck`` cycles after each move
 ``tck`` stopped     the latest word, taken by the third rising edge after the restart, and again after the owed move
-``trst_n`` pulsed   the current word, taken on the third rising edge after the TAP leaves reset, as in Release 1.0
+``trst_n`` pulsed   the current word, taken on the third rising edge after the TAP leaves reset
 ``rst_n`` pulsed    while ``rst_n`` is low, the word from before the reset can stay; the cleared word is announced about 34 ``clk`` cycles after release, once the TAP has taken the previous move
 start during a run  no change, because the core ignores a start outside its idle state
 =================== ===========================================================
 
-With the ECO, a Capture-DR of BIST_STATUS returns the finished run's word when
+A Capture-DR of BIST_STATUS returns the finished run's word when
 its capturing edge (the rising edge that leaves Capture-DR) is the eighth
 rising edge of ``tck`` after ``tck`` restarts, or later. Spend five cycles in
 Run-Test/Idle after the restart before you walk to Capture-DR. In the common
 case the word is there by the fourth edge: the first three edges carry the
-toggle through the synchronizer and into the TAP's copy, and the ECO run of
+toggle through the synchronizer and into the TAP's copy, and the run of
 the testbench (``test=bist_tck_stopped``, and the same step at the end of
 ``test=bist_stopped``) reads it on the fourth. The eighth edge covers the one
 case in which the first capture can fall on a change of the word. If ``tck``
 stops before the TAP has acted on a move and restarts within a few ``clk``
 cycles of the end of a run, that capture can take a mix of the old and new
 words. The TAP's acknowledge then lets the owed move through, and the copy is
-taken again on the sixth or seventh edge. This case was found by reading the
-RTL and has not been simulated.
+taken again on the sixth or seventh edge. This case is not simulated.
 
 After a start, the start's move reaches the TAP's copy about 11 edges after
 the Update-DR at worst (an owed move released just before it restarts the
