@@ -77,8 +77,8 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 [power]
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-sources.VDD = [["TopMetal2", 349.91, 3007.36], ["TopMetal2", 1040.88, 3007.36], ["TopMetal2", 1731.85, 3007.36], ["TopMetal2", 522.60, 58.96], ["TopMetal2", 1559.16, 58.96]]
-sources.VSS = [["TopMetal2", 349.91, 2969.56], ["TopMetal2", 1040.88, 2969.56], ["TopMetal2", 1731.85, 2969.56], ["TopMetal2", 522.60, 21.16], ["TopMetal2", 1559.16, 21.16]]
+sources.VDD = [["TopMetal2", 367.35, 3007.36], ["TopMetal2", 1093.20, 3007.36], ["TopMetal2", 1819.05, 3007.36], ["TopMetal2", 548.76, 58.96], ["TopMetal2", 1637.64, 58.96]]
+sources.VSS = [["TopMetal2", 367.35, 2969.56], ["TopMetal2", 1093.20, 2969.56], ["TopMetal2", 1819.05, 2969.56], ["TopMetal2", 548.76, 21.16], ["TopMetal2", 1637.64, 21.16]]
 
 # Crossings between the TAP and the core
 [[crossing]]

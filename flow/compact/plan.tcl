@@ -2,9 +2,10 @@
 
 # Floorplan
 # The strip width comes from the nets that cross it at the partitions' channels (the physical design document,
-# Compact top).
+# Compact top). At 660 um the worst cut's 1,825 nets take 59% of the free vertical tracks, 8 points below the 67% at
+# which the strip stopped routing.
 # The strip's rows are fuller than the release's, so the placement density is set above their utilization.
-set strip_width 560.0
+set strip_width 660.0
 set place_density 0.6
 set partition_orientations {R0 R0 R0 R0}
 set sram_plan ends
