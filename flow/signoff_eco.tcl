@@ -101,6 +101,30 @@ foreach name $eco_driver_buffers {
     puts "flow: buffered $name beside [[$driver getInst] getName]"
 }
 
+# Clock the listed registers from the net ahead of their leaf buffer
+set early_clock_nets {}
+foreach pattern $eco_early_clock_registers {
+    set found 0
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {![string match $pattern [$inst getName]] || $clock_pin eq "NULL"} continue
+        set leaf_net [$clock_pin getNet]
+        set leaf [[$leaf_net getFirstOutput] getInst]
+        if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+            error "[$inst getName] is clocked by [$leaf getName], which is not a buffer"
+        }
+        set upper_net [[$leaf findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upper_net
+        lappend early_clock_nets $leaf_net
+        incr found
+        puts "flow: clocked [$inst getName] from [$upper_net getName] ahead of [$leaf getName]"
+    }
+    if {!$found} {
+        error "no register matches $pattern"
+    }
+}
+
 # Repair capacitance, then setup and hold
 repair_design -cap_margin $eco_cap_margin
 set_opt_config -area_per_period $eco_area_per_period
@@ -113,6 +137,14 @@ legalize_changed_cells $before
 
 # Take the wires off the touched nets and route them again
 set touched [unroute_changed_nets $before]
+foreach net $early_clock_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {$net ni $touched} {
+        lappend touched $net
+    }
+}
 puts "flow: rerouting [llength $touched] touched nets"
 global_route -end_incremental
 fill_rows
