@@ -68,7 +68,11 @@
       "+test=steer",
       "+test=errors",
       "+test=long_dwell",
-      "+test=hold"
+      "+test=hold",
+      "+test=bist_tck_stopped",
+      "+test=stop_swap",
+      "+test=angle_skip",
+      "+test=reset_axi_ready"
     ]
   },
   "spec": "doc/specification.rst",
