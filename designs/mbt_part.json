@@ -68,11 +68,7 @@
       "+test=steer",
       "+test=errors",
       "+test=long_dwell",
-      "+test=hold",
-      "+test=bist_tck_stopped",
-      "+test=stop_swap",
-      "+test=angle_skip",
-      "+test=reset_axi_ready"
+      "+test=hold"
     ]
   },
   "spec": "doc/specification.rst",

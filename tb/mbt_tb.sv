@@ -1612,6 +1612,20 @@ module mbt_tb;
     if (value[31:4] !== 0) fail("ERRORS reserved bits set");
   endtask
 
+  // Close the checks of a run that another run follows in the same simulation
+  // The next run starts with its own resets, so the beam and reset checks stop here until those resets have acted,
+  // and the sticky-error allowances of the first run do not carry into the second.
+  task automatic close_run();
+    source_on = 1'b0;
+    stop_tracking_view();
+    weights_known = 1'b0;
+    repeat (20) @(posedge clk);
+    resets_acted = 1'b0;
+    errors_dont_care = '0;
+    nav_log.delete();
+    $display("[%0t] run %s closed, the next run follows", $time, test_name);
+  endtask
+
   task automatic finish_run();
     if (age_offset >= 0) $display("[%0t] inertial age of a sample from the ending dwell reads %0d", $time, age_offset);
     $display("[%0t] run %s: %0d beam samples checked, %0d batches", $time, test_name, beams_checked, batches_seen);
@@ -2672,6 +2686,482 @@ module mbt_tb;
     if (complete == 0) fail($sformatf("both dwells with a one-cycle pause, %0d and %0d, read incomplete", first, first + 1));
   endtask
 
+  // Angle updates skipped for a negative s
+  // R_ANGLE of 0x9000_0000 keeps s = p00 + R_ANGLE negative on both axes, while the strong signal keeps every ratio
+  // above the floor, so each dwell must record both angle updates as skipped and none as made.
+  task automatic run_angle_skip();
+    logic [63:0] word;
+    logic [31:0] value;
+
+    bring_up();
+    configure_filter();
+    axi_write(A_R_ANGLE, 32'h9000_0000);
+    load_tables();
+    start_tracking();
+    wait_dwell_start(0);
+    for (int d = 0; d < 4; d++) begin
+      wait_dwell_slot(d + 1, CHECK_DELAY);
+      if (!exp_complete[d] || exp_beam_record[d][44:40] !== 5'b00100 || exp_skips[d] != 2 * (d + 1))
+        fail($sformatf("dwell %0d does not skip both angle updates in the model, so the run tests nothing", d));
+
+      // Read the flags and the count before the full comparison, so that a fault names its field
+      axi_read64(A_BEAM_STATE + 16'(8 * d), word);
+      axi_read(A_SKIP_COUNT, value);
+      $display("[%0t] dwell %0d: record flags [42:40] %03b, SKIP_COUNT %0d", $time, d, word[42:40], value[15:0]);
+      if (word[42:40] !== exp_beam_record[d][42:40])
+        fail({$sformatf("beam state record of dwell %0d: flags [42:40] expected %03b ", d, exp_beam_record[d][42:40]),
+              $sformatf("(both angle updates skipped for s <= 0, none made), seen %03b", word[42:40])});
+      expect_equal($sformatf("SKIP_COUNT after dwell %0d with both angle updates skipped", d), value, exp_skips[d]);
+      check_dwell(d);
+    end
+    expect_errors(4'b0000);
+  endtask
+
+  // Ready outputs during the core reset
+  // Each check runs half a clk cycle before an aclk edge, where the levels are those that the edge takes.
+  bit      ready_watch = 1'b0;
+  string   ready_case = "";
+  realtime ready_fall_time = 0.0;
+
+  always @(negedge clk) begin
+    if (ready_watch && resets_acted && aclk === 1'b0 && rst_n === 1'b0
+        && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
+      fail({$sformatf("%s: awready %b, wready %b, arready %b", ready_case, s_axi_awready, s_axi_wready, s_axi_arready),
+            $sformatf(" at the aclk edge %0.1f ns into rst_n, expected 0 while rst_n is low",
+                      $realtime + period_ns / 2.0 - ready_fall_time)});
+  end
+
+  // Wait for the handshake of the raised transfer, sampling the readys half a clk cycle before each aclk edge
+  // The core reset can clear the readys between two edges, so their level just after an edge does not tell.
+  task automatic axi_wait_accept_before_edge(bit write);
+    int   waited;
+    logic ready;
+    waited = 0;
+    forever begin
+      @(negedge clk);
+      if (aclk !== 1'b0) continue;
+      if (write && s_axi_awready !== s_axi_wready) fail("awready and wready differ");
+      ready = write ? s_axi_awready : s_axi_arready;
+      aclk_tick();
+      if (ready) break;
+      if (++waited > axi_timeout) fail($sformatf("AXI %s of SIGMA_FLOOR never accepted", write ? "write" : "read"));
+    end
+    if (write) begin
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_awaddr = ~s_axi_awaddr;
+      s_axi_wdata = ~s_axi_wdata;
+    end else begin
+      s_axi_arvalid = 1'b0;
+      s_axi_araddr = ~s_axi_araddr;
+    end
+  endtask
+
+  // Raise the valids of one transfer and pull rst_n down lead clk cycles later (a negative lead raises them after)
+  task automatic core_reset_at_valids(bit write, int lead, int low_cycles, logic [31:0] value);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    realtime     taken_time;
+    bit          taken_first;
+    string       kind;
+    string       order;
+
+    axi_write(A_SIGMA_FLOOR, 32'h0000_0040 + 32'(lead + 8));
+    kind = write ? "write" : "read";
+    order = (lead < 0) ? "before" : "after";
+    ready_case = $sformatf("%s of SIGMA_FLOOR, rst_n falling %0d clk cycles %s the valids rise and low for %0d", kind,
+                           lead < 0 ? -lead : lead, order, low_cycles);
+    $display("[%0t] %s", $time, ready_case);
+    axi_lock();
+    aclk_tick();
+    fork
+      begin
+        repeat (lead > 0 ? lead : 0) begin
+          @(posedge clk);
+          #1.0;
+        end
+        rst_n = 1'b0;
+        ready_fall_time = $realtime;
+        ready_watch = 1'b1;
+        repeat (low_cycles) @(posedge clk);
+        #1.0;
+        rst_n = 1'b1;
+        reset_release_cycle = cycle;
+        reset_register_copy();
+        nav_log.delete();
+        errors_dont_care[2] = 1'b1;
+      end
+      begin
+        repeat (lead < 0 ? -lead : 0) begin
+          @(posedge clk);
+          #1.0;
+        end
+        if (write) begin
+          s_axi_awaddr = A_SIGMA_FLOOR;
+          s_axi_wdata = value;
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid = 1'b1;
+        end else begin
+          s_axi_araddr = A_SIGMA_FLOOR;
+          s_axi_arvalid = 1'b1;
+        end
+        axi_wait_accept_before_edge(write);
+        taken_time = $realtime - 1.0;
+      end
+    join
+
+    // A transfer taken before the fall belongs to the old core and ends in SLVERR, any other is handled normally
+    taken_first = taken_time < ready_fall_time;
+    if (write) begin
+      axi_wait_write_response(resp);
+      data = 0;
+    end else begin
+      axi_wait_read_response(data, resp);
+    end
+    axi_unlock();
+    ready_watch = 1'b0;
+    $display("[%0t] %s taken %0.1f ns after the fall, answered %0d with %08h", $time, kind,
+             taken_time - ready_fall_time, resp, data);
+    if (taken_first) begin
+      expect_equal($sformatf("%s: response of a transfer taken before rst_n fell", ready_case), resp, SLVERR);
+      if (!write) expect_equal($sformatf("%s: read data of a transfer taken before rst_n fell", ready_case), data, 0);
+    end else begin
+      expect_equal($sformatf("%s: response of the transfer taken after the reset", ready_case), resp, OKAY);
+      if (write) begin
+        note_register_write(A_SIGMA_FLOOR, value);
+        axi_check(A_SIGMA_FLOOR, value, $sformatf("%s: SIGMA_FLOOR read back", ready_case));
+      end else begin
+        expect_equal($sformatf("%s: data read after the reset (SIGMA_FLOOR reset value)", ready_case), data, 1);
+      end
+    end
+    repeat (10) @(posedge clk);
+  endtask
+
+  task automatic run_reset_axi_ready();
+    int leads [6] = '{0, 1, 2, 3, -1, -2};
+    int lengths [6] = '{4, 7, 10, 12, 5, 9};
+
+    bring_up();
+    check_reset_values();
+    foreach (leads[n]) begin
+      core_reset_at_valids(1'b1, leads[n], lengths[n], 32'h0001_2300 + 32'(n));
+      core_reset_at_valids(1'b0, leads[n], lengths[5 - n], 32'h0);
+    end
+    expect_errors(4'b0000);
+  endtask
+
+  // First command of each steering batch
+  // The bench takes the timer expiry T that releases a batch as two cycles before its first command, as the block
+  // does, and later expiries of the same tracking run follow in steps of 4 * DWELL_LEN cycles.
+  longint batch_first_cycle = -1;
+  logic   steer_valid_before = 1'b0;
+
+  // Cycle in which the valids of the latest CTRL write that sets TRACK rose, and the latest tck fall
+  longint  track_write_cycle = -1;
+  logic    awvalid_before = 1'b0;
+  realtime tck_fall_time = 0.0;
+
+  always @(posedge clk) begin
+    if (steer_valid === 1'b1 && steer_valid_before !== 1'b1) batch_first_cycle = cycle;
+    steer_valid_before = steer_valid;
+    if (s_axi_awvalid === 1'b1 && awvalid_before !== 1'b1 && s_axi_awaddr == A_CTRL && s_axi_wdata[0] === 1'b1)
+      track_write_cycle = cycle;
+    awvalid_before = s_axi_awvalid;
+  end
+
+  always @(negedge tck) tck_fall_time = $realtime;
+
+  // Write with the valids raised in the first aclk cycle that begins at or after a given clk cycle
+  // Returns the cycle of the raise and the first cycle after the edge that took the write.
+  task automatic axi_write_from_cycle(input logic [15:0] address, input logic [31:0] data, input longint target,
+                                      output longint raised, output longint taken);
+    logic [1:0] resp;
+    axi_lock();
+    @(posedge clk);
+    #1.0;
+    while (cycle < target || aclk !== 1'b1) begin
+      @(posedge clk);
+      #1.0;
+    end
+    raised = cycle;
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    axi_wait_write_accept(address);
+    taken = cycle;
+    axi_wait_write_response(resp);
+    axi_unlock();
+    if (resp !== OKAY) fail($sformatf("AXI write to 0x%04h answered %0d", address, resp));
+    note_register_write(address, data);
+  endtask
+
+  // Stop at a swapping dwell start
+  bit          swap_watch = 1'b0;
+  int          swap_beams = 0;
+  int          swap_wrong = 0;
+  int          swap_like_before = 0;
+  string       swap_first_wrong = "";
+  int          swap_before_cell = -1;
+  logic [63:0] swap_before_words [16] = '{default: '0};
+  int          swap_batch_cell = -1;
+  int          swap_batches_before = 0;
+  longint      swap_stop_slot = 0;
+  int          swap_cases = 0;
+  int          swap_failures = 0;
+  string       swap_failed = "";
+  int          write_taken_lag = 2;
+  longint      start_lag = -1;
+
+  // Check each beam against the last released batch, half a cycle before the beam check pops its period
+  always @(negedge clk) begin
+    logic [15:0] want_i;
+    logic [15:0] want_q;
+    logic [15:0] old_i;
+    logic [15:0] old_q;
+    int          n;
+    if (swap_watch && rst_n && beam_valid === 1'b1 && beam_queue.size() > 0) begin
+      n = switch_index(beam_queue[0].slot);
+      if (n >= 0) begin
+        expected_beam(beam_queue[0].slot, switches[n].words, want_i, want_q);
+        swap_beams++;
+        if ({beam_i, beam_q} !== {want_i, want_q}) begin
+          expected_beam(beam_queue[0].slot, swap_before_words, old_i, old_q);
+          swap_wrong++;
+          if ({beam_i, beam_q} === {old_i, old_q}) swap_like_before++;
+          if (swap_wrong == 1)
+            swap_first_wrong = $sformatf("slot %0d expected %04h %04h, seen %04h %04h", beam_queue[0].slot, want_i,
+                                         want_q, beam_i, beam_q);
+        end
+      end
+    end
+  end
+
+  // Wait for a dwell start that will release a batch for a cell other than the active one, and return its dwell
+  // and expiry cycle T
+  // The previous dwell start must have released a batch, which fixes the timer's phase.
+  task automatic wait_swap_dwell(int phase, output int e, output longint expiry);
+    int now_phase;
+    e = (dwells_known > 3) ? dwells_known : 3;
+    forever begin
+      wait_dwell_slot(e - 1, 8);
+      if (exp_pointing[e - 2] && released_dwell == e - 3 && !batch_open
+          && exp_cell[e - 2] != switches[switches.size() - 1].cell_id) break;
+      e++;
+    end
+    expiry = batch_first_cycle - 2 + 4 * dwell_len_reg;
+
+    // Keep the lag from the CTRL write that set TRACK to the expiry that started dwell 0
+    start_lag = expiry - 4 * dwell_len_reg * e - track_write_cycle;
+
+    // Delay the ports to bring the last sample of a period the given number of cycles after T + 2
+    // A delay never moves that sample past the next dwell start, so no dwell loses a period.
+    wait_dwell_slot(e - 1, 400);
+    now_phase = int'(((index3_cycle - expiry - 2) % 4 + 4) % 4);
+    if (phase > now_phase) begin
+      pause_cycles = phase - now_phase;
+      wait (pause_cycles == 0);
+    end
+  endtask
+
+  task automatic begin_swap_case(int e);
+    swap_before_cell = switches[switches.size() - 1].cell_id;
+    swap_before_words = switches[switches.size() - 1].words;
+    swap_batch_cell = exp_cell[e - 2];
+    swap_batches_before = batches_seen;
+    swap_beams = 0;
+    swap_wrong = 0;
+    swap_like_before = 0;
+    swap_first_wrong = "";
+    swap_cases++;
+  endtask
+
+  // Leave the bench's tracking view once a batch released at T would have shown, and watch the beam from there
+  task automatic stop_view_after(longint expiry);
+    while (cycle < expiry + 8) @(posedge clk);
+    stop_tracking_view();
+    weights_known = 1'b0;
+    swap_stop_slot = slot;
+    swap_watch = 1'b1;
+  endtask
+
+  // Judge one case: the beam and CELL must show the cell of the last accepted batch
+  task automatic judge_swap_case(string label, longint expiry, bit batch_due);
+    logic [31:0] value;
+    int          expected_cell;
+    int          phase;
+    bit          released;
+    string       outcome;
+    string       seen;
+
+    wait_slot(swap_stop_slot + 60);
+    axi_read(A_CELL, value);
+    swap_watch = 1'b0;
+    phase = int'(((index3_cycle - expiry - 2) % 4 + 4) % 4);
+    released = batches_seen > swap_batches_before;
+    expected_cell = switches[switches.size() - 1].cell_id;
+    outcome = $sformatf("last sample of the period at T + %0d; batch for cell %0d (active cell %0d) %s", 2 + phase,
+                        swap_batch_cell, swap_before_cell, !released ? "not sent" : batch_open ?
+                        $sformatf("cut after %0d commands", batch_count) :
+                        $sformatf("accepted, first command at T + %0d", batch_first_cycle - expiry));
+    if (batch_due && !released)
+      fail($sformatf("%s: %s, though TRACK cleared after its first command was due", label, outcome));
+    if (!batch_open && swap_wrong == 0 && swap_beams >= 20 && value[5:0] == 6'(expected_cell)) begin
+      $display("[%0t] %s: %s; beam (%0d samples) and CELL show cell %0d: pass", $time, label, outcome, swap_beams,
+               expected_cell);
+    end else begin
+      swap_failures++;
+      if (swap_failed != "") swap_failed = {swap_failed, "; "};
+      swap_failed = {swap_failed, label};
+      seen = $sformatf("the beam off it in %0d of %0d samples (%0d of them formed with cell %0d, first at %s), CELL %0d",
+                       swap_wrong, swap_beams, swap_like_before, swap_before_cell,
+                       swap_first_wrong == "" ? "none" : swap_first_wrong, value[5:0]);
+      $display("[%0t] %s: %s; FAIL: expected the beam and CELL of cell %0d, the cell of the last accepted batch; seen %s",
+               $time, label, outcome, expected_cell, seen);
+    end
+  endtask
+
+  // Restart with a start cell that differs from every cell the partitions may hold
+  // For a BIST case, the CTRL write is placed so that a tck fall comes lead cycles before the expiry that starts
+  // dwell 3, because tck edges are 5.3 clk cycles apart and drift little from one case to the next.
+  task automatic restart_for_swap(real lead);
+    int      az [8] = '{-1, 1, 1, -1, 0, -1, 1, 0};
+    int      el [8] = '{-1, 1, -1, 1, -1, 0, 0, 1};
+    int      candidate;
+    int      init_cell;
+    longint  first;
+    longint  best;
+    realtime now_time;
+    real     offset;
+    real     best_offset;
+
+    init_cell = -1;
+    foreach (az[n]) begin
+      candidate = cell_of(az[n], el[n]);
+      if (init_cell < 0 && candidate != swap_before_cell && candidate != swap_batch_cell
+          && candidate != init_cell_reg) init_cell = candidate;
+    end
+    axi_write(A_INIT_CELL, init_cell);
+
+    if (lead > 0.0 && start_lag > 0) begin
+      @(posedge clk);
+      #1.0;
+      now_time = $realtime - 1.0;
+      first = cycle + ((aclk === 1'b1) ? 6 : 7);
+      best = first;
+      best_offset = 1.0e9;
+      for (int j = 0; j < 8; j++) begin
+        offset = now_time + real'(first + 2 * j + start_lag + 12 * dwell_len_reg - cycle) * period_ns
+                 - lead * period_ns - tck_fall_time;
+        offset = offset - 40.0 * $floor(offset / 40.0 + 0.5);
+        if ((offset < 0.0 ? -offset : offset) < (best_offset < 0.0 ? -best_offset : best_offset)) begin
+          best = first + 2 * j;
+          best_offset = offset;
+        end
+      end
+
+      // The write server raises the valids at the first aclk edge after the request
+      while (cycle < best - 2) begin
+        @(posedge clk);
+        #1.0;
+      end
+    end
+    start_tracking();
+    wait_dwell_start(0);
+  endtask
+
+  // CTRL write of 0, taken by the slave offset cycles after the timer expiry T (or one cycle later)
+  task automatic swap_case_ctrl(int offset, int phase);
+    int     e;
+    longint expiry;
+    longint raised;
+    longint taken;
+    string  label;
+
+    wait_swap_dwell(phase, e, expiry);
+    begin_swap_case(e);
+    fork
+      axi_write_from_cycle(A_CTRL, 32'h0, expiry + offset - write_taken_lag, raised, taken);
+      stop_view_after(expiry);
+    join
+    label = $sformatf("stop_swap case %0d (CTRL write taken at T %s %0d, dwell %0d)", swap_cases,
+                      taken < expiry ? "-" : "+", taken < expiry ? expiry - taken : taken - expiry, e);
+    judge_swap_case(label, expiry, taken - expiry > 4);
+  endtask
+
+  // BIST start whose Update-DR lands lead clk cycles before T
+  // The data register is updated on the falling tck edge in Update-DR, the sixth after the scan begins.
+  task automatic swap_case_bist(int lead, int phase);
+    int          e;
+    longint      expiry;
+    realtime     expiry_time;
+    realtime     update_time;
+    logic [31:0] status;
+    logic [31:0] unused;
+    string       label;
+
+    wait_swap_dwell(phase, e, expiry);
+    tap_instruction(IR_BIST_CTRL);
+    @(posedge clk);
+    #1.0;
+    expiry_time = $realtime - 1.0 + real'(expiry - cycle) * period_ns;
+    begin_swap_case(e);
+    @(posedge tck);
+    while ($realtime + 260.0 <= expiry_time - lead * period_ns + 20.0) @(posedge tck);
+    fork
+      tap_shift_dr(1, 32'h1, unused);
+      begin
+        repeat (6) @(negedge tck);
+        update_time = $realtime;
+        bist_update_slot = slot;
+      end
+      stop_view_after(expiry);
+    join
+    wait_bist(status);
+    expect_equal("BIST_STATUS after a run started at a dwell start", status, 32'h1);
+    label = $sformatf("stop_swap case %0d (BIST, tck fall in Update-DR at T - %0.1f, dwell %0d)", swap_cases,
+                      (expiry_time - update_time) / period_ns, e);
+    judge_swap_case(label, expiry, 1'b0);
+    load_tables();
+  endtask
+
+  task automatic run_stop_swap();
+    int     offsets [7] = '{-3, -1, -1, -1, 1, 1, 5};
+    int     phases [7] = '{3, 1, 2, 3, 2, 3, 3};
+    int     leads [7] = '{7, 6, 5, 4, 3, 2, 5};
+    int     bist_phases [7] = '{3, 3, 3, 3, 3, 3, 1};
+    longint raised;
+    longint taken;
+
+    watchdog_cycles = cycle + 1000000;
+    bring_up();
+    tap_logic_reset();
+    configure_filter();
+    load_tables();
+
+    // Measure the cycles from the valids to the edge that takes a write
+    axi_write_from_cycle(A_INIT_CELL, cell_of(-1, -1), cycle, raised, taken);
+    write_taken_lag = int'(taken - raised);
+    $display("[%0t] the slave takes a write %0d cycles after its valids rise", $time, write_taken_lag);
+    start_tracking();
+    wait_dwell_start(0);
+
+    // TRACK cleared over AXI just after a swapping dwell start
+    foreach (offsets[n]) begin
+      swap_case_ctrl(offsets[n], phases[n]);
+      restart_for_swap(n < $size(offsets) - 1 ? 0.0 : real'(leads[0]));
+    end
+
+    // BIST started just before a swapping dwell start
+    foreach (leads[n]) begin
+      swap_case_bist(leads[n], bist_phases[n]);
+      if (n < $size(leads) - 1) restart_for_swap(real'(leads[n + 1]));
+    end
+    if (swap_failures > 0)
+      fail($sformatf("stop_swap: %0d of %0d cases left the beam or CELL off the cell of the last accepted batch: %s",
+                     swap_failures, swap_cases, swap_failed));
+  endtask
+
   initial begin
     for (int d = 0; d < MAX_DWELLS; d++) begin
       zero_dwell[d] = 1'b0;
@@ -2683,11 +3173,26 @@ module mbt_tb;
     #0.01;
     case (test_name)
       "workload": run_workload();
-      "reset_core": run_reset_core();
+      "reset_core": begin
+        // The ready check of a core reset follows this run, so that the sign-off bench keeps its twelve runs
+        run_reset_core();
+        close_run();
+        run_reset_axi_ready();
+      end
       "reset_axi": run_reset_axi();
-      "reset_tap": run_reset_tap();
+      "reset_tap": begin
+        // The angle skip check follows this run, for the same reason
+        run_reset_tap();
+        close_run();
+        run_angle_skip();
+      end
       "axi": run_axi();
-      "bist_tracking": run_bist_tracking();
+      "bist_tracking": begin
+        // The swap checks at a stop follow this run, for the same reason
+        run_bist_tracking();
+        close_run();
+        run_stop_swap();
+      end
       "bist_stopped": begin
         // The parked-tck check follows this run, so that the sign-off bench keeps its twelve runs
         run_bist_stopped();
@@ -2701,6 +3206,9 @@ module mbt_tb;
         run_long_dwell();
       end
       "hold": run_hold();
+      "stop_swap": run_stop_swap();
+      "angle_skip": run_angle_skip();
+      "reset_axi_ready": run_reset_axi_ready();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
