@@ -101,27 +101,37 @@ foreach name $eco_driver_buffers {
     puts "flow: buffered $name beside [[$driver getInst] getName]"
 }
 
-# Clock the listed registers from the net ahead of their leaf buffer
+# Clock the listed registers from a net ahead of their leaf buffer
+# The registers of one leaf move together to the first net up the tree whose driver stays within the fanout limit
+# with them. Only buffers are passed, so the clock keeps its sense.
 set early_clock_nets {}
 foreach pattern $eco_early_clock_registers {
-    set found 0
+    set groups [dict create]
     foreach inst [$block getInsts] {
         set clock_pin [$inst findITerm CLK]
         if {![string match $pattern [$inst getName]] || $clock_pin eq "NULL"} continue
-        set leaf_net [$clock_pin getNet]
-        set leaf [[$leaf_net getFirstOutput] getInst]
-        if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
-            error "[$inst getName] is clocked by [$leaf getName], which is not a buffer"
-        }
-        set upper_net [[$leaf findITerm A] getNet]
-        $clock_pin disconnect
-        $clock_pin connect $upper_net
-        lappend early_clock_nets $leaf_net
-        incr found
-        puts "flow: clocked [$inst getName] from [$upper_net getName] ahead of [$leaf getName]"
+        dict lappend groups [[$clock_pin getNet] getName] $clock_pin
     }
-    if {!$found} {
+    if {[dict size $groups] == 0} {
         error "no register matches $pattern"
+    }
+    dict for {leaf_name pins} $groups {
+        set leaf_net [$block findNet $leaf_name]
+        set net $leaf_net
+        while 1 {
+            set driver [[$net getFirstOutput] getInst]
+            if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                error "$leaf_name is driven through [$driver getName], which is not a buffer"
+            }
+            set net [[$driver findITerm A] getNet]
+            if {[llength [$net getITerms]] - 1 + [llength $pins] <= $eco_clock_fanout} break
+        }
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+            puts "flow: clocked [[$pin getInst] getName] from [$net getName] instead of $leaf_name"
+        }
+        lappend early_clock_nets $leaf_net
     }
 }
 

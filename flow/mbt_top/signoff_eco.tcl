@@ -8,10 +8,12 @@ set eco_driver_buffer_cell sg13g2_buf_8
 
 # Registers clocked ahead of their leaf buffer
 # The tree clocks the monopulse unit's state register about 0.3 ns after the accumulator that its longest paths end
-# in, and setup repair on the routed layout gains only 15 ps of that. The state flops take their clock from the net
-# ahead of their leaf buffer instead, about 0.2 ns earlier at the slow corner, which their own inputs can spare with
-# over 1.3 ns of setup slack. Their paths out keep their hold, which the repair below checks.
+# in, and setup repair on the routed layout gains only 15 ps of that. The state flops take their clock from a net
+# ahead of their leaf buffer instead, 0.2 to 0.4 ns earlier at the slow corner, which their own inputs can spare
+# with over 1.3 ns of setup slack. Their paths out keep their hold, which the repair below checks. The net is the
+# first one up whose driver stays within the kit's fanout limit of 8, which binds the clock tree too.
 set eco_early_clock_registers {u_monopulse.state*}
+set eco_clock_fanout 8
 
 # Port buffers
 set eco_port_buffer_cell sg13g2_buf_4
