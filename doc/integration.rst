@@ -10,15 +10,13 @@ that made them.
 Outline
 -------
 
-The die of run top-route-18 is 2,211.68 x 3,043.34 um. The block's DEF, GDS and
-abstract share one coordinate frame, in which the die runs from (0.32, 3.56) to
-(2,212.00, 3,046.90) um. The outline of the abstract, written from that
-layout as given under Routing blockages, starts at the origin
-(``SIZE 2212 BY 3046.9``), so it reaches 0.32 um beyond the die on the west and
-3.56 um on the south, and the block has no shapes in those strips. The flow
-sizes the core from the synthesized cells, so its width can move by a few
-sites between runs (4,591 sites in top-route-18, 4,593 in top-route-14). Take
-the outline from the abstract that you receive.
+The die of run mend-1 is 2,185.76 x 3,043.34 um (6,652,011 um²). The block's
+DEF, GDS and abstract share one coordinate frame, in which the die runs from
+(0.32, 3.56) to (2,186.08, 3,046.90) um. The outline of the abstract starts at
+the origin, so it reaches 0.32 um beyond the die on the west and 3.56 um on the
+south, and the block has no shapes in those strips. The die's width is the
+partition column's and a strip of 660 um east of it (the physical design
+document, Compact top). Take the outline from the abstract that you receive.
 
 Pins
 ----
@@ -27,32 +25,32 @@ Every signal pin stands on the die edge. Pins on the west and east edges are on
 Metal3, pins on the north and south edges on Metal2. Each pin is 0.20 um wide
 and reaches 0.72 um into the die. Pin centres are at least 0.84 um apart on the
 west and east edges and 0.96 um apart on the north and south edges. The table
-gives the pin centres of run top-route-18, read from its DEF, as y on the west
+gives the pin centres of run mend-1, read from its sign-off DEF, as y on the west
 and east edges and x on the north and south edges.
 
 =============================== ====== ====== ==== ==========================
 Group                           Edge   Layer  Pins Span along the edge (um)
 =============================== ====== ====== ==== ==========================
-``smp0_*``                      west   Metal3 36   2,680.22 to 2,807.90
-``smp1_*``                      west   Metal3 36   1,916.66 to 2,044.34
-``smp2_*``                      west   Metal3 36   1,153.10 to 1,280.78
-``smp3_*``                      west   Metal3 36   389.54 to 517.22
-``rst_n``                       east   Metal3 1    1,425.26
-``clk``                         east   Metal3 1    1,469.78
-``steer_*``                     east   Metal3 34   1,569.74 to 1,597.46
+``smp0_*``                      west   Metal3 36   2,691.98 to 2,836.46
+``smp1_*``                      west   Metal3 36   1,928.42 to 2,072.90
+``smp2_*``                      west   Metal3 36   1,164.86 to 1,309.34
+``smp3_*``                      west   Metal3 36   401.30 to 545.78
+``steer_*``                     east   Metal3 34   1,425.26 to 1,454.66
+``rst_n``                       east   Metal3 1    1,470.62
+``clk``                         east   Metal3 1    1,552.10
 ``beam_*``                      east   Metal3 33   1,598.30 to 1,625.18
-``scan_in``                     north  Metal2 20   1,517.60 to 2,209.76
-``scan_out``                    north  Metal2 20   1,532.96 to 1,591.52
-``scan_en``                     north  Metal2 1    1,548.32
-``test_mode``                   north  Metal2 1    1,575.20
-``nav_*``                       north  Metal2 50   1,991.84 to 2,039.84
-``s_axi_*``                     south  Metal2 114  1,517.60 to 2,207.84
-``aclk``                        south  Metal2 1    1,653.92
-``aresetn``                     south  Metal2 1    1,667.36
-``trst_n``                      south  Metal2 1    1,700.00
-``tdi``, ``tms``                south  Metal2 2    1,744.16 and 1,746.08
-``tdo``, ``tdo_en``             south  Metal2 2    1,750.88 and 1,751.84
-``tck``                         south  Metal2 1    1,753.76
+``scan_in``                     north  Metal2 20   1,516.64 to 2,029.28
+``scan_out``                    north  Metal2 20   1,532.00 to 1,588.64
+``scan_en``                     north  Metal2 1    1,547.36
+``test_mode``                   north  Metal2 1    1,604.96
+``nav_*``                       north  Metal2 50   1,976.48 to 2,025.44
+``s_axi_*``                     south  Metal2 114  1,516.64 to 1,892.00
+``aclk``                        south  Metal2 1    1,736.48
+``aresetn``                     south  Metal2 1    1,747.04
+``trst_n``                      south  Metal2 1    1,860.32
+``tdi``, ``tms``                south  Metal2 2    1,892.96 and 1,906.40
+``tck``                         south  Metal2 1    1,907.36
+``tdo``, ``tdo_en``             south  Metal2 2    1,910.24 and 1,911.20
 =============================== ====== ====== ==== ==========================
 
 The floorplan script holds each group to a region of its edge, and the pin
@@ -85,9 +83,9 @@ The block times the paths between the two clocks as single-cycle ``clk`` paths
 and budgets that 100 ps in their uncertainty, so a larger pin skew eats into
 its setup and hold margins. The phase of the divider after reset is free,
 because the block does not depend on which ``clk`` edge is an ``aclk`` edge.
-Note that the two pins are far apart. In run top-route-18 ``clk`` stands on
-the east edge at y = 1,469.78 um and ``aclk`` on the south edge at
-x = 1,653.92 um, about 2,020 um apart along the edges, so the chip's clock
+Note that the two pins are far apart. In run mend-1 ``clk`` stands on
+the east edge at y = 1,552.10 um and ``aclk`` on the south edge at
+x = 1,736.48 um, about 2,000 um apart along the edges, so the chip's clock
 tree must balance its two branches to these pins.
 
 In scan shift the tester drives ``clk`` and ``aclk`` in phase at 40 ns and
@@ -150,10 +148,9 @@ supply pins are joined to these rails inside the block, so you connect VDD and
 VSS only.
 
 The block's supply pins are its TopMetal2 straps. They run east and west
-across the core from x = 4.32 to 2,208.00 um, 10 um wide, one per rail every
-75.6 um, and VSS and VDD alternate 37.8 um apart. In run top-route-18 there are
-40 straps per rail, from VSS at y = 21.16 um in the south to VDD at
-y = 3,007.36 um in the north (centres). Below them, TopMetal1 stripes 10 um
+across the core, 10 um wide, one per rail every 75.6 um, and VSS and VDD
+alternate 37.8 um apart, from VSS at y = 21.16 um in the south to VDD at
+y = 3,007.36 um in the north (centres, run mend-1). Below them, TopMetal1 stripes 10 um
 wide run north and south over the whole block, one per rail every 75.6 um, and
 carry the current from the straps to the partitions.
 
@@ -163,21 +160,21 @@ north and at a quarter and three quarters in the south. The static IR limit of
 2% at 1.25 times peak power is shared between the levels (top 1.375%,
 partition 0.625%), and the block's share holds only with the chip's supply
 delivered at these points. The flow prints the taps at its final stage, and
-these are the positions of run top-route-18:
+these are the positions of run mend-1:
 
 ===== ====== ========== ========== ==========
 Rail  Edge   Layer      x (um)     y (um)
 ===== ====== ========== ========== ==========
-VDD   north  TopMetal2  371.67     3,007.36
-VDD   north  TopMetal2  1,106.16   3,007.36
-VDD   north  TopMetal2  1,840.65   3,007.36
-VDD   south  TopMetal2  555.24     58.96
-VDD   south  TopMetal2  1,657.08   58.96
-VSS   north  TopMetal2  371.67     2,969.56
-VSS   north  TopMetal2  1,106.16   2,969.56
-VSS   north  TopMetal2  1,840.65   2,969.56
-VSS   south  TopMetal2  555.24     21.16
-VSS   south  TopMetal2  1,657.08   21.16
+VDD   north  TopMetal2  367.35     3,007.36
+VDD   north  TopMetal2  1,093.20   3,007.36
+VDD   north  TopMetal2  1,819.05   3,007.36
+VDD   south  TopMetal2  548.76     58.96
+VDD   south  TopMetal2  1,637.64   58.96
+VSS   north  TopMetal2  367.35     2,969.56
+VSS   north  TopMetal2  1,093.20   2,969.56
+VSS   north  TopMetal2  1,819.05   2,969.56
+VSS   south  TopMetal2  548.76     21.16
+VSS   south  TopMetal2  1,637.64   21.16
 ===== ====== ========== ========== ==========
 
 The x positions follow the core's width, which can change between runs, so
@@ -202,6 +199,8 @@ across its outline on any layer. Signals are routed on Metal2 to TopMetal1
 (501 nets have wires on TopMetal1 in the DEF of run top-route-18), power is on
 TopMetal1 and TopMetal2 as given above, and metal fill covers every layer from
 Metal1 to TopMetal2. Neither TopMetal1 nor TopMetal2 is free over the block.
+The figures of this section come from the layout of Release 1.0
+(top-route-18) and were not measured again on run mend-1.
 
 The views stage writes the abstract with ``write_abstract_lef`` and its
 default settings. The build of top-route-18 holds no views of the top, so for
@@ -540,77 +539,3 @@ The views hold the block alone. The GDS of run top-route-18 has no pad ring,
 seal ring or passivation opening, so the supply connection at the taps is the
 chip's to draw.
 
-Compact derivative (Release 2.0)
---------------------------------
-
-Release 2.0 is the same block, with Release 1.1's function, in a narrower
-outline for a smaller slot. Its partitions are Release 1.0's, and its ports,
-pin layers, pin widths, supplies, clocks, constraints and registers are those
-of Release 1.1. What changes for you is the outline, the pin positions along
-the north, south and east edges, the taps and the views' folder.
-
-Outline
-~~~~~~~
-
-The die of run compact-1 is 2,081.12 x 3,043.34 um (6,333,556 um²), 131.5 um
-narrower than Release 1.0's, at the same height. In the block's frame the die
-runs from (0.32, 3.56) to (2,081.44, 3,046.90) um. The west part, with the
-port buffer rows and the partition column, is Release 1.0's; the strip east
-of the column is 560 um wide in place of 691.6 um.
-
-Pins
-~~~~
-
-Each edge keeps its ports, and the pin centres of compact-1 lie as follows
-(x on the north and south edges, y on the west and east edges):
-
-============ ================================================ ======================
-Edge         Ports                                            Centres (um)
-============ ================================================ ======================
-West         ``smp0_*``                                       2,680.22 to 2,807.90
-West         ``smp1_*``                                       1,916.66 to 2,044.34
-West         ``smp2_*``                                       1,153.10 to 1,280.78
-West         ``smp3_*``                                       389.54 to 517.22
-East         ``beam_*``, ``steer_*``, ``clk``, ``rst_n``      1,425.26 to 1,625.18
-North        ``nav_*``, ``test_mode``, ``scan_*``             1,517.60 to 1,948.64
-South        ``s_axi_*``, ``aclk``, ``aresetn``, ``tck``,     1,517.60 to 1,948.64
-             ``trst_n``, ``tms``, ``tdi``, ``tdo``,
-             ``tdo_en``
-============ ================================================ ======================
-
-The north and south pins stay west of the two SRAMs, which stand in the
-north-east and south-east corners. Take each pin's exact place from the
-abstract that you receive.
-
-Supply taps
-~~~~~~~~~~~
-
-Each rail has five taps on TopMetal2, as in Release 1.0, at the same shares of
-the die's width: three on the northernmost strap and two on the southernmost.
-
-===== ====== ========== =========== ==========
-Rail  Edge   Layer      x (um)      y (um)
-===== ====== ========== =========== ==========
-VDD   north  TopMetal2  349.91      3,007.36
-VDD   north  TopMetal2  1,040.88    3,007.36
-VDD   north  TopMetal2  1,731.85    3,007.36
-VDD   south  TopMetal2  522.60      58.96
-VDD   south  TopMetal2  1,559.16    58.96
-VSS   north  TopMetal2  349.91      2,969.56
-VSS   north  TopMetal2  1,040.88    2,969.56
-VSS   north  TopMetal2  1,731.85    2,969.56
-VSS   south  TopMetal2  522.60      21.16
-VSS   south  TopMetal2  1,559.16    21.16
-===== ====== ========== =========== ==========
-
-Views
-~~~~~
-
-``make compact-views`` writes the derivative's top views into
-``build/views_compact/mbt_top``, with the same files as Release 1.0's top
-(GDS, abstract, netlist, the timing models of func and shift mode at three
-corners, the sign-off extraction at three corners and the constraints of
-every mode), from the layout that its sign-off judged
-(``build/compact/6_eco``). The partition's views are Release 1.0's, in
-``build/views/mbt_part``. ``make compact-check-views`` holds both to the five
-view checks above.

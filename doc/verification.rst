@@ -176,7 +176,15 @@ Runs
 Runs are selected with ``+test=NAME``. ``make -f tests/tests.mk
 sim-verilator`` builds the bench with the project's SRAM models
 (``tb/sram/mbt_sram_models.sv``) and with assertions on, so the SRAM
-wrappers' own check of ``A_BIST_EN`` runs too, and then runs all twelve. The
+wrappers' own check of ``A_BIST_EN`` runs too, and then runs all thirteen
+entries of ``TB_RUNS``. The sign-off command takes twelve runs at most, so four
+checks run as steps that follow an existing run in the same simulation:
+``bist_tck_stopped`` after ``bist_stopped``, ``reset_axi_ready`` after
+``reset_core``, ``angle_skip`` after ``reset_tap`` and ``stop_swap`` after
+``bist_tracking``. Between the two, a closing step stops the first run's beam
+and reset checks until the resets of the next one have acted, and clears its
+allowances for sticky errors. Each of the four can also run alone with its
+own name, and ``TB_RUNS`` runs ``bist_tck_stopped`` alone as well. The
 sign-off configurations name the same models for both SRAM macros.
 
 The SRAM models behave as the kit's behavioural model does (bit mask,
@@ -332,6 +340,32 @@ Run                             What it does and checks
                                 of the dwell start within a period, and the first pause
                                 moves that phase on, so at most one of the two beam
                                 state records may read incomplete.
+``reset_axi_ready``             After ``reset_core``: ``rst_n`` falls as a write of
+                                ``SIGMA_FLOOR`` or a read of it raises its valids, 1, 2
+                                and 3 ``clk`` cycles later and 1 and 2 cycles before,
+                                and stays low for 4 to 12 cycles. The ready outputs must
+                                be 0 at every ``aclk`` edge while ``rst_n`` is low, and
+                                the transfer must be taken after the reset and answered
+                                OKAY, a write with its value read back, a read with the
+                                reset value.
+``angle_skip``                  After ``reset_tap``: tracking with ``R_ANGLE`` at
+                                0x9000_0000 and a strong signal, so ``s`` is negative on
+                                both axes from the first update on. Four dwells, each
+                                record compared with the model, which must read
+                                [42:40] = 100, and ``SKIP_COUNT`` up by 2 a dwell.
+``stop_swap``                   After ``bist_tracking``: seven cases clear ``TRACK``
+                                with a ``CTRL`` write taken from 3 cycles before to 5
+                                cycles after the timer expiry of a dwell start that
+                                releases a batch to a new cell, at several phases of
+                                the period, and seven start BIST with Update-DR 2 to 7
+                                ``clk`` cycles before such a start. After each case the
+                                combined beam must be that of the last accepted batch's
+                                cell, and ``CELL`` must read it. Tracking restarts from
+                                a cell that no partition holds between cases.
+``bist_tck_stopped``            After ``bist_stopped``: BIST runs with ``tck`` parked in
+                                Run-Test/Idle from the Update-DR until after the end of
+                                a failing run, and ``BIST_STATUS`` read after ``tck``
+                                restarts must give that run's word.
 =============================== =============================================================
 
 Figures
@@ -401,20 +435,24 @@ Phase-table write during a prefetch, hold      ``workload``, ``hold``
 Firmware history read at a dwell end           ``axi`` runs
 Steering batch under backpressure, next update ``steer``
 New inertial sample during an update           ``workload`` (dwell 3)
-BIST start during a dwell                      ``bist_tracking``, ``bist_stopped``
+BIST start during a dwell                      ``bist_tracking``, ``bist_stopped``, ``stop_swap``
 Core reset in mid-traffic                      ``reset_core``
 AXI reset in mid-read                          ``reset_axi``
 TAP reset during BIST                          ``reset_tap``
-Access in the first cycle after a reset        ``reset_core``, ``reset_axi``, ``reset_tap``
+Access in the first cycle after a reset        ``reset_core``, ``reset_axi``, ``reset_tap``, ``reset_axi_ready``
+Error event and its W1C clear                  not covered (order free)
+Parameter write during a filter update         not covered (write between updates)
 ============================================== ===============================================
 
 Results
 -------
 
-All twelve runs passed on the RTL of the current tree, in Verilator 5.046 and
-in the four-state simulator (``make -f tests/tests.mk sim-verilator`` and
-``sim-rtl``). The workload run printed these figures in Verilator, and the same
-in the four-state simulator:
+All thirteen entries passed on the RTL of commit a6e5a2e in Verilator 5.046
+(``make -f tests/tests.mk sim-verilator``, run bench-mend-1, 14.1 s together,
+the ``bist_tracking`` run with ``stop_swap`` the longest at 4.9 s). The four-state
+simulator (``sim-rtl``) was last run on the twelve runs before the follow-on
+steps were added, and not on this bench. The workload run printed these
+figures:
 
 ======================== =========== ========
 Figure                   Result      Limit
@@ -426,7 +464,7 @@ Figure                   Result      Limit
 ``peak_end_ns``          131,742
 ======================== =========== ========
 
-The twelve runs took 8.2 to 12.4 s together in the bench checks of mut-top-1,
+Before the follow-on steps, the twelve runs took 8.2 to 12.4 s together in the bench checks of mut-top-1,
 mut-part-1, ci-bench-top-1 and ci-bench-part-1 (the figure
 ``rtl_simulation_s``) and 9.1 s in ``make sim-verilator``, on a machine with a
 load average of about 10 to 12 from other work, the long dwell run the longest
@@ -571,8 +609,12 @@ top-signoff-4) and with this bench in gates-top-1 and gates-part-1.
 Survivors
 ~~~~~~~~~
 
-These are the survivors of mut-top-1 and mut-part-1. The sign-off command's
-own proof did not decide them. Seven are equivalent at the block's ports in
+These are the survivors of mut-top-1 and mut-part-1. The partition's whole
+run part-signoff-8, on the mended RTL, left four of them again
+(``despread_last`` and ``cfg_ack`` never reset, ``landing_word`` compared
+with 2, ``!start`` in ``bist_done``), 27 of 30 and 19 of 20 caught. The
+line numbers below are those of the RTL at commit 7c77e5f, before the mends
+moved some lines. The sign-off command's own proof did not decide them. Seven are equivalent at the block's ports in
 the modes and the clock relation that the specification defines, which was
 shown by reading the RTL lines cited below, not with an equivalence checker. Two change only a cycle that the
 specification leaves free, so no check of the specification can catch them.
@@ -720,21 +762,30 @@ What is not checked
 * The inertial age is accepted counted either from 0 or from 1 for a sample
   that arrived in the ending dwell, as long as one run keeps to one of the two.
   Before the first sample it must read 7.
-* Whether the partitions' active weights survive a core reset or BIST, which
-  the specification does not state. The RTL keeps them across BIST.
+* Whether the partitions' active weights survive a core reset. Across BIST
+  they are kept, apart from the swap owed by a dwell start before the stop,
+  which ``stop_swap`` checks.
 * The cycle at which BIST stops tracking, to within 10 periods.
 * The response cycle of an SRAM access cut by BIST entry, and the cycles of
   ``STATUS.HOLD_ACTIVE`` and of a fetch that completes, which the
   specification leaves free. Two survivors of the mutant check change only
   these (see Survivors).
 * Scan shift is not simulated here.
-* In Release 1.0, if ``tck`` stops for a whole BIST run, the TAP keeps the
-  status word that it held before the start, because the core's status
-  toggle changes at the start and at the end and the two changes cancel.
-  This was found by reading ``mbt_tap`` and ``mbt_mbist_ctrl`` and was not
-  simulated in the Release 1.0 testbench. Release 1.1 carries the
-  status-capture ECO, which adds the run ``bist_tck_stopped`` to a patched
-  copy of the testbench. ``make eco-bench`` shows that run failing on the
-  Release 1.0 RTL (the TAP reads ``0x0000_0001`` where a failure of SRAM 5
-  is expected) and passing with the ECO, together with every other run, and
-  the gate-level bench passes it on the patched layout.
+* The status capture when ``tck`` stops before the TAP has acted on a move
+  and restarts within a few ``clk`` cycles of the end of a run (the interface
+  specification, Status capture), which is not simulated.
+* ``stop_swap`` places the stop from 3 cycles before to 5 cycles after the
+  timer expiry and BIST's Update-DR from 2 to 7 cycles before it, at chosen
+  phases of the period. Other offsets rest on the same partition logic and
+  are not run. The bench reads the expiry from the ports, as two cycles
+  before a batch's first command, so the offsets would shift for a design
+  with another lag, though the verdicts would not. A ``CTRL`` write is taken
+  only on ``aclk`` edges, so ``dwell_run`` falls an odd number of cycles after
+  the dwell start, and the even offset 2 comes only from the BIST cases,
+  whose Update-DR lands within about 0.8 cycle of its target. A period that
+  ends 2 cycles after the expiry did not occur. A case with neither a batch
+  nor a swap passes, because from the ports it looks like a stop before the
+  dwell start, so the run is looser than the interface specification, which
+  asks for the swap once the batch is released.
+* ``reset_axi_ready`` ends at the first failing case, so on the RTL before the
+  mend only the first case was seen to fail.
