@@ -4,36 +4,36 @@ mbt_part,bench_latency_cycles,9
 mbt_part,bench_peak_end_ns,131742
 mbt_part,bench_peak_start_ns,130217
 mbt_part,bench_update_cycles,417
-mbt_part,cell_area_um2,444780
-mbt_part,core_area_um2,1.05684e+06
-mbt_part,die_area_um2,1.07433e+06
+mbt_part,cell_area_um2,442365
+mbt_part,core_area_um2,1.05579e+06
+mbt_part,die_area_um2,1.07327e+06
 mbt_part,excepted_endpoints,0
 mbt_part,exceptions,6
-mbt_part,hold_slack_ns,0.137817
+mbt_part,hold_slack_ns,0.134721
 mbt_part,period_ns,7.518
-mbt_part,power_mw,29.6365
-mbt_part,setup_slack_ns,0.989786
-mbt_part,synth_cells,20733
-mbt_part,timed_endpoints,26449
-mbt_part,wire_length_um,1.62829e+06
+mbt_part,power_mw,29.6039
+mbt_part,setup_slack_ns,0.830551
+mbt_part,synth_cells,20831
+mbt_part,timed_endpoints,26299
+mbt_part,wire_length_um,1.63003e+06
 mbt_top,bench_beam_interval_cycles,4
 mbt_top,bench_latency_cycles,9
 mbt_top,bench_peak_end_ns,131742
 mbt_top,bench_peak_start_ns,130217
 mbt_top,bench_update_cycles,417
-mbt_top,cell_area_um2,761164
-mbt_top,core_area_um2,6.68892e+06
-mbt_top,die_area_um2,6.73089e+06
-mbt_top,excepted_endpoints,6466
+mbt_top,cell_area_um2,754134
+mbt_top,core_area_um2,6.61024e+06
+mbt_top,die_area_um2,6.65201e+06
+mbt_top,excepted_endpoints,6488
 mbt_top,exceptions,18
-mbt_top,hold_slack_ns,0.101434
+mbt_top,hold_slack_ns,0.109853
 mbt_top,max_delays_ns,62.554
 mbt_top,period_ns,7.518
-mbt_top,power_mw,156.398
-mbt_top,setup_slack_ns,0.29759
-mbt_top,synth_cells,30763
-mbt_top,timed_endpoints,48944
-mbt_top,wire_length_um,5.46425e+06
+mbt_top,power_mw,153.726
+mbt_top,setup_slack_ns,0.089758
+mbt_top,synth_cells,30294
+mbt_top,timed_endpoints,48872
+mbt_top,wire_length_um,5.43339e+06
 mbt_top_compact,bench_beam_interval_cycles,4
 mbt_top_compact,bench_latency_cycles,9
 mbt_top_compact,bench_peak_end_ns,131742
