@@ -885,16 +885,17 @@ check) and 37.2% of the top's rows. The sign-off command read setup +0.990 ns
 and hold +0.138 ns at the partition (part-signoff-6), and the top's figures
 of top-signoff-6 stand in ``runs/closing-1.rst`` and the tapeout checklist.
 
-Compact top (Release 2.0)
--------------------------
+Compact top
+-----------
 
-The compact derivative places Release 1.1's top (the frozen RTL with ECO 1's
-patches, synthesized again) beside the same column of four Release 1.0
-partitions, in a narrower strip. The column sets the height, 3,043.3 um, as in
-the release, so the die area follows the strip's width. You build it with
-``make compact`` into ``build/compact``. Its settings are in
-``flow/compact/plan.tcl``, which the top's setup reads last, and its floorplan
-script is ``flow/compact/floorplan.tcl``; every later stage is the release's.
+The top is laid out on the compact plan: the same column of four partitions,
+and a strip east of it whose width comes from the nets that cross it rather
+than from its cells. The column sets the height, 3,043.3 um, so the die area
+follows the strip's width. ``make top`` builds it into ``build/mbt_top``. The
+plan's settings are in ``flow/compact/plan.tcl``, which the top's setup reads
+last in every stage (the Makefile sets ``TOP_PLAN``), and its floorplan script
+is ``flow/compact/floorplan.tcl``. Every later stage is the same as in the
+sections above, which describe the plan of Release 1.0 that this one narrows.
 
 Width from the wiring
 ~~~~~~~~~~~~~~~~~~~~~
@@ -949,10 +950,19 @@ p4    p1, the dwell control unit in a band at          8.94 m   22.7%     894%
 
 p1 with mirrored northern partitions (p1m) gave 17.4%. The regions hold logic
 away from its other loads and lengthen the wires, so the derivative has none.
-p1's plan passes global route from a strip of 560 um on (h560e), with 43.3%
-of the rows used, and routes with no violation. The miss of the area goal stands
-in ``signoff/pending``, and ``runs/compact-cuts.rst`` names the RTL changes that
-would bring the demand within the goal's strip.
+p1's plan passed global route from a strip of 560 um on (h560e), with 43.3%
+of the rows used, and Release 2.0 took that strip. The miss of the area goal
+stands in ``signoff/pending``, and ``runs/compact-cuts.rst`` names the RTL changes
+that would bring the demand within the goal's strip.
+
+The current RTL no longer routes there. Its top, beside a partition whose pins
+moved with its own netlist, overflowed at global route with strips of 560,
+580 and 600 um (8.7% to 6.5% of the die over capacity, with gcell edges short
+of tracks along the partitions' east edge), and routed globally at 660 um, with
+4.0% of the die above capacity and no edge left short (``runs/mend-1.rst``). Its
+worst cut carries 1,825 nets, 59% of the 3,090 free vertical tracks there, 8
+points under the 67% at which the strip stopped routing before. The strip is
+660 um.
 
 Floorplan
 ~~~~~~~~~
@@ -973,14 +983,14 @@ Floorplan
 =================================== ======================= ==========================
 Quantity                            Value                   Source
 =================================== ======================= ==========================
-Partition column, port rows,        as Release 1.0          1,457.0 um wide, 36 um of
+Partition column, port rows,        as Release 1.0          1,455.5 um wide, 36 um of
 channel                                                     rows, 20 um channel
-Strip width                         560.0 um                derived above
-Core                                4,319 sites x 803 rows  2,073.1 x 3,035.3 um
-Die                                 2,081.1 x 3,043.3 um    4 um margin
-Die area                            6,333,556 um2           5.9% under Release 1.0,
-                                                            4.7% over the goal
-Rows used after repair              43.3%                   against 32.8% in the release
+Strip width                         660.0 um                derived above
+Core                                4,537 sites x 803 rows  2,177.8 x 3,035.3 um
+Die                                 2,185.8 x 3,043.3 um    4 um margin
+Die area                            6,652,011 um2           1.2% under Release 1.0,
+                                                            5.0% over Release 2.0
+Rows used after repair              36.3%                   against 32.8% in Release 1.0
 Placement density target            0.60                    above the rows' use
 =================================== ======================= ==========================
 
@@ -1013,77 +1023,80 @@ centre lines every 75.6 um per rail, over the column and the strip, and
 TopMetal2 straps every 75.6 um per rail. Each rail keeps five taps on
 TopMetal2, three on its northernmost strap at a sixth, a half and five sixths
 of the die's width and two on its southernmost at a quarter and three
-quarters, which ``signoff/mbt_top_compact_base.toml`` lists as its power
-sources:
+quarters, which ``signoff/mbt_top.toml`` lists as its power sources (run
+mend-1):
 
 ===== ====== ========== =========== ==========
 Rail  Edge   Layer      x (um)      y (um)
 ===== ====== ========== =========== ==========
-VDD   north  TopMetal2  349.91      3,007.36
-VDD   north  TopMetal2  1,040.88    3,007.36
-VDD   north  TopMetal2  1,731.85    3,007.36
-VDD   south  TopMetal2  522.60      58.96
-VDD   south  TopMetal2  1,559.16    58.96
-VSS   north  TopMetal2  349.91      2,969.56
-VSS   north  TopMetal2  1,040.88    2,969.56
-VSS   north  TopMetal2  1,731.85    2,969.56
-VSS   south  TopMetal2  522.60      21.16
-VSS   south  TopMetal2  1,559.16    21.16
+VDD   north  TopMetal2  367.35      3,007.36
+VDD   north  TopMetal2  1,093.20    3,007.36
+VDD   north  TopMetal2  1,819.05    3,007.36
+VDD   south  TopMetal2  548.76      58.96
+VDD   south  TopMetal2  1,637.64    58.96
+VSS   north  TopMetal2  367.35      2,969.56
+VSS   north  TopMetal2  1,093.20    2,969.56
+VSS   north  TopMetal2  1,819.05    2,969.56
+VSS   south  TopMetal2  548.76      21.16
+VSS   south  TopMetal2  1,637.64    21.16
 ===== ====== ========== =========== ==========
 
-The edges are 131.5 um shorter than the release's, so the taps stand closer
-together, and the column's current still runs north and south over the same
-nineteen stripes per rail.
+The edges are 25.9 um shorter than Release 1.0's, so the taps stand a little
+closer together, and the column's current still runs north and south over the
+same nineteen stripes per rail.
 
 Ports, SRAM pins and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The east ports (``beam_*``, ``steer_*``, ``clk``, ``rst_n``) keep the middle
-  200 um of the east edge, now 584 um from the column instead of 715 um. The
-  combiner's leg to ``beam_*`` is shorter than in the release, while the legs
-  from the partitions' result pins to the combiner are as long as before, in
-  the same number of cycles (9 of at most 10).
-- The north ports (``nav_*``, ``test_mode``, ``scan_*``, 92 pins) lie from the
-  strip's west edge (x 1,517.3 um) to the inertial SRAM's halo (x 1,948.7 um),
-  and the south ports (``s_axi_*``, ``aclk``, ``aresetn``, ``tck``,
-  ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, 122 pins) over the same
-  span west of the beam state SRAM's halo. The floorplan check holds every
-  north and south pin there.
+  200 um of the east edge, about 690 um from the column instead of 715 um in
+  Release 1.0. The legs from the partitions' result pins to the combiner take
+  the same number of cycles as before (9 of at most 10).
+- The north ports (``nav_*``, ``test_mode``, ``scan_*``, 92 pins) lie between
+  the strip's west edge and the inertial SRAM's halo (pin centres from x
+  1,516.6 to 2,029.3 um in mend-1), and the south ports (``s_axi_*``,
+  ``aclk``, ``aresetn``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,
+  ``tdo_en``, 122 pins) over the same span west of the beam state SRAM's halo
+  (x 1,516.6 to 1,911.2 um). The floorplan check holds every north and south
+  pin there.
 - Both SRAMs face west, their pins on Metal2 to Metal4 along their west side,
   with a 10 um halo and the strip's logic beyond it.
-- Spare clusters (NAND2, NOR2 and a scan flop) stand on a grid of 98.7 by
-  97.9 um over every tile with rows, 205 clusters in h560e, and no cell is
-  farther than 103.6 um from a spare of each kind (reach 150 um).
+- Spare clusters (NAND2, NOR2 and a scan flop) stand on a grid of about 100 um
+  over every tile with rows, and the project's spares check holds every cell
+  within 150 um of a spare of each kind (102.6 um at the top in mend-1-checks).
 
 Results
 ~~~~~~~
 
-The flow's figures of compact-1 and the sign-off command's of
-compact-signoff-1 (``runs/compact-1.rst``):
+The flow's figures of mend-1 and the sign-off command's of top-signoff-8
+(``runs/mend-1.rst``):
 
 ============ ============ ========== ========== ======== ==========================
 Stage        Setup        Hold       Router     Rows     Source
 ============ ============ ========== ========== ======== ==========================
-final        +0.060 ns    +0.117 ns  0          45.9%    compact-1, flow extraction
-6_eco        +0.112 ns    +0.117 ns  0          45.9%    compact-1, flow extraction
-sign-off     +0.117 ns    +0.114 ns  0          -        compact-signoff-1
+final        -0.040 ns    +0.111 ns  0          38.2%    mend-1, flow extraction
+6_eco        +0.131 ns    +0.111 ns  0          38.2%    mend-1, sign-off extraction
+sign-off     +0.090 ns    +0.110 ns  0          -        top-signoff-8
 ============ ============ ========== ========== ======== ==========================
 
-The sign-off run read the top's own IR drop at 0.869% of the supply at 1 x
-peak (limit 1.1%), 152.6 mW in the peak window, and a clean DRC with density
-over the merged block, antenna and LVS. The flat IR check read 14.16 mV on
-VSS and 13.59 mV on VDD at 1.25 x peak (limit 24 mV), an estimate at the
-typical corner (compact-1-checks).
+The sign-off ECO stage moves the clock pins of the monopulse unit's four state
+flops from their leaf buffers to a net two levels up the tree, because the
+tree clocked them about 0.3 ns after the accumulator that their longest paths
+end in, and setup repair alone could not make that up. The sign-off run read
+the top's own IR drop at 0.817% of the supply at 1 x peak (limit 1.1%),
+153.7 mW in the peak window, and a clean DRC with density over the merged
+block, antenna and LVS.
 
 Open problems
 -------------
 
-- The strip stays at 35% (691.6 um). Strips at 45% and 55% did not route
-  even with TopMetal1 free over the partitions.
+- Release 1.0's plan holds its strip at 35% of its rows (691.6 um), since
+  strips at 45% and 55% did not route even with TopMetal1 free over the
+  partitions; the compact plan sets its strip from the wiring instead.
 - The SRAM clock leads are 0.15 to 0.5 ns above the plan's 0.9 ns on
   extracted wires, since the tree stage still adds the allowance that the
   unwired final figures suggested.
 - The partition's abstract has no antenna values; the top protects its pins
   with diodes instead.
 - The taps in the top's sign-off configuration are copied from the flow's
-  tap list of the frozen layout, and must be copied again if the die moves.
+  tap list, and must be copied again if the die moves.

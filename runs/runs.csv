@@ -169,3 +169,15 @@ compact-views-2,mbt_top,views,,,,,,,,"fresh build at cff8d8c, make compact-views
 clock-entry-1,mbt_part,trial,0.901,0.00,0.136,,0,,68032,"make trial-clock-entry THREADS=4 at 2e377e1 (first at a3884e0, same figures): a copy of the routed partition with one sg13g2_buf_16 at its clock pin, filled, extracted by the sign-off command, views per corner; views_liberty on the compact hand-off top over it: PASS, hold within -0.003 to +0.005 ns and setup within -0.003 to +0.001 ns in every mode and corner (against up to +0.043 ns without the buffer); not signed off (runs/compact-views-2.rst)"
 ci-8,both,ci,,,,,,,,"env -u HOME CI_JOBS=3 bash .ci/run in a fresh clone of a3884e0: 7 of 7 steps pass in about 17 min"
 ci-9,both,ci,,,,,,,,"env -u HOME CI_JOBS=3 bash .ci/run in a fresh clone of c1dd159: 7 of 7 steps pass in about 17 min"
+bench-mend-1,both,bench,,,,,,,,"make -f tests/tests.mk sim-verilator on the sources of cc7661b: 13 of 13 entries pass in 14.1 s; the steps stop_swap, angle_skip and reset_axi_ready fail on the RTL before the mend (runs/mend-1.rst)"
+mend-g560a,mbt_top,global route,,,,8.7%,,,,"mended RTL, partition of 3,025 sites, compact plan at 560 um: GRT-0116, 2,071 gcell edges short, worst 201% at the partitions' east edge"
+mend-g560,mbt_top,global route,,,,9.1%,,,,"partition of 3,015 sites, 560 um: GRT-0116, 2,073 nets across 1,842 tracks north of y 2,099 um"
+mend-g580,mbt_top,global route,,,,7.8%,,,,"580 um: GRT-0116, 2,159 nets across 1,924 tracks"
+mend-g600,mbt_top,global route,,,,6.5%,,,,"600 um: GRT-0116, 2,153 nets across 1,959 tracks"
+mend-g660,mbt_top,global route,-0.033,,0.100,4.0%,,,,"660 um: passes, 15 edges short, worst 145%; worst cut 1,825 nets on 3,090 free tracks (59%)"
+mend-grel,mbt_top,global route,-0.081,,0.101,3.6%,,,,"Release 1.0's plan (strip 686.1 um): passes, 252 edges short"
+mend-1,both,6_eco,0.131,0.00,0.111,,0,6652011,156663,"make part, make top and the sign-off ECO stage at 8 threads, ECO of 1c1d01d: partition 1,073,268 um2 (3,015 sites), top die 2,185.76 x 3,043.34 um; the ECO moves the monopulse state flops' clock pins two levels up the tree"
+part-signoff-8,mbt_part,sign-off,0.831,0.00,0.135,,0,1073268,20331,"make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record: SIGNOFF PASS, 29 checks; IR 0.096%, 29.6 mW, mutants 27 of 30 and 19 of 20, 862 DRC rules"
+top-signoff-8,mbt_top,sign-off,0.090,0.00,0.110,,0,6652011,28693,"the top's part of make signoff --record after the ECO change (48 min): SIGNOFF PASS, 30 checks; IR 0.817%, 153.7 mW, mutants 27 of 30 and 18 of 20; record committed as 425e3f6"
+views-4,both,views,,,,,,,,"make handoff inside the top's record run: views_gds, views_lef, views_sdc, views_liberty (partition -0.038/+0.035 ns) and views_top_model (-0.042/+0.032 ns) pass"
+ci-10,both,ci,,,,,,,,"env -u HOME CI_JOBS=3 bash .ci/run in a fresh clone of 1c1d01d, beside the sign-off runs: 7 of 7 steps pass in about 42 min"
