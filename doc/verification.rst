@@ -609,7 +609,7 @@ top-signoff-4) and with this bench in gates-top-1 and gates-part-1.
 Survivors
 ~~~~~~~~~
 
-These are the survivors of mut-top-1 and mut-part-1. The partition's whole
+These are the survivors of mut-top-1, mut-part-1 and top-signoff-8. The partition's whole
 run part-signoff-8, on the mended RTL, left four of them again
 (``despread_last`` and ``cfg_ack`` never reset, ``landing_word`` compared
 with 2, ``!start`` in ``bist_done``), 27 of 30 and 19 of 20 caught. The
@@ -637,6 +637,7 @@ Survivor                                                 Draw          Outcome
                                                                        (argument 7)
 ``landing_word`` compared with 2 instead of 3            partition,    one ``clk`` cycle sooner, free
                                                          all           (argument 8)
+``u_dwell_ctrl.age`` never reset                         block, all    equivalent (argument 9)
 ======================================================== ============= ===================================
 
 1. ``corr_q`` (``mbt_part_history.sv`` line 133) is clocked only through
@@ -738,6 +739,13 @@ Survivor                                                 Draw          Outcome
    swap whose refetch ends right at a dwell boundary can come one cycle
    earlier. The specification fixes none of these cycles, so this survivor
    stays.
+9. ``age`` (``mbt_dwell_ctrl.sv``, the report line-up) is read only for a
+   partition whose ``started`` bit is set, in the tap and the skew test, and
+   ``started`` is reset. The bit is set in the same cycle that loads ``age``
+   with 1, and every dwell start clears both, so the value that ``age`` holds
+   before its first load never reaches a read. This survivor first appeared
+   in top-signoff-8; the argument was made by reading the RTL, and no test
+   or proof was run for it.
 
 The command also set aside, by its rule for RAM pins and without a proof, a
 partition's ``history_wen`` never reset in mut-top-1 and ``table_wen`` never
