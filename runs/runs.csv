@@ -181,3 +181,6 @@ part-signoff-8,mbt_part,sign-off,0.831,0.00,0.135,,0,1073268,20331,"make signoff
 top-signoff-8,mbt_top,sign-off,0.090,0.00,0.110,,0,6652011,28693,"the top's part of make signoff --record after the ECO change (48 min): SIGNOFF PASS, 30 checks; IR 0.817%, 153.7 mW, mutants 27 of 30 and 18 of 20; record committed as 425e3f6"
 views-4,both,views,,,,,,,,"make handoff inside the top's record run: views_gds, views_lef, views_sdc, views_liberty (partition -0.038/+0.035 ns) and views_top_model (-0.042/+0.032 ns) pass"
 ci-10,both,ci,,,,,,,,"env -u HOME CI_JOBS=3 bash .ci/run in a fresh clone of 1c1d01d, beside the sign-off runs: 7 of 7 steps pass in about 42 min"
+part-release-3,mbt_part,sign-off,0.831,0.00,0.135,,0,1073268,20331,"make release SIGNOFF_JOBS=6 at 425e3f6 on the mend-1 partition: SIGNOFF PASS with the release bars, 30 checks, record 19 of 19"
+top-release-2,mbt_top,sign-off,0.090,0.00,0.110,,0,6652011,28693,"make release at 425e3f6 on the mend-1 top, after part-release-3 (about 70 min): SIGNOFF PASS with the release bars, 31 checks, record 20 of 20"
+mend-1-checks,both,own check,0.131,0.00,0.064,,,,,"make own-checks on the mend-1 layouts (final partition, 6_eco top): every check passes; flat IR 13.43 mV on VSS at 1.25 x peak (estimate), sync_reset 992 SRAM input pins with 0 asynchronous resets"
