@@ -132,8 +132,8 @@ mbt_part    SIGNOFF PASS, 29 checks, record written                      part-si
 mbt_top     SIGNOFF PASS, 30 checks, record written                      top-signoff-8    PASS
 mbt_part    SIGNOFF PASS with the release bars, 30 checks, record 19 of  part-release-3   PASS
             19
-mbt_top     SIGNOFF PASS with the release bars, SIGNOFF PASS mbt_top: 31 top-release-2    PASS
-            passed; not applicable: frozen, rebuilt, faults
+mbt_top     SIGNOFF PASS with the release bars, 31 checks, record 20 of  top-release-2    PASS
+            20
 =========== ============================================================ ================ ========
 
 Open items
