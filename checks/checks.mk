@@ -350,9 +350,10 @@ check-sync-reset-bad:
 	@mkdir -p $(BAD_OUT)
 	sed 's/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' $(PART_GATES) > $(BAD_OUT)/part_reset_held.v
 	sed 's/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' $(TOP_GATES) > $(BAD_OUT)/top_reset_held.v
-	sed '/u_cfg.table_men\$$_DFF/,/);/ s/RESET_B([^)]*)/RESET_B(rst_n)/' $(BAD_OUT)/part_reset_held.v > $(BAD_OUT)/part_async_table.v
+	sed '/u_cfg.table_men\$$_/,/);/ s/RESET_B([^)]*)/RESET_B(rst_n)/' $(BAD_OUT)/part_reset_held.v > $(BAD_OUT)/part_async_table.v
 	sed 's/\.A_DLY([^)]*)/.A_DLY()/' $(BAD_OUT)/part_reset_held.v > $(BAD_OUT)/part_open_pin.v
-	sed '/u_regs.core_ready\$$_DFF/,/);/ s/RESET_B([^)]*)/RESET_B(rst_n)/' $(BAD_OUT)/top_reset_held.v > $(BAD_OUT)/top_async_crossing.v
+	sed '/u_regs.core_ready\$$_/,/);/ s/RESET_B([^)]*)/RESET_B(rst_n)/' $(BAD_OUT)/top_reset_held.v > $(BAD_OUT)/top_async_crossing.v
+	sed '/u_axi_slave.s_axi_arready\$$_/,/);/ s/RESET_B([^)]*)/RESET_B(rst_n)/' $(BAD_OUT)/top_reset_held.v > $(BAD_OUT)/top_foreign_reset.v
 	python3 checks/sync_reset/check.py mbt_part $(BAD_OUT)/part_reset_held.v $(BAD_OUT)/part_reset_held.result
 	python3 checks/sync_reset/check.py mbt_top $(BAD_OUT)/top_reset_held.v $(BAD_OUT)/top_reset_held.result $(PART_GATES)
 	! python3 checks/sync_reset/check.py mbt_part $(BAD_OUT)/part_async_table.v $(BAD_OUT)/part_async_table.result
@@ -360,7 +361,9 @@ check-sync-reset-bad:
 	! python3 checks/sync_reset/check.py mbt_part $(BAD_OUT)/part_open_pin.v $(BAD_OUT)/part_open_pin.result
 	grep -q ' 0 with an asynchronous reset, 2 undriven' $(BAD_OUT)/part_open_pin.result
 	! python3 checks/sync_reset/check.py mbt_top $(BAD_OUT)/top_async_crossing.v $(BAD_OUT)/top_async_crossing.result $(PART_GATES)
-	grep -q '^FAIL [0-9]* crossing registers, 1 with' $(BAD_OUT)/top_async_crossing.result
+	grep -q '^FAIL .*; [0-9]* crossing registers, 1 with' $(BAD_OUT)/top_async_crossing.result
+	! python3 checks/sync_reset/check.py mbt_top $(BAD_OUT)/top_foreign_reset.v $(BAD_OUT)/top_foreign_reset.result $(PART_GATES)
+	grep -q ' 1 reset from another domain' $(BAD_OUT)/top_foreign_reset.result
 	@echo "sync_reset: the held netlists pass and the damaged ones fail as they must"
 
 # Hand-off views of both levels

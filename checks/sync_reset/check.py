@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Synchronous reset of the crossing and SRAM input registers
+# Synchronous reset of the crossing and SRAM input registers, and resets kept within their clock's domain
 import re
 import sys
 
@@ -9,6 +9,16 @@ CROSSING = [
     r"u_axi_slave\.req_wdata\[\d+\]", r"u_axi_slave\.slave_ready",
     r"u_regs\.ack_toggle", r"u_regs\.ack_error", r"u_regs\.ack_rdata\[\d+\]", r"u_regs\.core_ready",
 ]
+
+# Each clock's registers take an asynchronous reset only from that clock's reset pin, through its synchronizer,
+# as clock port: (reset port, synchronizer instance). test_mode hands every reset pin straight through in scan test.
+DOMAINS = {
+    "mbt_top": {"clk": ("rst_n", "u_core_reset"), "aclk": ("aresetn", "u_axi_reset"),
+                "tck": ("trst_n", "u_tap_reset")},
+    "mbt_part": {"clk": ("rst_n", None)},
+}
+BYPASS = ("test_mode",)
+CLOCK_PINS = ("CLK", "GATE", "GATE_N")
 
 # SRAM macro pins
 SRAM_CELL = re.compile(r"RM_IHPSG13_1P_\w+$")
@@ -606,6 +616,107 @@ def check(level, top, flat, boxes):
         failures += len(crossing) + (checked_crossing == 0)
         figure = (f"{checked_crossing} crossing registers, {len(crossing)} with an asynchronous reset or missing; "
                   + figure)
+
+    # Keep each asynchronous reset within its clock's domain
+    # A register cleared by another domain's reset changes between its own clock's edges, so the registers of its
+    # clock that the reset does not clear can take a value that the clear is changing.
+    domains = DOMAINS[level]
+
+    def clock_of(index):
+        pin = next((pin for pin in CLOCK_PINS if instances[index][2].get(pin)), None)
+        if pin is None:
+            return None, "no clock pin connected"
+        net = instances[index][2][pin][0]
+        for _ in range(256):
+            drivers = driven.get(net, [])
+            if len(drivers) != 1:
+                return None, f"clock net {shown(net)} has {len(drivers)} drivers"
+            driver = drivers[0]
+            if driver[0] == "port":
+                return driver[1], None
+            if driver[0] == "assign":
+                net = driver[1]
+                continue
+            kind, base = kinds[driver[1]][:2]
+            source = instances[driver[1]][2].get("CLK" if kind == "clock gate" else "A", [])
+            if (kind != "clock gate" and base not in BUFFERS) or len(source) != 1:
+                return None, f"clock net {shown(net)} driven by {instances[driver[1]][0]}"
+            net = source[0]
+        return None, "clock path too long"
+
+    def reset_sources(start):
+        sources = set()
+        seen = {start}
+        stack = [start]
+        while stack:
+            net = stack.pop()
+            if net in ("1'b0", "1'b1"):
+                continue
+            drivers = driven.get(net)
+            if not drivers:
+                sources.add(f"no driver on {shown(net)}")
+                continue
+            for driver in drivers:
+                if driver[0] == "port":
+                    sources.add(("port", driver[1]))
+                elif driver[0] == "assign":
+                    if driver[1] not in seen:
+                        seen.add(driver[1])
+                        stack.append(driver[1])
+                else:
+                    index, pin = driver[1], driver[2]
+                    kind, _, inputs, _ = kinds[index]
+                    if kind == "tie":
+                        continue
+                    if kind != "gate":
+                        sources.add((kind, instances[index][1]))
+                        continue
+                    for gate_pin in sorted(inputs):
+                        for bit in instances[index][2].get(gate_pin) or []:
+                            if bit not in seen:
+                                seen.add(bit)
+                                stack.append(bit)
+        return sources
+
+    foreign = []
+    domain_count = {clock: 0 for clock in domains}
+    for index, (cell, name, pins) in enumerate(instances):
+        if kinds[index][0] != "register":
+            continue
+        clock, problem = clock_of(index)
+        if problem or clock not in domains:
+            foreign.append(f"register {shown(name)}: {problem or f'clocked from port {clock}, no domain listed'}")
+            continue
+        domain_count[clock] += 1
+        reset_port, synchronizer = domains[clock]
+        for pin in ASYNC_PINS:
+            connected = pins.get(pin) or []
+            if pin not in kinds[index][2] or (connected and held_high(connected[0])):
+                continue
+            if not connected:
+                foreign.append(f"register {shown(name)} ({clock}): {pin} not connected")
+                continue
+            wrong_sources = []
+            for source in sorted(reset_sources(connected[0]), key=str):
+                if isinstance(source, str):
+                    wrong_sources.append(source)
+                elif source[0] == "port" and source[1] in (reset_port,) + BYPASS:
+                    continue
+                elif (source[0] == "register" and synchronizer
+                      and shown(source[1]).startswith(synchronizer + ".")):
+                    continue
+                else:
+                    wrong_sources.append(f"{source[0]} {shown(source[1])}")
+            if wrong_sources:
+                foreign.append(f"register {shown(name)} ({clock}) {pin} on {shown(connected[0])} comes from "
+                               + ", ".join(wrong_sources))
+    lines = foreign + lines
+    failures += len(foreign) + sum(1 for count in domain_count.values() if count == 0)
+    for clock, count in domain_count.items():
+        if count == 0:
+            lines.insert(0, f"no register clocked from {clock}")
+    figure = (", ".join(f"{count} {clock}" for clock, count in domain_count.items())
+              + f" registers, {len(foreign)} reset from another domain or unclassified; " + figure)
 
     return lines, ("PASS " if not failures else "FAIL ") + figure
 
