@@ -46,7 +46,6 @@ module mbt_axi_slave (
   state_t state;
   logic   ack_seen;
   logic   open;
-  logic   ready_rst_n;
   logic   offering;
   logic   offer_write;
   logic   offer_read;
@@ -56,18 +55,21 @@ module mbt_axi_slave (
   logic   response_taken;
 
   // Offer one transfer at a time, the write first
-  assign open = (state == IDLE) && slave_ready && core_ready;
+  // core_rst_n asserts with rst_n, ahead of core_ready, which follows the core reset only through the core's
+  // synchronizer, so no offer is made at an aclk edge at which rst_n is already low. rst_n is asynchronous to aclk,
+  // so a fall inside a ready register's setup and hold window can leave it metastable; its output then has the rest
+  // of the aclk cycle to settle before the slave's registers or the master's take it.
+  assign open = (state == IDLE) && slave_ready && core_ready && core_rst_n;
   assign offering = s_axi_awready || s_axi_arready;
   assign offer_write = open && !offering && s_axi_awvalid && s_axi_wvalid;
   assign offer_read = open && !offering && s_axi_arvalid && !(s_axi_awvalid && s_axi_wvalid);
 
-  // Clear the ready outputs with either reset
-  // core_ready follows the core reset only after its synchronizer, so the core reset also clears these registers
-  // directly, and no transfer is taken while rst_n is low.
-  assign ready_rst_n = arst_n && core_rst_n;
-
-  always_ff @(posedge aclk or negedge ready_rst_n) begin
-    if (!ready_rst_n) begin
+  // Raise and drop the ready outputs on aclk edges alone
+  // The registers behind write_taken and read_taken and a master that sees the pins up to the output delay before
+  // an edge then agree on every transfer: one offered before a core reset completes at the next edge and is
+  // answered with SLVERR. aresetn resets the master as well, so it clears these registers at once.
+  always_ff @(posedge aclk or negedge arst_n) begin
+    if (!arst_n) begin
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;
