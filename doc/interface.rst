@@ -171,7 +171,7 @@ Port               Dir   Width   Description
 ``corr_periods``   out   15      completed periods in the dwell
 ``corr_cell``      out   6       pointing cell of the weights used
 ``corr_error``     out   1       sticky index error, cleared by a register write
-``dwell_run``      in    1       level: tracking runs; 0 abandons the dwell
+``dwell_run``      in    1       level: tracking runs; 0 abandons the dwell. It rises only with a ``dwell_start`` that has ``dwell_swap``.
 ``dwell_start``    in    1       pulse: end the current dwell at the next period end, which can be that of an index-3 sample in the same cycle
 ``dwell_num``      in    8       number of the dwell that starts
 ``dwell_swap``     in    1       with ``dwell_start``: load the shadow weights
@@ -693,13 +693,15 @@ Reset    What it does
 rst_n    Clears the core: partitions, combiner, dwell control, filter,
          steering, inertial capture, register file, BIST controller. The
          partitions leave reset one ``clk`` cycle after the rest of the
-         core, from a release register of their own. While it
-         is low and for a few cycles after, the AXI slave accepts no new
-         transfer (its ready outputs are 0), ``nav_ready`` is 0, ``valid`` on
-         the sample ports is ignored, and ``beam_valid`` and ``steer_valid``
-         are 0. A transfer the slave accepted before the reset is answered by
-         the slave itself with SLVERR (read data 0) within 8 ``aclk`` cycles of
-         the reset's assertion. SRAM contents are kept.
+         core, from a release register of their own. From the first
+         ``aclk`` edge after it falls until a few cycles after it rises, the
+         AXI slave raises no ready output, so it offers no new transfer. A
+         transfer offered before the fall can still complete at that edge. A
+         transfer the slave accepted before the reset is answered by the
+         slave itself with SLVERR (read data 0) within 8 ``aclk`` cycles of
+         the reset's assertion. While it is low and for a few cycles after,
+         ``nav_ready`` is 0, ``valid`` on the sample ports is ignored, and
+         ``beam_valid`` and ``steer_valid`` are 0. SRAM contents are kept.
 aresetn  Clears the AXI slave only. The register file and the tracker keep
          their state. A transfer in progress is lost, and its late answer from
          ``mbt_regs`` is dropped. After the reset the slave keeps its ready
