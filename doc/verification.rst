@@ -158,10 +158,12 @@ Interface checks on every run
 
 Each AXI response is counted against an outstanding request, so a stale or
 repeated answer fails. The count restarts at zero while ``aresetn`` is low. ``s_axi_awready`` and ``s_axi_wready`` must rise
-together. While ``rst_n`` or ``aresetn`` is low, no AXI ready output may be
-high, and while ``rst_n`` is low, ``nav_ready``, ``beam_valid`` and
-``steer_valid`` must be 0. On every ``clk`` edge while a reset is low, the
-outputs of its domain must all be 0: every ``s_axi_*`` output for ``aresetn``
+together. While ``aresetn`` is low, no AXI ready output may be high. No AXI
+ready output may rise at an ``aclk`` edge at which ``rst_n`` is low, which the
+bench judges from the levels 0.5 ns after each edge. A ready that rose at the
+edge before ``rst_n`` fell may stay 1 until the next edge. While ``rst_n`` is
+low, ``nav_ready``, ``beam_valid`` and ``steer_valid`` must be 0. On every
+``clk`` edge while a reset is low, the outputs of its domain must all be 0: every ``s_axi_*`` output for ``aresetn``
 (ready, valid, response and read data), ``beam_i``, ``beam_q``,
 ``beam_valid``, ``steer_valid``, ``nav_ready`` and ``scan_out`` for ``rst_n``,
 and ``tdo`` and ``tdo_en`` for ``trst_n``. ``scan_out`` must be 0 in
@@ -177,14 +179,15 @@ Runs are selected with ``+test=NAME``. ``make -f tests/tests.mk
 sim-verilator`` builds the bench with the project's SRAM models
 (``tb/sram/mbt_sram_models.sv``) and with assertions on, so the SRAM
 wrappers' own check of ``A_BIST_EN`` runs too, and then runs all thirteen
-entries of ``TB_RUNS``. The sign-off command takes twelve runs at most, so four
+entries of ``TB_RUNS``. The sign-off command takes twelve runs at most, so five
 checks run as steps that follow an existing run in the same simulation:
-``bist_tck_stopped`` after ``bist_stopped``, ``reset_axi_ready`` after
-``reset_core``, ``angle_skip`` after ``reset_tap`` and ``stop_swap`` after
-``bist_tracking``. Between the two, a closing step stops the first run's beam
-and reset checks until the resets of the next one have acted, and clears its
-allowances for sticky errors. Each of the four can also run alone with its
-own name, and ``TB_RUNS`` runs ``bist_tck_stopped`` alone as well. The
+``bist_tck_stopped`` after ``bist_stopped``, ``reset_axi_ready`` and then
+``reset_axi_taken`` after ``reset_core``, ``angle_skip`` after ``reset_tap``
+and ``stop_swap`` after ``bist_tracking``. Between two runs or steps (apart
+from the pair of BIST runs), a closing step stops the beam and reset checks of
+the one before until the resets of the next have acted, and clears its
+allowances for sticky errors. Each of the five can also run alone with its own
+name, and ``TB_RUNS`` runs ``bist_tck_stopped`` alone as well. The
 sign-off configurations name the same models for both SRAM macros.
 
 The SRAM models behave as the kit's behavioural model does (bit mask,
@@ -340,14 +343,34 @@ Run                             What it does and checks
                                 of the dwell start within a period, and the first pause
                                 moves that phase on, so at most one of the two beam
                                 state records may read incomplete.
-``reset_axi_ready``             After ``reset_core``: ``rst_n`` falls as a write of
-                                ``SIGMA_FLOOR`` or a read of it raises its valids, 1, 2
-                                and 3 ``clk`` cycles later and 1 and 2 cycles before,
-                                and stays low for 4 to 12 cycles. The ready outputs must
-                                be 0 at every ``aclk`` edge while ``rst_n`` is low, and
-                                the transfer must be taken after the reset and answered
-                                OKAY, a write with its value read back, a read with the
-                                reset value.
+``reset_axi_ready``             After ``reset_core``: ``rst_n`` falls 1 ns after a
+                                ``clk`` edge as a write of ``SIGMA_FLOOR`` or a read of
+                                it raises its valids, 1, 2 and 3 ``clk`` cycles later
+                                and 1 and 2 cycles before, and stays low for 4 to 12
+                                cycles. The master takes the ready outputs as they were
+                                half a ``clk`` cycle before each ``aclk`` edge. A
+                                transfer whose ready outputs rose at an ``aclk`` edge
+                                before the fall (valids 2 and 3 cycles ahead) must be
+                                answered SLVERR (read data 0) within 8 ``aclk`` cycles
+                                of the fall, and a cut write must leave ``SIGMA_FLOOR``
+                                at its reset value. Any other transfer must be taken
+                                after the reset and answered OKAY, a write with its
+                                value read back, a read with the reset value. The ready
+                                outputs may change only up to 0.5 ns after an ``aclk``
+                                rising edge.
+``reset_axi_taken``             After ``reset_axi_ready``: the master raises the valids
+                                of a write or a read of ``SIGMA_FLOOR``, and ``rst_n``
+                                falls 3.8, 4.1, 4.4, 4.7 or 4.9 ns before the ``aclk``
+                                edge that follows the rise of the ready outputs. It
+                                stays low for 4, 5, 8, 11 or 12 ``clk`` cycles, ten
+                                cases in all. The master takes the ready outputs as
+                                they were 5 ns before each edge, so it takes the
+                                transfer at that edge. The transfer must be answered
+                                SLVERR (read data 0) within 8 ``aclk`` cycles of the
+                                fall, and the ready outputs may change only up to
+                                0.5 ns after an ``aclk`` rising edge. After the reset,
+                                ``SIGMA_FLOOR`` must read its reset value, and a write
+                                of it and its read-back must be answered OKAY.
 ``angle_skip``                  After ``reset_tap``: tracking with ``R_ANGLE`` at
                                 0x9000_0000 and a strong signal, so ``s`` is negative on
                                 both axes from the first update on. Four dwells, each
@@ -407,8 +430,8 @@ R4    history read at each dwell end, history and       ``axi`` runs, every run'
       lane sums against the model
 R5    each inertial sample in one rate update, flag     ``workload``, ``steer``
       and age in the record
-R6    transfer accepted before ``rst_n``, ``aresetn``   ``reset_core``, ``reset_axi``
-      mid-read, access in the first cycle after
+R6    transfer accepted before ``rst_n``, ``aresetn``   ``reset_core``, ``reset_axi``, ``reset_axi_ready``,
+      mid-read, access in the first cycle after         ``reset_axi_taken``
 R7    BIST start about one cycle before a dwell ends    ``bist_tracking``; the SRAM wrapper's own assertion
                                                         on ``A_BIST_EN`` runs in every run
 R8    zero-signal dwell, first dwell after reset and    ``errors``, ``reset_core``, ``bist_tracking``
@@ -436,7 +459,7 @@ Firmware history read at a dwell end           ``axi`` runs
 Steering batch under backpressure, next update ``steer``
 New inertial sample during an update           ``workload`` (dwell 3)
 BIST start during a dwell                      ``bist_tracking``, ``bist_stopped``, ``stop_swap``
-Core reset in mid-traffic                      ``reset_core``
+Core reset in mid-traffic                      ``reset_core``, ``reset_axi_ready``, ``reset_axi_taken``
 AXI reset in mid-read                          ``reset_axi``
 TAP reset during BIST                          ``reset_tap``
 Access in the first cycle after a reset        ``reset_core``, ``reset_axi``, ``reset_tap``, ``reset_axi_ready``
@@ -447,12 +470,14 @@ Parameter write during a filter update         not covered (write between update
 Results
 -------
 
-All thirteen entries passed on the RTL of commit a6e5a2e in Verilator 5.046
-(``make -f tests/tests.mk sim-verilator``, run bench-mend-1, 14.1 s together,
-the ``bist_tracking`` run with ``stop_swap`` the longest at 4.9 s). The four-state
-simulator (``sim-rtl``) was last run on the twelve runs before the follow-on
-steps were added, and not on this bench. The workload run printed these
-figures:
+All thirteen entries passed on the RTL of commit fde77f9 and this bench in Verilator 5.046
+(``make sim-verilator``, run bench-taken-1, 23.4 s together, the
+``bist_tracking`` run with ``stop_swap`` the longest at 7.9 s and
+``reset_core`` with its two steps 1.4 s). In the same build
+``test=reset_axi_ready`` and ``test=reset_axi_taken`` also passed alone. In
+the four-state simulator (``sim-rtl``) only ``test=reset_core`` was run with
+this bench, and it passed. The other twelve entries were not run there. The
+workload run printed these figures:
 
 ======================== =========== ========
 Figure                   Result      Limit
@@ -481,6 +506,22 @@ beam mismatch), a rounding constant of 127 (``workload``), blanking that ends
 20 cycles early (``workload``, ``THETA_AZ`` after dwell 2) and an OKAY answer
 to a read cut by the core reset (``reset_core``). Two more are in Mutants
 below.
+
+Two copies of the AXI slave, each put in place of the tree's in a file list
+outside the tree, show the reset steps failing in Verilator and in the
+four-state simulator. The slave of commit 0ad9216 clears its ready outputs as
+soon as ``rst_n`` falls. It fails ``reset_axi_taken`` in its first case, where
+the master takes the write at the edge and no answer comes::
+
+   write of SIGMA_FLOOR, rst_n falling 3.8 ns before the completing edge and low for 4: write taken at
+   the aclk edge 3.8 ns after the rst_n fall, no answer within 8 aclk cycles
+
+It fails ``reset_axi_ready`` in the write case with the valids two cycles
+ahead, because its ready outputs fall 1.00 ns after an ``aclk`` edge, and
+``test=reset_core`` stops at that case too. A copy of the tree's slave whose
+offer does not depend on ``rst_n`` fails ``reset_axi_ready`` in its first case,
+with ``awready`` and ``wready`` risen at an ``aclk`` edge with ``rst_n`` low,
+and passes ``reset_axi_taken``, in which every fall comes after the offer.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
@@ -601,8 +642,8 @@ runs before (block lines 98.4% and branches 95.2%, partition 99.6% and 98.7%).
 Their lock check had nothing to compare in this checkout, and the two limits
 files were compared with the locked copies by hand and are equal.
 
-All twelve runs pass in Verilator and in the four-state simulator with this
-bench. The gate-level check passed with the bench before these steps (24 of 24
+All twelve runs passed in Verilator and in the four-state simulator with the
+bench of commit 011af73. The gate-level check passed with the bench before these steps (24 of 24
 at each level in part-signoff-4, top-signoff-3, part-signoff-5 and
 top-signoff-4) and with this bench in gates-top-1 and gates-part-1.
 
@@ -795,5 +836,22 @@ What is not checked
   nor a swap passes, because from the ports it looks like a stop before the
   dwell start, so the run is looser than the interface specification, which
   asks for the swap once the batch is released.
-* ``reset_axi_ready`` ends at the first failing case, so on the RTL before the
-  mend only the first case was seen to fail.
+* ``reset_axi_ready`` and ``reset_axi_taken`` end at their first failing case,
+  so on the broken slave copies of Results only one case of each was seen to
+  fail.
+* Both reset steps run only at ``aclk`` phase 0, because they follow
+  ``reset_core``, which runs at that phase.
+* ``reset_axi_taken`` places the fall only 3.8, 4.1, 4.4, 4.7 and 4.9 ns before
+  the edge, and the release only at the fall plus 4, 5, 8, 11 or 12 ``clk``
+  periods. The master sees the pins 5 ns before an edge there and half a
+  ``clk`` cycle before it in ``reset_axi_ready``. Other fall times, delays and
+  release points are not run.
+* A fall of ``rst_n`` inside a register's setup and hold window can leave the
+  register metastable. The RTL runs with zero delays cannot show that, so the
+  settling of the ready outputs before the next edge is not checked here.
+* The watch that the ready outputs change only at ``aclk`` edges runs only
+  during the two reset steps. Its 0.5 ns slack suits the zero-delay runs of
+  this page, and a netlist simulated with cell delays above 0.5 ns would trip
+  it.
+* The watch on ready rises reads the levels 0.5 ns after each ``aclk`` edge,
+  so a ready that rises and falls again within that time is not seen by it.

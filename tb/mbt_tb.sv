@@ -519,13 +519,65 @@ module mbt_tb;
     end
   end
 
-  // Keep every ready low in reset
+  // Keep every ready low in aresetn
   always @(posedge aclk) begin
-    if (resets_acted) begin
-      if (!aresetn && (s_axi_awready || s_axi_wready || s_axi_arready)) fail("AXI ready high during aresetn");
-      if (!rst_n && (s_axi_awready || s_axi_wready || s_axi_arready)) fail("AXI ready high during rst_n");
+    if (resets_acted && !aresetn && (s_axi_awready || s_axi_wready || s_axi_arready))
+      fail("AXI ready high during aresetn");
+  end
+
+  // Ready outputs around a core reset
+  string   ready_case = "";
+  realtime ready_fall_time = 0.0;
+  longint  ready_fall_rises = 0;
+  realtime ready_rise_time = 0.0;
+  realtime aclk_rise_time = 0.0;
+  longint  aclk_rises = 0;
+  bit      ready_edge_watch = 1'b0;
+  string   ready_edge_fault = "";
+
+  always @(posedge aclk) begin
+    aclk_rise_time = $realtime;
+    aclk_rises++;
+  end
+
+  always @(posedge s_axi_awready or posedge s_axi_arready) ready_rise_time = $realtime;
+
+  // Offer no transfer at an aclk edge with rst_n low
+  // A ready that rose at the edge before rst_n fell may stay 1 until the next edge, so only a rise is judged. The
+  // levels after the edge are read 0.5 ns later, ahead of any bench process.
+  always @(posedge aclk) begin
+    logic [2:0] earlier;
+    logic [2:0] risen;
+    logic       reset_low;
+    earlier = {s_axi_awready, s_axi_wready, s_axi_arready};
+    reset_low = (rst_n === 1'b0);
+    #0.5;
+    risen = {s_axi_awready, s_axi_wready, s_axi_arready} & ~earlier;
+    if (resets_acted && reset_low && |risen === 1'b1)
+      fail($sformatf("%sready rose at an aclk edge with rst_n low (awready %b, wready %b, arready %b after the edge)",
+                     ready_case == "" ? "" : {ready_case, ": "}, s_axi_awready, s_axi_wready, s_axi_arready));
+  end
+
+  // Change the readys at aclk rising edges alone
+  // The bench runs the RTL with zero delays, so 0.5 ns after the edge is ample. The first change elsewhere is
+  // printed at once but fails the case only once its transfer is answered, so that a missing answer is still
+  // reported as such.
+  localparam realtime READY_EDGE_SLACK = 0.5;
+
+  always @(s_axi_awready or s_axi_wready or s_axi_arready) begin
+    if (ready_edge_watch && resets_acted && aresetn === 1'b1 && ready_edge_fault == ""
+        && $realtime - aclk_rise_time > READY_EDGE_SLACK) begin
+      ready_edge_fault = {$sformatf("%s: awready %b, wready %b, arready %b", ready_case, s_axi_awready, s_axi_wready,
+                                    s_axi_arready),
+                          $sformatf(" changed %0.2f ns after an aclk edge and %0.2f ns after the rst_n fall",
+                                    $realtime - aclk_rise_time, $realtime - ready_fall_time)};
+      $display("[%0t] %s", $time, ready_edge_fault);
     end
   end
+
+  task automatic judge_ready_edges();
+    if (ready_edge_fault != "") fail({ready_edge_fault, ", expected changes only at aclk rising edges"});
+  endtask
 
   // Check outputs held at 0 in reset
   always @(posedge clk) begin
@@ -2717,29 +2769,16 @@ module mbt_tb;
     expect_errors(4'b0000);
   endtask
 
-  // Ready outputs during the core reset
-  // Each check runs half a clk cycle before an aclk edge, where the levels are those that the edge takes.
-  bit      ready_watch = 1'b0;
-  string   ready_case = "";
-  realtime ready_fall_time = 0.0;
-
-  always @(negedge clk) begin
-    if (ready_watch && resets_acted && aclk === 1'b0 && rst_n === 1'b0
-        && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
-      fail({$sformatf("%s: awready %b, wready %b, arready %b", ready_case, s_axi_awready, s_axi_wready, s_axi_arready),
-            $sformatf(" at the aclk edge %0.1f ns into rst_n, expected 0 while rst_n is low",
-                      $realtime + period_ns / 2.0 - ready_fall_time)});
-  end
-
-  // Wait for the handshake of the raised transfer, sampling the readys half a clk cycle before each aclk edge
-  // The core reset can clear the readys between two edges, so their level just after an edge does not tell.
-  task automatic axi_wait_accept_before_edge(bit write);
-    int   waited;
-    logic ready;
+  // Take the raised transfer at the first aclk edge whose readys the master sees lookback ns before the edge
+  task automatic axi_wait_accept_before_edge(bit write, realtime lookback);
+    int      waited;
+    logic    ready;
+    realtime edge_time;
     waited = 0;
     forever begin
-      @(negedge clk);
-      if (aclk !== 1'b0) continue;
+      edge_time = aclk_rise_time + 2.0 * period_ns;
+      if (edge_time - lookback <= $realtime) edge_time += 2.0 * period_ns;
+      #(edge_time - lookback - $realtime);
       if (write && s_axi_awready !== s_axi_wready) fail("awready and wready differ");
       ready = write ? s_axi_awready : s_axi_arready;
       aclk_tick();
@@ -2757,12 +2796,37 @@ module mbt_tb;
     end
   endtask
 
+  // Wait for the answer to a transfer accepted before the fall, at most until the eighth aclk edge after it
+  task automatic axi_wait_reset_answer(bit write, realtime taken_time, output logic [1:0] resp,
+                                       output logic [31:0] data);
+    forever begin
+      resp = write ? s_axi_bresp : s_axi_rresp;
+      data = write ? 32'h0 : s_axi_rdata;
+      if (write ? s_axi_bvalid : s_axi_rvalid) break;
+      if (aclk_rises - ready_fall_rises >= 8)
+        fail($sformatf("%s: %s taken at the aclk edge %0.1f ns after the rst_n fall, no answer within 8 aclk cycles",
+                       ready_case, write ? "write" : "read", taken_time - ready_fall_time));
+      aclk_tick();
+    end
+    aclk_tick();
+  endtask
+
+  task automatic release_core_reset();
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    reset_register_copy();
+    nav_log.delete();
+    errors_dont_care[2] = 1'b1;
+  endtask
+
   // Raise the valids of one transfer and pull rst_n down lead clk cycles later (a negative lead raises them after)
   task automatic core_reset_at_valids(bit write, int lead, int low_cycles, logic [31:0] value);
     logic [31:0] data;
     logic [1:0]  resp;
+    realtime     offer_time;
     realtime     taken_time;
-    bit          taken_first;
+    bit          fell;
+    bit          offered_first;
     string       kind;
     string       order;
 
@@ -2772,6 +2836,8 @@ module mbt_tb;
     ready_case = $sformatf("%s of SIGMA_FLOOR, rst_n falling %0d clk cycles %s the valids rise and low for %0d", kind,
                            lead < 0 ? -lead : lead, order, low_cycles);
     $display("[%0t] %s", $time, ready_case);
+    fell = 1'b0;
+    offered_first = 1'b0;
     axi_lock();
     aclk_tick();
     fork
@@ -2782,14 +2848,11 @@ module mbt_tb;
         end
         rst_n = 1'b0;
         ready_fall_time = $realtime;
-        ready_watch = 1'b1;
+        ready_fall_rises = aclk_rises;
+        fell = 1'b1;
         repeat (low_cycles) @(posedge clk);
         #1.0;
-        rst_n = 1'b1;
-        reset_release_cycle = cycle;
-        reset_register_copy();
-        nav_log.delete();
-        errors_dont_care[2] = 1'b1;
+        release_core_reset();
       end
       begin
         repeat (lead < 0 ? -lead : 0) begin
@@ -2805,28 +2868,35 @@ module mbt_tb;
           s_axi_araddr = A_SIGMA_FLOOR;
           s_axi_arvalid = 1'b1;
         end
-        axi_wait_accept_before_edge(write);
+        axi_wait_accept_before_edge(write, period_ns / 2.0);
         taken_time = $realtime - 1.0;
+        offer_time = ready_rise_time;
+
+        // A transfer whose readys rose before the fall was accepted before the reset, any other is handled normally
+        offered_first = fell && offer_time < ready_fall_time;
+        if (offered_first) begin
+          axi_wait_reset_answer(write, taken_time, resp, data);
+        end else if (write) begin
+          axi_wait_write_response(resp);
+          data = 0;
+        end else begin
+          axi_wait_read_response(data, resp);
+        end
       end
     join
-
-    // A transfer taken before the fall belongs to the old core and ends in SLVERR, any other is handled normally
-    taken_first = taken_time < ready_fall_time;
-    if (write) begin
-      axi_wait_write_response(resp);
-      data = 0;
-    end else begin
-      axi_wait_read_response(data, resp);
-    end
     axi_unlock();
-    ready_watch = 1'b0;
-    $display("[%0t] %s taken %0.1f ns after the fall, answered %0d with %08h", $time, kind,
-             taken_time - ready_fall_time, resp, data);
-    if (taken_first) begin
-      expect_equal($sformatf("%s: response of a transfer taken before rst_n fell", ready_case), resp, SLVERR);
-      if (!write) expect_equal($sformatf("%s: read data of a transfer taken before rst_n fell", ready_case), data, 0);
+    $display("[%0t] %s offered %0.1f ns and taken %0.1f ns after the fall, answered %0d with %08h", $time, kind,
+             offer_time - ready_fall_time, taken_time - ready_fall_time, resp, data);
+    judge_ready_edges();
+    if (offered_first) begin
+      expect_equal($sformatf("%s: response of a transfer offered before rst_n fell", ready_case), resp, SLVERR);
+      if (write) begin
+        axi_check(A_SIGMA_FLOOR, 1, $sformatf("%s: SIGMA_FLOOR after a write cut by the reset", ready_case));
+      end else begin
+        expect_equal($sformatf("%s: read data of a transfer offered before rst_n fell", ready_case), data, 0);
+      end
     end else begin
-      expect_equal($sformatf("%s: response of the transfer taken after the reset", ready_case), resp, OKAY);
+      expect_equal($sformatf("%s: response of the transfer offered after the reset", ready_case), resp, OKAY);
       if (write) begin
         note_register_write(A_SIGMA_FLOOR, value);
         axi_check(A_SIGMA_FLOOR, value, $sformatf("%s: SIGMA_FLOOR read back", ready_case));
@@ -2843,10 +2913,98 @@ module mbt_tb;
 
     bring_up();
     check_reset_values();
+    ready_edge_watch = 1'b1;
     foreach (leads[n]) begin
       core_reset_at_valids(1'b1, leads[n], lengths[n], 32'h0001_2300 + 32'(n));
       core_reset_at_valids(1'b0, leads[n], lengths[5 - n], 32'h0);
     end
+    ready_edge_watch = 1'b0;
+    ready_case = "";
+    expect_errors(4'b0000);
+  endtask
+
+  // Core reset late in the aclk cycle of an offer
+  // The master's flops see the slave's pins through 5 ns outside the block, so they take an offer that rst_n ends
+  // less than 5 ns before the edge, and the slave must have taken it too.
+  localparam realtime MASTER_INPUT_DELAY = 5.0;
+
+  task automatic core_reset_in_offer(bit write, realtime lead_ns, int low_cycles, logic [31:0] value);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    realtime     offer_time;
+    realtime     taken_time;
+    longint      answer_cycles;
+    string       kind;
+    int          waited;
+
+    axi_write(A_SIGMA_FLOOR, ~value);
+    kind = write ? "write" : "read";
+    ready_case = $sformatf("%s of SIGMA_FLOOR, rst_n falling %0.1f ns before the completing edge and low for %0d",
+                           kind, lead_ns, low_cycles);
+    $display("[%0t] %s", $time, ready_case);
+    axi_lock();
+    aclk_tick();
+    if (write) begin
+      s_axi_awaddr = A_SIGMA_FLOOR;
+      s_axi_wdata = value;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = A_SIGMA_FLOOR;
+      s_axi_arvalid = 1'b1;
+    end
+    fork
+      begin
+        // Pull rst_n down lead_ns before the edge that follows the offer
+        waited = 0;
+        do begin
+          aclk_tick();
+          if (++waited > axi_timeout) fail($sformatf("%s: never offered", ready_case));
+        end while ((write ? s_axi_awready : s_axi_arready) !== 1'b1);
+        offer_time = aclk_rise_time;
+        #(2.0 * period_ns - 1.0 - lead_ns);
+        rst_n = 1'b0;
+        ready_fall_time = $realtime;
+        ready_fall_rises = aclk_rises;
+        #(low_cycles * period_ns);
+        release_core_reset();
+      end
+      begin
+        axi_wait_accept_before_edge(write, MASTER_INPUT_DELAY);
+        taken_time = $realtime - 1.0;
+        if (taken_time > offer_time + 2.0 * period_ns + 0.01)
+          fail($sformatf("%s: taken %0.1f ns after the offer, expected at the next aclk edge", ready_case,
+                         taken_time - offer_time));
+        axi_wait_reset_answer(write, taken_time, resp, data);
+        answer_cycles = aclk_rises - ready_fall_rises - 1;
+      end
+    join
+    axi_unlock();
+    $display("[%0t] %s taken %0.1f ns after the fall, answered %0d with %08h at aclk edge %0d after the fall", $time,
+             kind, taken_time - ready_fall_time, resp, data, answer_cycles);
+    judge_ready_edges();
+    expect_equal($sformatf("%s: response of a transfer offered before rst_n fell", ready_case), resp, SLVERR);
+    if (!write) expect_equal($sformatf("%s: read data of a transfer offered before rst_n fell", ready_case), data, 0);
+    repeat (10) @(posedge clk);
+
+    // Use the bus normally once the core is back
+    axi_check(A_SIGMA_FLOOR, 1, $sformatf("%s: SIGMA_FLOOR after the reset", ready_case));
+    axi_write(A_SIGMA_FLOOR, value);
+    axi_check(A_SIGMA_FLOOR, value, $sformatf("%s: SIGMA_FLOOR read back", ready_case));
+  endtask
+
+  task automatic run_reset_axi_taken();
+    realtime leads [5] = '{3.8, 4.1, 4.4, 4.7, 4.9};
+    int      lengths [5] = '{4, 5, 8, 11, 12};
+
+    bring_up();
+    ready_edge_watch = 1'b1;
+    foreach (leads[n]) begin
+      core_reset_in_offer(1'b1, leads[n], lengths[n], 32'h0003_4500 + 32'(n));
+      core_reset_in_offer(1'b0, leads[n], lengths[4 - n], 32'h0006_7800 + 32'(n));
+    end
+    ready_edge_watch = 1'b0;
+    ready_case = "";
     expect_errors(4'b0000);
   endtask
 
@@ -3174,10 +3332,12 @@ module mbt_tb;
     case (test_name)
       "workload": run_workload();
       "reset_core": begin
-        // The ready check of a core reset follows this run, so that the sign-off bench keeps its twelve runs
+        // The ready checks of a core reset follow this run, so that the sign-off bench keeps its twelve runs
         run_reset_core();
         close_run();
         run_reset_axi_ready();
+        close_run();
+        run_reset_axi_taken();
       end
       "reset_axi": run_reset_axi();
       "reset_tap": begin
@@ -3209,6 +3369,7 @@ module mbt_tb;
       "stop_swap": run_stop_swap();
       "angle_skip": run_angle_skip();
       "reset_axi_ready": run_reset_axi_ready();
+      "reset_axi_taken": run_reset_axi_taken();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
