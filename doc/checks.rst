@@ -47,7 +47,7 @@ Target                      Measures                                          Le
 ``check-flat-ir``           static drop from the ten TopMetal2 taps           whole block
 ``check-gate-bench``        BIST through the TAP and the workload             whole block
 ``check-sync-reset``        no asynchronous reset before the crossing or an   both
-                            SRAM input
+                            SRAM input, and none from another clock's reset
 =========================== ================================================= ===============
 
 The layout checks read a level's DEF with OpenROAD's database. By default they
@@ -480,7 +480,8 @@ with cut parasitics is new.
 
 With the options of checks-final-1, ``make own-checks-bad`` passed in 614 s
 and gave the results below. ``make check-sync-reset-bad`` is a target of its
-own. The row on the update time comes from the placed levels and was run by
+own, and its rows come from its run on the synthesized netlists of Release
+2.1 before the mend of run mend-2. The row on the update time comes from the placed levels and was run by
 hand, since it replays a log in place of the simulator.
 
 ============= ================================================================ ========== ==================================
@@ -510,6 +511,8 @@ flat_timing   partition parasitics cut after the first 1,000 nets              F
 flat_ir       tap list without its first VDD tap on the north edge             FAIL       FAIL, VDD has 2 north taps
 sync_reset    top netlist with ``u_regs.core_ready`` reset from ``rst_n``      FAIL       FAIL, 1 with an asynchronous
                                                                                           reset
+sync_reset    top netlist with ``u_axi_slave.s_axi_arready`` reset from        FAIL       FAIL, 1 reset from another
+              ``rst_n``                                                                   domain
 ============= ================================================================ ========== ==================================
 
 Synchronous reset of the crossing and SRAM input registers
@@ -561,11 +564,34 @@ Note that a latch is taken as a register, so the path through a transparent
 latch is not followed, and that a partition output which reaches a top SRAM
 is listed but judged at neither level.
 
+The check also keeps every asynchronous reset within its clock's domain. It
+traces each register's clock pin back through buffers, inverters and clock
+gates to a clock port, and the cone of each reset pin that is not held high
+back through the combinational cells. The cone may hold only that clock's
+reset port, ``test_mode`` (the scan bypass) and the registers of that clock's
+reset synchronizer:
+
+=========== =========== ============================== ===================
+Clock       Reset port  Synchronizer                   Level
+=========== =========== ============================== ===================
+``clk``     ``rst_n``   ``u_core_reset``               top
+``aclk``    ``aresetn`` ``u_axi_reset``                top
+``tck``     ``trst_n``  ``u_tap_reset``                top
+``clk``     ``rst_n``   none                           partition
+=========== =========== ============================== ===================
+
+A register cleared by another domain's reset changes between the edges of
+its own clock, so the registers of that clock which the reset does not clear
+can see a value that is still changing, and a master beyond a port can see a
+different one. A register whose clock cannot be traced to a listed port
+fails the level as well. The figure gives the registers counted on each
+clock.
+
 ``make check-sync-reset-bad`` holds every ``RESET_B`` of both synthesized
 netlists high, and both copies must pass. From those copies it puts
-``u_cfg.table_men`` and ``u_regs.core_ready`` back on ``rst_n`` and leaves
-``A_DLY`` of both partition macros open, and each of these three copies must
-fail.
+``u_cfg.table_men``, ``u_regs.core_ready`` and ``u_axi_slave.s_axi_arready``
+back on ``rst_n`` and leaves ``A_DLY`` of both partition macros open, and each
+of these four copies must fail.
 
 What is not covered
 -------------------
