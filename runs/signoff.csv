@@ -21,19 +21,19 @@ mbt_top,bench_latency_cycles,9
 mbt_top,bench_peak_end_ns,131742
 mbt_top,bench_peak_start_ns,130217
 mbt_top,bench_update_cycles,417
-mbt_top,cell_area_um2,754134
+mbt_top,cell_area_um2,766183
 mbt_top,core_area_um2,6.61024e+06
 mbt_top,die_area_um2,6.65201e+06
-mbt_top,excepted_endpoints,6488
+mbt_top,excepted_endpoints,6490
 mbt_top,exceptions,18
-mbt_top,hold_slack_ns,0.109853
+mbt_top,hold_slack_ns,0.11104
 mbt_top,max_delays_ns,62.554
 mbt_top,period_ns,7.518
-mbt_top,power_mw,153.726
-mbt_top,setup_slack_ns,0.089758
-mbt_top,synth_cells,30294
+mbt_top,power_mw,154.131
+mbt_top,setup_slack_ns,0.127081
+mbt_top,synth_cells,30705
 mbt_top,timed_endpoints,48872
-mbt_top,wire_length_um,5.43339e+06
+mbt_top,wire_length_um,5.65979e+06
 mbt_top_compact,bench_beam_interval_cycles,4
 mbt_top_compact,bench_latency_cycles,9
 mbt_top_compact,bench_peak_end_ns,131742
