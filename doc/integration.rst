@@ -10,7 +10,7 @@ that made them.
 Outline
 -------
 
-The die of run mend-1 is 2,185.76 x 3,043.34 um (6,652,011 um²). The block's
+The die of run mend-2 is 2,185.76 x 3,043.34 um (6,652,011 um²). The block's
 DEF, GDS and abstract share one coordinate frame, in which the die runs from
 (0.32, 3.56) to (2,186.08, 3,046.90) um. The outline of the abstract starts at
 the origin, so it reaches 0.32 um beyond the die on the west and 3.56 um on the
@@ -25,7 +25,7 @@ Every signal pin stands on the die edge. Pins on the west and east edges are on
 Metal3, pins on the north and south edges on Metal2. Each pin is 0.20 um wide
 and reaches 0.72 um into the die. Pin centres are at least 0.84 um apart on the
 west and east edges and 0.96 um apart on the north and south edges. The table
-gives the pin centres of run mend-1, read from its sign-off DEF, as y on the west
+gives the pin centres of run mend-2, read from its sign-off DEF, as y on the west
 and east edges and x on the north and south edges.
 
 =============================== ====== ====== ==== ==========================
@@ -35,22 +35,22 @@ Group                           Edge   Layer  Pins Span along the edge (um)
 ``smp1_*``                      west   Metal3 36   1,928.42 to 2,072.90
 ``smp2_*``                      west   Metal3 36   1,164.86 to 1,309.34
 ``smp3_*``                      west   Metal3 36   401.30 to 545.78
-``steer_*``                     east   Metal3 34   1,425.26 to 1,454.66
-``rst_n``                       east   Metal3 1    1,470.62
-``clk``                         east   Metal3 1    1,552.10
+``rst_n``                       east   Metal3 1    1,425.26
+``clk``                         east   Metal3 1    1,469.78
+``steer_*``                     east   Metal3 34   1,552.10 to 1,597.46
 ``beam_*``                      east   Metal3 33   1,598.30 to 1,625.18
-``scan_in``                     north  Metal2 20   1,516.64 to 2,029.28
-``scan_out``                    north  Metal2 20   1,532.00 to 1,588.64
+``scan_in``                     north  Metal2 20   1,516.64 to 2,043.68
+``scan_out``                    north  Metal2 20   1,532.00 to 1,583.84
 ``scan_en``                     north  Metal2 1    1,547.36
-``test_mode``                   north  Metal2 1    1,604.96
-``nav_*``                       north  Metal2 50   1,976.48 to 2,025.44
-``s_axi_*``                     south  Metal2 114  1,516.64 to 1,892.00
-``aclk``                        south  Metal2 1    1,736.48
-``aresetn``                     south  Metal2 1    1,747.04
-``trst_n``                      south  Metal2 1    1,860.32
-``tdi``, ``tms``                south  Metal2 2    1,892.96 and 1,906.40
-``tck``                         south  Metal2 1    1,907.36
-``tdo``, ``tdo_en``             south  Metal2 2    1,910.24 and 1,911.20
+``test_mode``                   north  Metal2 1    1,564.64
+``nav_*``                       north  Metal2 50   1,992.80 to 2,039.84
+``s_axi_*``                     south  Metal2 114  1,516.64 to 1,730.72
+``aclk``                        south  Metal2 1    1,650.08
+``aresetn``                     south  Metal2 1    1,666.40
+``trst_n``                      south  Metal2 1    1,702.88
+``tdi``, ``tms``                south  Metal2 2    1,741.28 and 1,744.16
+``tdo``, ``tdo_en``             south  Metal2 2    1,746.08 and 1,747.04
+``tck``                         south  Metal2 1    1,748.00
 =============================== ====== ====== ==== ==========================
 
 The floorplan script holds each group to a region of its edge, and the pin
@@ -83,9 +83,9 @@ The block times the paths between the two clocks as single-cycle ``clk`` paths
 and budgets that 100 ps in their uncertainty, so a larger pin skew eats into
 its setup and hold margins. The phase of the divider after reset is free,
 because the block does not depend on which ``clk`` edge is an ``aclk`` edge.
-Note that the two pins are far apart. In run mend-1 ``clk`` stands on
-the east edge at y = 1,552.10 um and ``aclk`` on the south edge at
-x = 1,736.48 um, about 2,000 um apart along the edges, so the chip's clock
+Note that the two pins are far apart. In run mend-2 ``clk`` stands on
+the east edge at y = 1,469.78 um and ``aclk`` on the south edge at
+x = 1,650.08 um, about 2,000 um apart along the edges, so the chip's clock
 tree must balance its two branches to these pins.
 
 In scan shift the tester drives ``clk`` and ``aclk`` in phase at 40 ns and
@@ -150,7 +150,7 @@ VSS only.
 The block's supply pins are its TopMetal2 straps. They run east and west
 across the core, 10 um wide, one per rail every 75.6 um, and VSS and VDD
 alternate 37.8 um apart, from VSS at y = 21.16 um in the south to VDD at
-y = 3,007.36 um in the north (centres, run mend-1). Below them, TopMetal1 stripes 10 um
+y = 3,007.36 um in the north (centres, run mend-2). Below them, TopMetal1 stripes 10 um
 wide run north and south over the whole block, one per rail every 75.6 um, and
 carry the current from the straps to the partitions.
 
@@ -160,7 +160,7 @@ north and at a quarter and three quarters in the south. The static IR limit of
 2% at 1.25 times peak power is shared between the levels (top 1.375%,
 partition 0.625%), and the block's share holds only with the chip's supply
 delivered at these points. The flow prints the taps at its final stage, and
-these are the positions of run mend-1:
+these are the positions of run mend-2, the same as those of mend-1:
 
 ===== ====== ========== ========== ==========
 Rail  Edge   Layer      x (um)     y (um)
@@ -200,7 +200,7 @@ across its outline on any layer. Signals are routed on Metal2 to TopMetal1
 TopMetal1 and TopMetal2 as given above, and metal fill covers every layer from
 Metal1 to TopMetal2. Neither TopMetal1 nor TopMetal2 is free over the block.
 The figures of this section come from the layout of Release 1.0
-(top-route-18) and were not measured again on run mend-1.
+(top-route-18) and were not measured again on runs mend-1 and mend-2.
 
 The views stage writes the abstract with ``write_abstract_lef`` and its
 default settings. The build of top-route-18 holds no views of the top, so for

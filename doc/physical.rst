@@ -1023,8 +1023,8 @@ centre lines every 75.6 um per rail, over the column and the strip, and
 TopMetal2 straps every 75.6 um per rail. Each rail keeps five taps on
 TopMetal2, three on its northernmost strap at a sixth, a half and five sixths
 of the die's width and two on its southernmost at a quarter and three
-quarters, which ``signoff/mbt_top.toml`` lists as its power sources (run
-mend-1):
+quarters, which ``signoff/mbt_top.toml`` lists as its power sources (runs
+mend-1 and mend-2):
 
 ===== ====== ========== =========== ==========
 Rail  Edge   Layer      x (um)      y (um)
@@ -1054,37 +1054,37 @@ Ports, SRAM pins and spares
   the same number of cycles as before (9 of at most 10).
 - The north ports (``nav_*``, ``test_mode``, ``scan_*``, 92 pins) lie between
   the strip's west edge and the inertial SRAM's halo (pin centres from x
-  1,516.6 to 2,029.3 um in mend-1), and the south ports (``s_axi_*``,
+  1,516.6 to 2,043.7 um in mend-2), and the south ports (``s_axi_*``,
   ``aclk``, ``aresetn``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,
   ``tdo_en``, 122 pins) over the same span west of the beam state SRAM's halo
-  (x 1,516.6 to 1,911.2 um). The floorplan check holds every north and south
+  (x 1,516.6 to 1,748.0 um). The floorplan check holds every north and south
   pin there.
 - Both SRAMs face west, their pins on Metal2 to Metal4 along their west side,
   with a 10 um halo and the strip's logic beyond it.
 - Spare clusters (NAND2, NOR2 and a scan flop) stand on a grid of about 100 um
   over every tile with rows, and the project's spares check holds every cell
-  within 150 um of a spare of each kind (102.6 um at the top in mend-1-checks).
+  within 150 um of a spare of each kind (106.3 um at the top in mend-2-checks).
 
 Results
 ~~~~~~~
 
-The flow's figures of mend-1 and the sign-off command's of top-signoff-8
-(``runs/mend-1.rst``):
+The flow's figures of mend-2 and the sign-off command's of top-signoff-9
+(``runs/mend-2.rst``):
 
 ============ ============ ========== ========== ======== ==========================
 Stage        Setup        Hold       Router     Rows     Source
 ============ ============ ========== ========== ======== ==========================
-final        -0.040 ns    +0.111 ns  0          38.2%    mend-1, flow extraction
-6_eco        +0.131 ns    +0.111 ns  0          38.2%    mend-1, sign-off extraction
-sign-off     +0.090 ns    +0.110 ns  0          -        top-signoff-8
+final        +0.173 ns    +0.112 ns  0          38.8%    mend-2, flow extraction
+6_eco        +0.211 ns    +0.112 ns  0          38.8%    mend-2, sign-off extraction
+sign-off     +0.127 ns    +0.111 ns  0          -        top-signoff-9
 ============ ============ ========== ========== ======== ==========================
 
 The sign-off ECO stage moves the clock pins of the monopulse unit's four state
 flops from their leaf buffers to a net two levels up the tree, because the
 tree clocked them about 0.3 ns after the accumulator that their longest paths
 end in, and setup repair alone could not make that up. The sign-off run read
-the top's own IR drop at 0.817% of the supply at 1 x peak (limit 1.1%),
-153.7 mW in the peak window, and a clean DRC with density over the merged
+the top's own IR drop at 0.800% of the supply at 1 x peak (limit 1.1%),
+154.1 mW in the peak window, and a clean DRC with density over the merged
 block, antenna and LVS.
 
 Open problems

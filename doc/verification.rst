@@ -651,9 +651,13 @@ Survivors
 ~~~~~~~~~
 
 These are the survivors of mut-top-1, mut-part-1 and top-signoff-8. The partition's whole
-run part-signoff-8, on the mended RTL, left four of them again
+runs part-signoff-8 and part-signoff-9 left four of them again
 (``despread_last`` and ``cfg_ack`` never reset, ``landing_word`` compared
 with 2, ``!start`` in ``bist_done``), 27 of 30 and 19 of 20 caught. The
+top's whole run top-signoff-9, on the mended AXI slave, left the five of
+top-signoff-8 (``corr_q`` and ``age`` never reset, ``mem_req`` in
+``mem_ack``, ``publish_wait`` in ``RELEASE``, ``write_taken`` for
+``req_wdata``), 27 of 30 and 18 of 20 caught. The
 line numbers below are those of the RTL at commit 7c77e5f, before the mends
 moved some lines. The sign-off command's own proof did not decide them. Seven are equivalent at the block's ports in
 the modes and the clock relation that the specification defines, which was
