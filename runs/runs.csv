@@ -184,3 +184,14 @@ ci-10,both,ci,,,,,,,,"env -u HOME CI_JOBS=3 bash .ci/run in a fresh clone of 1c1
 part-release-3,mbt_part,sign-off,0.831,0.00,0.135,,0,1073268,20331,"make release SIGNOFF_JOBS=6 at 425e3f6 on the mend-1 partition: SIGNOFF PASS with the release bars, 30 checks, record 19 of 19"
 top-release-2,mbt_top,sign-off,0.090,0.00,0.110,,0,6652011,28693,"make release at 425e3f6 on the mend-1 top, after part-release-3 (about 70 min): SIGNOFF PASS with the release bars, 31 checks, record 20 of 20"
 mend-1-checks,both,own check,0.131,0.00,0.064,,,,,"make own-checks on the mend-1 layouts (final partition, 6_eco top): every check passes; flat IR 13.43 mV on VSS at 1.25 x peak (estimate), sync_reset 992 SRAM input pins with 0 asynchronous resets"
+bench-taken-1,both,bench,,,,,,,,"make sim-verilator on the RTL of fde77f9 and the bench of 752357b: 13 of 13 entries pass in 23.4 s; reset_axi_taken fails on the AXI slave of 0ad9216 (write taken 3.8 ns after the rst_n fall, no answer within 8 aclk cycles) and reset_core passes in the four-state simulator"
+sync-reset-2,mbt_top,own check,,,,,,,,"check-sync-reset on the Release 2.1 top netlist: FAIL, 3 aclk registers (the AXI ready outputs) reset from rst_n through u_core_reset; check-sync-reset-bad passes with its four damaged copies"
+mend-2,mbt_top,6_eco,0.211,0.00,0.112,,0,6652011,155989,"make top and the sign-off ECO stage at 8 threads, RTL of fde77f9: global route -0.157 ns with no overflow, final +0.173 ns, 6_eco +0.211 ns on the sign-off extraction (0.126 before the stage); the partition is mend-1's"
+top-mend2-timing,mbt_top,sign-off,0.127,0.00,0.111,,,,,"signoff run --only timing on the mend-2 top: 8 of 8 checks pass"
+ci-11,both,ci,,,,,,,,"env -u HOME CI_JOBS=3 bash .ci/run in a fresh clone of 6e26460, beside the sign-off runs: 7 of 7 steps pass in about 42 min"
+part-signoff-9,mbt_part,sign-off,0.831,0.00,0.135,,0,1073268,20331,"make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record at 6e26460 on the mend-1 partition (37 min): SIGNOFF PASS, 29 checks; IR 0.096%, 29.6 mW, mutants 27 of 30 and 19 of 20, 862 DRC rules"
+top-signoff-9,mbt_top,sign-off,0.127,0.00,0.111,,0,6652011,29081,"the top's part of the same make signoff, on the mend-2 layout (about 70 min): SIGNOFF PASS, 30 checks; IR 0.800%, 154.1 mW, mutants 27 of 30 and 18 of 20; record committed as 1b4a40f"
+views-5,both,views,,,,,,,,"make handoff inside the same make signoff: views_gds, views_lef, views_sdc, views_liberty (partition -0.035/+0.032 ns) and views_top_model (-0.040/+0.029 ns) pass"
+mend-2-checks,both,own check,0.211,0.00,0.084,,,,,"make own-checks inside the same make signoff (final partition, 6_eco top): every check passes; flat IR 13.47 mV on VSS at 1.25 x peak (estimate), sync_reset 0 registers reset from another domain"
+part-release-4,mbt_part,sign-off,0.831,0.00,0.135,,0,1073268,20331,"make release SIGNOFF_JOBS=6 at 1b4a40f on the mend-1 partition (about 25 min): SIGNOFF PASS with the release bars, 30 checks, record 19 of 19"
+top-release-3,mbt_top,sign-off,0.127,0.00,0.111,,0,6652011,29081,"make release at 1b4a40f on the mend-2 top, after part-release-4 (about 80 min): SIGNOFF PASS with the release bars, 31 checks, record 20 of 20"
